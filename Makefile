@@ -1,0 +1,48 @@
+# Tarazed-EOC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+LEVELS := eoc_partition tarazed_eoc
+BUILD := build
+
+# Tool-specific rules: synthesis, layout, equivalence
+-include tools/synth.mk
+-include tools/pnr.mk
+-include tools/equiv.mk
+
+.PHONY: all tech model bench bench-partition bench-top signoff-bench early check-withdrawn ci clean
+
+all: tech synth place
+
+# Remove the withdrawn SRAM from the installed kit
+tech:
+	tclsh scripts/tech_setup.tcl
+
+# Protocol models, outside CI
+model:
+	bash scripts/run_models.sh
+
+# Testbenches in the simulator
+bench: bench-partition bench-top
+
+bench-partition:
+	bash scripts/run_partition_bench.sh
+
+bench-top:
+	bash scripts/run_top_bench.sh
+
+# Sign-off checks on sources
+signoff-bench: tech
+	signoff run signoff/eoc_partition.toml --only lock,design,bench --out $(BUILD)/signoff/eoc_partition.bench
+	signoff run signoff/tarazed_eoc.toml --only lock,design,bench --out $(BUILD)/signoff/tarazed_eoc.bench
+
+# No netlist may hold the withdrawn SRAM
+check-withdrawn:
+	tclsh scripts/check_withdrawn.tcl $(wildcard $(BUILD)/*/synth/*.v $(BUILD)/*/pnr/*.def)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/*

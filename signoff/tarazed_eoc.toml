@@ -1,0 +1,40 @@
+# Tarazed-EOC top level: sign-off configuration
+include = "signoff/tarazed_eoc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/tarazed_eoc/synth/tarazed_eoc.v"
+def = "build/tarazed_eoc/final/tarazed_eoc.def"
+gds = "build/tarazed_eoc/final/tarazed_eoc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tarazed_eoc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tarazed_eoc/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Hardened partition, four copies
+[[macro]]
+name = "eoc_partition"
+lef = "build/eoc_partition/views/eoc_partition.lef"
+gds = "build/eoc_partition/final/eoc_partition.gds"
+lib = { slow = "build/eoc_partition/views/eoc_partition_slow.lib", typical = "build/eoc_partition/views/eoc_partition_typ.lib", fast = "build/eoc_partition/views/eoc_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL ties the top's own scan outputs low"
+
+# Asynchronous inputs named by the specification
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ts_rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "each domain's reset is asserted asynchronously at its pin and released by a reset synchronizer"
