@@ -25,8 +25,11 @@ where it becomes `time_now`, a 22-bit binary count of ticks.
 1. While `ts_rst_n` (synchronized into `core_clk`) is asserted, `time_now` is
    held.
 2. Until the first count is taken after a core reset, `time_now` is 0. The
-   first count c taken gives `time_now` = 16,384 + c. Zero therefore marks a
-   time base that is not valid yet.
+   first count c taken gives `time_now` = 16,384 + c, so the first valid
+   value is never 0. A partition and the merge take the first non-zero
+   `time_now` or `sort_done` after reset as the start of a valid time base,
+   and keep that as a flag, because the time base later passes through 0 at
+   its wrap.
 3. A count equal to the low 14 bits of `time_now` holds it. A count one above
    them (modulo 16,384) advances `time_now` by one, carrying into bits
    [21:14] at the wrap.
@@ -77,7 +80,10 @@ t+3         the column shows its next word B, or `col_valid` low
 t+4         B in the EOC's input register, and may be accepted
 ==========  ===================================================================
 
-A column therefore delivers at most one word every 3 cycles. After an accept
+The table gives the fastest case. A token can come later, for example two
+cycles later for the first word that reaches an idle partition, whose clock
+gate must open first, and the column must wait for it. A column therefore
+delivers at most one word every 3 cycles. After an accept
 the EOC ignores its input register for two cycles, because the register
 still holds the accepted word then. A word shown in the same cycle as
 `col_token` is the word being accepted, never the next one. The column must
@@ -116,11 +122,14 @@ The end lies in the arrival's 1024-tick block or the next one:
 2. Otherwise candidate 2 takes the next block: e2 = 1023 - e1, and
    TOT = 1024 + e2 - a[9:0], limited to 1023.
 
-TOT is 10 bits, from 0 to 1023. A true TOT of 1024 ticks or more cannot be
-told apart from a shorter one. Where both candidates give a TOT below 1024,
-the earlier end (candidate 1) is taken. This is the alias: a hit whose true
-end lies in the next block but whose decoded end e1 is not below a[9:0]
-reports e1 - a[9:0] in place of its true TOT.
+TOT is 10 bits, from 0 to 1023. The field carries only the low 10 bits and
+bit 10 of the end is inferred, so the rule takes the earlier end wherever
+candidate 1 is valid. This is the alias: a hit whose true end lies in the
+next block, with end bits e2 = end[9:0], reports candidate 1, with TOT =
+1023 - e2 - a[9:0], whenever 1023 - e2 >= a[9:0]. For a true TOT of T
+ticks this affects about T/2048 of hits that start at random times (1.5% at
+T = 30, 15% at T = 300), for example arrival 1000 and end 1030 give TOT 17.
+A true TOT of 1024 ticks or more is never reported correctly.
 
 Worked values:
 
@@ -218,6 +227,9 @@ stored (`evt_accept`) or dropped with exactly one reason, in this priority:
 1. late: its bin is before C, or before D;
 2. early: its bin is 64 or more bins after D;
 3. full: its bin already holds 16 words.
+
+A hit that reaches the checks before the partition has a valid time base
+is dropped as late.
 
 A bin at D is read only once it is closed, so a hit for the bin at D is late
 whenever that bin is being read. The early rule keeps a new bin out of the
@@ -324,20 +336,28 @@ Reset alone       Effect
                   FIFO, the rate counters and the configuration, and drops every
                   hit held. `col_token` and `frame_valid` stay low until the
                   reset is released. `time_now` returns to 0 and is valid again
-                  within 4 cycles. The AXI4-Lite interface goes on, and a read
-                  during the reset returns the reset values.
+                  within 4 cycles. The AXI4-Lite interface holds `s_axil_awready`,
+                  `s_axil_wready` and `s_axil_arready` low until the core
+                  reset is released, because the registers behind it are in
+                  reset. A response already due is still given.
 `ts_rst_n`        Restarts the 14-bit count at 0, so `ts_drop` shows 0. `time_now`
                   is held, then continues from the next wrap (rule 4 above).
-                  Hits stamped before or during the reset are then in the past
-                  and are dropped as late. Hits already stored are sent.
+                  Hits stamped before the reset are then in the past and are
+                  dropped as late. Hits stamped during or after it are taken
+                  into the new wrap. Hits already stored are sent. A Gray
+                  count caught while the counter resets can move `time_now`
+                  on by more than one wrap, never backward.
 `s_axil_aresetn`  Clears the AXI4-Lite interface, ends any transfer in progress
                   without a response, and holds `s_axil_awready`,
                   `s_axil_wready` and `s_axil_arready` low. The configuration,
                   the counters and the data path are not touched.
 ================  ==============================================================
 
-In the first cycle after a reset is released every port accepts transfers
-again.
+A reset counts as released at the second edge of its clock after the pin
+is deasserted, when its reset synchronizer releases the logic. From the
+cycle after that edge every port accepts transfers again: a column word is
+taken and gets its token by the handshake, an AXI4-Lite address is accepted,
+and a frame at the output is transferred.
 
 Hit packets and frames
 ----------------------
@@ -359,8 +379,10 @@ The arrival time of a hit packet is the bin time that the merge takes from
 
 A time marker has kind 10, arrival time = a multiple of 1024 ticks, and zeros
 elsewhere. It is sent once the merge has passed every hit before that time
-and before any hit at or after it, for each 1024-tick boundary that the merge
-passes. The first marker after a core reset is the first boundary passed
+and before any hit at or after it. When the merge passes several boundaries
+at once, for example after a time-stamp reset, one marker is sent, for the
+latest boundary passed. The merge never steps through empty bins: it moves
+straight to the oldest time that any partition can still send. The first marker after a core reset is the first boundary passed
 after `time_now` became valid.
 
 Packets are packed back to back into 64-bit frames, most significant bit
@@ -413,23 +435,24 @@ Offset   Name               Type  Reset         Fields
 0x004    `CTRL`             RW    0x0000_0104   [4:0] window, [8] bin shift
 0x008    `COL_ENABLE_LO`    RW    0xFFFF_FFFF   enables of columns 0 to 31
 0x00C    `COL_ENABLE_HI`    RW    0xFFFF_FFFF   enables of columns 32 to 63
-0x010    `STATUS`           RO    0             [0] time valid, [1] frame FIFO
+0x010    `STATUS`           RO    0x0000_0002   [0] time valid, [1] frame FIFO
                                                 empty, [2] frame FIFO full
 0x014    `TIME_NOW`         RO    0             [21:0] `time_now`
 0x018    `FIFO_LEVEL`       RO    0             [9:0] frames in the frame FIFO
-0x040    `ACCEPT0`..3       RC    0             hits stored, partition 0 to 3
+0x040    `ACCEPT0`..3       WC    0             hits stored, partition 0 to 3
                                                 (0x040, 0x044, 0x048, 0x04C)
-0x050    `LATE0`..3         RC    0             hits dropped as late
-0x060    `EARLY0`..3        RC    0             hits dropped as early
-0x070    `FULL0`..3         RC    0             hits dropped as full
-0x080    `PACKETS`          RC    0             hit packets sent to the packer
-0x084    `MARKERS`          RC    0             time markers sent
-0x088    `FRAMES`           RC    0             frames transferred at the output
+0x050    `LATE0`..3         WC    0             hits dropped as late
+0x060    `EARLY0`..3        WC    0             hits dropped as early
+0x070    `FULL0`..3         WC    0             hits dropped as full
+0x080    `PACKETS`          WC    0             hit packets sent to the packer
+0x084    `MARKERS`          WC    0             time markers sent
+0x088    `FRAMES`           WC    0             frames transferred at the output
 =======  =================  ====  ============  ==========================================
 
 The configuration registers (`CTRL`, `COL_ENABLE_*`) and all counters are
 `core_clk` registers that only `core_rst_n` resets. The counters are 32 bits
-and wrap. A write of any value to a counter (RC) clears it.
+and wrap. A write of any value to a counter (type WC) clears it, whatever
+`s_axil_wstrb` holds.
 
 Requests that meet on one register:
 
