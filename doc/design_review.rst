@@ -1,0 +1,172 @@
+Tarazed-EOC design review
+=========================
+
+The plan was reviewed once before any design work, by reading and
+arithmetic, in three passes: ordinary operation, limits and mode changes,
+and budgets. The review worked from the requirements and the plan alone. It
+took concrete cases through the plan step by step, recomputed the plan's
+budgets, and kept only faults that it could show with a failing case. Each
+of the ten findings below changed the plan, and the Tarazed-EOC
+specification and the Tarazed-EOC interface describe the design after these
+changes.
+
+A high finding loses or corrupts hits or stops the readout. A medium
+finding misses a target or breaks under a change of configuration or mode.
+A low finding loses hits in a corner case.
+
+The test or run column names the partition bench run, the top bench run, the
+model (Tarazed-EOC models), the script or the CI check that covers the
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 18 32 7 28 22
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Credits lost behind the partition's root clock gate
+     - A burst of 10 hits is sent, and the partition gates its clock two
+       cycles after it empties. The credits come back 5 or more cycles
+       later to a stopped counter. After a few bursts the partition has no
+       credits, its drain pointer stops, and the merge blocks all four
+       streams.
+     - high
+     - The enable register, the credit input and counter, the closing and
+       drain pointers and `sort_done` run on the free clock. Busy includes
+       the read pipeline and the output register.
+     - Partition bench: bursts. Top bench: bursts. Both send bursts
+       separated by idle gaps longer than the credit loop, many times over,
+       and account for every hit.
+   * - 2
+     - `sort_done` runs ahead of its bin's last word
+     - Only partition 0 has a word in bin b. Its drain pointer passes b when
+       the read is issued, 3 cycles before the word leaves the output
+       register, so the merge leaves b first. A merge that waited for whole
+       bins would deadlock on a 16-word bin against 12 credits.
+     - high
+     - `sort_done` is made at the output register, passes b only after b's
+       last word has left it, and travels with `sort_word`. The merge pops
+       b's words as they arrive and moves on once every partition shows a
+       later bin at its FIFO head or a `sort_done` past b.
+     - Model: release and merge. Partition bench: sparse, backpressure. Top
+       bench: bursts.
+   * - 3
+     - The 64-bin ring is reused while a closed bin drains
+     - With a window of 63, or with `frame_ready` held low, a hit for bin
+       b + 64 is written into bin b's rows while they are read. Unread hits
+       are overwritten or leave 1.6 us early. The macro has no conflict
+       handling.
+     - high
+     - The early check is taken against the drain pointer (64 or more bins
+       past it). The window is 1 to 31 bins.
+     - Model: sorter pipeline. Partition bench: backpressure at a window of
+       31, with an assertion that the two SRAM ports never hold one address.
+       Top bench: backpressure.
+   * - 4
+     - The discharge-end field is not a 10-bit Gray code
+     - A hit that arrives at tick 1030 and ends at 1040 has field 536. A
+       10-bit Gray decode reads 1007 and gives TOT 1001 in place of 10. Half
+       of all hits are wrong, and a model written from the same plan shares
+       the error.
+     - high
+     - The field is decoded and inverted when count bit 10 is set, with bit
+       10 taken from the arrival or the next block. Where both blocks fit,
+       the earlier end is taken, and the interface states this alias with
+       worked values.
+     - Partition bench: tot. Top bench: tot. Both cover every TOT from
+       0 to 1023 at each of the 16 block boundaries, against the
+       interface's worked values.
+   * - 5
+     - Arrival times rebuilt from a pointer that misses jumps
+     - After `ts_rst_n` alone at count 5,000, `time_now` jumps 11,384 ticks,
+       but a 7-bit `sort_done` shows only 120 bins of 1 tick, so every
+       later packet is 281.6 us early. The asynchronous reset also changes many Gray
+       bits at once. An idle gap with the merge gated has the same effect.
+     - high
+     - `sort_done` carries the full bin time. `ts_rst_n` is synchronized
+       into `core_clk`, `time_now` is held during the count's reset and
+       continues from the next wrap. The merge pointer runs on the free
+       clock, and bins close after a core reset only once `time_now` is
+       valid.
+     - Top bench: reset_ts and reset_core, each reset alone in
+       mid-traffic, and idle, with long idle gaps. Arrival times of later
+       hits are checked against the model.
+   * - 6
+     - A configuration change in mid-traffic remaps bins
+     - Raising the window from 4 to 40 accepts a hit behind the drain
+       pointer, which then leaves 64 bins late. A change of bin width remaps
+       stored hits. An AXI4-Lite reset that cleared the configuration would
+       do the same and clear column enables in mid-transfer.
+     - medium
+     - A partition takes a new window or bin width only while it holds no
+       hit. The late check also drops hits for bins behind the drain
+       pointer. The core uses `core_clk` copies of the configuration that
+       only `core_rst_n` resets.
+     - Partition bench: config, drop rules. Top bench: config,
+       reset_axi.
+   * - 7
+     - Bins of 4 or 8 ticks overflow at one hit per cycle
+     - A tick is 2.875 cycles, so an 8-tick bin receives 23 hits for 16
+       slots and the sort rate falls to about 80 Mhit/s. At 4 ticks about
+       1.5% of hits are lost.
+     - medium
+     - A bin is 1 or 2 ticks wide.
+     - Partition bench: sort rate, at the 2-tick bin.
+   * - 8
+     - The top's scan chains cannot hold its flops
+     - One chain must hold only `ts_clk` flops, which leaves 1,500 places
+       for an estimated 1,700 to 2,250 `core_clk` flops.
+     - medium
+     - A chain holds at most 500 flops, all of one clock. The first
+       synthesis sets the number of chains and the width of the scan
+       ports.
+     - Scan shift simulation through every chain. Floorplan and scan check
+       in CI.
+   * - 9
+     - The idle power ratio taken on total power
+     - About 22 mW of SRAM power at full load and almost none at idle lets a
+       design whose idle cell power is 25% of its full-load cell power pass
+       a 15% check.
+     - medium
+     - The ratio is taken on standard-cell power alone, at one corner and
+       clock.
+     - Idle-power script on the activity of the top bench's workload and
+       idle runs.
+   * - 10
+     - `time_now` lags the matrix's count
+     - A hit with a short TOT that drains quickly can carry an arrival count
+       ahead of the synchronized `time_now`. It is then taken as one wrap
+       old and dropped as late.
+     - low
+     - A hit less than 64 ticks ahead of `time_now` belongs to the current
+       wrap.
+     - Partition bench: drop rules, with arrival counts a few ticks ahead of
+       `time_now`. Top bench: workload.
+
+Findings of the project's own reviews
+-------------------------------------
+
+Later work that changes the architecture gets the same review, and its
+findings are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 18 32 7 28 22
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * -
+     - None yet
+     -
+     -
+     -
+     -

@@ -1,0 +1,507 @@
+Tarazed-EOC specification
+=========================
+
+Tarazed-EOC is the digital end-of-column periphery of a 128 x 128 hybrid
+pixel readout chip on IHP SG13G2. It lies under the pixel matrix as a strip
+6,400 um wide. It takes hits from the matrix's 64 double columns, sorts them
+by arrival time and sends them to the serializer block as 64-bit frames, at
+up to one hit per 115 MHz cycle (115 Mhit/s). You configure it and read its
+rate counters over AXI4-Lite.
+
+Everything seen at the ports and in the registers, to the bit and the cycle,
+is specified in the Tarazed-EOC interface and is not repeated here.
+
+Data flow
+---------
+
+A hit leaves its double column as a 32-bit word on a valid/token bus. The
+end-of-column unit (EOC) under that column registers the word at its pins,
+decodes the two Gray codes, extends the 14-bit arrival time against the
+22-bit time base `time_now`, computes the time over threshold (TOT) and keeps
+the hit in a buffer of `EOC_DEPTH` entries. A 16-way arbiter in each
+partition passes one hit per cycle to the bin sorter. The sorter checks the
+hit against its closing and drain pointers, then writes it into the SRAM row
+of its time bin or drops it and reports why. When `time_now` has moved a
+programmed window past a bin, the bin is closed, and its hits are read out in
+time order at one per cycle while the top returns credits.
+
+The top counts the time stamp, drives it to the matrix and synchronizes it
+into `core_clk`. It takes the four partitions' sorted streams through
+pipeline stages into receive FIFOs and merges them bin by bin into one
+ordered stream of 48-bit hit packets. The packer fills 64-bit frames with
+these packets, and a 512-frame FIFO holds the frames for the serializer
+block. An AXI4-Lite slave holds the configuration, the status and the rate
+counters.
+
+The readout is data driven. Nothing is triggered, and every hit that a
+sorter accepts reaches the frame output unless a reset intervenes. Each
+partition sorts in one deep shared memory and keeps only a small buffer per
+column, because one deep buffer needs far less storage than many small ones
+for the same loss rate ("A HL-LHC CMS pixel detector ASIC in 65nm
+technology", section "PR optimization for memory/latency units").
+
+Units
+-----
+
+=========  ===================  ==========================  =====  ============================================
+Level      Unit                 Module                      Count  Job
+=========  ===================  ==========================  =====  ============================================
+partition  end-of-column unit   `eoc_unit`                  16     column handshake, Gray decode, time
+                                                                   extension, TOT, hit buffer
+partition  arbiter              `eoc_arbiter`               1      16-way round robin in two registered levels
+                                                                   of 4 x 4, one grant per cycle
+partition  bin sorter           `bin_sorter`                1      drop checks, bin counts, two SRAM banks,
+                                                                   bin closing, read engine, output register
+top        time stamp           `ts_counter`, `ts_sync`     1      14-bit Gray count on `ts_clk`, its
+                                                                   synchronizer and `time_now` on `core_clk`
+top        stream receivers     `stream_rx`                 4      pipeline stages, 16-entry receive FIFO,
+                                                                   credit return
+top        merge                `hit_merge`                 1      4-way merge in bin order, packet build,
+                                                                   time markers
+top        packer               `frame_packer`              1      48-bit packets into 64-bit frames, flush of
+                                                                   a partial frame
+top        frame FIFO           `frame_fifo`                1      512 x 64 on two SRAMs, show-ahead output
+top        registers            `axil_regs`,                1      AXI4-Lite slave, configuration, status,
+                                `rate_counters`                    rate counters
+=========  ===================  ==========================  =====  ============================================
+
+The partition is `eoc_partition` and the top level is `tarazed_eoc`, which
+holds four identical partitions, `u_part0` to `u_part3`. SRAMs, clock gates,
+synchronizers and reset synchronizers are used only through their wrappers:
+`sram_2p_512x32`, `clock_gate`, `sync_2ff` and `reset_sync`.
+
+Formats
+-------
+
+The design passes four words. Their fields are given to the bit in the
+Tarazed-EOC interface, in the sections named below.
+
+===========  ====  ====================================================
+Word         Bits  Defined in (Tarazed-EOC interface)
+===========  ====  ====================================================
+column word  32    Column interface
+sorter word  32    Partition interface
+hit packet   48    Hit packets and frames
+frame        64    Hit packets and frames
+===========  ====  ====================================================
+
+The time base `time_now` counts 25 ns ticks in 22 bits, so it wraps after
+104.9 ms. The sorter word keeps only arrival time [9:0], and the top rebuilds
+the full arrival time from the bin time that travels on `sort_done`. Four
+packets fill three frames. The merge sends a time marker packet each time it
+passes a 1024-tick boundary (every 25.6 us), and the packer
+completes a partial frame with filler after 8 cycles without a packet.
+
+Note that the discharge-end field cannot always tell an end in the arrival's
+1024-tick block from its mirror image in the next block. The design then
+takes the earlier end, as the interface states under "Time over threshold".
+For hits of true TOT T, about T/2048 of them are reported short in this way
+(1.5% at T = 30, 15% at T = 300).
+
+Rates and latency
+-----------------
+
+Each partition writes one hit and reads one hit per cycle. The top delivers
+one packet per cycle, which is 115 Mhit/s, or 114.99 Mhit/s at the 8.696 ns
+period. At 48 bits a packet this is 0.75 frames per cycle, so the frame port
+carries 86.25 Mframe/s (5.52 Gbit/s) at full rate.
+
+A column delivers at most one word every 3 cycles (38.3 Mword/s), because
+its token and its next word each cross the 6.4 mm matrix lines. Sixteen
+columns can therefore offer 5.3 words per cycle to a partition that sorts
+one. The EOC buffers and the column handshake absorb the excess, and a
+column whose EOC is full is held off without loss.
+
+Bin width
+~~~~~~~~~
+
+A tick is 25 / 8.696 = 2.875 cycles. At one hit per cycle an 8-tick bin
+would receive 23 hits for its 16 slots, and a 4-tick bin 11.5 on average,
+which still loses hits in bursts. Bins are therefore 1 or 2 ticks wide
+(`cfg_bin_shift` of 0 or 1), which gives 2.9 or 5.75 hits per bin at full
+rate.
+
+Window and ring
+~~~~~~~~~~~~~~~
+
+The sorter holds a ring of 64 bins. The window is 1 to 31 bins, so at least
+33 bins of the ring are left for a drain that lags behind closing. At 2-tick
+bins this is 66 ticks, or 1.65 us, by which the drain may fall behind before
+new hits are dropped as early. The frame FIFO adds 512 frames in
+front of this, which is 682 packets or 5.9 us at full rate.
+
+A hit that reaches its sorter after its bin has closed is dropped as late.
+Choose the window so that W x 2^k ticks exceed the longest time that a hit
+waits in the matrix and in its EOC.
+
+Latency
+~~~~~~~
+
+A hit stays in its sorter until its bin closes, which is between W x 2^k and
+(W + 1) x 2^k ticks after its arrival for a window of W bins and a bin of
+2^k ticks, plus the lag of `time_now`. At the reset values (W = 4, k = 1)
+this is 8 to 10 ticks, or 200 to 250 ns. The pipelines before and after the sorter add a fixed number of
+cycles, which the top bench measures (see runs/).
+
+The sorter's read latency, from the read address register to the partition
+output, is 3 cycles and must not exceed 4. The SRAM samples the address at
+the first edge, its data is registered at the macro at the second, and the
+bank select feeds the output register at the third.
+
+Credit loop
+~~~~~~~~~~~
+
+Every word that a partition reads needs a credit, and the top returns one
+for each word that the merge pops. At full rate the credits must cover one
+round trip. Counted in cycles, the loop is:
+
+======  ==========================================
+Cycles  Step
+======  ==========================================
+1       read issue (read address register)
+3       SRAM read, `DOUT` register, output register
+2       forward pipeline stages to the top
+1       receive FIFO write
+1       pop by the merge
+1       credit register
+2       credit return stages
+1       credit input register in the partition
+12      total
+======  ==========================================
+
+The receive FIFO holds 16 words and each partition starts with 16 credits,
+which leaves 4 cycles of margin, enough for one more stage each way if the
+floorplan needs it.
+
+Memories
+--------
+
+Every SRAM is `RM_IHPSG13_2P_512x32_c2_bm_bist` (685.49 x 219.77 um), a
+two-port macro in which port A writes and port B reads. The wrapper ties
+`A_DLY` and `B_DLY` high and the BIST inputs off.
+
+============  ===========  ===================================================
+Use           Macros       Organisation
+============  ===========  ===================================================
+bin sorter    2 in each    64 bins of 16 words, 1,024 hits. Bank 0 holds the
+              partition    even bins and bank 1 the odd bins, at address
+                           {bin[5:1], slot[3:0]}.
+frame FIFO    2            512 frames of 64 bits, bits [31:0] in one macro and
+                           bits [63:32] in the other.
+============  ===========  ===================================================
+
+The design holds ten macros, eight in the partitions and two at the top.
+
+The macro has no read-write conflict handling, so the design keeps the two
+ports off one address by rule. The sorter writes only into open bins and
+reads only closed bins, and it starts to read a bin at least 3 cycles after
+the bin closed, when every write into it has completed. The early check
+keeps a new bin out of the ring slot of a closed bin that has not been read.
+The frame FIFO reads an entry no earlier than the cycle after its write.
+
+`RM_IHPSG13_2P_1024x32_c2_bm_bist` is withdrawn from the memory release and
+is never instantiated. The technology set-up script, `scripts/tech_setup.tcl`,
+removes every view of it from the installed PDK before any step runs.
+
+Clocks, resets and modes
+------------------------
+
+==========  ===============================  ==========  ===========  ===========
+Clock       Source                           Period      Setup unc.   Hold unc.
+==========  ===============================  ==========  ===========  ===========
+`core_clk`  port, from the serializer block  8.696 ns    0.26 ns      0.05 ns
+`ts_clk`    port, from a pad                 25.0 ns     0.75 ns      0.05 ns
+`axi_clk`   `core_clk` through a clock gate  17.391 ns   0.52 ns      0.05 ns
+            enabled by `s_axil_aclken`
+==========  ===============================  ==========  ===========  ===========
+
+`core_clk` and `ts_clk` are asynchronous. Only two signals cross from
+`ts_clk` to `core_clk`: the time stamp, as a Gray code, and `ts_rst_n`. Each
+passes through `sync_2ff`. The AXI4-Lite master runs on the chip's clock
+divided by two, and `s_axil_aclken` gives you its phase at the boundary. It
+is high in each `core_clk` cycle that ends on an AXI clock edge, and it
+enables the clock gate that makes `axi_clk`. Paths between `axi_clk` and
+`core_clk` are timed as one clock family.
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through `reset_sync` at the top.
+
+================  ==========  ===================================================
+Reset             Domain      Resets
+================  ==========  ===================================================
+`core_rst_n`      `core_clk`  partitions, receivers, merge, packer, frame FIFO,
+                              configuration and counters
+`ts_rst_n`        `ts_clk`    the Gray count, and `time_now` is held meanwhile
+`s_axil_aresetn`  `axi_clk`   the AXI4-Lite interface only
+================  ==========  ===================================================
+
+The partitions receive the top's released core reset, so all five core-clock
+regions leave reset in the same cycle. What each reset alone does at the
+ports is given in Tarazed-EOC interface, section "Resets". Three rules
+behind it matter for the design:
+
+- A `ts_rst_n` restarts the Gray count, which can change many bits at once.
+  The top therefore synchronizes `ts_rst_n` into `core_clk`, holds
+  `time_now` while the count is in reset, and continues from the next wrap,
+  so `time_now` never runs backward.
+- After `core_rst_n`, the partitions start closing bins only once `time_now`
+  is valid.
+- The configuration that the core uses lives in `core_clk` registers that
+  only `core_rst_n` resets, so an AXI4-Lite reset alone leaves the data path
+  running.
+
+A partition takes a new window or bin width only while it holds no hit, so
+stored hits are never remapped.
+
+The modes are `func` and `shift`. In `shift`, `core_clk` and `ts_clk` run at
+20 MHz (50 ns) and `scan_mode` holds every clock gate open.
+
+Clock gating and power
+----------------------
+
+The detector module idles at full bias between beam periods, and its cooling
+is sized on that state, so the design must draw little power while it has no
+hits. Units without hits are therefore clock gated ("A HL-LHC CMS pixel
+detector ASIC in 65nm technology", sections "Low power digital" and "Power –
+services – equipment safety").
+
+Each partition gates `core_clk` at its root. The enable register sets the
+gate open while any `col_valid` is high or the partition is busy, that is,
+while an EOC, the arbiter, a bin, the read pipeline or the output register
+holds a hit. The gate leaves a small region on the free clock:
+
+- the enable register,
+- the credit input register and the credit counter,
+- the configuration copies,
+- the closing and drain pointers and `sort_done`.
+
+Credits that return to an idle partition are therefore counted, and its
+pointers and `sort_done` follow `time_now`. The top's merge pointer also
+runs on the free clock.
+
+Synthesis infers clock gates for the other enabled registers, and the top
+gates its merge, packer and frame FIFO path in the same way. At least 90% of
+the flops must be behind clock gates.
+
+Idle standard-cell power, with clocks running and no hits, must be at most
+15% of the sustained workload's, both taken at the same corner and clock.
+The ratio is taken on standard-cell power only, because SRAM power would
+distort it. About 22 mW of SRAM power at full load and almost none at idle
+(an estimate) would let a design whose cell power idles at 25% pass a 15%
+check. The idle-power script measures both figures from the top bench's
+workload and idle activity.
+
+Floorplan
+---------
+
+The die is a strip 6,400 um wide along the south side of the matrix. Its
+height follows the first synthesis, and it is first estimated at 1,080 um.
+
+=========  ============================================  =====================
+Region     Place                                         Size (estimate)
+=========  ============================================  =====================
+partition  north edge, x = 10 + 1,600p um, 10 um below   1,580 x 740 um
+p          the die edge, orientation R0
+channels   between partitions                            20 um (limit 30 um)
+top band   south edge, under the partitions              6,400 x 300 um
+=========  ============================================  =====================
+
+Partition p therefore starts at x = 10, 1,610, 3,210 and 4,810 um. Across
+the die, 10 + 4 x 1,580 + 3 x 20 + 10 = 6,400 um. Down the die, 10 um of
+margin, the 740 um partition, a 20 um channel, the 300 um top band and
+10 um of margin add up to the 1,080 um first estimate.
+
+Pins
+~~~~
+
+The north pins of double column n lie in [100n, 100n + 100) um, in column
+order from the west. Each column has 48 of them (32 data, valid, token and
+14 time-stamp drops), so each partition has 768 north pins and the die
+3,072. At a spacing of about 2.1 um they sit on vertical layers with a
+routing pitch of 0.48 um. The frame, AXI4-Lite, clock, reset and test pins
+are on the south edge of the die, and the partition's own south pins (142)
+sit in the gap between its two SRAMs.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+From north to south:
+
+- each EOC in its column's 100 um slice, under its pins,
+- the arbiter's first level under each group of four EOCs, and its second
+  level at the center,
+- the sorter logic across the middle,
+- the two SRAMs along the south edge, mirrored (MX) so that their pins,
+  which lie on one long edge of the macro, face the logic.
+
+The two SRAMs take 2 x 685.49 = 1,371 um of the 1,580 um width. The
+remaining 209 um are mostly left as a gap at the center, through which the
+south pins and the output stage reach the top. The root clock gate and its
+enable register sit beside `core_clk`'s pin at the south center.
+
+Top band
+~~~~~~~~
+
+The frame FIFO's two SRAMs sit side by side at the center of the band,
+orientation R0, with their pins facing the frame, clock and AXI4-Lite pins
+on the south edge. The 300 um band holds their 219.77 um height and about
+80 um north of them for the merge and the packer. The AXI clock gate stands
+beside the `s_axil_aclken` pin.
+
+Each receiver starts under its partition's south gap, at x = 800, 2,400,
+4,000 and 5,600 um. Its pipeline stages sit at fixed places along the band,
+and its receive FIFO beside the merge at x = 3,200 um, so the merge reads the
+FIFO heads and pops them locally. The farthest receiver is 2.4 mm from the
+merge. The time-stamp counter sits beside the `ts_clk` pin.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4 and have their supply pins on Metal4.
+
+=========  ======================  =====================  ============
+Level      Signals                 Power grid             Supply pins
+=========  ======================  =====================  ============
+partition  Metal1 to Metal5        Metal5 and TopMetal1   TopMetal1
+top        Metal1 to TopMetal1     TopMetal2              TopMetal2
+=========  ======================  =====================  ============
+
+Metal5 straps cross each SRAM's Metal4 supply pins. At the top, TopMetal2
+carries power and joins each partition's TopMetal1 supply pins.
+
+Static IR drop must be at most 2% per rail. Because the drops of the two
+levels add, the limit is shared as 1% in a partition and 1% at the top
+(12 mV each at the nominal 1.2 V).
+
+Utilization is standard-cell area plus macro area over core area, measured
+on the placed design before the clock tree.
+
+Timing budgets at the slow corner
+---------------------------------
+
+All budgets are taken at the slow corner (1.08 V, 125 C) with 5% OCV.
+
+=====================  ==============================  ==========================================
+Path                   Arithmetic                      Consequence
+=====================  ==============================  ==========================================
+column input           8.696 - 4.35 - 0.26 = 4.09 ns   `col_data` and `col_valid` are registered
+                                                       in the EOC under their pins, and
+                                                       `col_token` leaves a register there.
+SRAM clock to `DOUT`   6.56 to 6.72 ns, x 1.05 gives   About 1.1 ns is left for wire, so each
+                       up to 7.06 ns. 8.696 - 7.06 -   `DOUT` bit is registered at the macro pin
+                       0.26 - setup (about 0.2 ns)     with no logic before it. The bank select
+                                                       comes after that register.
+root gate enable       4.09 ns after the column input  A registered OR of 16 `col_valid` bits and
+                       budget, for up to 1.6 mm (790   one busy bit. If it misses, `col_valid` is
+                       um across and 740 um down)      registered at the pins first, which opens
+                                                       the gate one cycle later.
+`s_axil_aclken`        8.696 - 6.1 - 0.26 = 2.3 ns     The AXI clock gate stands beside its pin.
+merge wires            up to 2,400 um from a receiver  Two registered stages each way cut the path
+                       to the merge                    into pieces of at most 0.8 mm.
+frame port             8.696 - 3.5 - 0.26 = 4.94 ns    `frame_data` and `frame_valid` leave
+                                                       registers near the south pins.
+time-stamp drops       25.0 - 11 - 0.75 = 13.25 ns     This covers the buffered path from the
+                                                       counter to the farthest drop, about 4.3 mm
+                                                       away. A Gray code changes one bit per
+                                                       tick, so skew between drop bits is
+                                                       harmless.
+AXI4-Lite              17.391 - 6.1 - 0.52 = 10.77 ns  No special placement.
+=====================  ==============================  ==========================================
+
+The SRAM timing comes from the macro's Liberty model. The budgets must hold
+also at the fast corner, and hold uncertainty is 50 ps in every case.
+
+Sizes
+-----
+
+Cell estimates are 16,000 for a partition and 9,000 for the top, 73,000 in
+all with the ten SRAMs. `EOC_DEPTH` is 2. The first synthesis may set it
+within 1 to 3, to bring the partition nearest its estimate. It sets the
+burst tolerance of a column, not the sort rate.
+
+The partition's size follows from its cells and SRAMs at 52% utilization.
+With about 19 um2 per cell (an estimate between simple gates of 7 to 18 um2
+and scan flops of 64 um2):
+
+==============================  =============================================
+Item                            Arithmetic
+==============================  =============================================
+standard cells                  16,000 x 19 = 304,000 um2
+SRAMs                           2 x 685.49 x 219.77 = 301,300 um2
+core area at 52%                (304,000 + 301,300) / 0.52 = 1,164,000 um2
+height at 1,580 um width        1,164,000 / 1,580 = 737, so 740 um
+==============================  =============================================
+
+Each 1 um2 of average cell area moves the height by about 19.5 um, so the
+first synthesis fixes the height. The width stays at 1,580 um, set by the
+16 column slices of 100 um less a 20 um channel.
+
+The top band needs the frame FIFO's two SRAMs (301,300 um2) and about
+171,000 um2 of cells (9,000 x 19, an estimate) in the 6,400 x 300 um band,
+about 25% of it. The top is limited by wire length and pin placement, not by
+area.
+
+Scan
+----
+
+Every chain holds at most 500 flops, all of one clock. In shift mode the
+chains run at 20 MHz, so loading a full chain takes 25 us. `scan_mode` holds
+every clock gate open and makes each reset synchronizer pass its reset pin
+straight through, so that the tester controls the resets.
+
+The interface allots 10 chains to each partition and 8 to the top's own
+logic, 48 in all, with `scan_in[47:0]` and `scan_out[47:0]` at the top.
+
+=========  ================================  ===============  ===========
+Level      Flops (estimate)                  Chains needed    Chains set
+=========  ================================  ===============  ===========
+partition  about 3,500 (EOCs 2,600, arbiter  7, or 9 at       10
+           250, sorter 700)                  `EOC_DEPTH` 3
+top        about 4,500 on `core_clk`, about  9 + 1 + 1 = 11   8
+           100 on `axi_clk`, about 20 on
+           `ts_clk`
+=========  ================================  ===============  ===========
+
+The top's estimate is dominated by the four receive FIFOs, which hold
+4 x 16 x 44 = 2,816 flops when each entry keeps 12 bits of bin time with its
+word. At this estimate the top needs more chains than the 8 now set. The
+first synthesis fixes both counts and the width of `scan_in` and
+`scan_out`. The chains are stitched after placement.
+
+Verification
+------------
+
+The release and merge protocol and the sorter's write and drain pipeline are
+model-checked before their RTL. The models, what they found and what they
+leave out are described in Tarazed-EOC models. The partition bench measures
+the sort rate at the 2-tick bin, the read latency and the capacity. The top
+bench checks every packet against the reference model, and its workload run
+measures the delivered rate and gives the activity for the power figures.
+
+Targets and results
+-------------------
+
+The benches print each figure as `FIGURE name value`. Measured values come
+from the runs (see runs/).
+
+=============================  ===========================  ==================  ========
+Target                         Figure                       Limit               Measured
+=============================  ===========================  ==================  ========
+partition sort rate            `sort_mhits_per_s`           at least 114.9      pending
+                                                            Mhit/s
+sorter read latency            `sorter_latency_cycles`      at most 4 cycles    pending
+sorter capacity                `sorter_capacity_hits`       at least 1,024      pending
+delivered rate                 `mhits_per_s`                at least 114.9      pending
+                                                            Mhit/s
+idle standard-cell power                                    at most 15% of      pending
+                                                            workload
+flops behind clock gates                                    at least 90%        pending
+partition utilization                                       52%                 pending
+static IR drop, each level                                  at most 1%          pending
+setup and hold, both modes,                                 no violation        pending
+slow and fast corners
+cells, partition and top                                    16,000 and 9,000    pending
+                                                            (estimates)
+instances of the withdrawn                                  none                pending
+SRAM
+=============================  ===========================  ==================  ========
