@@ -1,0 +1,379 @@
+// Bin sorter
+
+module bin_sorter (
+  input  logic        clk,
+  input  logic        gated_clk,
+  input  logic        rst_n,
+  input  logic [21:0] time_now,
+  input  logic [4:0]  cfg_window,
+  input  logic        cfg_bin_shift,
+  input  logic        upstream_busy,
+  input  logic        hit_valid,
+  input  logic [43:0] hit_word,
+  input  logic        sort_credit,
+  output logic [1:0]  write_enable,
+  output logic [8:0]  write_address,
+  output logic [31:0] write_data,
+  output logic [1:0]  read_enable,
+  output logic [8:0]  read_address,
+  input  logic [31:0] bank0_read_data,
+  input  logic [31:0] bank1_read_data,
+  output logic        sort_valid,
+  output logic [31:0] sort_word,
+  output logic [21:0] sort_done,
+  output logic        evt_accept,
+  output logic        evt_late,
+  output logic        evt_early,
+  output logic        evt_full,
+  output logic        busy
+);
+
+  // Free-running region
+  logic        credit_in;
+  logic [4:0]  credit_count;
+  logic [4:0]  window_active;
+  logic        shift_active;
+  logic        time_valid;
+  logic [21:0] close_bin;
+  logic [21:0] close_delay1;
+  logic [21:0] close_delay2;
+  logic [21:0] close_read;
+  logic [21:0] drain_bin;
+
+  // Gated region
+  logic [63:0][4:0] bin_count;
+  logic [10:0]      held_count;
+  logic [3:0]       slot;
+  logic             w1_valid;
+  logic             w1_late;
+  logic             w1_early;
+  logic [5:0]       w1_ring;
+  logic [31:0]      w1_word;
+  logic [21:0]      read_bin;
+  logic             r1_valid;
+  logic             r1_bank;
+  logic [21:0]      r1_bin;
+  logic             r2_valid;
+  logic             r2_bank;
+  logic [21:0]      r2_bin;
+  logic [31:0]      bank0_data;
+  logic [31:0]      bank1_data;
+
+  logic        config_load;
+  logic        shift_change;
+  logic [21:0] bin_mask;
+  logic [5:0]  window_ticks;
+  logic [21:0] close_next;
+  logic        time_start;
+
+  logic [21:0] hit_arrival;
+  logic [21:0] hit_bin;
+  logic [21:0] hit_from_close;
+  logic [21:0] hit_from_drain;
+  logic        hit_late;
+  logic        hit_early;
+
+  logic [4:0]  write_count;
+  logic        accept;
+
+  logic [5:0]  drain_ring;
+  logic [4:0]  drain_count;
+  logic [21:0] drain_from_close;
+  logic        drain_closed;
+  logic [21:0] drain_step;
+  logic        store_empty;
+  logic        credit_ready;
+  logic        jump;
+  logic        skip;
+  logic        issue;
+  logic        last_slot;
+  logic [21:0] drain_moved;
+  logic [21:0] drain_base;
+  logic [21:0] drain_next;
+  logic [21:0] done_next;
+
+  // Configuration copies
+  assign config_load = !upstream_busy && !busy;
+  assign shift_change = config_load && (cfg_bin_shift != shift_active);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_active <= 5'd4;
+      shift_active <= 1'b1;
+    end else if (config_load) begin
+      window_active <= (cfg_window == 5'd0) ? 5'd1 : cfg_window;
+      shift_active <= cfg_bin_shift;
+    end
+  end
+
+  // Closing pointer
+  assign bin_mask = shift_active ? 22'h3FFFFE : 22'h3FFFFF;
+  assign window_ticks = shift_active ? {window_active, 1'b0} : {1'b0, window_active};
+  assign close_next = (time_now & bin_mask) - {16'd0, window_ticks};
+  assign time_start = !time_valid && (time_now != 22'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_valid <= 1'b0;
+      close_bin <= '0;
+      close_delay1 <= '0;
+      close_delay2 <= '0;
+      close_read <= '0;
+    end else begin
+      time_valid <= time_valid || time_start;
+      close_bin <= close_next;
+      close_delay1 <= close_bin;
+      close_delay2 <= close_delay1;
+      close_read <= close_delay2;
+    end
+  end
+
+  // W1 checks
+  assign hit_arrival = hit_word[31:10];
+  assign hit_bin = hit_arrival & bin_mask;
+  assign hit_from_close = hit_bin - close_bin;
+  assign hit_from_drain = hit_bin - drain_bin;
+  // Hits before the first valid time_now are dropped as late, because C and D are not set yet
+  assign hit_late = !time_valid || hit_from_close[21] || hit_from_drain[21];
+  assign hit_early = shift_active ? |hit_from_drain[20:7] : |hit_from_drain[20:6];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w1_valid <= 1'b0;
+    end else begin
+      w1_valid <= hit_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w1_late <= 1'b0;
+      w1_early <= 1'b0;
+      w1_ring <= '0;
+      w1_word <= '0;
+    end else if (hit_valid) begin
+      w1_late <= hit_late;
+      w1_early <= !hit_late && hit_early;
+      w1_ring <= shift_active ? hit_arrival[6:1] : hit_arrival[5:0];
+      w1_word <= {hit_word[43:32], hit_word[19:0]};
+    end
+  end
+
+  // W2 count check
+  assign write_count = bin_count[w1_ring];
+  assign accept = w1_valid && !w1_late && !w1_early && !write_count[4];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_accept <= 1'b0;
+      evt_late <= 1'b0;
+      evt_early <= 1'b0;
+      evt_full <= 1'b0;
+      write_enable <= '0;
+    end else begin
+      evt_accept <= accept;
+      evt_late <= w1_valid && w1_late;
+      evt_early <= w1_valid && w1_early;
+      evt_full <= w1_valid && !w1_late && !w1_early && write_count[4];
+      write_enable[0] <= accept && !w1_ring[0];
+      write_enable[1] <= accept && w1_ring[0];
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address <= '0;
+      write_data <= '0;
+    end else if (accept) begin
+      write_address <= {w1_ring[5:1], write_count[3:0]};
+      write_data <= w1_word;
+    end
+  end
+
+  // Read engine decision
+  assign drain_ring = shift_active ? drain_bin[6:1] : drain_bin[5:0];
+  assign drain_count = bin_count[drain_ring];
+  assign drain_from_close = drain_bin - close_read;
+  assign drain_closed = time_valid && drain_from_close[21];
+  assign drain_step = drain_bin + (shift_active ? 22'd2 : 22'd1);
+  assign store_empty = (held_count == 11'd0) && !w1_valid && (write_enable == 2'b00);
+  assign credit_ready = (credit_count != 5'd0) || credit_in;
+
+  assign jump = drain_closed && store_empty;
+  assign skip = drain_closed && !store_empty && (drain_count == 5'd0);
+  assign issue = drain_closed && !store_empty && ({1'b0, slot} < drain_count) && credit_ready;
+  assign last_slot = issue && ({1'b0, slot} + 5'd1 == drain_count);
+
+  // Clear the low bit of a jump target, because close_read lags a change of k by four cycles
+  always_comb begin
+    if (jump) begin
+      drain_moved = close_read & bin_mask;
+    end else if (skip || last_slot) begin
+      drain_moved = drain_step;
+    end else begin
+      drain_moved = drain_bin;
+    end
+  end
+
+  // Start at C once time is valid, and round up to a whole bin when k grows
+  assign drain_base = !time_valid ? (time_start ? close_next : 22'd0) : drain_moved;
+  assign drain_next = (shift_change && cfg_bin_shift && drain_base[0]) ? drain_base + 22'd1 : drain_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_bin <= '0;
+    end else begin
+      drain_bin <= drain_next;
+    end
+  end
+
+  // Credits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      credit_count <= 5'd16;
+    end else begin
+      credit_in <= sort_credit;
+      credit_count <= credit_count + {4'd0, credit_in} - {4'd0, issue};
+    end
+  end
+
+  // Slot and held words
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else if (issue) begin
+      slot <= last_slot ? 4'd0 : slot + 4'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_count <= '0;
+    end else if (accept != issue) begin
+      held_count <= accept ? held_count + 11'd1 : held_count - 11'd1;
+    end
+  end
+
+  // Count table
+  for (genvar i = 0; i < 64; i++) begin : g_count
+    logic clear;
+    logic bump;
+
+    assign clear = last_slot && (drain_ring == 6'(i));
+    assign bump = accept && (w1_ring == 6'(i));
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bin_count[i] <= '0;
+      end else if (clear || bump) begin
+        bin_count[i] <= clear ? 5'd0 : write_count + 5'd1;
+      end
+    end
+  end
+
+  // Read address register
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= '0;
+    end else begin
+      read_enable[0] <= issue && !drain_ring[0];
+      read_enable[1] <= issue && drain_ring[0];
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= '0;
+      read_bin <= '0;
+    end else if (issue) begin
+      read_address <= {drain_ring[5:1], slot};
+      read_bin <= drain_bin;
+    end
+  end
+
+  // Follow the macro access
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r1_valid <= 1'b0;
+      r2_valid <= 1'b0;
+      sort_valid <= 1'b0;
+    end else begin
+      r1_valid <= |read_enable;
+      r2_valid <= r1_valid;
+      sort_valid <= r2_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r1_bank <= 1'b0;
+      r1_bin <= '0;
+    end else if (|read_enable) begin
+      r1_bank <= read_enable[1];
+      r1_bin <= read_bin;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r2_bank <= 1'b0;
+      r2_bin <= '0;
+    end else if (r1_valid) begin
+      r2_bank <= r1_bank;
+      r2_bin <= r1_bin;
+    end
+  end
+
+  // Register read data at the macros
+  always_ff @(posedge gated_clk) begin
+    if (r1_valid && !r1_bank) begin
+      bank0_data <= bank0_read_data;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (r1_valid && r1_bank) begin
+      bank1_data <= bank1_read_data;
+    end
+  end
+
+  // Output register
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sort_word <= '0;
+    end else if (r2_valid) begin
+      sort_word <= r2_bank ? bank1_data : bank0_data;
+    end
+  end
+
+  // Oldest bin still to leave the output register
+  always_comb begin
+    if (r2_valid) begin
+      done_next = r2_bin;
+    end else if (r1_valid) begin
+      done_next = r1_bin;
+    end else if (read_enable != 2'b00) begin
+      done_next = read_bin;
+    end else if (issue) begin
+      done_next = drain_bin;
+    end else begin
+      done_next = drain_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sort_done <= '0;
+    end else begin
+      sort_done <= done_next;
+    end
+  end
+
+  assign busy = w1_valid || (write_enable != 2'b00) || (held_count != 11'd0) || (read_enable != 2'b00) || r1_valid || r2_valid || sort_valid;
+
+  // Keep the two ports of a bank apart
+  bank0_ports_apart : assert property (@(posedge gated_clk) disable iff (!rst_n) !(write_enable[0] && read_enable[0] && write_address == read_address));
+  bank1_ports_apart : assert property (@(posedge gated_clk) disable iff (!rst_n) !(write_enable[1] && read_enable[1] && write_address == read_address));
+
+endmodule
