@@ -380,9 +380,10 @@ The arrival time of a hit packet is the bin time that the merge takes from
 A time marker has kind 10, arrival time = a multiple of 1024 ticks, and zeros
 elsewhere. It is sent once the merge has passed every hit before that time
 and before any hit at or after it. When the merge passes several boundaries
-at once, for example after a time-stamp reset, one marker is sent, for the
-latest boundary passed. The merge never steps through empty bins: it moves
-straight to the oldest time that any partition can still send. The first marker after a core reset is the first boundary passed
+at once, for example after a time-stamp reset, one marker is sent for each
+of them, in order, one a cycle, ahead of any later hit. The merge never
+steps through empty bins: it moves straight to the oldest time that any
+partition can still send. The first marker after a core reset is the first boundary passed
 after `time_now` became valid.
 
 Packets are packed back to back into 64-bit frames, most significant bit

@@ -3,7 +3,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  input  logic test_mode,
   output logic rst_n_out
 );
 
@@ -21,7 +20,7 @@ module reset_sync (
     end
   end
 
-  // In test mode the reset pin drives the logic directly, so the tester controls it
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Kept out of the scan chains, so the tester holds the pin high in shift
+  assign rst_n_out = stage2;
 
 endmodule

@@ -1,0 +1,163 @@
+// Sorted stream receiver
+
+module stream_rx #(
+  parameter int STAGES = 2,
+  parameter int DEPTH = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        sort_valid,
+  input  logic [31:0] sort_word,
+  input  logic [21:0] sort_done,
+  output logic        sort_credit,
+  output logic        head_valid,
+  output logic [31:0] head_word,
+  output logic [11:0] head_high,
+  output logic [21:0] done_latest,
+  input  logic        pop,
+  output logic        busy
+);
+
+  localparam int SLOTS = DEPTH - 1;
+  localparam int PTR_WIDTH = $clog2(SLOTS);
+  localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
+
+  logic [STAGES-1:0]        stage_valid;
+  logic [STAGES-1:0][31:0]  stage_word;
+  logic [STAGES-1:0][21:0]  stage_done;
+  logic [STAGES-1:0]        credit;
+
+  logic                     in_valid;
+  logic [43:0]              in_entry;
+  logic [SLOTS-1:0][43:0]   slot;
+  logic [PTR_WIDTH-1:0]     write_ptr;
+  logic [PTR_WIDTH-1:0]     read_ptr;
+  logic [COUNT_WIDTH-1:0]   count;
+  logic [43:0]              head;
+  logic [43:0]              slot_head;
+  logic                     count_empty;
+  logic                     head_from_slot;
+  logic                     head_from_input;
+  logic                     slot_write;
+
+  // Forward pipeline stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid[0] <= sort_valid;
+      for (int i = 1; i < STAGES; i++) begin
+        stage_valid[i] <= stage_valid[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sort_valid) begin
+      stage_word[0] <= sort_word;
+    end
+    for (int i = 1; i < STAGES; i++) begin
+      if (stage_valid[i-1]) begin
+        stage_word[i] <= stage_word[i-1];
+      end
+    end
+  end
+
+  // Carry the promise with the words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_done <= '0;
+      done_latest <= '0;
+    end else begin
+      stage_done[0] <= sort_done;
+      for (int i = 1; i < STAGES; i++) begin
+        stage_done[i] <= stage_done[i-1];
+      end
+      done_latest <= stage_done[STAGES-1];
+    end
+  end
+
+  // Route the arriving word
+  assign in_valid = stage_valid[STAGES-1];
+  assign in_entry = {stage_done[STAGES-1][21:10], stage_word[STAGES-1]};
+  assign count_empty = count == '0;
+  assign head_from_slot = pop && !count_empty;
+  assign head_from_input = in_valid && count_empty && (!head_valid || pop);
+  assign slot_write = in_valid && !head_from_input;
+
+  // Write every arriving word
+  // A word that goes straight to the head is also written, into a free slot, so
+  // the slot enable does not wait for the late pop. Only a word that stays moves the pointer.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      slot[write_ptr] <= in_entry;
+    end
+  end
+
+  always_comb begin
+    slot_head = slot[0];
+    for (int i = 1; i < SLOTS; i++) begin
+      if (read_ptr == PTR_WIDTH'(i)) begin
+        slot_head = slot[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (slot_write) begin
+        write_ptr <= (write_ptr == PTR_WIDTH'(SLOTS - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (head_from_slot) begin
+        read_ptr <= (read_ptr == PTR_WIDTH'(SLOTS - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      if (slot_write != head_from_slot) begin
+        count <= slot_write ? count + 1'b1 : count - 1'b1;
+      end
+    end
+  end
+
+  // Load the show-ahead head
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (pop || !head_valid) begin
+      head_valid <= head_from_slot || in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_slot) begin
+      head <= slot_head;
+    end else if (head_from_input) begin
+      head <= in_entry;
+    end
+  end
+
+  assign head_word = head[31:0];
+  assign head_high = head[43:32];
+
+  // Return a credit for each pop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit <= '0;
+    end else begin
+      credit[0] <= pop;
+      for (int i = 1; i < STAGES; i++) begin
+        credit[i] <= credit[i-1];
+      end
+    end
+  end
+
+  assign sort_credit = credit[STAGES-1];
+  assign busy = (|stage_valid) || head_valid;
+
+  // Credits bound the fill
+  assert property (@(posedge clk) disable iff (!rst_n) !(slot_write && !head_from_slot && count == COUNT_WIDTH'(SLOTS)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+
+endmodule
