@@ -316,12 +316,13 @@ Port                    Dir   Width      Clock       Notes
 `s_axil_*`              both             `axi_clk`   AXI4-Lite slave
 `scan_en`               in    1          shift
 `scan_mode`             in    1          static
-`scan_in`               in    48         shift
-`scan_out`              out   48         shift
+`scan_in`               in    52         shift
+`scan_out`              out   52         shift
 ======================  ====  =========  ==========  ==========================
 
-Scan chains 0 to 7 belong to the top's own logic, and chains 8 + 10p to
-17 + 10p to partition p.
+Scan chains 0 to 11 belong to the top's own logic (chain 0 holds the
+`ts_clk` flops, chain 1 the `axi_clk` flops and chains 2 to 11 the
+`core_clk` flops), and chains 12 + 10p to 21 + 10p to partition p.
 
 Resets
 ~~~~~~

@@ -37,8 +37,8 @@ module tarazed_eoc (
 
   input  logic          scan_en,
   input  logic          scan_mode,
-  input  logic [47:0]   scan_in,
-  output logic [47:0]   scan_out
+  input  logic [51:0]   scan_in,
+  output logic [51:0]   scan_out
 );
 
   localparam int STAGES = 2;
@@ -160,8 +160,8 @@ module tarazed_eoc (
     .evt_full       (evt_full[0]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[17:8]),
-    .scan_out       (scan_out[17:8])
+    .scan_in        (scan_in[21:12]),
+    .scan_out       (scan_out[21:12])
   );
 
   eoc_partition u_part1 (
@@ -186,8 +186,8 @@ module tarazed_eoc (
     .evt_full       (evt_full[1]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[27:18]),
-    .scan_out       (scan_out[27:18])
+    .scan_in        (scan_in[31:22]),
+    .scan_out       (scan_out[31:22])
   );
 
   eoc_partition u_part2 (
@@ -212,8 +212,8 @@ module tarazed_eoc (
     .evt_full       (evt_full[2]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[37:28]),
-    .scan_out       (scan_out[37:28])
+    .scan_in        (scan_in[41:32]),
+    .scan_out       (scan_out[41:32])
   );
 
   eoc_partition u_part3 (
@@ -238,8 +238,8 @@ module tarazed_eoc (
     .evt_full       (evt_full[3]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[47:38]),
-    .scan_out       (scan_out[47:38])
+    .scan_in        (scan_in[51:42]),
+    .scan_out       (scan_out[51:42])
   );
 
   // Stream receivers
@@ -438,7 +438,7 @@ module tarazed_eoc (
   );
 
   // Own scan chains are stitched after placement
-  assign scan_out[7:0] = '0;
-  assign scan_unused = ^scan_in[7:0];
+  assign scan_out[11:0] = '0;
+  assign scan_unused = ^scan_in[11:0];
 
 endmodule
