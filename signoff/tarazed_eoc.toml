@@ -38,3 +38,22 @@ scheme = "reset"
 from = ["core_rst_n", "ts_rst_n", "s_axil_aresetn"]
 modes = ["func"]
 reason = "each domain's reset is asserted asynchronously at its pin and released by a reset synchronizer"
+
+# Scan shift budgets at the tester's pins
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Time stamp into the core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ts_counter.ts_gray"]
+reason = "Gray count, one bit changes a tick"
