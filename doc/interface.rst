@@ -151,7 +151,7 @@ boundaries of the 14-bit count to these rules.
 Hit buffer
 ~~~~~~~~~~
 
-Each EOC holds `EOC_DEPTH` decoded hits (1 to 3; 2 in this design). The EOC
+Each EOC holds `EOC_DEPTH` decoded hits (1 to 3; 3 in this design, chosen at the first synthesis). The EOC
 accepts a word only when a buffer entry is free after the word in decode, so
 it never drops a hit. A full buffer holds the column off.
 

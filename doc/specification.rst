@@ -415,9 +415,11 @@ Sizes
 -----
 
 Cell estimates are 16,000 for a partition and 9,000 for the top, 73,000 in
-all with the ten SRAMs. `EOC_DEPTH` is 2. The first synthesis may set it
-within 1 to 3, to bring the partition nearest its estimate. It sets the
-burst tolerance of a column, not the sort rate.
+all with the ten SRAMs. `EOC_DEPTH` was planned at 2, and the first
+synthesis sets it within 1 to 3 to bring the partition nearest its
+estimate. At depths 1, 2 and 3 a partition synthesized to 10,120, 12,641 and
+14,069 cells, so `EOC_DEPTH` is 3. It sets the burst tolerance of a column,
+not the sort rate.
 
 The partition's size follows from its cells and SRAMs at 52% utilization.
 With about 19 um2 per cell (an estimate between simple gates of 7 to 18 um2

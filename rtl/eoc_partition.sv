@@ -1,7 +1,7 @@
 // Sorter partition of 16 double columns
 
 module eoc_partition #(
-  parameter int EOC_DEPTH = 2
+  parameter int EOC_DEPTH = 3
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
