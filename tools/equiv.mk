@@ -1,0 +1,28 @@
+# Equivalence of the partition netlist with its RTL
+
+EQUIV_DIR := build/equiv/eoc_partition
+
+.PHONY: equiv
+
+equiv: $(EQUIV_DIR)/passed
+
+# Prove the synthesized partition against a reference written from the RTL.
+# eqcheck refuses inputs in its working folder and paths through a link, so it
+# runs in the real folder with its inputs in in/.
+$(EQUIV_DIR)/passed: build/eoc_partition/synth/eoc_partition.v tools/equiv_job.tcl
+	@mkdir -p $(EQUIV_DIR)/in
+	@echo "equiv: reference from the RTL"
+	@gatesyn ref --top eoc_partition $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@echo "equiv: netlist without scan outputs"
+	@sed -E -e 's/,[[:space:]]*scan_out\)/)/' -e 's/^([[:space:]]*)output (\[[0-9:]+\] )?scan_out;/\1wire \2scan_out;/' \
+	  build/eoc_partition/synth/eoc_partition.v > $(EQUIV_DIR)/in/net.v
+	@rm -rf $(EQUIV_DIR)/in/hints
+	@cp -r build/eoc_partition/synth/hints $(EQUIV_DIR)/in/hints
+	@tclsh tools/equiv_job.tcl eoc_partition core_clk $(SYNTH_LIBS) > $(EQUIV_DIR)/job.yaml
+	@echo "equiv: eqcheck, log in $(EQUIV_DIR)/eqcheck.txt"
+	@rm -f $@
+	@cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.txt 2>&1 || { tail -5 eqcheck.txt; exit 1; }
+	@grep -o 'Verdict: [A-Z]*[^:]*' $(EQUIV_DIR)/eqcheck.txt | sed 's/^/equiv: /'
+	@touch $@
