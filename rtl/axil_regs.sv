@@ -5,6 +5,8 @@ module axil_regs (
   input  logic               axi_rst_n,
   input  logic               core_clk,
   input  logic               core_rst_n,
+  input  logic               core_active,
+  input  logic               scan_mode,
 
   input  logic [11:0]        s_axil_awaddr,
   input  logic               s_axil_awvalid,
@@ -53,6 +55,8 @@ module axil_regs (
   logic        write_toggle;
   logic        write_seen;
   logic        write_apply;
+  logic        config_open;
+  logic        config_clk;
   logic [9:0]  write_index;
   logic [31:0] write_data;
   logic [3:0]  write_strb;
@@ -100,8 +104,8 @@ module axil_regs (
   end
 
   // Refuse transfers while the registers behind the port are in reset
-  assign s_axil_awready = write_ready && core_rst_n;
-  assign s_axil_wready = write_ready && core_rst_n;
+  assign s_axil_awready = write_ready && core_active;
+  assign s_axil_wready = write_ready && core_active;
 
   // Apply each write once on the core clock
   always_ff @(posedge core_clk or negedge axi_rst_n) begin
@@ -115,7 +119,19 @@ module axil_regs (
   assign write_apply = write_toggle != write_seen;
 
   // Configuration
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The gate is placed in the RTL, because synthesis infers none for an enable that
+  // starts on the AXI clock. It stays open in reset, so that a simulator that starts
+  // with the reset already low still loads the reset values, which are not all zero.
+  assign config_open = write_apply || !core_rst_n;
+
+  clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (config_open),
+    .test_enable (scan_mode),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_window <= 5'd4;
       cfg_bin_shift <= 1'b1;
@@ -218,7 +234,7 @@ module axil_regs (
     end
   end
 
-  assign s_axil_arready = read_ready && core_rst_n;
+  assign s_axil_arready = read_ready && core_active;
 
   // Byte lanes of the address are ignored
   assign address_unused = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0]};

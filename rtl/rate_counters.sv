@@ -5,6 +5,7 @@ module rate_counters #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
   input  logic [3:0]         evt_accept,
   input  logic [3:0]         evt_late,
   input  logic [3:0]         evt_early,
@@ -34,18 +35,39 @@ module rate_counters #(
   assign event_bits = {frame_event, marker_event, packet_event, stage[STAGES-1]};
 
   // Count, and restart from the event of the clearing cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else begin
-      for (int i = 0; i < 19; i++) begin
-        if (clear[i]) begin
-          count[i] <= {31'd0, event_bits[i]};
-        end else if (event_bits[i]) begin
-          count[i] <= count[i] + 32'd1;
-        end
+  // Each counter has its own gate in the RTL, because synthesis infers none for an
+  // enable that starts on the AXI clock, as the clear does. The high half carries
+  // from the registered low_full flag instead of the low carry chain. The flag loads
+  // with the low half, so a read still returns the exact count.
+  for (genvar i = 0; i < 19; i++) begin : g_counter
+    logic        load;
+    logic        counter_clk;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;
+
+    assign load = clear[i] || event_bits[i];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_mode),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low <= '0;
+        high <= '0;
+        low_full <= 1'b0;
+      end else begin
+        low <= clear[i] ? {15'd0, event_bits[i]} : low + 16'd1;
+        high <= clear[i] ? 16'd0 : high + {15'd0, low_full};
+        low_full <= !clear[i] && (low == 16'hFFFE);
       end
     end
+
+    assign count[i] = {high, low};
   end
 
 endmodule

@@ -64,16 +64,23 @@ module stream_rx #(
   end
 
   // Carry the promise with the words
+  // Each stage loads only when its input differs, so that it can take a clock gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_done <= '0;
       done_latest <= '0;
     end else begin
-      stage_done[0] <= sort_done;
-      for (int i = 1; i < STAGES; i++) begin
-        stage_done[i] <= stage_done[i-1];
+      if (stage_done[0] != sort_done) begin
+        stage_done[0] <= sort_done;
       end
-      done_latest <= stage_done[STAGES-1];
+      for (int i = 1; i < STAGES; i++) begin
+        if (stage_done[i] != stage_done[i-1]) begin
+          stage_done[i] <= stage_done[i-1];
+        end
+      end
+      if (done_latest != stage_done[STAGES-1]) begin
+        done_latest <= stage_done[STAGES-1];
+      end
     end
   end
 

@@ -45,6 +45,7 @@ module tarazed_eoc (
   localparam int DEPTH = 16;
 
   logic              core_reset_n;
+  logic              core_active;
   logic              ts_reset_n;
   logic              axi_reset_n;
   logic              axi_clk;
@@ -98,6 +99,17 @@ module tarazed_eoc (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .rst_n_out (core_reset_n)
+  );
+
+  // Copy the core reset for the AXI ready gates
+  // The synchronized core reset has over a thousand loads and arrives too late for the
+  // AXI output budget, so this copy drives only the three ready gates. A pin release
+  // close to an edge can part the two by one cycle. That is harmless, because a write
+  // accepted then is applied one cycle later and a read returns the reset values.
+  reset_sync u_ready_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (core_active)
   );
 
   reset_sync u_ts_reset (
@@ -394,6 +406,7 @@ module tarazed_eoc (
   ) u_counters (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_mode    (scan_mode),
     .evt_accept   (evt_accept),
     .evt_late     (evt_late),
     .evt_early    (evt_early),
@@ -410,6 +423,8 @@ module tarazed_eoc (
     .axi_rst_n      (axi_reset_n),
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
+    .core_active    (core_active),
+    .scan_mode      (scan_mode),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
