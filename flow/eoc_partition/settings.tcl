@@ -39,6 +39,7 @@ proc load_stage {stage {corner slow}} {
 proc save_stage {stage} {
   write_db $::pnr_dir/$stage.odb
   write_def $::pnr_dir/$stage.def
+  write_verilog $::pnr_dir/$stage.v
   puts "$stage: saved in $::pnr_dir"
 }
 
