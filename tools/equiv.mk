@@ -1,23 +1,29 @@
 # Equivalence of the partition netlist with its RTL
 
 EQUIV_DIR := build/equiv/eoc_partition
+# The last netlist of the partition's flow: placed, with scan chains stitched
+EQUIV_NETLIST := build/eoc_partition/pnr/5_place.v
 
-.PHONY: equiv
+.PHONY: equiv equiv-eoc_partition
+
+equiv-eoc_partition: equiv
+
+$(EQUIV_NETLIST): build/eoc_partition/pnr/5_place.def
 
 equiv: $(EQUIV_DIR)/passed
 
 # Prove the synthesized partition against a reference written from the RTL.
 # eqcheck refuses inputs in its working folder and paths through a link, so it
 # runs in the real folder with its inputs in in/.
-$(EQUIV_DIR)/passed: build/eoc_partition/synth/eoc_partition.v tools/equiv_job.tcl
+$(EQUIV_DIR)/passed: $(EQUIV_NETLIST) tools/equiv_job.tcl
 	@mkdir -p $(EQUIV_DIR)/in
 	@echo "equiv: reference from the RTL"
 	@gatesyn ref --top eoc_partition $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@echo "equiv: netlist without scan outputs"
-	@sed -E -e 's/,[[:space:]]*scan_out\)/)/' -e 's/^([[:space:]]*)output (\[[0-9:]+\] )?scan_out;/\1wire \2scan_out;/' \
-	  build/eoc_partition/synth/eoc_partition.v > $(EQUIV_DIR)/in/net.v
+	@sed -E -e '/^[[:space:]]*scan_out,[[:space:]]*$$/d' -e 's/,[[:space:]]*scan_out\)/)/' -e 's/^([[:space:]]*)output (\[[0-9:]+\] )?scan_out;/\1wire \2scan_out;/' \
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	@rm -rf $(EQUIV_DIR)/in/hints
 	@cp -r build/eoc_partition/synth/hints $(EQUIV_DIR)/in/hints
 	@tclsh tools/equiv_job.tcl eoc_partition core_clk $(SYNTH_LIBS) > $(EQUIV_DIR)/job.yaml

@@ -17,7 +17,7 @@ PARTITION_ENV := NUM_CORES=4 PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 
 .PHONY: pnr-$(PARTITION) views-$(PARTITION) picture-$(PARTITION) check-floorplan-$(PARTITION) early-$(PARTITION)
 
-pnr-$(PARTITION): $(PARTITION_PNR)/5_place.def
+pnr-$(PARTITION): $(PARTITION_PNR)/5_place.def $(PARTITION_PNR)/6_check.passed
 
 # Run one stage on the previous stage's database
 $(PARTITION_PNR)/1_floorplan.def: $(PARTITION_NETLIST) $(PARTITION_SDC)
@@ -31,6 +31,14 @@ $(addprefix $(PARTITION_PNR)/,$(addsuffix .def,$(PARTITION_STAGES))): $(PARTITIO
 	@$(PARTITION_ENV) laypnr -exit $< > $(PARTITION_PNR)/logs/$*.log 2>&1 || { tail -20 $(PARTITION_PNR)/logs/$*.log; exit 1; }
 	@grep -E '^(floorplan|scan|macros|pins|regions|Design area|worst slack|tns)' $(PARTITION_PNR)/logs/$*.log \
 	  | grep -vE 'holds [0-9]+ (flops|cells)' | sed 's/^/pnr: /' || true
+
+# Fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a loose supply pin
+$(PARTITION_PNR)/6_check.passed: $(PARTITION_PNR)/5_place.def $(PARTITION_FLOW)/6_check.tcl flow/common/flow_checks.tcl $(PARTITION_SDC)
+	@echo "pnr: 6_check, log in $(PARTITION_PNR)/logs/6_check.log"
+	@rm -f $@
+	@$(PARTITION_ENV) laypnr -exit $(PARTITION_FLOW)/6_check.tcl > $(PARTITION_PNR)/logs/6_check.log 2>&1; \
+	  status=$$?; grep '^flow-check:' $(PARTITION_PNR)/logs/6_check.log | sed 's/^/pnr: /'; exit $$status
+	@touch $@
 
 # Write the abstract and one timing view a corner, each corner in a session of its own
 views-$(PARTITION): $(addprefix $(PARTITION_VIEWS)/$(PARTITION)_,$(addsuffix .lib,$(PARTITION_CORNERS)))
