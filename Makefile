@@ -46,3 +46,8 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Early sign-off items of the top on its synthesized netlist, until it is placed in CI
+.PHONY: early-tarazed_eoc-synth
+early-tarazed_eoc-synth: build/tarazed_eoc/synth/tarazed_eoc.v
+	signoff run signoff/tarazed_eoc.toml --early $< --out build/early_tarazed_eoc_synth
