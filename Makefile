@@ -9,6 +9,7 @@ BUILD := build
 # Tool-specific rules: synthesis, layout, equivalence
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/pnr_top.mk
 -include tools/equiv.mk
 
 .PHONY: all tech model bench bench-partition bench-top signoff-bench early check-withdrawn ci clean

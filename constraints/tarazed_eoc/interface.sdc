@@ -58,11 +58,27 @@ set_input_delay {*}$core_outside -max 6.1 [get_ports s_axil_aclken]
 set_input_delay {*}$core_outside -min 0.0 [get_ports s_axil_aclken]
 
 # Scan ports, 20 ns each way at the tester
+# Chain 0 holds the ts_clk flops and chain 1 the axi_clk flops, so their
+# ports are timed on those clocks and every other chain on core_clk.
 set scan_budget 20.0
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_bits {}
+for {set bit 2} {$bit < 52} {incr bit} {
+  lappend core_scan_bits $bit
+}
+set core_scan_inputs [get_ports [lmap bit $core_scan_bits {string cat "scan_in\[" $bit "\]"}]]
+set core_scan_outputs [get_ports [lmap bit $core_scan_bits {string cat "scan_out\[" $bit "\]"}]]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$ts_outside -max $scan_budget [get_ports {scan_in[0]}]
+set_input_delay {*}$ts_outside -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$ts_outside -max $scan_budget [get_ports {scan_out[0]}]
+set_output_delay {*}$ts_outside -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$axi_outside -max $scan_budget [get_ports {scan_in[1]}]
+set_input_delay {*}$axi_outside -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay {*}$axi_outside -max $scan_budget [get_ports {scan_out[1]}]
+set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[1]}]
 
 # Time stamp crossing into core_clk
 # Bound the Gray count to one core_clk period, so that the synchronizer sees

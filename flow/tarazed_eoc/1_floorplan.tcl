@@ -11,7 +11,7 @@ link_design $design
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Take out the buffers of synthesis, which had no places to go by
+# Remove the buffers of synthesis, which was blind to places
 remove_buffers
 
 # Size the die from the partition's height

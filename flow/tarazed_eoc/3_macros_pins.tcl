@@ -24,8 +24,8 @@ proc instances_of {master_name} {
 }
 
 # Place the partitions along the north edge
-# They reach 0.3 um past the core, whose edges follow the site grid, so they
-# are placed in the database rather than by the macro placer.
+# They reach about 1 um past the core, whose edges follow the site and row grid,
+# so they are placed in the database rather than by the macro placer.
 # Partition p serves double columns 16p to 16p + 15, so its copies go west to
 # east in the order of their names, 1,600 um apart.
 set partitions [instances_of eoc_partition]
@@ -36,7 +36,7 @@ foreach partition $partitions {
   place_block $partition [expr {$margin + 1600 * $index}] $partition_y
   incr index
 }
-puts "macros: [llength $partitions] partitions at y = $partition_y um"
+puts [format "macros: %d partitions at y = %.2f um" [llength $partitions] $partition_y]
 
 # Place the frame FIFO's memories at the band's centre
 # Pins face south to the frame and clock pins. The strip below (nine rows)
@@ -61,9 +61,9 @@ set halo 4
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Pins of the north edge
-suppress_message PPL 70
 # Each column port lies straight above the partition pin on its net, on the
 # same layer, so that the matrix lines drop through the 10 um margin.
+suppress_message PPL 70
 set placed 0
 foreach port [concat [get_ports col_data*] [get_ports col_valid*] [get_ports col_token*] [get_ports ts_drop*]] {
   set name [get_full_name $port]
@@ -123,40 +123,43 @@ foreach {half first} {lo 0 hi 32} {
 set centre [expr {$die_width / 2}]
 place_south {core_clk ts_clk core_rst_n ts_rst_n frame_valid frame_ready scan_mode scan_en} $centre 1.92
 
-# AXI4-Lite west of the memories, s_axil_aclken nearest the clock
+# AXI4-Lite in the west half, s_axil_aclken nearest the centre
 set axi [lsearch -all -inline -not [port_names s_axil_*] s_axil_aclken]
 lappend axi s_axil_aclken
-place_south $axi [expr {$memory_x(lo) - 60}] 0.96
+place_south $axi $axi_pins_x 0.96
 
-# Scan chains: the partitions' under their south gaps, the top's spread over the band
-# A partition's chains use the scan bits on its own pins; all other bits
-# belong to the top's chains, which are stitched by location.
-set top_chains {}
+# Scan pins of the partitions under their south gaps
 foreach port [port_names scan_in*] {
-  set net [[$block findBTerm $port] getNet]
-  set owner ""
-  foreach term [$net getITerms] {
+  foreach term [[[$block findBTerm $port] getNet] getITerms] {
     if {[[[$term getInst] getMaster] getName] eq "eoc_partition"} {
-      set owner [[$term getInst] getName]
+      lappend partition_scan([[$term getInst] getName]) $port [string map {scan_in scan_out} $port]
     }
-  }
-  if {$owner eq ""} {
-    lappend top_chains [string map {scan_in scan_out} $port]
-    lappend top_chains $port
-  } else {
-    lappend partition_scan($owner) $port [string map {scan_in scan_out} $port]
   }
 }
 foreach partition $partitions {
-  set gap [expr {[ord::dbu_to_microns [lindex [$partition getLocation] 0]] + [ord::dbu_to_microns [[$partition getMaster] getWidth]] / 2}]
+  set gap [ord::dbu_to_microns [[$partition getBBox] xCenter]]
   place_south $partition_scan([$partition getName]) [expr {$gap - 40}] 0.96
 }
-set chain_count [expr {[llength $top_chains] / 2}]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  place_south [lrange $top_chains [expr {2 * $chain}] [expr {2 * $chain + 1}]] \
-    [expr {($chain + 0.5) * $die_width / $chain_count}] 0.96
+
+# Scan pins of the top's chains
+# The ts_clk chain sits at the clock pins, the axi_clk chain at the AXI4-Lite
+# pins, and the core_clk chains spread west to east, since they are cut from
+# the core flops by location.
+set top_ports [top_scan_ports]
+set chain_clocks [scan_chain_clocks [scan_flops_by_clock] [llength $top_ports]]
+set core_ports [lmap port $top_ports clock $chain_clocks {expr {$clock eq "core_clk" ? $port : [continue]}}]
+foreach port $top_ports clock $chain_clocks {
+  set pair [list $port [string map {scan_in scan_out} $port]]
+  switch $clock {
+    ts_clk {place_south $pair $centre 0.96}
+    axi_clk {place_south $pair $axi_pins_x 0.96}
+    core_clk {
+      set index [lsearch -exact $core_ports $port]
+      place_south $pair [expr {($index + 0.5) * $die_width / [llength $core_ports]}] 0.96
+    }
+  }
 }
-puts "pins: [llength $top_chains] scan pins of the top's $chain_count chains"
+puts "pins: scan pins of the top's [llength $top_ports] chains placed"
 
 # Put each memory output register below its pin
 # The read data arrives 6.96 ns after the clock at the slow corner and leaves
@@ -168,7 +171,6 @@ set site_width 0.48
 set row_y [expr {$core_bottom + floor(($memory_y - $halo - $row_height - $core_bottom) / $row_height) * $row_height}]
 set anchored 0
 foreach memory $memories {
-  set origin_x [ord::dbu_to_microns [lindex [$memory getLocation] 0]]
   set free_x 0
   set outputs {}
   foreach term [$memory getITerms] {
@@ -249,6 +251,34 @@ fence merge_packer $memory_x(lo) $memory_top [expr {$memory_x(hi) + $memory_widt
 # and drew it 2.2 mm west; beside the pin, ts_clk needs no long trunk.
 set ts_pin_x [ord::dbu_to_microns [[[$block findBTerm ts_clk] getBBox] xCenter]]
 fence ts_counter [expr {$ts_pin_x - 80}] $core_bottom [expr {$ts_pin_x + 80}] [expr {$row_y - 0.01}] u_ts_counter.*
+
+# Fence the forward stages of the outer receivers along the band
+# Each stage of the receiver whose partition lies west or east of the memories
+# gets a box at an even share of the way from the partition's south gap to the
+# memories' edge. Unguided, these stages followed the promise bus to the merge
+# and left 3.2 mm of wire in the first stage.
+set memory_east [expr {$memory_x(hi) + $memory_width}]
+foreach partition $partitions {
+  set gap_x [ord::dbu_to_microns [[$partition getBBox] xCenter]]
+  if {$gap_x > $memory_x(lo) - 200 && $gap_x < $memory_east + 200} {
+    continue
+  }
+  set first_stage [get_fanout -from [get_pins [$partition getName]/sort_valid] -endpoints_only -only_cells]
+  set receiver [lindex [split [get_full_name [lindex $first_stage 0]] .] 0]
+  set edge_x [expr {$gap_x < $centre ? $memory_x(lo) : $memory_east}]
+  set stage_count [llength [get_cells $receiver.stage_valid*]]
+  for {set stage 0} {$stage < $stage_count} {incr stage} {
+    set x [expr {$gap_x + ($stage + 1.0) / ($stage_count + 1) * ($edge_x - $gap_x)}]
+    set patterns {}
+    foreach bus {stage_valid stage_word stage_done} {
+      set width [expr {[llength [get_cells $receiver.$bus*]] / $stage_count}]
+      for {set bit [expr {$stage * $width}]} {$bit < ($stage + 1) * $width} {incr bit} {
+        lappend patterns "$receiver.$bus\\\[$bit\\\]*"
+      }
+    }
+    fence ${receiver}_stage$stage [expr {$x - 30}] $core_bottom [expr {$x + 30}] $band_top $patterns
+  }
+}
 
 # Check that every port is placed
 set loose 0

@@ -14,18 +14,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails up to TopMetal1, TopMetal2 across the whole die
-# TopMetal2 runs east to west over the partitions and is the top's only
-# supply layer above them, so it also carries the top's supply pins. Its
-# offset keeps every stripe off the partitions' lower edge at y = 330 um.
-# TopMetal1 runs in VDD and VSS pairs, 80 um apart, so that a pair lies at the
-# centre of each channel between partitions (x = 1,600p); the partitions block
-# TopMetal1, and only these pairs join the stripes above them to the band.
-set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+# The partitions block TopMetal1, so it runs in VDD and VSS pairs 80 um apart,
+# one pair in each channel between partitions (x = 1,600p), to join the
+# TopMetal2 stripes above them to the band. TopMetal2 alternates every 30 um,
+# with one stripe centred 10 um above the partitions' lower edge, so that no
+# stripe straddles that edge and loses its vias to their pins.
+set core [[ord::get_db_block] getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
 set tm1_offset [expr {80.0 - 2.2 - 1.0 - $core_left}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "eoc_partition"} {
+    set partition_y [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
+  }
+}
+set tm2_offset [expr {fmod($partition_y + 10.0 - $core_bottom, 30.0)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 80.0 -offset $tm1_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 25.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset $tm2_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -13,6 +13,8 @@ detailed_placement
 
 # Repair setup on placed wires, ahead of the clock tree
 estimate_parasitics -placement
+set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+puts [format "place: worst setup slack %.3f ns before setup repair" [get_property $worst slack]]
 repair_timing -setup
 detailed_placement
 check_placement -verbose
