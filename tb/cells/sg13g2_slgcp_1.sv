@@ -1,0 +1,19 @@
+// Latch clock gate, behavioural
+
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE
+);
+
+  logic enable_latched;
+
+  // Open the latch while the clock is low
+  always_latch begin
+    if (!CLK) enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
