@@ -122,9 +122,17 @@ module bin_sorter (
     end else begin
       time_valid <= time_valid || time_start;
       close_bin <= close_next;
-      close_delay1 <= close_bin;
-      close_delay2 <= close_delay1;
-      close_read <= close_delay2;
+      // Fill the read side's delay line at the start, because its older
+      // stages still hold C of time 0, which can lie after the new C
+      if (time_start) begin
+        close_delay1 <= close_next;
+        close_delay2 <= close_next;
+        close_read <= close_next;
+      end else begin
+        close_delay1 <= close_bin;
+        close_delay2 <= close_delay1;
+        close_read <= close_delay2;
+      end
     end
   end
 
