@@ -31,7 +31,8 @@
       "+test=config",
       "+test=edges",
       "+test=reset",
-      "+test=start_far"
+      "+test=start_far",
+      "+test=buffer"
     ]
   },
   "spec": "doc/interface.rst",

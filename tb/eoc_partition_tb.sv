@@ -10,6 +10,7 @@ module eoc_partition_tb;
   localparam int MAX_LATENCY = 96;
   localparam int HISTORY = 90000;
   localparam int ERROR_LIMIT = 30;
+  localparam int EOC_DEPTH = 3;
   localparam longint FAR = 64'sh0100_0000_0000_0000;
 
   typedef enum int {CREDIT_PROMPT, CREDIT_HOLD} credit_mode_t;
@@ -36,6 +37,7 @@ module eoc_partition_tb;
     int          expect_rule;
     int          shown_cycle;
     bit          prompt;
+    bit          wake;
   } hit_t;
 
   typedef struct {
@@ -155,6 +157,7 @@ module eoc_partition_tb;
   int     credits_at[HISTORY];
   int     tokens_at[HISTORY];
   bit     balanced_at[HISTORY];
+  bit     holding_at[HISTORY];
   int     caught_up_after[HISTORY];
 
   // Figures and test records
@@ -162,6 +165,15 @@ module eoc_partition_tb;
   bit  window_open = 0;
   int  first_valid_cycle = -1;
   int  timed_tokens = 0;
+
+  // Buffer depth records of the column under test
+  int  depth_column = -1;
+  int  depth_tokens = 0;
+  int  depth_checked = 0;
+  int  depth_held = 0;
+  bit  depth_due = 0;
+  int  depth_edges = 0;
+  int  depth_holdoffs = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -197,7 +209,7 @@ module eoc_partition_tb;
             end_count: end_count, col_word: column_word(pixel, arrival, end_count),
             token_cycle: -1, arrival_time: '0, arrival_linear: 0, word: '0, allowed: '0,
             classified: 0, event_rule: -1, event_cycle: -1, read: 0, void_hit: 0,
-            expect_rule: expect_rule, shown_cycle: -1, prompt: 0};
+            expect_rule: expect_rule, shown_cycle: -1, prompt: 0, wake: 0};
     hits.push_back(hit);
     column_queue[column].push_back(hits.size() - 1);
     return hits.size() - 1;
@@ -291,6 +303,8 @@ module eoc_partition_tb;
         // Expect the token two cycles on when this column's unit is empty and clocked
         hits[id].prompt = rst_n && ((outstanding == 0 && (scan_mode || accepts_total > reads_total + 1)) ||
                                     (lone_stream && column_token_cycle[n] == cycle - 1));
+        // Expect it later when the partition is idle, because its clock gate is closed
+        hits[id].wake = rst_n && !scan_mode && idle_run >= 8 && cycle - reset_cycle >= 8;
       end
       id = column_current[n];
       col_valid[n] = id >= 0;
@@ -327,6 +341,13 @@ module eoc_partition_tb;
       if (cycle != hits[id].shown_cycle + 2)
         fail($sformatf("col_token[%0d] %0d cycles after the word, expected 2", n,
                        cycle - hits[id].shown_cycle));
+    end
+    if (hits[id].wake) begin
+      if (cycle < hits[id].shown_cycle + 3)
+        fail($sformatf("col_token[%0d] %0d cycles after a word to an idle partition, expected 3 or 4", n,
+                       cycle - hits[id].shown_cycle));
+      else if (cycle <= hits[id].shown_cycle + 4)
+        timed_tokens++;
     end
     column_token_cycle[n] = cycle;
     hits[id].token_cycle = cycle;
@@ -504,6 +525,32 @@ module eoc_partition_tb;
     end
   endfunction
 
+  // Room in the buffer of the column under test
+  // Only this column sends hits that are dropped as late, so its tokens less
+  // the evt_late pulses bound the hits in its unit from above. Below EOC_DEPTH
+  // the waiting word must get its token in the next cycle.
+  function automatic void check_depth();
+    int id;
+    if (depth_column < 0) return;
+    id = column_current[depth_column];
+    if (depth_due && !col_token[depth_column])
+      fail($sformatf("col_token[%0d] held off with at most %0d hits in its unit, depth %0d",
+                     depth_column, depth_held, EOC_DEPTH));
+    depth_due = 0;
+    if (col_token[depth_column]) begin
+      depth_tokens++;
+      if (id >= 0 && hits[id].shown_cycle < cycle - 2) depth_holdoffs++;
+    end
+    if (evt_late) depth_checked++;
+
+    // Judge the word in the input register
+    if (id < 0 || hits[id].token_cycle >= 0 || !enable_next[depth_column]) return;
+    if (cycle < 2 || !holding_at[cycle - 1] || !holding_at[cycle - 2]) return;
+    depth_held = depth_tokens - depth_checked;
+    if (depth_held < EOC_DEPTH) depth_due = 1;
+    if (depth_held == EOC_DEPTH - 1) depth_edges++;
+  endfunction
+
   // Per-cycle checks and bookkeeping
   function automatic void sample_cycle();
     int events;
@@ -527,11 +574,17 @@ module eoc_partition_tb;
                hits[column_current[n]].shown_cycle + 2 == cycle &&
                enable_at[n][(cycle - 1) & 3])
         fail($sformatf("col_token[%0d] missing two cycles after a word to an empty unit", n));
+      else if (column_current[n] >= 0 && hits[column_current[n]].token_cycle < 0 &&
+               hits[column_current[n]].wake &&
+               hits[column_current[n]].shown_cycle + 4 == cycle &&
+               enable_at[n][(cycle - 1) & 3] && enable_at[n][(cycle - 2) & 3])
+        fail($sformatf("col_token[%0d] missing four cycles after a word to an idle partition", n));
     end
     if (evt_accept) take_event(RULE_ACCEPT);
     if (evt_late) take_event(RULE_LATE);
     if (evt_early) take_event(RULE_EARLY);
     if (evt_full) take_event(RULE_FULL);
+    check_depth();
     if (events_total < tokens_at[past(MAX_LATENCY + 2)])
       fail($sformatf("a hit took over %0d cycles to reach the sorter", MAX_LATENCY));
 
@@ -573,6 +626,7 @@ module eoc_partition_tb;
     longint close_max;
     balanced = tokens_total == events_total && accepts_total == reads_total;
     balanced_at[cycle] = balanced;
+    holding_at[cycle] = outstanding > 0;
     caught_up_after[cycle] = HISTORY;
     if (tokens_total == events_total) begin
       /* verilator unroll_disable */
@@ -1435,6 +1489,72 @@ module eoc_partition_tb;
     require(rule_total[RULE_ACCEPT] == tokens_total, "far start: hits dropped");
   endtask
 
+  // Saturate every column but one with hits from far ahead
+  // With nothing stored, D sits at C, so a hit 40 to 60 ticks ahead is at
+  // least 64 bins past D and is dropped as early.
+  function automatic void feed_others(int column);
+    /* verilator unroll_disable */
+    for (int n = 0; n < COLUMNS; n++)
+      if (n != column && column_queue[n].size() == 0) begin
+        int id;
+        id = add_stamped(n, 8'($urandom), $urandom_range(60, 40), $urandom_range(1023, 0));
+        hits[id].expect_rule = RULE_EARLY;
+      end
+  endfunction
+
+  // Buffer depth of every column behind a saturated arbiter
+  task automatic test_buffer();
+    localparam int WORDS = 8;
+    time_t now;
+    int pixel;
+    now = 22'd16384 + 22'd6000;
+    start(5'd31, 1'b0, now);
+    pixel = 0;
+
+    /* verilator unroll_disable */
+    for (int column = 0; column < COLUMNS; column++) begin
+      int edges;
+      int holdoffs;
+      int start_cycle;
+      edges = depth_edges;
+      holdoffs = depth_holdoffs;
+
+      // Fill the other units first
+      feed_others(column);
+      step(12);
+
+      // Offer words from the past, dropped as late
+      depth_column = column;
+      depth_tokens = 0;
+      depth_checked = 0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < WORDS; i++) begin
+        int id;
+        id = add_stamped(column, 8'(pixel), -1000, 20);
+        hits[id].expect_rule = RULE_LATE;
+        pixel++;
+      end
+      start_cycle = cycle;
+      while (depth_checked < WORDS && cycle - start_cycle < 600) begin
+        feed_others(column);
+        step(1);
+      end
+      require(depth_checked == WORDS, $sformatf("column %0d: %0d of %0d words checked", column,
+                                                depth_checked, WORDS));
+      depth_column = -1;
+
+      // Let every unit empty before the next column
+      start_cycle = cycle;
+      while ((queued_words() > 0 || outstanding > 0) && cycle - start_cycle < 600) step(1);
+      require(outstanding == 0, "buffer: hits still in flight");
+      require(depth_edges > edges, $sformatf("column %0d never waited one word short of full", column));
+      require(depth_holdoffs > holdoffs, $sformatf("column %0d was never held off", column));
+      $display("run buffer: column %0d, %0d words, %0d held off, %0d judged one short of full",
+               column, WORDS, depth_holdoffs - holdoffs, depth_edges - edges);
+    end
+    drain("buffer");
+  endtask
+
   // Run selection
   initial begin
     step(2);
@@ -1452,6 +1572,7 @@ module eoc_partition_tb;
       "edges":        test_edges();
       "reset":        test_reset();
       "start_far":    test_start_far();
+      "buffer":       test_buffer();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
