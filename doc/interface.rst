@@ -80,9 +80,12 @@ t+3         the column shows its next word B, or `col_valid` low
 t+4         B in the EOC's input register, and may be accepted
 ==========  ===================================================================
 
-The table gives the fastest case. A token can come later, for example two
-cycles later for the first word that reaches an idle partition, whose clock
-gate must open first, and the column must wait for it. A column therefore
+The table gives the fastest case. A token can come later, and the column
+must wait for it. The first word that reaches an idle partition gets its
+token one cycle later (`col_token` at t+3), because the partition's clock
+gate must open first. While the core reset holds a partition its gate is
+closed: a word that waits at the pins through a reset gets its token two
+cycles after the first cycle in which the partition's `rst_n` is high. A column therefore
 delivers at most one word every 3 cycles. After an accept
 the EOC ignores its input register for two cycles, because the register
 still holds the accepted word then. A word shown in the same cycle as
@@ -151,9 +154,10 @@ boundaries of the 14-bit count to these rules.
 Hit buffer
 ~~~~~~~~~~
 
-Each EOC holds `EOC_DEPTH` decoded hits (1 to 3; 3 in this design, chosen at the first synthesis). The EOC
-accepts a word only when a buffer entry is free after the word in decode, so
-it never drops a hit. A full buffer holds the column off.
+Each EOC holds `EOC_DEPTH` decoded hits (1 to 3; 3 in this design, chosen
+at the first synthesis). The EOC accepts a word whenever its buffer,
+counting the word in decode, holds fewer than `EOC_DEPTH` hits, and only
+then, so it never drops a hit. A full buffer holds the column off.
 
 Partition interface
 -------------------

@@ -38,6 +38,7 @@ module eoc_partition_tb;
     int          shown_cycle;
     bit          prompt;
     bit          wake;
+    bit          held_reset;
   } hit_t;
 
   typedef struct {
@@ -134,6 +135,8 @@ module eoc_partition_tb;
   int candidates[$];
   int to_classify[$];
   int reset_cycle = 0;
+  // A word shown through a reset gets its token this many cycles after the release
+  localparam int RESET_TOKEN_CYCLES = 2;
   int idle_run = 0;
   int config_oldest = 0;
   int config_newest = 0;
@@ -209,7 +212,7 @@ module eoc_partition_tb;
             end_count: end_count, col_word: column_word(pixel, arrival, end_count),
             token_cycle: -1, arrival_time: '0, arrival_linear: 0, word: '0, allowed: '0,
             classified: 0, event_rule: -1, event_cycle: -1, read: 0, void_hit: 0,
-            expect_rule: expect_rule, shown_cycle: -1, prompt: 0, wake: 0};
+            expect_rule: expect_rule, shown_cycle: -1, prompt: 0, wake: 0, held_reset: 0};
     hits.push_back(hit);
     column_queue[column].push_back(hits.size() - 1);
     return hits.size() - 1;
@@ -341,6 +344,14 @@ module eoc_partition_tb;
       if (cycle != hits[id].shown_cycle + 2)
         fail($sformatf("col_token[%0d] %0d cycles after the word, expected 2", n,
                        cycle - hits[id].shown_cycle));
+    end
+    // A word held at the pins through a reset waits for the root gate to open
+    if (hits[id].held_reset && enable_at[n][(cycle - 1) & 3]) begin
+      if (cycle != reset_cycle + RESET_TOKEN_CYCLES)
+        fail($sformatf("col_token[%0d] %0d cycles after the reset release for a word held over it, expected %0d",
+                       n, cycle - reset_cycle, RESET_TOKEN_CYCLES));
+      else
+        timed_tokens++;
     end
     if (hits[id].wake) begin
       if (cycle < hits[id].shown_cycle + 3)
@@ -758,6 +769,9 @@ module eoc_partition_tb;
     done_started = 0;
     first_valid_cycle = -1;
     reset_cycle = cycle + 1;
+    /* verilator unroll_disable */
+    for (int n = 0; n < COLUMNS; n++)
+      if (column_current[n] >= 0 && !scan_mode) hits[column_current[n]].held_reset = 1;
     rst_next = 1'b1;
     credit_forced = 0;
     step(1);
