@@ -246,11 +246,16 @@ Read order and flow control
 Closed bins are read in time order, each bin's words in the order in which
 they were stored. A bin is read only when at least 3 cycles have passed
 since it closed, so that every hit accepted into it has been written.
-Empty closed bins are passed over, one a cycle; when the partition holds no
-stored hit at all, D moves to C at once.
+Empty closed bins are passed over, one a cycle. When the partition holds no
+stored hit at all, D moves at once to C as the read side sees it, 3 cycles
+late. This runs on the free clock, so an idle partition's D and `sort_done`
+follow `time_now`.
 
 Each word read needs a credit. The partition starts from reset with 16
-credits, and `sort_credit` high in a cycle returns one. With credits and a
+credits, and `sort_credit` high in a cycle returns one. A returned credit can
+be used in the cycle after it is sampled. The top's receive buffer for each
+partition must hold at least 16 words, so that every word sent on a credit
+finds room. With credits and a
 closed bin holding words, the sorter reads one word a cycle and
 `sort_valid` is high in every cycle, also across bin boundaries.
 
