@@ -11,6 +11,7 @@ BUILD := build
 -include tools/pnr.mk
 -include tools/pnr_top.mk
 -include tools/equiv.mk
+-include tools/checks.mk
 
 .PHONY: all tech model bench bench-partition bench-top signoff-bench early check-withdrawn ci clean
 

@@ -1,0 +1,192 @@
+# Clock skew at port registers
+
+source flow/common/kit.tcl
+
+set level [expr {[info exists ::env(SKEW_LEVEL)] ? $::env(SKEW_LEVEL) : ""}]
+set corner [expr {[info exists ::env(SKEW_CORNER)] ? $::env(SKEW_CORNER) : "slow"}]
+set stage [expr {[info exists ::env(SKEW_STAGE)] ? $::env(SKEW_STAGE) : "latest"}]
+set break_mode [expr {[info exists ::env(SKEW_BREAK)] ? $::env(SKEW_BREAK) : ""}]
+
+# Limits from each clock's mean arrival
+# A register passes within the larger of the share and the fixed time, with
+# looser figures for memories and partitions.
+set flop_share 0.02
+set flop_limit 0.300
+set macro_share 0.03
+set macro_limit 0.500
+
+if {$level ni {eoc_partition tarazed_eoc}} {
+  puts "skew: FAIL SKEW_LEVEL must be eoc_partition or tarazed_eoc, not '$level'"
+  exit 1
+}
+if {$break_mode ni {"" late}} {
+  puts "skew: FAIL unknown SKEW_BREAK mode '$break_mode' (only late)"
+  exit 1
+}
+if {![info exists corner_name($corner)]} {
+  puts "skew: FAIL unknown corner '$corner' (slow, typ or fast)"
+  exit 1
+}
+
+# Take the routed layout, else the one after the clock tree
+set candidates [dict create routed build/$level/final/$level.def cts build/$level/pnr/7_cts.def]
+if {$stage eq "latest"} {
+  set candidates [dict values $candidates]
+} elseif {[dict exists $candidates $stage]} {
+  set candidates [list [dict get $candidates $stage]]
+} else {
+  puts "skew: FAIL unknown stage '$stage' (routed, cts or latest)"
+  exit 1
+}
+set def_file ""
+foreach candidate $candidates {
+  if {[file readable $candidate]} {
+    set def_file $candidate
+    break
+  }
+}
+if {$def_file eq ""} {
+  puts "skew: FAIL $level has no clock tree yet ([join $candidates { and }] missing)"
+  exit 1
+}
+puts "skew: $level at the $corner corner, $def_file"
+
+# Read the layout with its timing
+read_kit_lefs
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$corner_name($corner).lib
+read_liberty $::env(SRAM_DIR)/lib/${sram_master}_$sram_corner_name($corner).lib
+if {$level eq "tarazed_eoc"} {
+  read_lef build/eoc_partition/views/eoc_partition.lef
+  read_liberty build/eoc_partition/views/eoc_partition_$corner.lib
+}
+read_def $def_file
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the routed wires, or estimate them from placement before routing
+if {[string match */final/* $def_file]} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  puts "skew: wires extracted from the routes"
+} else {
+  estimate_parasitics -placement
+  puts "skew: wires estimated from placement"
+}
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+
+# Collect the registers that capture an input or launch an output
+# Scan and reset ports are left out, since they reach every register.
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[regexp {^(scan_|core_clk|ts_clk|core_rst_n|ts_rst_n|rst_n|s_axil_aresetn)} $name]} continue
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs $port
+  }
+}
+
+# Find the clock pin of the register on a data pin, and its latest arrival
+proc clock_arrival {data_pin} {
+  set cell [get_cells -of_objects $data_pin]
+  set master [get_property $cell ref_name]
+  set clock_pin CLK
+  if {[string match {RM_IHPSG13_*} $master]} {
+    set clock_pin "[string index [get_property $data_pin lib_pin_name] 0]_CLK"
+  } elseif {$master eq "eoc_partition"} {
+    set clock_pin core_clk
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $clock_pin} {
+      return [list [get_full_name $cell] [get_property $pin arrival_max_rise] $master]
+    }
+  }
+  error "no clock pin $clock_pin on [get_full_name $cell]"
+}
+
+# Take every pin from the path ends first, since a later timing query frees them
+set register_pins {}
+foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {![$path_end is_unconstrained] && [$path_end target_clk] ne "NULL"} {
+    lappend register_pins [get_name [$path_end target_clk]] [$path_end pin]
+  }
+}
+foreach path_end [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  if {![$path_end is_unconstrained] && [$path_end target_clk] ne "NULL"} {
+    lappend register_pins [get_name [$path_end target_clk]] [[[$path_end path] start_path] pin]
+  }
+}
+# Load one port register's clock net on request, to show that the check catches it
+if {$break_mode eq "late"} {
+  set cell [get_cells -of_objects [lindex $register_pins 1]]
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      set_load 1.0 [get_nets -of_objects $pin]
+      puts "skew: clock net of [get_full_name $cell] loaded with 1 pF on purpose"
+    }
+  }
+}
+
+# Leave out ports and clock gates, whose enables are timed as checks too
+set arrivals {}
+foreach {clock pin} $register_pins {
+  if {[get_property $pin is_port] || [string match {sg13g2_*lgcp_*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lassign [clock_arrival $pin] name arrival master
+  dict set arrivals $clock $name [list $arrival $master]
+}
+if {[dict size $arrivals] == 0} {
+  puts "skew: FAIL no port register found"
+  exit 1
+}
+
+# Judge each clock: insertion delay, spread and the worst distance from the mean
+set failures 0
+puts [format "skew: %-8s %8s %6s %6s %9s %9s %9s %9s %9s %9s  %s" clock period flops macros min_ns mean_ns max_ns spread_ns worst_ns limit_ns verdict]
+foreach clock [lsort [dict keys $arrivals]] {
+  set period [get_property [get_clocks $clock] period]
+  set registers [dict get $arrivals $clock]
+  set values [lmap {name entry} $registers {lindex $entry 0}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set flops 0
+  set macros 0
+  set worst 0.0
+  set worst_name ""
+  set passed 1
+  foreach {name entry} $registers {
+    lassign $entry arrival master
+    if {[string match {RM_IHPSG13_*} $master] || $master eq "eoc_partition"} {
+      incr macros
+      set limit [expr {max($macro_share * $period, $macro_limit)}]
+    } else {
+      incr flops
+      set limit [expr {max($flop_share * $period, $flop_limit)}]
+    }
+    set distance [expr {abs($arrival - $mean)}]
+    if {$distance > $limit} {
+      set passed 0
+    }
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name $name
+      set worst_limit $limit
+    }
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set verdict [expr {$passed ? "PASS" : "FAIL"}]
+  if {!$passed} {
+    incr failures
+  }
+  puts [format "skew: %-8s %8.3f %6d %6d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f  %s" $clock $period $flops $macros \
+    $low $mean $high [expr {$high - $low}] $worst $worst_limit $verdict]
+  puts "skew:   farthest from the mean: $worst_name"
+}
+
+if {$failures} {
+  puts "skew: FAIL $failures clocks at the $corner corner"
+  exit 1
+}
+puts "skew: PASS every clock at the $corner corner"
+exit 0
