@@ -480,7 +480,10 @@ Requests that meet on one register:
 Scan
 ----
 
-`scan_mode` high holds every clock gate open. In shift mode (`scan_en` high)
+`scan_mode` high holds every clock gate open. It must be low in functional
+operation: with it high, registers whose enable synthesis has turned into a
+clock gate load in every cycle, so the function is defined only for the
+scan shift. In shift mode (`scan_en` high)
 `core_clk` and `ts_clk` run at 20 MHz, and each chain shifts one bit a cycle
 from `scan_in` to `scan_out`. Each chain holds at most 500 flops of one
 clock. In the RTL the scan outputs are tied low; the chains are stitched

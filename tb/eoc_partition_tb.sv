@@ -1123,7 +1123,6 @@ module eoc_partition_tb;
   task automatic test_sparse();
     time_t base;
     int reads_before;
-    scan_mode = 1'b1;
     start(5'd2, 1'b0, 22'd16384 + 22'd9000);
     time_running = 1;
     credit_delay = 3;
@@ -1158,7 +1157,6 @@ module eoc_partition_tb;
     require(reads_total - reads_before == 2 * BIN_SLOTS, "single credits: words missing");
     check_done(base + 22'd2, "after the bin's last word left");
     drain("sparse");
-    scan_mode = 1'b0;
   endtask
 
   // TOT across every 1024-tick boundary, and hits ahead of time_now
