@@ -52,6 +52,7 @@ module axil_regs (
 
   logic        write_ready;
   logic        write_accept;
+  logic        write_clk;
   logic        write_toggle;
   logic        write_seen;
   logic        write_apply;
@@ -62,6 +63,7 @@ module axil_regs (
   logic [3:0]  write_strb;
   logic        read_ready;
   logic        read_accept;
+  logic        read_clk;
   logic [9:0]  read_index;
   logic [31:0] read_value;
   logic        read_known;
@@ -95,12 +97,20 @@ module axil_regs (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
-    if (write_accept) begin
-      write_index <= s_axil_awaddr[11:2];
-      write_data <= s_axil_wdata;
-      write_strb <= s_axil_wstrb;
-    end
+  // Hold the write address and data
+  // Synthesis infers no gate for this enable or for the read sample below, so
+  // both gates are placed in the RTL.
+  clock_gate u_write_gate (
+    .clk         (axi_clk),
+    .enable      (write_accept),
+    .test_enable (scan_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_index <= s_axil_awaddr[11:2];
+    write_data <= s_axil_wdata;
+    write_strb <= s_axil_wstrb;
   end
 
   // Refuse transfers while the registers behind the port are in reset
@@ -218,19 +228,32 @@ module axil_regs (
       read_ready <= 1'b0;
       s_axil_rvalid <= 1'b0;
       s_axil_rresp <= OKAY;
-      s_axil_rdata <= '0;
     end else begin
       if (read_accept) begin
         read_ready <= 1'b0;
         s_axil_rvalid <= 1'b1;
         s_axil_rresp <= read_known ? OKAY : SLVERR;
-        s_axil_rdata <= read_value;
       end else begin
         read_ready <= s_axil_arvalid && !s_axil_rvalid && !read_ready;
         if (s_axil_rready) begin
           s_axil_rvalid <= 1'b0;
         end
       end
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (axi_clk),
+    .enable      (read_accept),
+    .test_enable (scan_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      s_axil_rdata <= '0;
+    end else begin
+      s_axil_rdata <= read_value;
     end
   end
 

@@ -60,6 +60,8 @@ module bin_sorter (
   logic [31:0]      bank1_data;
 
   logic        config_load;
+  logic [4:0]  window_next;
+  logic        config_change;
   logic        shift_change;
   logic [21:0] bin_mask;
   logic [5:0]  window_ticks;
@@ -83,6 +85,7 @@ module bin_sorter (
   logic [21:0] drain_step;
   logic        store_empty;
   logic        credit_ready;
+  logic        credit_load;
   logic        jump;
   logic        skip;
   logic        issue;
@@ -90,18 +93,22 @@ module bin_sorter (
   logic [21:0] drain_moved;
   logic [21:0] drain_base;
   logic [21:0] drain_next;
+  logic        drain_load;
   logic [21:0] done_next;
+  logic        done_load;
 
   // Configuration copies
   assign config_load = !upstream_busy && !busy;
+  assign window_next = (cfg_window == 5'd0) ? 5'd1 : cfg_window;
   assign shift_change = config_load && (cfg_bin_shift != shift_active);
+  assign config_change = shift_change || (config_load && (window_next != window_active));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_active <= 5'd4;
       shift_active <= 1'b1;
-    end else if (config_load) begin
-      window_active <= (cfg_window == 5'd0) ? 5'd1 : cfg_window;
+    end else if (config_change) begin
+      window_active <= window_next;
       shift_active <= cfg_bin_shift;
     end
   end
@@ -115,22 +122,38 @@ module bin_sorter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_valid <= 1'b0;
+    end else if (time_start) begin
+      time_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       close_bin <= '0;
+    end else if (close_bin != close_next) begin
+      close_bin <= close_next;
+    end
+  end
+
+  // Fill the read side's delay line at the start, because its older
+  // stages still hold C of time 0, which can lie after the new C
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       close_delay1 <= '0;
       close_delay2 <= '0;
       close_read <= '0;
+    end else if (time_start) begin
+      close_delay1 <= close_next;
+      close_delay2 <= close_next;
+      close_read <= close_next;
     end else begin
-      time_valid <= time_valid || time_start;
-      close_bin <= close_next;
-      // Fill the read side's delay line at the start, because its older
-      // stages still hold C of time 0, which can lie after the new C
-      if (time_start) begin
-        close_delay1 <= close_next;
-        close_delay2 <= close_next;
-        close_read <= close_next;
-      end else begin
+      if (close_delay1 != close_bin) begin
         close_delay1 <= close_bin;
+      end
+      if (close_delay2 != close_delay1) begin
         close_delay2 <= close_delay1;
+      end
+      if (close_read != close_delay2) begin
         close_read <= close_delay2;
       end
     end
@@ -227,20 +250,25 @@ module bin_sorter (
   assign drain_base = !time_valid ? (time_start ? close_next : 22'd0) : drain_moved;
   assign drain_next = (shift_change && cfg_bin_shift && drain_base[0]) ? drain_base + 22'd1 : drain_base;
 
+  // Load D only on the terms that move it, because D stays 0 until the start
+  assign drain_load = time_start || jump || skip || last_slot || shift_change;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_bin <= '0;
-    end else begin
+    end else if (drain_load) begin
       drain_bin <= drain_next;
     end
   end
 
   // Credits
+  assign credit_load = sort_credit || credit_in || issue;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
       credit_count <= 5'd16;
-    end else begin
+    end else if (credit_load) begin
       credit_in <= sort_credit;
       credit_count <= credit_count + {4'd0, credit_in} - {4'd0, issue};
     end
@@ -370,10 +398,14 @@ module bin_sorter (
     end
   end
 
+  // Load sort_done only when a read is in flight, D moves or the two differ
+  // Without these, done_next is D and equals sort_done.
+  assign done_load = r2_valid || r1_valid || (read_enable != 2'b00) || drain_load || (sort_done != drain_bin);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sort_done <= '0;
-    end else begin
+    end else if (done_load) begin
       sort_done <= done_next;
     end
   end

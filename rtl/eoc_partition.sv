@@ -30,6 +30,7 @@ module eoc_partition #(
 
   logic              gated_clk;
   logic              gate_enable;
+  logic              gate_next;
   logic [21:0]       time_now_q;
   logic              busy;
 
@@ -63,19 +64,20 @@ module eoc_partition #(
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       time_now_q <= '0;
-    end else begin
+    end else if (time_now_q != time_now) begin
       time_now_q <= time_now;
     end
   end
 
   // Root clock gate
   assign busy = |eoc_busy || arbiter_busy || sorter_busy;
+  assign gate_next = |col_valid || busy;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_enable <= 1'b0;
-    end else begin
-      gate_enable <= |col_valid || busy;
+    end else if (gate_enable != gate_next) begin
+      gate_enable <= gate_next;
     end
   end
 

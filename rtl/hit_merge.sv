@@ -44,6 +44,7 @@ module hit_merge (
   logic [11:0]      block_seen;
   logic             block_seen_valid;
   logic [3:0]       done_seen;
+  logic [3:0]       done_seen_next;
   logic             armed;
   logic [11:0]      last_block;
 
@@ -89,19 +90,27 @@ module hit_merge (
   assign block_23 = earlier_block(limit[2][21:10], limit[3][21:10]);
   assign block_min = earlier_block(block_01, block_23);
 
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      done_seen_next[q] = done_seen[q] || (done_latest[q] != '0);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_seen <= '0;
       block_seen <= '0;
       block_seen_valid <= 1'b0;
     end else begin
-      for (int q = 0; q < 4; q++) begin
-        if (done_latest[q] != '0) begin
-          done_seen[q] <= 1'b1;
-        end
+      if (done_seen != done_seen_next) begin
+        done_seen <= done_seen_next;
       end
-      block_seen <= block_min;
-      block_seen_valid <= &done_seen;
+      if (block_seen != block_min) begin
+        block_seen <= block_min;
+      end
+      if (block_seen_valid != &done_seen) begin
+        block_seen_valid <= &done_seen;
+      end
     end
   end
 

@@ -18,21 +18,58 @@ module rate_counters #(
 );
 
   logic [STAGES-1:0][15:0] stage;
+  logic [15:0]             first_stage;
+  logic [15:0]             pulses;
+  logic                    pulse_open;
+  logic                    pulse_clk;
   logic [18:0]             event_bits;
+  logic                    count_open;
+  logic                    count_clk;
 
   // Register the partition pulses on the way in
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The first stage has its gate in the RTL, because synthesis infers none for
+  // an enable from the partition, which it reads as a black box without timing.
+  assign pulses = {evt_full, evt_early, evt_late, evt_accept};
+  assign pulse_open = first_stage != pulses;
+
+  clock_gate u_pulse_gate (
+    .clk         (clk),
+    .enable      (pulse_open),
+    .test_enable (scan_mode),
+    .gated_clk   (pulse_clk)
+  );
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage <= '0;
+      first_stage <= '0;
     end else begin
-      stage[0] <= {evt_full, evt_early, evt_late, evt_accept};
-      for (int i = 1; i < STAGES; i++) begin
+      first_stage <= pulses;
+    end
+  end
+
+  assign stage[0] = first_stage;
+
+  for (genvar i = 1; i < STAGES; i++) begin : g_stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage[i] <= '0;
+      end else if (stage[i] != stage[i-1]) begin
         stage[i] <= stage[i-1];
       end
     end
   end
 
   assign event_bits = {frame_event, marker_event, packet_event, stage[STAGES-1]};
+
+  // Open the counters' gates only behind a common one
+  assign count_open = (|clear) || (|event_bits);
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_open),
+    .test_enable (scan_mode),
+    .gated_clk   (count_clk)
+  );
 
   // Count, and restart from the event of the clearing cycle
   // Each counter has its own gate in the RTL, because synthesis infers none for an
@@ -49,7 +86,7 @@ module rate_counters #(
     assign load = clear[i] || event_bits[i];
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (count_clk),
       .enable      (load),
       .test_enable (scan_mode),
       .gated_clk   (counter_clk)

@@ -15,7 +15,8 @@ module stream_rx #(
   output logic [11:0] head_high,
   output logic [21:0] done_latest,
   input  logic        pop,
-  output logic        busy
+  output logic        busy,
+  input  logic        scan_mode
 );
 
   localparam int SLOTS = DEPTH - 1;
@@ -23,9 +24,17 @@ module stream_rx #(
   localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
 
   logic [STAGES-1:0]        stage_valid;
+  logic [31:0]              first_word;
+  logic [21:0]              first_done;
   logic [STAGES-1:0][31:0]  stage_word;
   logic [STAGES-1:0][21:0]  stage_done;
   logic [STAGES-1:0]        credit;
+
+  logic                     rx_open;
+  logic                     rx_clk;
+  logic                     word_clk;
+  logic                     done_open;
+  logic                     done_clk;
 
   logic                     in_valid;
   logic [43:0]              in_entry;
@@ -40,8 +49,40 @@ module stream_rx #(
   logic                     head_from_input;
   logic                     slot_write;
 
+  // Receiver clock gate
+  // Every register but the promise stages changes only while a word or a credit
+  // is on its way or the head is valid, because a pop needs a valid head. Gates
+  // that synthesis infers for them sit behind this one.
+  assign rx_open = sort_valid || (|stage_valid) || head_valid || (|credit);
+
+  clock_gate u_rx_gate (
+    .clk         (clk),
+    .enable      (rx_open),
+    .test_enable (scan_mode),
+    .gated_clk   (rx_clk)
+  );
+
+  // Input stage gates
+  // Synthesis infers no gate for an enable from the partition, which it reads
+  // as a black box without timing, so these two are placed in the RTL.
+  assign done_open = first_done != sort_done;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (sort_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (word_clk)
+  );
+
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (done_open),
+    .test_enable (scan_mode),
+    .gated_clk   (done_clk)
+  );
+
   // Forward pipeline stages
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
@@ -52,35 +93,45 @@ module stream_rx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sort_valid) begin
-      stage_word[0] <= sort_word;
+  always_ff @(posedge word_clk) begin
+    first_word <= sort_word;
+  end
+
+  assign stage_word[0] = first_word;
+
+  // Carry the promise with the words
+  // Each stage loads only when its input differs, so that it can take a clock gate.
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_done <= '0;
+    end else begin
+      first_done <= sort_done;
     end
-    for (int i = 1; i < STAGES; i++) begin
+  end
+
+  assign stage_done[0] = first_done;
+
+  for (genvar i = 1; i < STAGES; i++) begin : g_stage
+    always_ff @(posedge rx_clk) begin
       if (stage_valid[i-1]) begin
         stage_word[i] <= stage_word[i-1];
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_done[i] <= '0;
+      end else if (stage_done[i] != stage_done[i-1]) begin
+        stage_done[i] <= stage_done[i-1];
+      end
+    end
   end
 
-  // Carry the promise with the words
-  // Each stage loads only when its input differs, so that it can take a clock gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_done <= '0;
       done_latest <= '0;
-    end else begin
-      if (stage_done[0] != sort_done) begin
-        stage_done[0] <= sort_done;
-      end
-      for (int i = 1; i < STAGES; i++) begin
-        if (stage_done[i] != stage_done[i-1]) begin
-          stage_done[i] <= stage_done[i-1];
-        end
-      end
-      if (done_latest != stage_done[STAGES-1]) begin
-        done_latest <= stage_done[STAGES-1];
-      end
+    end else if (done_latest != stage_done[STAGES-1]) begin
+      done_latest <= stage_done[STAGES-1];
     end
   end
 
@@ -95,7 +146,7 @@ module stream_rx #(
   // Write every arriving word
   // A word that goes straight to the head is also written, into a free slot, so
   // the slot enable does not wait for the late pop. Only a word that stays moves the pointer.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rx_clk) begin
     if (in_valid) begin
       slot[write_ptr] <= in_entry;
     end
@@ -110,7 +161,7 @@ module stream_rx #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
@@ -129,7 +180,7 @@ module stream_rx #(
   end
 
   // Load the show-ahead head
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (pop || !head_valid) begin
@@ -137,7 +188,7 @@ module stream_rx #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rx_clk) begin
     if (head_from_slot) begin
       head <= slot_head;
     end else if (head_from_input) begin
@@ -149,7 +200,7 @@ module stream_rx #(
   assign head_high = head[43:32];
 
   // Return a credit for each pop
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= '0;
     end else begin

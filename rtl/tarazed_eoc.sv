@@ -271,7 +271,8 @@ module tarazed_eoc (
     .head_high   (head_high[0]),
     .done_latest (done_latest[0]),
     .pop         (pop[0]),
-    .busy        (rx_busy[0])
+    .busy        (rx_busy[0]),
+    .scan_mode   (scan_mode)
   );
 
   stream_rx #(
@@ -289,7 +290,8 @@ module tarazed_eoc (
     .head_high   (head_high[1]),
     .done_latest (done_latest[1]),
     .pop         (pop[1]),
-    .busy        (rx_busy[1])
+    .busy        (rx_busy[1]),
+    .scan_mode   (scan_mode)
   );
 
   stream_rx #(
@@ -307,7 +309,8 @@ module tarazed_eoc (
     .head_high   (head_high[2]),
     .done_latest (done_latest[2]),
     .pop         (pop[2]),
-    .busy        (rx_busy[2])
+    .busy        (rx_busy[2]),
+    .scan_mode   (scan_mode)
   );
 
   stream_rx #(
@@ -325,7 +328,8 @@ module tarazed_eoc (
     .head_high   (head_high[3]),
     .done_latest (done_latest[3]),
     .pop         (pop[3]),
-    .busy        (rx_busy[3])
+    .busy        (rx_busy[3]),
+    .scan_mode   (scan_mode)
   );
 
   // Open the data path clock one cycle ahead of its work

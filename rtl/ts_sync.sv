@@ -53,7 +53,7 @@ module ts_sync (
     if (!rst_n) begin
       count <= '0;
       count_run_last <= 1'b0;
-    end else begin
+    end else if ({count, count_run_last} != {binary, count_run_sync}) begin
       count <= binary;
       count_run_last <= count_run_sync;
     end
