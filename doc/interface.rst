@@ -349,12 +349,18 @@ Reset alone       Effect
                   within 4 cycles. The AXI4-Lite interface holds `s_axil_awready`,
                   `s_axil_wready` and `s_axil_arready` low until the core
                   reset is released, because the registers behind it are in
-                  reset. A response already due is still given.
+                  reset. A response already due is still given. A word
+                  that waits at the column pins through the reset gets its
+                  token in the fifth cycle after the first cycle in which
+                  `core_rst_n` is high.
 `ts_rst_n`        Restarts the 14-bit count at 0, so `ts_drop` shows 0. `time_now`
                   is held, then continues from the next wrap (rule 4 above).
                   Hits stamped before the reset are then in the past and are
-                  dropped as late. Hits stamped during or after it are taken
-                  into the new wrap. Hits already stored are sent. A Gray
+                  dropped as late. Hits stamped during or after it belong to
+                  the new wrap, and are dropped as early until the drain
+                  pointers have moved to it. `ts_drop` shows 0 until the
+                  fourth `ts_clk` edge after the pin is released, which
+                  shows 1. Hits already stored are sent. A Gray
                   count caught while the counter resets can move `time_now`
                   on by more than one wrap, never backward.
 `s_axil_aresetn`  Clears the AXI4-Lite interface, ends any transfer in progress
@@ -461,7 +467,10 @@ Offset   Name               Type  Reset         Fields
 =======  =================  ====  ============  ==========================================
 
 The configuration registers (`CTRL`, `COL_ENABLE_*`) and all counters are
-`core_clk` registers that only `core_rst_n` resets. The counters are 32 bits
+`core_clk` registers that only `core_rst_n` resets. `FRAMES` counts a
+transfer at the edge that makes it, `PACKETS` and `MARKERS` a packet at the
+edge that passes it to the packer, and the partition counters each event
+pulse a few cycles after the partition shows it. The counters are 32 bits
 and wrap. A write of any value to a counter (type WC) clears it, whatever
 `s_axil_wstrb` holds.
 

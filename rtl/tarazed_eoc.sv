@@ -103,11 +103,11 @@ module tarazed_eoc (
 
   // Copy the core reset for the AXI ready gates
   // The synchronized core reset has over a thousand loads and arrives too late for the
-  // AXI output budget, so this copy drives only the three ready gates. A pin release
-  // close to an edge can part the two by one cycle. That is harmless, because a write
-  // accepted then is applied one cycle later and a read returns the reset values.
+  // AXI output budget, so this copy drives only the three ready gates. It runs on the
+  // AXI clock, so the readies change only at AXI edges, and it releases no earlier
+  // than the core registers behind the port.
   reset_sync u_ready_reset (
-    .clk       (core_clk),
+    .clk       (axi_clk),
     .rst_n_in  (core_rst_n),
     .rst_n_out (core_active)
   );
@@ -417,7 +417,7 @@ module tarazed_eoc (
     .evt_full     (evt_full),
     .packet_event (packet_event),
     .marker_event (marker_event),
-    .frame_event  (frame_taken),
+    .frame_event  (frame_valid && frame_ready),
     .clear        (clear),
     .count        (count)
   );
