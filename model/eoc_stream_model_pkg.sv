@@ -1,0 +1,300 @@
+// Top-level stream and register model
+
+package eoc_stream_model_pkg;
+
+  import eoc_model_pkg::*;
+
+  // Time base as the core sees it
+  // Applies the time_now rules once per core cycle to a binary count.
+  // The testbench feeds it the count at the ts_drop pins, so the result
+  // leads the design's own time_now by the synchronizer delay.
+  class time_base_model;
+    logic [21:0] now;
+    bit valid;
+
+    function new();
+      now = '0;
+      valid = 0;
+    endfunction
+
+    function void step(bit core_reset, bit ts_reset, logic [13:0] count);
+      if (core_reset) begin
+        now = '0;
+        valid = 0;
+        return;
+      end
+      if (ts_reset)
+        return;
+      now = next_time_now(now, valid, count);
+      valid = 1;
+    endfunction
+  endclass
+
+  // Packet fields
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  column;
+    logic [7:0]  pixel;
+    logic [21:0] arrival;
+    logic [9:0]  tot;
+  } packet_t;
+
+  function automatic string packet_text(packet_t packet);
+    case (packet.kind)
+      KIND_HIT:    return $sformatf("hit col %0d pix %0d arr %0d tot %0d",
+                                    packet.column, packet.pixel, packet.arrival, packet.tot);
+      KIND_MARKER: return $sformatf("marker %0d", packet.arrival);
+      KIND_FILLER: return "filler";
+      default:     return $sformatf("kind 11, raw %012h", packet);
+    endcase
+  endfunction
+
+  // Frame unpacking
+  // Packets run back to back from bit 63. A packet that starts with kind 00
+  // is filler, and the rest of that frame must be zero.
+  class frame_unpacker;
+    logic [111:0] pending;
+    int pending_bits;
+    packet_t packets[$];
+    string errors[$];
+    longint fillers;
+
+    function new();
+      clear();
+      fillers = 0;
+    endfunction
+
+    function void clear();
+      pending = '0;
+      pending_bits = 0;
+      packets.delete();
+    endfunction
+
+    function void push(logic [63:0] frame);
+      logic [111:0] joined;
+      bit first_in_frame;
+
+      // Join the tail of the previous frame
+      joined = '0;
+      for (int i = 0; i < pending_bits; i++)
+        joined[111 - i] = pending[111 - i];
+      for (int i = 0; i < 64; i++)
+        joined[111 - pending_bits - i] = frame[63 - i];
+      pending = joined;
+      pending_bits += 64;
+      first_in_frame = (pending_bits == 64);
+
+      // Take whole packets
+      while (pending_bits >= 48) begin
+        packet_t packet;
+        packet = packet_t'(pending[111:64]);
+        if (packet.kind == KIND_FILLER)
+          break;
+        packets.push_back(packet);
+        pending = pending << 48;
+        pending_bits -= 48;
+        first_in_frame = 0;
+      end
+
+      // Skip filler to the frame end
+      if (pending_bits > 0 && pending[111:110] == KIND_FILLER) begin
+        if (pending_bits > 64)
+          errors.push_back("filler starts in a previous frame");
+        if ((pending >> (112 - pending_bits)) != 0)
+          errors.push_back($sformatf("non-zero bits in the filler of frame %016h", frame));
+        if (first_in_frame)
+          errors.push_back($sformatf("frame %016h holds no packet", frame));
+        fillers++;
+        pending = '0;
+        pending_bits = 0;
+      end
+    endfunction
+  endclass
+
+  // Register map
+  typedef enum int {
+    REG_HOLE,
+    REG_RO,
+    REG_RW,
+    REG_WC
+  } register_type_t;
+
+  localparam logic [11:0] ADDR_ID            = 12'h000;
+  localparam logic [11:0] ADDR_CTRL          = 12'h004;
+  localparam logic [11:0] ADDR_COL_ENABLE_LO = 12'h008;
+  localparam logic [11:0] ADDR_COL_ENABLE_HI = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS        = 12'h010;
+  localparam logic [11:0] ADDR_TIME_NOW      = 12'h014;
+  localparam logic [11:0] ADDR_FIFO_LEVEL    = 12'h018;
+  localparam logic [11:0] ADDR_ACCEPT        = 12'h040;
+  localparam logic [11:0] ADDR_LATE          = 12'h050;
+  localparam logic [11:0] ADDR_EARLY         = 12'h060;
+  localparam logic [11:0] ADDR_FULL          = 12'h070;
+  localparam logic [11:0] ADDR_PACKETS       = 12'h080;
+  localparam logic [11:0] ADDR_MARKERS       = 12'h084;
+  localparam logic [11:0] ADDR_FRAMES        = 12'h088;
+
+  localparam logic [31:0] ID_VALUE   = 32'h7A2E_0100;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0104;
+  localparam logic [31:0] CTRL_MASK  = 32'h0000_011F;
+  localparam logic [31:0] STATUS_RESET = 32'h0000_0002;
+
+  // Counter numbering
+  // 0-3 ACCEPT, 4-7 LATE, 8-11 EARLY, 12-15 FULL, 16 PACKETS, 17 MARKERS, 18 FRAMES
+  localparam int COUNTERS = 19;
+  localparam int COUNTER_PACKETS = 16;
+  localparam int COUNTER_MARKERS = 17;
+  localparam int COUNTER_FRAMES  = 18;
+
+  function automatic register_type_t register_type(logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    case (word)
+      ADDR_ID, ADDR_STATUS, ADDR_TIME_NOW, ADDR_FIFO_LEVEL:
+        return REG_RO;
+      ADDR_CTRL, ADDR_COL_ENABLE_LO, ADDR_COL_ENABLE_HI:
+        return REG_RW;
+      default: begin
+        if (word >= 12'h040 && word <= 12'h088)
+          return REG_WC;
+        return REG_HOLE;
+      end
+    endcase
+  endfunction
+
+  function automatic int counter_index(logic [11:0] address);
+    return int'((address - 12'h040) >> 2);
+  endfunction
+
+  function automatic logic [11:0] counter_address(int index);
+    return 12'h040 + 12'(index * 4);
+  endfunction
+
+  function automatic string register_name(logic [11:0] address);
+    logic [11:0] word;
+    string kinds[4];
+    word = {address[11:2], 2'b00};
+    kinds = '{"ACCEPT", "LATE", "EARLY", "FULL"};
+    case (word)
+      ADDR_ID:            return "ID";
+      ADDR_CTRL:          return "CTRL";
+      ADDR_COL_ENABLE_LO: return "COL_ENABLE_LO";
+      ADDR_COL_ENABLE_HI: return "COL_ENABLE_HI";
+      ADDR_STATUS:        return "STATUS";
+      ADDR_TIME_NOW:      return "TIME_NOW";
+      ADDR_FIFO_LEVEL:    return "FIFO_LEVEL";
+      ADDR_PACKETS:       return "PACKETS";
+      ADDR_MARKERS:       return "MARKERS";
+      ADDR_FRAMES:        return "FRAMES";
+      default: begin
+        if (register_type(word) == REG_WC)
+          return $sformatf("%s%0d", kinds[counter_index(word) / 4], counter_index(word) % 4);
+        return $sformatf("hole %03h", word);
+      end
+    endcase
+  endfunction
+
+  function automatic logic [31:0] strobe_merge(logic [31:0] old_value, logic [31:0] data,
+                                               logic [3:0] strobe, logic [31:0] mask);
+    logic [31:0] result;
+    result = old_value;
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        result[8*b +: 8] = data[8*b +: 8];
+    return result & mask;
+  endfunction
+
+  // Configuration registers
+  class config_model;
+    logic [31:0] ctrl;
+    logic [63:0] col_enable;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      ctrl = CTRL_RESET;
+      col_enable = '1;
+    endfunction
+
+    function logic [31:0] read(logic [11:0] address);
+      case ({address[11:2], 2'b00})
+        ADDR_CTRL:          return ctrl;
+        ADDR_COL_ENABLE_LO: return col_enable[31:0];
+        ADDR_COL_ENABLE_HI: return col_enable[63:32];
+        default:            return '0;
+      endcase
+    endfunction
+
+    function void write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      case ({address[11:2], 2'b00})
+        ADDR_CTRL:          ctrl = strobe_merge(ctrl, data, strobe, CTRL_MASK);
+        ADDR_COL_ENABLE_LO: col_enable[31:0] = strobe_merge(col_enable[31:0], data, strobe, '1);
+        ADDR_COL_ENABLE_HI: col_enable[63:32] = strobe_merge(col_enable[63:32], data, strobe, '1);
+        default: ;
+      endcase
+    endfunction
+  endclass
+
+  // Merge order and time markers
+  // Hits must come in bin order at the checked bin width, every hit after a
+  // marker must lie in that marker's 1024-tick block, and every boundary
+  // gets its own marker, also where the merge passes several at once.
+  class merge_order_checker;
+    bit have_hit;
+    logic [21:0] last_bin;
+    bit have_marker;
+    logic [21:0] last_marker;
+    logic [21:0] latest_arrival;
+    longint markers;
+    longint hits;
+    string errors[$];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      have_hit = 0;
+      have_marker = 0;
+      last_bin = '0;
+      last_marker = '0;
+      latest_arrival = '0;
+      markers = 0;
+      hits = 0;
+    endfunction
+
+    function void hit(logic [21:0] arrival, int check_shift);
+      logic [21:0] bin;
+      bin = bin_time(arrival, check_shift != 0);
+      if (have_hit && time_before(bin, last_bin))
+        errors.push_back($sformatf("hit at %0d (bin %0d) after bin %0d", arrival, bin, last_bin));
+      if (have_marker) begin
+        if (time_before(arrival, last_marker))
+          errors.push_back($sformatf("hit at %0d after marker %0d", arrival, last_marker));
+        else if (time_diff(arrival, last_marker) >= MARKER_SPAN)
+          errors.push_back($sformatf("hit at %0d before marker %0d", arrival, last_marker + 22'd1024));
+      end
+      if (!have_hit || time_before(last_bin, bin))
+        last_bin = bin;
+      if (hits == 0 || time_before(latest_arrival, arrival))
+        latest_arrival = arrival;
+      have_hit = 1;
+      hits++;
+    endfunction
+
+    function void marker(logic [21:0] time_value);
+      if (time_value[9:0] != 0)
+        errors.push_back($sformatf("marker %0d not on a 1024-tick boundary", time_value));
+      if (have_marker && time_value != last_marker + 22'd1024)
+        errors.push_back($sformatf("marker %0d follows marker %0d", time_value, last_marker));
+      if (!have_marker && hits > 0 && !time_before(latest_arrival, time_value))
+        errors.push_back($sformatf("first marker %0d after hit at %0d", time_value, latest_arrival));
+      have_marker = 1;
+      last_marker = time_value;
+      markers++;
+    endfunction
+  endclass
+
+endpackage

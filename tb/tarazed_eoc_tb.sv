@@ -1,0 +1,2157 @@
+// Tarazed-EOC top-level testbench
+
+`timescale 1ns/1ps
+
+module tarazed_eoc_tb;
+
+  import eoc_model_pkg::*;
+  import eoc_stream_model_pkg::*;
+
+  // Outcome masks of a hit
+  localparam int DELIVER = 1;
+  localparam int LATE    = 2;
+  localparam int EARLY   = 4;
+  localparam int FULL    = 8;
+  localparam int ANY     = 15;
+
+  localparam int ENABLE_GRACE = 6;
+  localparam int FIFO_FRAMES = 512;
+
+  // Run options
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  real ts_period_ns = 25.0;
+  real cycles_per_tick;
+
+  // Ports
+  logic          core_clk = 1'b0;
+  logic          ts_clk = 1'b0;
+  logic          core_rst_n = 1'b0;
+  logic          ts_rst_n = 1'b0;
+  logic          s_axil_aresetn = 1'b0;
+  logic [2047:0] col_data = '0;
+  logic [63:0]   col_valid = '0;
+  logic [63:0]   col_token;
+  logic [895:0]  ts_drop;
+  logic [63:0]   frame_data;
+  logic          frame_valid;
+  logic          frame_ready = 1'b0;
+  logic          s_axil_aclken = 1'b0;
+  logic [11:0]   s_axil_awaddr = '0;
+  logic          s_axil_awvalid = 1'b0;
+  logic          s_axil_awready;
+  logic [31:0]   s_axil_wdata = '0;
+  logic [3:0]    s_axil_wstrb = '0;
+  logic          s_axil_wvalid = 1'b0;
+  logic          s_axil_wready;
+  logic [1:0]    s_axil_bresp;
+  logic          s_axil_bvalid;
+  logic          s_axil_bready = 1'b0;
+  logic [11:0]   s_axil_araddr = '0;
+  logic          s_axil_arvalid = 1'b0;
+  logic          s_axil_arready;
+  logic [31:0]   s_axil_rdata;
+  logic [1:0]    s_axil_rresp;
+  logic          s_axil_rvalid;
+  logic          s_axil_rready = 1'b0;
+  logic          scan_en = 1'b0;
+  logic          scan_mode = 1'b0;
+  logic [51:0]   scan_in = '0;
+  logic [51:0]   scan_out;
+
+  tarazed_eoc dut (
+    .core_clk       (core_clk),
+    .ts_clk         (ts_clk),
+    .core_rst_n     (core_rst_n),
+    .ts_rst_n       (ts_rst_n),
+    .s_axil_aresetn (s_axil_aresetn),
+    .col_data       (col_data),
+    .col_valid      (col_valid),
+    .col_token      (col_token),
+    .ts_drop        (ts_drop),
+    .frame_data     (frame_data),
+    .frame_valid    (frame_valid),
+    .frame_ready    (frame_ready),
+    .s_axil_aclken  (s_axil_aclken),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Clocks
+  // The time stamp clock starts 1.003 ns late, so its edges never meet a
+  // core_clk rising edge at the 1 ps resolution.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.696;
+    cycles_per_tick = ts_period_ns / period_ns;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #1.003;
+    forever #(ts_period_ns / 2.0) ts_clk = ~ts_clk;
+  end
+
+  // Errors
+  int error_count = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 60)
+      $display("BENCH ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // Hits
+  class hit_record;
+    int column;
+    logic [7:0] pixel;
+    logic [13:0] count;
+    logic [21:0] arrival;
+    logic [9:0] tot;
+    int true_tot;
+    logic [31:0] word;
+    bit stamped;
+    bit idle_partition;
+    bit offered;
+    bit delivered;
+    longint shown_cycle;
+    longint token_cycle;
+    longint deadline;
+    longint stalls_before;
+    int allowed;
+    int forced;
+    int group;
+  endclass
+
+  hit_record column_queue[64][$];
+  hit_record shown[64];
+  hit_record hit_by_key[logic [35:0]];
+  hit_record offered_hits[$];
+  int deadline_head = 0;
+
+  function automatic logic [35:0] hit_key(int column, logic [7:0] pixel, logic [21:0] arrival);
+    return {6'(column), pixel, arrival};
+  endfunction
+
+  // Run knobs
+  real traffic_rate = 0.0;
+  logic [63:0] traffic_columns = '1;
+  int traffic_ahead_min = 0;
+  int traffic_ahead_max = 0;
+  int latency_ticks = 4;
+  bit drop_any = 0;
+  bit early_any = 0;
+  bit deadline_checks = 1;
+  bit marker_timely = 0;
+  int frame_ready_mode = 0;
+  int frame_ready_percent = 100;
+  int aclken_mode = 0;
+
+  // Time base and reset state
+  time_base_model matrix_time = new();
+  logic [21:0] now;
+  longint core_release_cycle = 0;
+  longint core_assert_cycle = 0;
+  longint time_valid_cycle = -1;
+  logic [21:0] time_valid_value;
+  bit core_in_reset = 1;
+  longint ts_assert_cycle = -1000000;
+  longint ts_release_cycle = -1000000;
+  bit ts_in_reset = 1;
+  logic [21:0] ts_held_time = '0;
+  bit ts_jump = 0;
+  longint axi_release_cycle = 0;
+  bit axi_in_reset = 1;
+
+  // Configuration as written and as taken by each partition
+  config_model config_regs = new();
+  logic [31:0] settled_ctrl[4];
+  logic [63:0] enable_now = '1;
+  longint enable_change[64];
+
+  // Tallies since the last counter base
+  longint offered_count[4];
+  longint delivered_count[4];
+  longint hit_packets_seen = 0;
+  longint markers_seen = 0;
+  longint base_offered[4];
+  longint base_delivered[4];
+  longint base_packets = 0;
+  longint base_markers = 0;
+  int bin_load[logic [22:0]];
+  int group_delivered[int];
+  int group_expected[int];
+
+  // Activity
+  longint last_token_cycle = 0;
+  longint last_token_part[4];
+  longint last_packet_part[4];
+  longint last_hit_packet_cycle = 0;
+  longint frame_ready_low_cycle = 0;
+  longint last_token_column[64];
+  longint valid_part_cycle[4];
+
+  // Frame output
+  frame_unpacker unpacker = new();
+  merge_order_checker order = new();
+  longint frames_counter = 0;
+  longint transfers = 0;
+  bit frame_hold = 0;
+  logic [63:0] frame_held;
+  longint window_start_cycle = -1;
+  longint window_end_cycle = -1;
+  longint window_hits = 0;
+  longint window_empty_cycles = 0;
+  longint window_empty_bins = 0;
+  logic [21:0] window_last_bin;
+  longint stall_cycles = 0;
+  logic [21:0] next_marker_due;
+  bit marker_due_valid = 0;
+  bit first_marker_pending = 0;
+  logic [21:0] first_marker_low;
+  logic [21:0] first_marker_high;
+
+  // Coverage of corner cases
+  int same_edge_read_write = 0;
+  int clear_with_event = 0;
+  int count_reads_while_counting = 0;
+
+  // Configuration bounds of one partition
+  function automatic int ctrl_ticks(logic [31:0] ctrl);
+    return window_bins(ctrl[4:0]) << ctrl[8];
+  endfunction
+
+  function automatic int window_low(int p);
+    int a = ctrl_ticks(settled_ctrl[p]);
+    int b = ctrl_ticks(config_regs.ctrl);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic int window_high(int p);
+    int a = ctrl_ticks(settled_ctrl[p]);
+    int b = ctrl_ticks(config_regs.ctrl);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int shift_low(int p);
+    return (settled_ctrl[p][8] && config_regs.ctrl[8]) ? 1 : 0;
+  endfunction
+
+  function automatic int shift_high(int p);
+    return (settled_ctrl[p][8] || config_regs.ctrl[8]) ? 1 : 0;
+  endfunction
+
+  function automatic int window_low_all();
+    int result = 1000;
+    for (int p = 0; p < 4; p++)
+      if (window_low(p) < result)
+        result = window_low(p);
+    return result;
+  endfunction
+
+  function automatic int window_high_all();
+    int result = 0;
+    for (int p = 0; p < 4; p++)
+      if (window_high(p) > result)
+        result = window_high(p);
+    return result;
+  endfunction
+
+  function automatic int shift_high_all();
+    int result = 0;
+    for (int p = 0; p < 4; p++)
+      if (shift_high(p) > result)
+        result = shift_high(p);
+    return result;
+  endfunction
+
+  // Latest time the design's time_now can show
+  // During a ts_rst_n the design may already have taken count 0 as the next wrap.
+  function automatic logic [21:0] now_upper();
+    if (ts_in_reset || cycle < ts_release_cycle + 4)
+      return {ts_held_time[21:14] + 8'd1, 14'd0};
+    return now;
+  endfunction
+
+  // Create a hit
+  // The count written into the word is the expected arrival's low 14 bits,
+  // with the arrival taken relative to the testbench's own time base.
+  function automatic hit_record new_hit(int column, int ahead, int true_tot, int forced = 0,
+                                        int group = 0);
+    hit_record h = new();
+    logic [13:0] end_count;
+    h.column = column;
+    h.arrival = now + 22'(ahead);
+    h.count = matrix_time.valid ? h.arrival[13:0] : gray_decode(ts_drop[13:0]) + 14'(ahead);
+    h.true_tot = true_tot;
+    end_count = h.count + 14'(true_tot);
+    h.forced = forced;
+    h.group = group;
+    h.stamped = matrix_time.valid;
+    for (int tries = 0; tries < 64; tries++) begin
+      h.pixel = 8'($urandom);
+      if (!hit_by_key.exists(hit_key(column, h.pixel, h.arrival)))
+        break;
+    end
+    h.word = column_word(h.pixel, h.count, end_count);
+    h.tot = tot_of_counts(h.count, end_count);
+    if (h.stamped)
+      hit_by_key[hit_key(column, h.pixel, h.arrival)] = h;
+    column_queue[column].push_back(h);
+    return h;
+  endfunction
+
+  // Give a word stamped while time_now was not valid its arrival time
+  function automatic void stamp_hit(hit_record h);
+    h.arrival = extend_arrival(h.count, now);
+    h.stamped = 1;
+    if (hit_by_key.exists(hit_key(h.column, h.pixel, h.arrival)))
+      fail($sformatf("testbench: two waiting words of column %0d share pixel and arrival", h.column));
+    hit_by_key[hit_key(h.column, h.pixel, h.arrival)] = h;
+  endfunction
+
+  function automatic void random_hit();
+    int column;
+    int roll;
+    int tot_value;
+    int ahead;
+    do
+      column = $urandom_range(63);
+    while (!traffic_columns[column]);
+    if (column_queue[column].size() > 3)
+      return;
+    roll = $urandom_range(99);
+    if (roll < 60)
+      tot_value = $urandom_range(200);
+    else if (roll < 90)
+      tot_value = $urandom_range(1023);
+    else
+      tot_value = $urandom_range(1500, 1024);
+    ahead = (traffic_ahead_max > traffic_ahead_min) ?
+            $urandom_range(traffic_ahead_max, traffic_ahead_min) : traffic_ahead_min;
+    void'(new_hit(column, ahead, tot_value));
+  endfunction
+
+  // Sort a hit into the outcomes that the rules leave open
+  // The bounds allow for the synchronizer lag of time_now, the pipeline from
+  // token to the sorter's checks (latency_ticks) and both configurations
+  // while a partition has not yet taken a new one.
+  function automatic int classify(hit_record h, int p);
+    int age;
+    int low;
+    int high;
+    int shift_l;
+    int shift_h;
+    int mask;
+    int load;
+    bit late_sure;
+    bit late_possible;
+    bit early_sure;
+    bit early_possible;
+    bit full_possible;
+    logic [22:0] load_key;
+
+    age = time_diff(now, h.arrival);
+    low = window_low(p);
+    high = window_high(p);
+    shift_l = shift_low(p);
+    shift_h = shift_high(p);
+
+    load_key = {p[1:0], h.arrival[21:1]};
+    load = bin_load.exists(load_key) ? bin_load[load_key] + 1 : 1;
+    bin_load[load_key] = load;
+
+    late_sure = age >= high + (1 << shift_h) + 4;
+    late_possible = age >= low - (1 << shift_h) + 2 - latency_ticks;
+    early_sure = (-age) - (1 << shift_h) + 1 - latency_ticks + low >= (64 << shift_h);
+    early_possible = early_any || ((-age) + high + 10 >= (64 << shift_l));
+    full_possible = load > 16;
+
+    mask = 0;
+    if (!late_sure && !early_sure)
+      mask |= DELIVER;
+    if (late_sure || late_possible || drop_any)
+      mask |= LATE;
+    if (!late_sure && (early_sure || early_possible || drop_any))
+      mask |= EARLY;
+    if (!late_sure && !early_sure && (full_possible || drop_any))
+      mask |= FULL;
+
+    // Words taken around a reset are checked against a time base in motion
+    // After the jump of a ts_rst_n the drain pointer needs a while to catch
+    // up, and the drop rules make new hits early until it has.
+    if (cycle <= time_valid_cycle + 12)
+      mask = ANY;
+    if ((ts_in_reset || cycle <= ts_release_cycle + 300) && !late_sure)
+      mask |= DELIVER | LATE | EARLY;
+    if (h.forced != 0)
+      mask = h.forced;
+    return mask;
+  endfunction
+
+  // Hits taken and not yet out, an upper bound on the packets ahead of a new one
+  function automatic longint backlog();
+    longint result = 0;
+    for (int p = 0; p < 4; p++)
+      result += offered_count[p] - delivered_count[p];
+    return result;
+  endfunction
+
+  // Column word taken
+  function automatic void take_offer(hit_record h, int p);
+    h.offered = 1;
+    h.token_cycle = cycle;
+    if (!h.stamped)
+      fail($sformatf("testbench: column %0d word taken before time_now was valid", h.column));
+    h.allowed = classify(h, p);
+    h.deadline = 0;
+    h.stalls_before = stall_cycles;
+    if (h.allowed == DELIVER && deadline_checks)
+      h.deadline = cycle + longint'((window_high(p) + (4 << shift_high(p)) + latency_ticks + 8)
+                                    * cycles_per_tick) + 200 + backlog();
+    offered_count[p]++;
+    offered_hits.push_back(h);
+    last_token_cycle = cycle;
+    last_token_part[p] = cycle;
+  endfunction
+
+  // Check one column's token
+  function automatic void check_token(int n);
+    hit_record h = shown[n];
+    if (!core_rst_n || cycle < core_release_cycle + 2) begin
+      fail($sformatf("col_token[%0d] high in or right after the core reset", n));
+      return;
+    end
+    if (h == null) begin
+      fail($sformatf("col_token[%0d] high with no word shown", n));
+      return;
+    end
+    if (cycle - h.shown_cycle < 2)
+      fail($sformatf("col_token[%0d] %0d cycles after its word reached the pins", n,
+                     cycle - h.shown_cycle));
+
+    // Exact delays where the clock gate is known to be closed
+    if (h.shown_cycle < core_release_cycle && last_token_column[n] < core_release_cycle) begin
+      if (cycle != core_release_cycle + 5)
+        fail($sformatf("col_token[%0d] for a word held over the core reset at cycle %0d, expected %0d",
+                       n, cycle, core_release_cycle + 5));
+    end else if (h.idle_partition && enable_change[n] < h.shown_cycle && cycle - h.shown_cycle != 3) begin
+      fail($sformatf("col_token[%0d] %0d cycles after the first word reached idle partition %0d, expected 3",
+                     n, cycle - h.shown_cycle, n / 16));
+    end
+    if (cycle - last_token_column[n] < 3)
+      fail($sformatf("col_token[%0d] %0d cycles after the previous token", n,
+                     cycle - last_token_column[n]));
+    if (!enable_now[n] && cycle > enable_change[n] + ENABLE_GRACE)
+      fail($sformatf("col_token[%0d] while its enable is clear", n));
+    last_token_column[n] = cycle;
+    shown[n] = null;
+    take_offer(h, n / 16);
+  endfunction
+
+  // Deliver a hit packet
+  function automatic void deliver(packet_t packet);
+    logic [35:0] key;
+    hit_record h;
+    int p;
+    key = hit_key(packet.column, packet.pixel, packet.arrival);
+    p = packet.column / 16;
+    hit_packets_seen++;
+    last_hit_packet_cycle = cycle;
+    last_packet_part[p] = cycle;
+    if (window_start_cycle >= 0 && window_end_cycle < 0) begin
+      logic [21:0] bin = bin_time(packet.arrival, 1'b1);
+      if (window_hits > 0 && time_diff(bin, window_last_bin) > 2)
+        window_empty_bins += (time_diff(bin, window_last_bin) - 2) / 2;
+      window_last_bin = bin;
+      window_hits++;
+    end
+    order.hit(packet.arrival, shift_high_all());
+    if (!hit_by_key.exists(key)) begin
+      fail($sformatf("unexpected packet: %s", packet_text(packet)));
+      return;
+    end
+    h = hit_by_key[key];
+    if (!h.offered) begin
+      fail($sformatf("packet before its column word was taken: %s", packet_text(packet)));
+      return;
+    end
+    if (packet.tot != h.tot)
+      fail($sformatf("TOT %0d, expected %0d (true %0d): %s", packet.tot, h.tot, h.true_tot,
+                     packet_text(packet)));
+    if ((h.allowed & DELIVER) == 0)
+      fail($sformatf("packet of a hit that must be dropped (outcomes %b, taken at cycle %0d): %s",
+                     h.allowed, h.token_cycle, packet_text(packet)));
+    h.delivered = 1;
+    delivered_count[p]++;
+    if (h.group != 0)
+      group_delivered[h.group] = group_delivered.exists(h.group) ? group_delivered[h.group] + 1 : 1;
+    hit_by_key.delete(key);
+  endfunction
+
+  // Check a time marker
+  function automatic void take_marker(packet_t packet);
+    logic [21:0] marker_time = packet.arrival;
+    markers_seen++;
+    if (packet.column != 0 || packet.pixel != 0 || packet.tot != 0)
+      fail($sformatf("marker with non-zero fields: %012h", packet));
+    if (time_diff(now_upper(), marker_time) < window_low_all())
+      fail($sformatf("marker %0d at time %0d, before its bins closed", marker_time, now));
+    if (first_marker_pending) begin
+      if (time_before(marker_time, first_marker_low) || time_before(first_marker_high, marker_time))
+        fail($sformatf("first marker %0d, expected the first boundary after %0d (range %0d to %0d)",
+                       marker_time, time_valid_value, first_marker_low, first_marker_high));
+      first_marker_pending = 0;
+    end
+    order.marker(marker_time);
+    next_marker_due = marker_time + 22'd1024;
+    marker_due_valid = 1;
+  endfunction
+
+  // Take a transferred frame
+  function automatic void take_frame(logic [63:0] frame);
+    unpacker.push(frame);
+    while (unpacker.errors.size() > 0)
+      fail(unpacker.errors.pop_front());
+    while (unpacker.packets.size() > 0) begin
+      packet_t packet = unpacker.packets.pop_front();
+      case (packet.kind)
+        KIND_HIT:    deliver(packet);
+        KIND_MARKER: take_marker(packet);
+        default:     fail($sformatf("packet of kind 11: %012h", packet));
+      endcase
+    end
+    while (order.errors.size() > 0)
+      fail(order.errors.pop_front());
+  endfunction
+
+  // Reset actions on the testbench side
+  function automatic void on_core_reset();
+    foreach (offered_hits[i])
+      if (!offered_hits[i].delivered)
+        hit_by_key.delete(hit_key(offered_hits[i].column, offered_hits[i].pixel,
+                                  offered_hits[i].arrival));
+    offered_hits.delete();
+    deadline_head = 0;
+    for (int n = 0; n < 64; n++) begin
+      while (column_queue[n].size() > 0) begin
+        hit_record h = column_queue[n].pop_front();
+        if (h.stamped)
+          hit_by_key.delete(hit_key(h.column, h.pixel, h.arrival));
+      end
+      if (shown[n] != null)
+        if (shown[n].stamped) begin
+          hit_by_key.delete(hit_key(n, shown[n].pixel, shown[n].arrival));
+          shown[n].stamped = 0;
+        end
+    end
+    for (int p = 0; p < 4; p++) begin
+      offered_count[p] = 0;
+      delivered_count[p] = 0;
+      base_offered[p] = 0;
+      base_delivered[p] = 0;
+      settled_ctrl[p] = CTRL_RESET;
+    end
+    hit_packets_seen = 0;
+    markers_seen = 0;
+    base_packets = 0;
+    base_markers = 0;
+    bin_load.delete();
+    group_delivered.delete();
+    group_expected.delete();
+    config_regs.reset();
+    enable_now = '1;
+    unpacker.clear();
+    order.reset();
+    frames_counter = 0;
+    frame_hold = 0;
+    marker_due_valid = 0;
+    first_marker_pending = 0;
+    time_read_valid = 0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_last[i] = 0;
+      counter_loose[i] = 0;
+    end
+  endfunction
+
+  function automatic void on_time_valid();
+    int low = window_low_all();
+    int high = window_high_all() + (1 << shift_high_all()) + 3;
+    time_valid_cycle = cycle;
+    time_valid_value = now;
+    for (int n = 0; n < 64; n++) begin
+      if (shown[n] != null)
+        if (!shown[n].stamped)
+          stamp_hit(shown[n]);
+      foreach (column_queue[n][i])
+        if (!column_queue[n][i].stamped)
+          stamp_hit(column_queue[n][i]);
+    end
+    first_marker_pending = 1;
+    first_marker_low = {(now - 22'(high) + 22'd1023) >> 10, 10'd0};
+    first_marker_high = {(now - 22'(low) + 22'd1) >> 10, 10'd0} + 22'd1024;
+    next_marker_due = first_marker_high;
+    marker_due_valid = 1;
+  endfunction
+
+  function automatic void on_ts_reset();
+    ts_jump = 1;
+    ts_assert_cycle = cycle;
+    ts_held_time = now;
+    foreach (offered_hits[i])
+      if (offered_hits[i].token_cycle >= cycle - 40) begin
+        offered_hits[i].allowed |= DELIVER | LATE;
+        offered_hits[i].deadline = 0;
+      end
+  endfunction
+
+  // AXI monitor state
+  bit axi_edge;
+  bit axi_edge_before = 0;
+  logic [40:0] axi_outputs_before;
+  bit write_pending = 0;
+  logic [1:0] write_expected;
+  bit read_pending = 0;
+  logic [1:0] read_expected_response;
+  logic [31:0] read_expected_data;
+  logic [11:0] read_address;
+  int read_kind;
+  longint read_low;
+  longint read_high;
+  logic [21:0] read_time_low;
+  logic [21:0] read_time_high;
+  longint read_cycle;
+  bit b_hold = 0;
+  bit r_hold = 0;
+  logic [1:0] b_held;
+  logic [33:0] r_held;
+  longint write_accept_cycle = -1;
+  longint read_accept_cycle = -1;
+  longint write_done_cycle = -1;
+  longint read_done_cycle = -1;
+  logic [1:0] write_response;
+  logic [1:0] read_response;
+  logic [31:0] read_data;
+  logic [21:0] last_time_read;
+  bit time_read_valid = 0;
+  bit frames_read_after_transfer = 0;
+  bit transfer_before = 0;
+  longint counter_last[COUNTERS];
+  bit counter_loose[COUNTERS];
+
+  localparam int READ_EXACT   = 0;
+  localparam int READ_STATUS  = 1;
+  localparam int READ_TIME    = 2;
+  localparam int READ_LEVEL   = 3;
+  localparam int READ_COUNTER = 4;
+
+  function automatic bit quiet_now();
+    int gap = int'((window_high_all() + 12) * cycles_per_tick) + 200;
+    return cycle - last_token_cycle >= gap && cycle - last_hit_packet_cycle >= 150
+        && cycle - frame_ready_low_cycle >= 300;
+  endfunction
+
+  // Expected value of a read accepted at this edge
+  function automatic void expect_read(logic [11:0] address);
+    register_type_t kind = register_type(address);
+    logic [11:0] word = {address[11:2], 2'b00};
+    bit in_reset = !core_rst_n || cycle <= core_release_cycle + 1;
+    read_address = word;
+    read_cycle = cycle;
+    read_expected_response = (kind == REG_HOLE) ? 2'b10 : 2'b00;
+    read_expected_data = '0;
+    read_kind = READ_EXACT;
+    case (kind)
+      REG_HOLE: read_expected_data = '0;
+      REG_RW:   read_expected_data = config_regs.read(word);
+      REG_RO: begin
+        case (word)
+          ADDR_ID:       read_expected_data = ID_VALUE;
+          ADDR_STATUS: begin
+            read_kind = in_reset ? READ_EXACT : READ_STATUS;
+            read_expected_data = STATUS_RESET;
+          end
+          ADDR_TIME_NOW: begin
+            read_kind = in_reset ? READ_EXACT : READ_TIME;
+            read_time_low = now - 22'd4;
+            read_time_high = now_upper();
+          end
+          default:       read_kind = in_reset ? READ_EXACT : READ_LEVEL;
+        endcase
+      end
+      REG_WC: begin
+        int index = counter_index(word);
+        if (in_reset) begin
+          read_expected_data = '0;
+        end else if (index == COUNTER_FRAMES) begin
+          read_expected_data = 32'(frames_counter);
+          frames_read_after_transfer = transfer_before;
+          if (frame_valid && frame_ready)
+            count_reads_while_counting++;
+        end else begin
+          read_kind = READ_COUNTER;
+          read_low = counter_last[index];
+          read_high = 64'h7FFF_FFFF;
+          if (!counter_loose[index]) begin
+            if (index < 4) begin
+              if (read_low < delivered_count[index] - base_delivered[index])
+                read_low = delivered_count[index] - base_delivered[index];
+              read_high = offered_count[index] - base_offered[index];
+            end else if (index < 16) begin
+              int p = index % 4;
+              read_high = (offered_count[p] - base_offered[p])
+                        - (delivered_count[p] - base_delivered[p]);
+            end else if (index == COUNTER_PACKETS) begin
+              if (read_low < hit_packets_seen - base_packets)
+                read_low = hit_packets_seen - base_packets;
+              read_high = 0;
+              for (int p = 0; p < 4; p++)
+                read_high += offered_count[p] - base_offered[p];
+            end else begin
+              if (read_low < markers_seen - base_markers)
+                read_low = markers_seen - base_markers;
+              read_high = markers_seen - base_markers + 700;
+            end
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Compare a read response
+  function automatic void check_read(logic [1:0] response, logic [31:0] data);
+    string name = register_name(read_address);
+    if (response != read_expected_response)
+      fail($sformatf("read of %s: response %b, expected %b", name, response, read_expected_response));
+    case (read_kind)
+      READ_EXACT:
+        if (data != read_expected_data)
+          fail($sformatf("read of %s accepted at cycle %0d: %08h, expected %08h%s", name, read_cycle,
+                         data, read_expected_data,
+                         (read_address == ADDR_FRAMES && frames_read_after_transfer) ?
+                         ", with a frame transferred at the cycle before" : ""));
+      READ_STATUS: begin
+        if (data[31:3] != 0)
+          fail($sformatf("STATUS %08h has reserved bits set", data));
+        if (data[1] && data[2])
+          fail("STATUS shows the frame FIFO both empty and full");
+        if (time_valid_cycle >= 0 && read_cycle > time_valid_cycle + 8 && !data[0])
+          fail("STATUS shows time_now not valid");
+      end
+      READ_TIME: begin
+        if (data[31:22] != 0)
+          fail($sformatf("TIME_NOW %08h has bits above 21 set", data));
+        if (time_valid_cycle >= 0 && read_cycle > time_valid_cycle + 8) begin
+          if (time_before(data[21:0], read_time_low) || time_before(read_time_high, data[21:0]))
+            fail($sformatf("TIME_NOW %0d outside %0d to %0d", data[21:0], read_time_low,
+                           read_time_high));
+          if (time_read_valid && time_before(data[21:0], last_time_read))
+            fail($sformatf("TIME_NOW %0d after %0d: time ran backward", data[21:0], last_time_read));
+          last_time_read = data[21:0];
+          time_read_valid = 1;
+        end
+      end
+      READ_LEVEL: begin
+        if (data > FIFO_FRAMES)
+          fail($sformatf("FIFO_LEVEL %0d above the FIFO size", data));
+      end
+      READ_COUNTER: begin
+        int index = counter_index(read_address);
+        if (longint'(data) < read_low || longint'(data) > read_high)
+          fail($sformatf("%s %0d outside %0d to %0d", name, data, read_low, read_high));
+        counter_last[index] = longint'(data);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Apply an accepted write
+  function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                      bit transfer_now);
+    register_type_t kind = register_type(address);
+    logic [11:0] word = {address[11:2], 2'b00};
+    logic [63:0] enable_before;
+    write_expected = (kind == REG_HOLE) ? 2'b10 : 2'b00;
+    if (!core_rst_n)
+      return;
+    case (kind)
+      REG_RW: begin
+        enable_before = config_regs.col_enable;
+        config_regs.write(word, data, strobe);
+        for (int n = 0; n < 64; n++)
+          if (config_regs.col_enable[n] != enable_before[n])
+            enable_change[n] = cycle;
+        enable_now = config_regs.col_enable;
+      end
+      REG_WC: begin
+        int index = counter_index(word);
+        if (index == COUNTER_FRAMES) begin
+          frames_counter = transfer_now ? -1 : 0;
+          if (transfer_now)
+            clear_with_event++;
+        end else begin
+          counter_last[index] = 0;
+          if (!quiet_now())
+            counter_loose[index] = 1;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Monitor the AXI4-Lite slave
+  function automatic void monitor_axi(bit transfer_now);
+    logic [40:0] outputs;
+    outputs = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
+               s_axil_rvalid, s_axil_rresp, s_axil_rdata};
+
+    if (!s_axil_aresetn) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+        fail("AXI4-Lite ready or response high during s_axil_aresetn");
+      write_pending = 0;
+      read_pending = 0;
+      b_hold = 0;
+      r_hold = 0;
+      axi_in_reset = 1;
+      axi_edge_before = 0;
+      axi_outputs_before = outputs;
+      return;
+    end
+    if (axi_in_reset) begin
+      axi_in_reset = 0;
+      axi_release_cycle = cycle;
+    end
+
+    // Ready held low while the registers are in reset
+    if ((s_axil_awready || s_axil_wready || s_axil_arready)
+        && ((!core_rst_n && cycle > core_assert_cycle + 2)
+            || (core_rst_n && cycle <= core_release_cycle + 1)))
+      fail("AXI4-Lite ready high during the core reset");
+
+    // Outputs move only at AXI clock edges
+    if (!axi_edge_before && cycle > axi_release_cycle + 1 && outputs != axi_outputs_before)
+      fail($sformatf("AXI4-Lite outputs changed at a core_clk edge with s_axil_aclken low (%011h to %011h, core reset released at cycle %0d)",
+                     axi_outputs_before, outputs, core_release_cycle + 1));
+    axi_edge_before = axi_edge;
+    axi_outputs_before = outputs;
+    if (!axi_edge)
+      return;
+
+    // Responses held until taken
+    if (b_hold && (!s_axil_bvalid || s_axil_bresp != b_held))
+      fail("write response changed before s_axil_bready");
+    if (r_hold && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_held))
+      fail("read response changed before s_axil_rready");
+    b_hold = s_axil_bvalid && !s_axil_bready;
+    b_held = s_axil_bresp;
+    r_hold = s_axil_rvalid && !s_axil_rready;
+    r_held = {s_axil_rresp, s_axil_rdata};
+
+    if (s_axil_bvalid && !write_pending)
+      fail("s_axil_bvalid with no write accepted");
+    if (s_axil_rvalid && !read_pending)
+      fail("s_axil_rvalid with no read accepted");
+
+    // Read data and write responses
+    if (s_axil_rvalid && s_axil_rready && read_pending) begin
+      check_read(s_axil_rresp, s_axil_rdata);
+      read_pending = 0;
+      read_done_cycle = cycle;
+      read_response = s_axil_rresp;
+      read_data = s_axil_rdata;
+    end
+    if (s_axil_bvalid && s_axil_bready && write_pending) begin
+      if (s_axil_bresp != write_expected)
+        fail($sformatf("write response %b, expected %b", s_axil_bresp, write_expected));
+      write_pending = 0;
+      write_done_cycle = cycle;
+      write_response = s_axil_bresp;
+    end
+
+    // Address handshakes, the read first so that it sees the old value
+    if (s_axil_arready && !s_axil_arvalid)
+      fail("s_axil_arready high with no read address");
+    if (s_axil_arready && s_axil_arvalid) begin
+      if (read_pending)
+        fail("read address taken while a read response is pending");
+      expect_read(s_axil_araddr);
+      read_pending = 1;
+      read_accept_cycle = cycle;
+    end
+    if (s_axil_awready != s_axil_wready)
+      fail("s_axil_awready and s_axil_wready not raised together");
+    if ((s_axil_awready || s_axil_wready) && !(s_axil_awvalid && s_axil_wvalid))
+      fail("write ready high without both write valids");
+    if (s_axil_awready && s_axil_wready && s_axil_awvalid && s_axil_wvalid) begin
+      if (write_pending)
+        fail("write taken while a write response is pending");
+      if (read_accept_cycle == cycle && {s_axil_awaddr[11:2], 2'b00} == read_address)
+        same_edge_read_write++;
+      apply_write(s_axil_awaddr, s_axil_wdata, s_axil_wstrb, transfer_now);
+      write_pending = 1;
+      write_accept_cycle = cycle;
+    end
+  endfunction
+
+  // Check the time stamp drops
+  // The count's reset is released at the second ts_clk edge after the pin
+  // rises. The count shows 1 first after the third edge, or after the fourth
+  // where a register follows the counter.
+  logic [13:0] ts_count_before = '0;
+  int ts_edges_released = 0;
+
+  always @(posedge ts_clk)
+    ts_edges_released = ts_rst_n ? ts_edges_released + 1 : 0;
+
+  always @(negedge ts_clk) begin
+    logic [13:0] count;
+    logic [13:0] expected;
+    count = gray_decode(ts_drop[13:0]);
+    if (ts_drop != {64{ts_drop[13:0]}})
+      fail("ts_drop copies differ between columns");
+    if (!ts_rst_n || ts_edges_released <= 2)
+      expected = 14'd0;
+    else
+      expected = ts_count_before + 14'd1;
+    if (count != expected && !(ts_edges_released == 3 && count == 14'd0))
+      fail($sformatf("ts_drop count %0d, expected %0d (%0d ts_clk edges after the reset)", count,
+                     expected, ts_edges_released));
+    ts_count_before = count;
+  end
+
+  // Monitor at every core_clk edge
+  always @(posedge core_clk) begin
+    bit transfer_now;
+    cycle++;
+
+    // Reset edges
+    if (!core_rst_n) begin
+      if (!core_in_reset) begin
+        core_assert_cycle = cycle;
+        on_core_reset();
+      end
+      core_in_reset = 1;
+      time_valid_cycle = -1;
+    end else if (core_in_reset) begin
+      core_in_reset = 0;
+      core_release_cycle = cycle;
+    end
+    if (!ts_rst_n) begin
+      if (!ts_in_reset)
+        on_ts_reset();
+      ts_in_reset = 1;
+    end else if (ts_in_reset) begin
+      ts_in_reset = 0;
+      if (ts_jump)
+        ts_release_cycle = cycle;
+    end
+
+    // Time base
+    matrix_time.step(!core_rst_n, !ts_rst_n, gray_decode(ts_drop[13:0]));
+    now = matrix_time.now;
+    if (matrix_time.valid && time_valid_cycle < 0)
+      on_time_valid();
+
+    // Column tokens
+    for (int p = 0; p < 4; p++)
+      if (col_valid[16*p +: 16] != 0)
+        valid_part_cycle[p] = cycle;
+    if (col_token != 0)
+      for (int n = 0; n < 64; n++)
+        if (col_token[n])
+          check_token(n);
+
+    // Frame output
+    axi_edge = s_axil_aclken;
+    transfer_now = core_rst_n && frame_valid && frame_ready;
+    if (!frame_ready) begin
+      frame_ready_low_cycle = cycle;
+      stall_cycles++;
+    end
+    if (window_start_cycle >= 0 && window_end_cycle < 0) begin
+      if (!frame_valid)
+        window_empty_cycles++;
+    end
+    if (!core_rst_n) begin
+      if (frame_valid)
+        fail("frame_valid high during the core reset");
+      frame_hold = 0;
+    end else begin
+      if (frame_hold && !frame_valid)
+        fail("frame_valid fell before its frame was taken");
+      else if (frame_hold && frame_data != frame_held)
+        fail($sformatf("frame_data changed from %016h to %016h under back-pressure", frame_held,
+                       frame_data));
+      frame_hold = frame_valid && !frame_ready;
+      frame_held = frame_data;
+    end
+
+    monitor_axi(transfer_now);
+
+    if (transfer_now) begin
+      transfers++;
+      frames_counter++;
+      take_frame(frame_data);
+    end
+    transfer_before = transfer_now;
+
+    check_progress();
+  end
+
+  // Deadlines, starved columns, markers and configuration take-over
+  function automatic void check_progress();
+    while (deadline_head < offered_hits.size()
+           && (offered_hits[deadline_head].delivered || offered_hits[deadline_head].deadline == 0))
+      deadline_head++;
+    if (deadline_head < offered_hits.size() && deadline_checks
+        && cycle - (stall_cycles - offered_hits[deadline_head].stalls_before)
+           > offered_hits[deadline_head].deadline) begin
+      hit_record h = offered_hits[deadline_head];
+      fail($sformatf("hit of column %0d at %0d, taken at cycle %0d, not delivered in time",
+                     h.column, h.arrival, h.token_cycle));
+      h.deadline = 0;
+    end
+
+    if (cycle % 16 == 0 && core_rst_n && cycle > core_release_cycle + 20)
+      for (int n = 0; n < 64; n++)
+        if (shown[n] != null && enable_now[n] && cycle > enable_change[n] + ENABLE_GRACE) begin
+          longint waited = cycle - shown[n].shown_cycle;
+          if (waited > 400 && waited <= 416)
+            fail($sformatf("column %0d word waits %0d cycles for its token", n, waited));
+        end
+
+    if (marker_timely && marker_due_valid && core_rst_n && cycle - frame_ready_low_cycle > 300
+        && !ts_in_reset && cycle > ts_release_cycle + 600
+        && time_diff(now, next_marker_due) > window_high_all() + (2 << shift_high_all()) + 40) begin
+      fail($sformatf("no marker %0d by time %0d", next_marker_due, now));
+      next_marker_due += 22'd1024;
+    end
+
+    for (int p = 0; p < 4; p++)
+      if (settled_ctrl[p] != config_regs.ctrl
+          && cycle - last_token_part[p] >= int'((window_high(p) + 12) * cycles_per_tick) + 200
+          && cycle - last_packet_part[p] >= 150 && cycle - frame_ready_low_cycle >= 300)
+        settled_ctrl[p] = config_regs.ctrl;
+  endfunction
+
+  // Drive the inputs between edges
+  always @(negedge core_clk) begin
+    real remaining;
+
+    // Background traffic
+    if (traffic_rate > 0.0 && core_rst_n && ts_rst_n && matrix_time.valid
+        && cycle > ts_release_cycle + 4 && cycle > time_valid_cycle + 12) begin
+      remaining = traffic_rate;
+      while (remaining >= 1.0) begin
+        random_hit();
+        remaining -= 1.0;
+      end
+      if ($urandom_range(9999) < int'(remaining * 10000.0))
+        random_hit();
+    end
+
+    // Column words
+    for (int n = 0; n < 64; n++)
+      if (shown[n] == null) begin
+        if (column_queue[n].size() > 0) begin
+          shown[n] = column_queue[n].pop_front();
+          shown[n].shown_cycle = cycle + 1;
+          shown[n].idle_partition = partition_idle(n / 16);
+          col_data[32*n +: 32] = shown[n].word;
+          col_valid[n] = 1'b1;
+        end else if (col_valid[n]) begin
+          col_valid[n] = 1'b0;
+          col_data[32*n +: 32] = $urandom;
+        end
+      end
+
+    // Frame ready
+    case (frame_ready_mode)
+      0: frame_ready = 1'b1;
+      1: frame_ready = ($urandom_range(99) < frame_ready_percent);
+      default: frame_ready = 1'b0;
+    endcase
+
+    // AXI clock phase
+    if (aclken_mode == 0)
+      s_axil_aclken = !s_axil_aclken;
+    else
+      s_axil_aclken = ($urandom_range(2) != 0);
+  end
+
+  // Wait helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_count(logic [13:0] count);
+    while (now[13:0] != count || !matrix_time.valid)
+      @(negedge core_clk);
+  endtask
+
+  // AXI4-Lite master
+  // Requests change only at falling edges that follow an AXI clock edge,
+  // as a master on axi_clk would drive them, and are held until the
+  // handshake, which the monitor records at a rising edge.
+  task automatic wait_axi_slot();
+    do
+      @(negedge core_clk);
+    while (!axi_edge);
+  endtask
+
+  task automatic axi_drop_write();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, output logic [1:0] response,
+                           output bit done, input int bready_delay = 0,
+                           input bit at_once = 0);
+    longint start;
+    done = 0;
+    response = 2'bxx;
+    if (!at_once)
+      wait_axi_slot();
+    if (!s_axil_aresetn)
+      return;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = (bready_delay == 0);
+    start = cycle;
+    do begin
+      wait_axi_slot();
+      if (!s_axil_aresetn) begin
+        axi_drop_write();
+        return;
+      end
+      if (cycle - start > 96) begin
+        fail($sformatf("write to %03h not taken in 96 cycles", address));
+        axi_drop_write();
+        return;
+      end
+    end while (write_accept_cycle <= start);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_awaddr = 12'($urandom);
+    s_axil_wdata = $urandom;
+    s_axil_wstrb = 4'($urandom);
+    while (write_done_cycle <= write_accept_cycle) begin
+      if (s_axil_bvalid && cycle - write_accept_cycle >= bready_delay)
+        s_axil_bready = 1'b1;
+      wait_axi_slot();
+      if (!s_axil_aresetn) begin
+        axi_drop_write();
+        return;
+      end
+      if (cycle - start > 160) begin
+        fail($sformatf("no write response for %03h", address));
+        axi_drop_write();
+        return;
+      end
+    end
+    s_axil_bready = 1'b0;
+    response = write_response;
+    done = 1;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
+                          output logic [1:0] response, output bit done,
+                          input int rready_delay = 0);
+    longint start;
+    done = 0;
+    data = 'x;
+    response = 2'bxx;
+    wait_axi_slot();
+    if (!s_axil_aresetn)
+      return;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = (rready_delay == 0);
+    start = cycle;
+    do begin
+      wait_axi_slot();
+      if (!s_axil_aresetn) begin
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
+        return;
+      end
+      if (cycle - start > 96) begin
+        fail($sformatf("read of %03h not taken in 96 cycles", address));
+        s_axil_arvalid = 1'b0;
+        return;
+      end
+    end while (read_accept_cycle <= start);
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = 12'($urandom);
+    while (read_done_cycle <= read_accept_cycle) begin
+      if (s_axil_rvalid && cycle - read_accept_cycle >= rready_delay)
+        s_axil_rready = 1'b1;
+      wait_axi_slot();
+      if (!s_axil_aresetn) begin
+        s_axil_rready = 1'b0;
+        return;
+      end
+      if (cycle - start > 160) begin
+        fail($sformatf("no read response for %03h", address));
+        s_axil_rready = 1'b0;
+        return;
+      end
+    end
+    s_axil_rready = 1'b0;
+    data = read_data;
+    response = read_response;
+    done = 1;
+  endtask
+
+  // Register access with checks
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit done;
+    axi_write(address, data, strobe, response, done);
+    if (!done)
+      fail($sformatf("write to %s not completed", register_name(address)));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit done;
+    axi_read(address, data, response, done);
+    if (!done)
+      fail($sformatf("read of %s not completed", register_name(address)));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("%s reads %08h, expected %08h", register_name(address), data, expected));
+  endtask
+
+  // Reset sequences
+  task automatic reset_all(int cycles = 12);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    ts_rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    wait_cycles(cycles);
+    core_rst_n = 1'b1;
+    ts_rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    wait_cycles(16);
+  endtask
+
+  // Wait for every hit to come out
+  task automatic drain(int limit = 60000);
+    longint start = cycle;
+    traffic_rate = 0.0;
+    frame_ready_mode = 0;
+    while (cycle - start < limit) begin
+      bit waiting = 0;
+      for (int n = 0; n < 64; n++)
+        if (shown[n] != null || column_queue[n].size() > 0)
+          waiting = 1;
+      if (!waiting && quiet_now())
+        break;
+      @(negedge core_clk);
+    end
+    if (cycle - start >= limit)
+      fail("the design did not drain");
+  endtask
+
+  // Wait until no time marker is on its way
+  // A full set of counter reads takes about 60 ticks, so the next boundary
+  // must stay that far away.
+  task automatic wait_marker_gap();
+    int high = window_high_all() + 40;
+    int low = window_low_all();
+    while (int'(now[9:0]) < high || int'(now[9:0]) > 1024 + low - 70)
+      @(negedge core_clk);
+  endtask
+
+  // Read every counter and hold it to the tallies
+  task automatic check_accounting(string label);
+    logic [31:0] value[COUNTERS];
+    logic [31:0] data;
+    int total_offered = 0;
+    int total_delivered = 0;
+    wait_marker_gap();
+    for (int i = 0; i < COUNTERS; i++)
+      read_register(counter_address(i), value[i]);
+    read_register(ADDR_STATUS, data);
+    if (data != 32'h3)
+      fail($sformatf("%s: STATUS %08h when idle, expected 00000003", label, data));
+    read_register(ADDR_FIFO_LEVEL, data);
+    if (data != 0)
+      fail($sformatf("%s: FIFO_LEVEL %0d when idle", label, data));
+
+    for (int p = 0; p < 4; p++) begin
+      longint offered = offered_count[p] - base_offered[p];
+      longint delivered = delivered_count[p] - base_delivered[p];
+      int only[4];
+      int may[4];
+      longint counts[4];
+      for (int r = 0; r < 4; r++) begin
+        only[r] = 0;
+        may[r] = 0;
+        counts[r] = longint'(value[4 * r + p]);
+      end
+      foreach (offered_hits[i]) begin
+        hit_record h = offered_hits[i];
+        if (h.column / 16 != p || h.delivered)
+          continue;
+        if (h.allowed == DELIVER)
+          fail($sformatf("%s: hit of column %0d pixel %0d at %0d (TOT %0d) never delivered", label,
+                         h.column, h.pixel, h.arrival, h.tot));
+        for (int r = 1; r < 4; r++) begin
+          if (h.allowed & (1 << r))
+            may[r]++;
+          if ((h.allowed & ~DELIVER) == (1 << r))
+            only[r]++;
+        end
+      end
+      if (counts[0] != delivered)
+        fail($sformatf("%s: ACCEPT%0d %0d, %0d hits delivered", label, p, counts[0], delivered));
+      if (counts[0] + counts[1] + counts[2] + counts[3] != offered)
+        fail($sformatf("%s: partition %0d counters %0d+%0d+%0d+%0d, %0d hits offered", label, p,
+                       counts[0], counts[1], counts[2], counts[3], offered));
+      for (int r = 1; r < 4; r++)
+        if (counts[r] < only[r] || counts[r] > may[r]) begin
+          fail($sformatf("%s: %s%0d %0d outside %0d to %0d", label,
+                         (r == 1) ? "LATE" : (r == 2) ? "EARLY" : "FULL", p, counts[r], only[r], may[r]));
+          foreach (offered_hits[i])
+            if (offered_hits[i].column / 16 == p && !offered_hits[i].delivered)
+              $display("    not delivered: column %0d pixel %0d arrival %0d, taken at cycle %0d, outcomes %b",
+                       offered_hits[i].column, offered_hits[i].pixel, offered_hits[i].arrival,
+                       offered_hits[i].token_cycle, offered_hits[i].allowed);
+        end
+      $display("  %s partition %0d: offered %0d accepted %0d late %0d early %0d full %0d", label, p,
+               offered, counts[0], counts[1], counts[2], counts[3]);
+      total_offered += int'(offered);
+      total_delivered += int'(delivered);
+    end
+    if (longint'(value[COUNTER_PACKETS]) != hit_packets_seen - base_packets)
+      fail($sformatf("%s: PACKETS %0d, %0d hit packets seen", label, value[COUNTER_PACKETS],
+                     hit_packets_seen - base_packets));
+    if (longint'(value[COUNTER_MARKERS]) != markers_seen - base_markers)
+      fail($sformatf("%s: MARKERS %0d, %0d markers seen", label, value[COUNTER_MARKERS],
+                     markers_seen - base_markers));
+    foreach (group_expected[g]) begin
+      int got = group_delivered.exists(g) ? group_delivered[g] : 0;
+      if (got != group_expected[g])
+        fail($sformatf("%s: group %0d delivered %0d hits, expected %0d", label, g, got,
+                       group_expected[g]));
+    end
+    $display("  %s: %0d hits offered, %0d delivered, %0d markers, %0d frames, %0d with filler",
+             label, total_offered, total_delivered, markers_seen, transfers, unpacker.fillers);
+  endtask
+
+  // Clear every counter while idle and restart the tallies
+  task automatic clear_counters();
+    for (int i = 0; i < COUNTERS; i++)
+      write_register(counter_address(i), $urandom);
+    for (int p = 0; p < 4; p++) begin
+      base_offered[p] = offered_count[p];
+      base_delivered[p] = delivered_count[p];
+    end
+    base_packets = hit_packets_seen;
+    base_markers = markers_seen;
+    offered_hits.delete();
+    deadline_head = 0;
+    group_expected.delete();
+    group_delivered.delete();
+    for (int i = 0; i < COUNTERS; i++)
+      counter_loose[i] = 0;
+  endtask
+
+  // Steady traffic, one hit every steady_period cycles in turn over steady_columns
+  logic [63:0] steady_columns = '0;
+  int steady_period = 0;
+  int steady_next = 0;
+
+  always @(negedge core_clk)
+    if (steady_period > 0 && core_rst_n && cycle % steady_period == 0) begin
+      for (int i = 0; i < 64; i++) begin
+        steady_next = (steady_next + 1) % 64;
+        if (steady_columns[steady_next])
+          break;
+      end
+      if (steady_columns[steady_next])
+        void'(new_hit(steady_next, 0, $urandom_range(300)));
+    end
+
+  // Partition with its clock gate closed
+  function automatic bit partition_idle(int p);
+    int gap = int'((window_high(p) + 12) * cycles_per_tick) + 200;
+    return core_rst_n && cycle > core_release_cycle + 8 && cycle - valid_part_cycle[p] >= 2
+        && cycle - last_token_part[p] >= gap && cycle - last_packet_part[p] >= 150
+        && cycle - frame_ready_low_cycle >= 300;
+  endfunction
+
+  // Show a queued word at once, from a falling edge
+  function automatic void show_now(hit_record h);
+    int n = h.column;
+    if (shown[n] != null || column_queue[n].size() == 0 || column_queue[n][$] != h) begin
+      fail($sformatf("testbench: column %0d busy, cannot show a word at once", n));
+      return;
+    end
+    void'(column_queue[n].pop_back());
+    shown[n] = h;
+    h.shown_cycle = cycle + 1;
+    h.idle_partition = partition_idle(n / 16);
+    col_data[32*n +: 32] = h.word;
+    col_valid[n] = 1'b1;
+  endfunction
+
+  function automatic int pick_tot(logic [9:0] low);
+    int choices[14];
+    int short_random = int'($urandom_range(1023));
+    int long_random = int'($urandom_range(1400, 1024));
+    choices = '{0, 1, 2, 1023 - int'(low), 1024 - int'(low), 1025 - int'(low), 1022 - int'(low),
+                1023, 1024, 1025, 1030, 1500, short_random, long_random};
+    for (int tries = 0; tries < 4; tries++) begin
+      int value = choices[$urandom_range(13)];
+      if (value >= 0)
+        return value;
+    end
+    return int'($urandom_range(1023));
+  endfunction
+
+  // Sustained load at one packet a cycle
+  task automatic run_workload();
+    longint start_cycle;
+    real start_ns;
+    real end_ns;
+    real rate;
+    real offered_rate = 1.05;
+    int warm_up = 1500;
+    logic [31:0] data;
+    void'($value$plusargs("workload_rate=%f", offered_rate));
+    void'($value$plusargs("warm_up=%d", warm_up));
+    reset_all();
+    drop_any = 1;
+    latency_ticks = 40;
+    deadline_checks = 0;
+    traffic_ahead_max = 2;
+    traffic_rate = offered_rate;
+    $display("workload: %0.2f hits a cycle offered on 64 columns, frame_ready high", offered_rate);
+    wait_cycles(warm_up);
+
+    window_start_cycle = cycle;
+    start_ns = $realtime;
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(900);
+      read_register(ADDR_FRAMES, data);
+      read_register(ADDR_PACKETS, data);
+      read_register(counter_address(i % 4), data);
+      $display("workload: cycle %0d, %0d hit packets in the window", cycle, window_hits);
+    end
+    window_end_cycle = cycle;
+    end_ns = $realtime;
+    rate = real'(window_hits) / real'(window_end_cycle - window_start_cycle);
+    $display("FIGURE mhits_per_s %0.2f", rate * 1000.0 / period_ns);
+    $display("FIGURE workload_packets_per_cycle %0.4f", rate);
+    $display("workload: frame_valid low in %0d of %0d cycles, %0d empty two-tick bins passed",
+             window_empty_cycles, window_end_cycle - window_start_cycle, window_empty_bins);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+
+    drain();
+    check_accounting("workload");
+  endtask
+
+  // Clocks running, no hits
+  task automatic run_idle();
+    real start_ns;
+    real end_ns;
+    logic [31:0] data;
+    reset_all();
+    marker_timely = 1;
+    frame_ready_mode = 1;
+    frame_ready_percent = 90;
+    $display("idle: no hits for 12000 cycles, only markers and filler may leave");
+    start_ns = $realtime;
+    wait_cycles(12000);
+    end_ns = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", start_ns);
+    $display("FIGURE idle_end_ns %0.1f", end_ns);
+    $display("FIGURE idle_markers %0d", markers_seen);
+    if (markers_seen < 3)
+      fail($sformatf("idle: %0d markers in 12000 cycles, expected 3 or more", markers_seen));
+    if (hit_packets_seen != 0)
+      fail("idle: hit packets left the design");
+    read_register(ADDR_TIME_NOW, data);
+    drain();
+    check_accounting("idle");
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    hit_record h;
+    hit_record first_after_ts;
+    longint start;
+    longint first_read_cycle;
+    reset_all();
+    latency_ticks = 6;
+    frame_ready_mode = 1;
+    frame_ready_percent = 85;
+    write_register(ADDR_CTRL, 32'h0000_010A);
+    write_register(ADDR_COL_ENABLE_HI, 32'h7FFF_FFFF);
+    traffic_columns = 64'h7FFF_FFFF_FFFF_FFFF;
+    traffic_rate = 0.25;
+    wait_cycles(1500);
+
+    // Core reset alone, with reads waiting through it
+    $display("resets: core_rst_n alone at cycle %0d", cycle);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(8);
+    fork
+      begin
+        expect_register(ADDR_CTRL, CTRL_RESET);
+        first_read_cycle = read_accept_cycle;
+        expect_register(ADDR_COL_ENABLE_HI, 32'hFFFF_FFFF);
+        read_register(ADDR_FRAMES, data);
+        read_register(ADDR_ACCEPT, data);
+      end
+      begin
+        wait_cycles(20);
+        core_rst_n = 1'b1;
+        frame_ready_mode = 0;
+        frame_ready = 1'b1;
+        wait_cycles(2);
+        for (int n = 0; n < 64; n++)
+          if (shown[n] == null && column_queue[n].size() == 0) begin
+            h = new_hit(n, 0, 17);
+            show_now(h);
+            break;
+          end
+      end
+    join
+    $display("FIGURE core_reset_first_read_cycles %0d", first_read_cycle - core_release_cycle - 1);
+    if (first_read_cycle <= core_release_cycle + 1 || first_read_cycle > core_release_cycle + 5)
+      fail($sformatf("resets: read waiting through the core reset taken at cycle %0d, released at %0d",
+                     first_read_cycle, core_release_cycle + 1));
+    wait_cycles(20);
+    if (!h.offered || h.token_cycle - h.shown_cycle > 4)
+      fail("resets: word shown in the first cycle after the core reset got no token within 4 cycles");
+    read_register(ADDR_STATUS, data);
+    if (data != 32'h3)
+      fail($sformatf("resets: STATUS %08h after the core reset, expected 00000003", data));
+    frame_ready_mode = 1;
+    traffic_columns = '1;
+    wait_cycles(1500);
+
+    // Time stamp reset alone, with words held back on columns 60 to 62
+    $display("resets: ts_rst_n alone at cycle %0d", cycle);
+    write_register(ADDR_COL_ENABLE_HI, 32'h8FFF_FFFF);
+    traffic_columns = 64'h0FFF_FFFF_FFFF_FFFF;
+    wait_cycles(20);
+    for (int n = 60; n < 63; n++)
+      void'(new_hit(n, 0, 40, LATE));
+    wait_cycles(40);
+    read_register(ADDR_TIME_NOW, data);
+    @(negedge core_clk);
+    ts_rst_n = 1'b0;
+    wait_cycles(4);
+    read_register(ADDR_TIME_NOW, data);
+    wait_cycles(60);
+    read_register(ADDR_TIME_NOW, data);
+    @(negedge core_clk);
+    ts_rst_n = 1'b1;
+    repeat (2) @(posedge ts_clk);
+    @(negedge core_clk);
+    first_after_ts = null;
+    for (int n = 0; n < 60; n++)
+      if (shown[n] == null && column_queue[n].size() == 0) begin
+        first_after_ts = new_hit(n, 0, 5, DELIVER | LATE | EARLY);
+        show_now(first_after_ts);
+        break;
+      end
+    wait_cycles(20);
+    for (int n = 0; n < 60; n++)
+      if (shown[n] == null && column_queue[n].size() == 0) begin
+        void'(new_hit(n, 0, 6, DELIVER));
+        break;
+      end
+    wait_cycles(10);
+    read_register(ADDR_TIME_NOW, data);
+    $display("resets: time_now %0d after the ts reset", data);
+    wait_cycles(300);
+    write_register(ADDR_COL_ENABLE_HI, 32'hFFFF_FFFF);
+    traffic_columns = '1;
+    wait_cycles(1500);
+
+    // AXI4-Lite reset alone, cutting a write short
+    $display("resets: s_axil_aresetn alone at cycle %0d", cycle);
+    fork
+      axi_write(ADDR_CTRL, 32'h0000_010C, 4'hF, response, done, 6);
+      begin
+        wait_cycles(2);
+        s_axil_aresetn = 1'b0;
+      end
+    join
+    if (done)
+      fail("resets: write completed across s_axil_aresetn");
+    wait_cycles(30);
+    @(negedge core_clk);
+    s_axil_aresetn = 1'b1;
+    repeat (2) wait_axi_slot();
+    start = cycle;
+    axi_write(ADDR_COL_ENABLE_LO, 32'hFFFF_FFFF, 4'hF, response, done, 0, 1);
+    if (!done)
+      fail("resets: first write after s_axil_aresetn not completed");
+    else begin
+      $display("FIGURE axi_reset_first_write_cycles %0d", write_accept_cycle - start);
+      if (write_accept_cycle - start > 4)
+        fail($sformatf("resets: first write after s_axil_aresetn taken %0d cycles after its release",
+                       write_accept_cycle - start));
+    end
+    read_register(ADDR_CTRL, data);
+    read_register(ADDR_FRAMES, data);
+    wait_cycles(800);
+
+    drain();
+    check_accounting("resets");
+    if (first_after_ts != null)
+      $display("resets: word stamped in the first cycle after the ts reset was %s",
+               first_after_ts.delivered ? "delivered" : "dropped");
+  endtask
+
+  // Window and bin width written during traffic
+  task automatic run_config();
+    logic [31:0] data;
+    reset_all();
+    latency_ticks = 6;
+
+    // Window raised while partition 0 holds hits all the time
+    steady_columns = 64'h0000_0000_0000_FFFF;
+    steady_period = 4;
+    wait_cycles(400);
+    $display("config: window 31 written while partition 0 is busy");
+    write_register(ADDR_CTRL, 32'h0000_011F);
+    wait_cycles(100);
+    group_expected[1] = 8;
+    group_expected[2] = 0;
+    for (int i = 0; i < 8; i++) begin
+      void'(new_hit(16 + i, -30, 100 + i, DELIVER, 1));
+      void'(new_hit(i, -30, 100 + i, LATE, 2));
+    end
+    wait_cycles(600);
+    steady_period = 0;
+    wait_cycles(700);
+    $display("config: partition 0 idle, window 31 now in force");
+    group_expected[3] = 8;
+    for (int i = 0; i < 8; i++)
+      void'(new_hit(i, -30, 200 + i, DELIVER, 3));
+    wait_cycles(500);
+
+    // Bin width of one tick written during traffic
+    $display("config: bin width of one tick written during traffic");
+    traffic_rate = 0.3;
+    wait_cycles(300);
+    write_register(ADDR_CTRL, 32'h0000_0004);
+    wait_cycles(1200);
+    traffic_rate = 0.0;
+    wait_cycles(600);
+    traffic_rate = 0.3;
+    wait_cycles(1000);
+    traffic_rate = 0.0;
+
+    // Early drops at one-tick bins and a window of 31
+    $display("config: hits 45 ticks ahead at one-tick bins");
+    write_register(ADDR_CTRL, 32'h0000_001F);
+    wait_cycles(600);
+    group_expected[4] = 0;
+    group_expected[5] = 8;
+    for (int i = 0; i < 8; i++) begin
+      void'(new_hit(32 + i, 45, 10, EARLY, 4));
+      void'(new_hit(40 + i, 20, 10, DELIVER, 5));
+    end
+    wait_cycles(600);
+
+    // A window of 0 is taken as 1
+    $display("config: window 0");
+    write_register(ADDR_CTRL, 32'h0000_0100);
+    wait_cycles(600);
+    traffic_ahead_min = 8;
+    traffic_ahead_max = 12;
+    traffic_rate = 0.2;
+    wait_cycles(800);
+    traffic_rate = 0.0;
+    traffic_ahead_min = 0;
+    traffic_ahead_max = 0;
+    for (int i = 0; i < 8; i++)
+      void'(new_hit(8 * i, -12, 10, LATE));
+    drain();
+
+    // AXI4-Lite reset alone leaves the configuration
+    $display("config: s_axil_aresetn alone during traffic");
+    write_register(ADDR_CTRL, 32'h0000_010C);
+    write_register(ADDR_COL_ENABLE_LO, 32'hFFFF_00FF);
+    traffic_rate = 0.3;
+    wait_cycles(500);
+    @(negedge core_clk);
+    s_axil_aresetn = 1'b0;
+    wait_cycles(30);
+    @(negedge core_clk);
+    s_axil_aresetn = 1'b1;
+    expect_register(ADDR_CTRL, 32'h0000_010C);
+    expect_register(ADDR_COL_ENABLE_LO, 32'hFFFF_00FF);
+    read_register(ADDR_FRAMES, data);
+    wait_cycles(500);
+    write_register(ADDR_COL_ENABLE_LO, 32'hFFFF_FFFF);
+    wait_cycles(300);
+
+    drain();
+    check_accounting("config");
+  endtask
+
+  // Long back-pressure with hits arriving throughout
+  task automatic run_backpressure();
+    logic [31:0] data;
+    longint dropped;
+    reset_all();
+    latency_ticks = 8;
+    early_any = 1;
+    deadline_checks = 0;
+    traffic_rate = 0.6;
+    wait_cycles(600);
+
+    $display("backpressure: frame_ready low for 4000 cycles at cycle %0d", cycle);
+    frame_ready_mode = 2;
+    wait_cycles(2500);
+    expect_register(ADDR_FIFO_LEVEL, FIFO_FRAMES);
+    expect_register(ADDR_STATUS, 32'h5);
+    $display("backpressure: late hits while the drain pointer waits");
+    for (int i = 0; i < 16; i++)
+      void'(new_hit(4 * i + i % 4, -20 - i % 3, 50 + i, LATE));
+    wait_cycles(1500);
+
+    $display("backpressure: frame_ready random at cycle %0d", cycle);
+    frame_ready_mode = 1;
+    frame_ready_percent = 50;
+    traffic_rate = 0.3;
+    wait_cycles(1500);
+    drain();
+    check_accounting("backpressure");
+
+    dropped = 0;
+    for (int i = 8; i < 16; i++) begin
+      read_register(counter_address(i), data);
+      dropped += data;
+    end
+    $display("FIGURE backpressure_dropped_hits %0d", dropped);
+    if (dropped == 0)
+      fail("backpressure: no hit dropped as early or full");
+  endtask
+
+  // TOT across every 1024-tick boundary and hits ahead of time_now
+  task automatic run_tot();
+    int table_arrivals[7] = '{0, 100, 1000, 1020, 1020, 1020, 1030};
+    int table_ends[7] = '{1023, 1124, 1000, 1030, 1500, 2050, 1040};
+    longint markers_before;
+    int pulses;
+    hit_record h;
+    logic [31:0] data;
+    reset_all();
+    latency_ticks = 6;
+    marker_timely = 1;
+    frame_ready_mode = 1;
+    frame_ready_percent = 90;
+
+    // Move time_now to its last wrap, one ts_rst_n a wrap, so that the sweep ends at 2^22
+    $display("tot: ts_rst_n pulses take time_now from %0d to its last wrap", now);
+    markers_before = markers_seen;
+    pulses = 0;
+    while (now[21:14] != 8'hFF) begin
+      @(negedge core_clk);
+      ts_rst_n = 1'b0;
+      wait_cycles(4);
+      ts_rst_n = 1'b1;
+      wait_cycles(14);
+      pulses++;
+    end
+    wait_cycles(40);
+    read_register(ADDR_TIME_NOW, data);
+    $display("tot: time_now %0d after %0d pulses and %0d markers", data, pulses,
+             markers_seen - markers_before);
+
+
+    // Worked values before the first boundary
+    foreach (table_arrivals[i])
+      if (table_arrivals[i] == 100 || table_arrivals[i] == 1000) begin
+        wait_count(14'(table_arrivals[i]));
+        h = new_hit($urandom_range(63), 0, table_ends[i] - table_arrivals[i]);
+        $display("tot: arrival %0d end %0d gives TOT %0d", table_arrivals[i], table_ends[i], h.tot);
+      end
+
+    // Every boundary of the 14-bit count, with the other worked values on the way
+    for (int block = 1; block <= 16; block++) begin
+      logic [13:0] boundary = 14'(block * 1024);
+      wait_count(boundary - 14'd14);
+      $display("tot: boundary %0d at time %0d", boundary, now);
+      for (int tick = 0; tick < 28; tick++) begin
+        for (int i = 0; i < 3; i++) begin
+          int ahead = (i == 2 && tick % 4 == 0) ? int'($urandom_range(40, 3)) : -int'($urandom_range(1));
+          logic [21:0] arrival = now + 22'(ahead);
+          void'(new_hit($urandom_range(63), ahead, pick_tot(arrival[9:0])));
+        end
+        for (int i = 0; i < 7; i++)
+          if (14'(table_arrivals[i]) == now[13:0] && (table_arrivals[i] >= 1010 || block == 16)) begin
+            h = new_hit($urandom_range(63), 0, table_ends[i] - table_arrivals[i]);
+            $display("tot: arrival %0d end %0d gives TOT %0d", table_arrivals[i], table_ends[i], h.tot);
+          end
+        wait_count(now[13:0] + 14'd1);
+      end
+    end
+    wait_cycles(300);
+
+    drain();
+    check_accounting("tot");
+  endtask
+
+  // Bursts with idle gaps, sparse hits and a full bin
+  task automatic run_bursts();
+    reset_all();
+    latency_ticks = 6;
+    marker_timely = 1;
+
+    $display("bursts: 60 bursts with idle gaps");
+    for (int burst = 0; burst < 60; burst++) begin
+      int p = burst % 4;
+      int size = 8 + $urandom_range(6);
+      int first = $urandom_range(15);
+      for (int i = 0; i < size; i++)
+        void'(new_hit(16 * p + (first + i) % 16, 0, $urandom_range(1023)));
+      if (burst % 10 == 9)
+        for (int i = 0; i < 6; i++)
+          void'(new_hit(16 * ((p + 1) % 4) + i, 0, $urandom_range(1023)));
+      wait_cycles(80 + $urandom_range(170));
+    end
+
+    $display("bursts: four words on every column of one partition");
+    for (int round = 0; round < 8; round++) begin
+      int p = round % 4;
+      for (int word = 0; word < 4; word++)
+        for (int i = 0; i < 16; i++)
+          void'(new_hit(16 * p + i, 6 * word, $urandom_range(1023)));
+      wait_cycles(300 + $urandom_range(100));
+    end
+
+    $display("bursts: partition 1 alone at 0.8 hits a cycle, frame_ready half the time");
+    early_any = 1;
+    deadline_checks = 0;
+    traffic_columns = 64'h0000_0000_FFFF_0000;
+    traffic_rate = 0.8;
+    frame_ready_mode = 1;
+    frame_ready_percent = 50;
+    wait_cycles(2500);
+    traffic_rate = 0.0;
+    frame_ready_mode = 0;
+    drain();
+    early_any = 0;
+    deadline_checks = 1;
+
+    $display("bursts: sparse single hits in partition 2");
+    for (int i = 0; i < 40; i++) begin
+      void'(new_hit(32 + $urandom_range(15), 0, $urandom_range(300)));
+      wait_cycles(1 + $urandom_range(2));
+      void'(new_hit($urandom_range(15), 2, $urandom_range(300)));
+      wait_cycles(40 + $urandom_range(110));
+    end
+
+    $display("bursts: full bin in partition 3");
+    group_expected[10] = 16;
+    for (int i = 0; i < 32; i++)
+      void'(new_hit(48 + i % 16, 20, i, DELIVER | FULL, 10));
+    wait_cycles(500);
+    group_expected[11] = 16;
+    for (int i = 0; i < 16; i++)
+      void'(new_hit(48 + i, 20, 100 + i, DELIVER, 11));
+    wait_cycles(500);
+
+    drain();
+    check_accounting("bursts");
+  endtask
+
+  // Register map
+  longint scan_start_transfers;
+  longint scan_start_offered;
+
+  task automatic run_regs();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    logic [11:0] holes[10] = '{12'h01C, 12'h020, 12'h03C, 12'h08C, 12'h090, 12'h0FC, 12'h100,
+                               12'h200, 12'h7FC, 12'hFFC};
+    reset_all();
+    wait_cycles(20);
+
+    $display("regs: reset values");
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CTRL, CTRL_RESET);
+    expect_register(ADDR_COL_ENABLE_LO, 32'hFFFF_FFFF);
+    expect_register(ADDR_COL_ENABLE_HI, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 32'h3);
+    expect_register(ADDR_FIFO_LEVEL, 32'h0);
+    read_register(ADDR_TIME_NOW, data);
+    for (int i = 0; i < COUNTERS; i++)
+      if (i == COUNTER_MARKERS || i == COUNTER_FRAMES)
+        read_register(counter_address(i), data);
+      else
+        expect_register(counter_address(i), 32'h0);
+
+    $display("regs: read-write registers and byte strobes");
+    write_register(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_register(ADDR_CTRL, CTRL_MASK);
+    write_register(ADDR_CTRL, 32'h0);
+    expect_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_CTRL, 32'hFFFF_FFFF, 4'b0010);
+    expect_register(ADDR_CTRL, 32'h0000_0100);
+    write_register(ADDR_CTRL, 32'hFFFF_FF15, 4'b1101);
+    expect_register(ADDR_CTRL, 32'h0000_0115);
+    for (int r = 0; r < 2; r++) begin
+      logic [11:0] address = r ? ADDR_COL_ENABLE_HI : ADDR_COL_ENABLE_LO;
+      write_register(address, 32'hA5C3_0F96);
+      expect_register(address, 32'hA5C3_0F96);
+      for (int b = 0; b < 4; b++) begin
+        value = $urandom;
+        write_register(address, value, 4'(1 << b));
+      end
+      write_register(address, 32'h0);
+      expect_register(address, 32'h0);
+    end
+    write_register(ADDR_CTRL + 12'd1, 32'h0000_0104);
+    expect_register(ADDR_CTRL + 12'd3, 32'h0000_0104);
+    write_register(ADDR_COL_ENABLE_LO + 12'd2, 32'hFFFF_FFFF);
+    write_register(ADDR_COL_ENABLE_HI, 32'hFFFF_FFFF, 4'b0011);
+    write_register(ADDR_COL_ENABLE_HI, 32'hFFFF_FFFF, 4'b1100);
+    expect_register(ADDR_COL_ENABLE_HI, 32'hFFFF_FFFF);
+
+    $display("regs: writes to holes and read-only registers leave the counters");
+    traffic_rate = 0.5;
+    wait_cycles(800);
+    drain();
+    for (int word = 7; word < 64; word++)
+      if (word < 16 || word > 34) begin
+        logic [11:0] address = 12'(word * 4);
+        axi_write(address + 12'($urandom_range(3)), $urandom, 4'($urandom), response, done);
+        axi_read(address, data, response, done);
+      end
+    foreach (holes[i]) begin
+      axi_write(holes[i] + 12'(i % 4), $urandom, 4'hF, response, done);
+      axi_read(holes[i], data, response, done);
+    end
+    write_register(ADDR_ID, 32'h0);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_TIME_NOW, 32'h0);
+    write_register(ADDR_FIFO_LEVEL, 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_STATUS, 32'h3);
+    expect_register(ADDR_FIFO_LEVEL, 32'h0);
+    read_register(ADDR_TIME_NOW, data);
+    expect_register(ADDR_CTRL, CTRL_RESET);
+    expect_register(ADDR_COL_ENABLE_LO, 32'hFFFF_FFFF);
+    expect_register(ADDR_COL_ENABLE_HI, 32'hFFFF_FFFF);
+    check_accounting("regs after hole writes");
+
+    $display("regs: read and write of one register in one cycle");
+    for (int i = 0; i < 8; i++) begin
+      logic [11:0] address = (i % 2) ? ADDR_COL_ENABLE_LO : ADDR_CTRL;
+      value = (i % 2) ? $urandom : 32'h0000_0100 | 32'($urandom_range(31));
+      fork
+        axi_write(address, value, 4'hF, response, done, i % 3);
+        axi_read(address, data, response, done, i % 4);
+      join
+    end
+    if (same_edge_read_write == 0)
+      fail("regs: read and write of one register never met in one cycle");
+    write_register(ADDR_CTRL, CTRL_RESET);
+    write_register(ADDR_COL_ENABLE_LO, 32'hFFFF_FFFF);
+
+    $display("regs: counters read while counting");
+    traffic_rate = 0.6;
+    frame_ready_mode = 1;
+    frame_ready_percent = 70;
+    for (int i = 0; i < 12; i++) begin
+      read_register(ADDR_FRAMES, data);
+      read_register(counter_address(i % COUNTER_FRAMES), data);
+    end
+
+    $display("regs: FRAMES cleared in the cycle of a transfer");
+    frame_ready_mode = 2;
+    wait_cycles(600);
+    traffic_rate = 0.0;
+    frame_ready_mode = 0;
+    for (int i = 0; i < 4; i++) begin
+      write_register(ADDR_FRAMES, $urandom);
+      read_register(ADDR_FRAMES, data);
+    end
+    if (clear_with_event == 0)
+      fail("regs: FRAMES never cleared in the cycle of a transfer");
+    if (count_reads_while_counting == 0)
+      fail("regs: FRAMES never read in the cycle of a transfer");
+
+    $display("regs: irregular AXI clock phase");
+    aclken_mode = 1;
+    traffic_rate = 0.2;
+    for (int i = 0; i < 8; i++) begin
+      write_register(ADDR_COL_ENABLE_HI, 32'hFFFF_FFFF, 4'(1 << (i % 4)));
+      read_register((i % 2) ? ADDR_TIME_NOW : ADDR_CTRL, data);
+      axi_read(holes[i], data, response, done, 2);
+    end
+    aclken_mode = 0;
+
+    $display("regs: scan_mode held high");
+    scan_start_transfers = transfers;
+    scan_start_offered = offered_count[0] + offered_count[1] + offered_count[2] + offered_count[3];
+    scan_mode = 1'b1;
+    wait_cycles(600);
+    scan_mode = 1'b0;
+    $display("regs: %0d frames and %0d column words taken with scan_mode high",
+             transfers - scan_start_transfers,
+             offered_count[0] + offered_count[1] + offered_count[2] + offered_count[3] - scan_start_offered);
+    traffic_rate = 0.0;
+
+    $display("regs: reads waiting through the core reset");
+    write_register(ADDR_CTRL, 32'h0000_0108);
+    write_register(ADDR_COL_ENABLE_LO, 32'h0000_FFFF);
+    wait_cycles(100);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(2);
+    fork
+      begin
+        expect_register(ADDR_CTRL, CTRL_RESET);
+        expect_register(ADDR_COL_ENABLE_LO, 32'hFFFF_FFFF);
+        expect_register(ADDR_PACKETS, 32'h0);
+      end
+      begin
+        wait_cycles(30);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait_cycles(40);
+    expect_register(ADDR_STATUS, 32'h3);
+    expect_register(ADDR_FIFO_LEVEL, 32'h0);
+    traffic_rate = 0.3;
+    wait_cycles(1000);
+
+    drain();
+    check_accounting("regs");
+    clear_counters();
+    wait_marker_gap();
+    for (int i = 0; i < COUNTERS; i++)
+      if (i != COUNTER_FRAMES)
+        expect_register(counter_address(i), 32'h0);
+
+    $display("regs: counters cleared by a write with no byte strobe");
+    traffic_rate = 0.3;
+    wait_cycles(600);
+    drain();
+    check_accounting("regs after clear");
+    for (int i = 0; i < COUNTERS; i++)
+      write_register(counter_address(i), 32'h0, 4'h0);
+    for (int p = 0; p < 4; p++) begin
+      base_offered[p] = offered_count[p];
+      base_delivered[p] = delivered_count[p];
+    end
+    base_packets = hit_packets_seen;
+    base_markers = markers_seen;
+    offered_hits.delete();
+    deadline_head = 0;
+    wait_marker_gap();
+    for (int i = 0; i < COUNTERS; i++)
+      if (i != COUNTER_FRAMES)
+        expect_register(counter_address(i), 32'h0);
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_us = 2000.0;
+    void'($value$plusargs("limit_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH ERROR watchdog: run still going after %0.0f us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "regs";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    for (int p = 0; p < 4; p++) begin
+      settled_ctrl[p] = CTRL_RESET;
+      last_token_part[p] = 0;
+      last_packet_part[p] = 0;
+      valid_part_cycle[p] = 0;
+    end
+    for (int n = 0; n < 64; n++) begin
+      shown[n] = null;
+      enable_change[n] = 0;
+      last_token_column[n] = -10;
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_last[i] = 0;
+      counter_loose[i] = 0;
+    end
+    if (tot_table_errors() != 0)
+      fail($sformatf("reference model misses %0d worked TOT values of the interface document",
+                     tot_table_errors()));
+
+    $display("BENCH START test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "idle":     run_idle();
+      "resets":   run_resets();
+      "config":   run_config();
+      "backpressure": run_backpressure();
+      "tot":      run_tot();
+      "bursts":   run_bursts();
+      "regs":     run_regs();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
