@@ -54,7 +54,7 @@ finding.
        b's words as they arrive and moves on once every partition shows a
        later bin at its FIFO head or a `sort_done` past b.
      - Model: release and merge. Partition bench: sparse, backpressure. Top
-       bench: bursts.
+       bench: bursts (sparse single hits in one partition).
    * - 3
      - The 64-bin ring is reused while a closed bin drains
      - With a window of 63, or with `frame_ready` held low, a hit for bin
@@ -93,8 +93,9 @@ finding.
        continues from the next wrap. The merge pointer runs on the free
        clock, and bins close after a core reset only once `time_now` is
        valid.
-     - Top bench: reset_ts and reset_core, each reset alone in
-       mid-traffic, and idle, with long idle gaps. Arrival times of later
+     - Top bench: resets, each reset alone in mid-traffic, and idle,
+       with long idle gaps. Model: release and merge (idle partition
+       `sort_done`). Arrival times of later
        hits are checked against the model.
    * - 6
      - A configuration change in mid-traffic remaps bins
@@ -107,8 +108,8 @@ finding.
        hit. The late check also drops hits for bins behind the drain
        pointer. The core uses `core_clk` copies of the configuration that
        only `core_rst_n` resets.
-     - Partition bench: config, drop rules. Top bench: config,
-       reset_axi.
+     - Partition bench: config, edges. Top bench: config, resets (the
+       AXI4-Lite reset alone in mid-traffic).
    * - 7
      - Bins of 4 or 8 ticks overflow at one hit per cycle
      - A tick is 2.875 cycles, so an 8-tick bin receives 23 hits for 16
@@ -116,7 +117,7 @@ finding.
        1.5% of hits are lost.
      - medium
      - A bin is 1 or 2 ticks wide.
-     - Partition bench: sort rate, at the 2-tick bin.
+     - Partition bench: rate, at the 2-tick bin.
    * - 8
      - The top's scan chains cannot hold its flops
      - One chain must hold only `ts_clk` flops, which leaves 1,500 places
@@ -145,14 +146,15 @@ finding.
      - low
      - A hit less than 64 ticks ahead of `time_now` belongs to the current
        wrap.
-     - Partition bench: drop rules, with arrival counts a few ticks ahead of
-       `time_now`. Top bench: workload.
+     - Partition bench: tot, with arrival counts 1 to 63 ticks ahead of
+       `time_now`, also across the wrap of the 14-bit count, and edges.
+       Top bench: tot.
 
 Findings of the project's own reviews
 -------------------------------------
 
 Later work that changes the architecture gets the same review, and its
-findings are listed here.
+findings are listed here, numbered on from the plan's.
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +166,23 @@ findings are listed here.
      - Severity
      - Fix
      - Test or run
-   * -
-     - None yet
-     -
-     -
-     -
-     -
+   * - 11
+     - The top's scan ports are too few for its flops
+     - The first synthesis of the top gave 4,838 `core_clk`, 87 `axi_clk`
+       and 30 `ts_clk` flops. Eight chains of at most 500 flops of one
+       clock cannot hold them.
+     - medium
+     - Twelve chains for the top's own flops (one `ts_clk`, one `axi_clk`,
+       ten `core_clk`), so `scan_in` and `scan_out` are 52 bits wide.
+     - Floorplan and scan check. Scan shift simulation of the top.
+   * - 12
+     - Idle power held up by free-running registers
+     - With clocks running and no hits, about a thousand registers on
+       free clocks (time base copies, pointers, receive pipeline stages)
+       and the top's clock gates on the free clock drew 35% of the
+       workload's standard-cell power.
+     - medium
+     - Every free-clock register loads only when its value changes, and the
+       receivers' and counters' gates sit behind common gates.
+     - Idle-power script, and a cycle-by-cycle comparison of the outputs
+       before and after the change over both benches.
