@@ -39,16 +39,17 @@ foreach partition $partitions {
 puts [format "macros: %d partitions at y = %.2f um" [llength $partitions] $partition_y]
 
 # Place the frame FIFO's memories at the band's centre
-# Pins face south to the frame and clock pins. The strip below (nine rows)
-# holds the FIFO's registers at the pins, the strip above (eight rows) the
-# merge and packer.
-set memories [instances_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+# Pins face south to the frame and clock pins. The rows below hold the FIFO's
+# read path at the pins, the rows above the merge and packer. The gap between
+# the memories carries the write data of their inner halves down to the pins.
+set memories [instances_of $sram_master]
 set memory_master [[lindex $memories 0] getMaster]
 set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
-set memory_gap 20
-set memory_y 52
-set memory_x(lo) [expr {$die_width / 2 - $memory_gap / 2 - $memory_width}]
-set memory_x(hi) [expr {$die_width / 2 + $memory_gap / 2}]
+lassign [band_plan [ord::dbu_to_microns [$memory_master getHeight]]] memory_y band_top
+# The outer edges go out to whole global routing cells (7.2 um), so that no
+# cell at the memories' upper corners is left with a sliver of its tracks.
+set memory_x(lo) [expr {floor(($die_width / 2 - $memory_gap / 2 - $memory_width) / $gcell) * $gcell}]
+set memory_x(hi) [expr {ceil(($die_width / 2 + $memory_gap / 2 + $memory_width) / $gcell) * $gcell - $memory_width}]
 foreach memory $memories {
   set half [expr {[string match *_lo.* [$memory getName]] ? "lo" : "hi"}]
   set memory_of($half) $memory
@@ -57,8 +58,13 @@ foreach memory $memories {
 }
 
 # Cut rows under the memories, with room at their pins
-set halo 4
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Keep cells out of the gap between the memories
+# Its tracks are the only way up past the memories near the centre, for the
+# write data of the memories' inner halves, the resets and the clocks.
+create_blockage -region [list [expr {$memory_x(lo) + $memory_width}] [expr {$memory_y - $halo}] \
+  $memory_x(hi) [expr {$memory_y + [ord::dbu_to_microns [$memory_master getHeight]] + $halo}]]
 
 # Pins of the north edge
 # Each column port lies straight above the partition pin on its net, on the
@@ -119,9 +125,15 @@ foreach {half first} {lo 0 hi 32} {
   }
 }
 
-# Clocks, core reset, frame handshake and test controls between the memories
+# Clocks and frame handshake between the memories
 set centre [expr {$die_width / 2}]
-place_south {core_clk ts_clk core_rst_n ts_rst_n frame_valid frame_ready scan_mode scan_en} $centre 1.92
+place_south {core_clk ts_clk frame_valid frame_ready} $centre 1.92
+
+# Resets and test controls east of the AXI4-Lite pins
+# Their trees reach the whole band. From between the memories they took the
+# gap's tracks, which the memories' write data needs, and from the memories'
+# outer edges the tracks of the rows under them.
+place_south {core_rst_n ts_rst_n scan_mode scan_en} [expr {$axi_pins_x + 200}] 1.92
 
 # AXI4-Lite in the west half, s_axil_aclken nearest the centre
 set axi [lsearch -all -inline -not [port_names s_axil_*] s_axil_aclken]
@@ -161,96 +173,274 @@ foreach port $top_ports clock $chain_clocks {
 }
 puts "pins: scan pins of the top's [llength $top_ports] chains placed"
 
-# Put each memory output register below its pin
+# Stack each bit's read path under its memory pin
 # The read data arrives 6.96 ns after the clock at the slow corner and leaves
-# no time for a wire. Placed freely, these registers were drawn towards the
-# output buffers and lost 1.5 ns, so they are fixed in the row under the pins.
-set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-set row_height 3.78
+# no time for a wire, so its register stands in the row under the pins. Below
+# it come the four prefetch registers and the output register of the same
+# frame bit, every second row, with the frame_data pin under them. Left free,
+# the prefetch buffer was drawn into one heap beside a memory, and all 64 bits
+# ran under both memories twice, which overflowed the rows there.
 set site_width 0.48
-set row_y [expr {$core_bottom + floor(($memory_y - $halo - $row_height - $core_bottom) / $row_height) * $row_height}]
+set read_row [expr {$read_rows - 1}]
+set row_y [expr {$core_bottom + $read_row * $row_height}]
+proc stack_row {row cells} {
+  set y [expr {$::core_bottom + $row * $::row_height}]
+  set free_x 0
+  foreach item [lsort -real -index 0 $cells] {
+    lassign $item pin_x flop
+    set width [ord::dbu_to_microns [[$flop getMaster] getWidth]]
+    set x [expr {max($free_x, $::site_width * round(($pin_x - $width / 2) / $::site_width))}]
+    $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $flop setPlacementStatus FIRM
+    set free_x [expr {$x + $width}]
+  }
+}
+set prefetch_depth 4
 set anchored 0
 foreach memory $memories {
-  set free_x 0
-  set outputs {}
+  set first_bit [expr {[string match *_lo.* [$memory getName]] ? 0 : 32}]
+  set stack {}
   foreach term [$memory getITerms] {
-    if {![string match B_DOUT* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} {
+    if {![regexp {^B_DOUT\[(\d+)\]$} [[$term getMTerm] getName] -> bit] || [$term getNet] eq "NULL"} {
       continue
     }
-    set pin_box [$term getBBox]
+    set pin_x [ord::dbu_to_microns [[$term getBBox] xCenter]]
     foreach load [[$term getNet] getITerms] {
       if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
-        lappend outputs [list [ord::dbu_to_microns [$pin_box xCenter]] [$load getInst]]
+        dict lappend stack $read_row [list $pin_x [$load getInst]]
+      }
+    }
+    set frame_bit [expr {$first_bit + $bit}]
+    set names {}
+    for {set entry 0} {$entry < $prefetch_depth} {incr entry} {
+      lappend names [expr {$read_row - 2 - 2 * $entry}] "u_frame_fifo.buffer\\\[[expr {$entry * 64 + $frame_bit}]\\\]*"
+    }
+    lappend names [expr {$read_row - 2 - 2 * $prefetch_depth}] "u_frame_fifo.frame_data\\\[$frame_bit\\\]*"
+    foreach {row pattern} $names {
+      set cells [get_cells $pattern]
+      if {[llength $cells] != 1} {
+        error "macros: [llength $cells] cells match $pattern"
+      }
+      dict lappend stack $row [list $pin_x [$block findInst [get_full_name $cells]]]
+    }
+  }
+  dict for {row cells} $stack {
+    stack_row $row $cells
+    incr anchored [llength $cells]
+  }
+}
+puts "macros: $anchored read path registers fixed under the memory pins, the read data at y = $row_y um"
+
+# Put each clock gate of the stacked registers in the free row below them
+# The gates of one prefetch entry share their enable, so the placer heaped
+# them together, and each gated clock ran 500 um along the rows to its six
+# registers. Each gate now stands at the middle of its registers.
+set gates_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set xs {}
+  set rows {}
+  set loads [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+  foreach load $loads {
+    set flop [$load getInst]
+    if {[$flop getPlacementStatus] eq "FIRM" && [[$flop getMaster] isSequential] && ![[$flop getMaster] isBlock]} {
+      lappend xs [ord::dbu_to_microns [[$flop getBBox] xCenter]]
+      lappend rows [expr {round(([ord::dbu_to_microns [lindex [$flop getLocation] 1]] - $core_bottom) / $row_height)}]
+    }
+  }
+  if {[llength $xs] == 0 || 2 * [llength $xs] < [llength $loads]} {
+    continue
+  }
+  set centre_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+  set row [expr {[lindex [lsort -integer $rows] 0] - 1}]
+  dict lappend gates_by_row $row [list $centre_x $inst]
+}
+set gated 0
+dict for {row gates} $gates_by_row {
+  stack_row $row $gates
+  incr gated [llength $gates]
+}
+puts "macros: $gated clock gates fixed under their stacked registers"
+
+# Put the frame path's clock gate at the foot of the gap between the memories
+# It clocks the memories, the FIFO under them and the merge and packer over
+# them. Placed freely, it sat at the low memory's outer corner, and its tree
+# reached the merge 3.3 ns after the gate, 2 ns after the rest of the band.
+set path_gate [$block findInst u_path_gate.u_cell]
+stack_row 0 [list [list $centre $path_gate]]
+
+# Give every constant pin a tie cell of its own
+# Synthesis shares one tie among many pins. Split later, the memories' ties
+# could not enter the fenced rows under their pins and stacked up beside the
+# memories, and 256 tie wires a memory ran under it. Split here, each takes
+# its load's name and joins that unit's fence. Each tie is set beside its
+# load, off the rows where the load is a memory, so the ties are left to the
+# placer.
+repair_tie_fanout -separation 1.0
+set_opt_config -keep_tie_cells 1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    $inst setPlacementStatus NONE
+  }
+}
+
+# Put the memories' ties in the free row under the read data registers
+# Left to the placer, they drifted along the rows, and a quarter of a
+# memory's 256 tie wires ran under it.
+set ties {}
+foreach memory $memories {
+  foreach term [$memory getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [[$term getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        lappend ties [list [ord::dbu_to_microns [[$term getBBox] xCenter]] [$load getInst]]
       }
     }
   }
-  foreach item [lsort -real -index 0 $outputs] {
-    lassign $item pin_x flop
-    set width [ord::dbu_to_microns [[$flop getMaster] getWidth]]
-    set x [expr {max($free_x, $site_width * round(($pin_x - $width / 2) / $site_width))}]
-    $flop setOrient [expr {round(($row_y - $core_bottom) / $row_height) % 2 ? "MX" : "R0"}]
-    $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
-    $flop setPlacementStatus FIRM
-    set free_x [expr {$x + $width}]
-    incr anchored
-  }
 }
-puts "macros: $anchored memory output registers fixed under their pins at y = $row_y um"
+stack_row [expr {$read_row - 1}] $ties
+puts "macros: [llength $ties] memory ties fixed under their pins"
 
 # Fence a unit: its registers and the gates that only they read
 # The placer keeps other cells out of a fence, so a fence of registers alone
-# would push their own logic away from them.
-proc fence {name x1 y1 x2 y2 patterns} {
+# would push their own logic away from them. Gates between the given source
+# registers and the unit's registers join the fence too, even where they also
+# drive others. The registers named last join with only the gates that the
+# unit's own registers drive.
+proc output_pins {cells} {
+  return [get_pins -of_objects $cells -filter "direction == output"]
+}
+
+proc input_pins {cells} {
+  return [get_pins -of_objects $cells -filter "direction == input"]
+}
+
+proc fence {name boxes patterns {sources {}} {guests {}}} {
   set block [ord::get_db_block]
   set registers [dict create]
   foreach pattern $patterns {
     foreach cell [get_cells $pattern] {
-      dict set registers [get_full_name $cell] 1
+      if {![[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+        dict set registers [get_full_name $cell] 1
+      }
     }
   }
-  set members [dict keys $registers]
-  foreach cell [get_fanin -to [get_pins -of_objects [get_cells [dict keys $registers]] -filter "direction == input"] -only_cells] {
+  set members $registers
+  set after_sources [dict create]
+  if {[llength $sources] > 0} {
+    foreach cell [get_fanout -from [output_pins [get_cells $sources]] -only_cells] {
+      dict set after_sources [get_full_name $cell] 1
+    }
+  }
+  foreach cell [get_fanin -to [input_pins [get_cells [dict keys $registers]]] -only_cells] {
     set name_of_cell [get_full_name $cell]
-    if {$name_of_cell eq "" || [dict exists $registers $name_of_cell]} {
+    if {$name_of_cell eq "" || [dict exists $members $name_of_cell]} {
+      continue
+    }
+    set master [[$block findInst $name_of_cell] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[dict exists $after_sources $name_of_cell] && ![$master isSequential]} {
+      dict set members $name_of_cell 1
       continue
     }
     set own 1
-    foreach end [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -only_cells] {
+    foreach end [get_fanout -from [output_pins $cell] -endpoints_only -only_cells] {
       if {![dict exists $registers [get_full_name $end]]} {
         set own 0
         break
       }
     }
     if {$own} {
-      lappend members $name_of_cell
+      dict set members $name_of_cell 1
     }
   }
+  if {[llength $guests] > 0} {
+    set after_unit [dict create]
+    foreach cell [get_fanout -from [output_pins [get_cells [dict keys $registers]]] -only_cells] {
+      dict set after_unit [get_full_name $cell] 1
+    }
+    set guest_cells [get_cells $guests]
+    foreach cell $guest_cells {
+      dict set members [get_full_name $cell] 1
+    }
+    foreach cell [get_fanin -to [input_pins $guest_cells] -only_cells] {
+      set name_of_cell [get_full_name $cell]
+      if {[dict exists $after_unit $name_of_cell] && ![[[$block findInst $name_of_cell] getMaster] isSequential]} {
+        dict set members $name_of_cell 1
+      }
+    }
+  }
+  set members [dict keys $members]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
-    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+  set room 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+      [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+    set room [expr {$room + ($x2 - $x1) * ($y2 - $y1)}]
+  }
   set area 0
   foreach member $members {
     set inst [$block findInst $member]
     $region addInst $inst
     set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
   }
-  set fill [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]
   puts [format "macros: fence %s (%.0f %.0f) (%.0f %.0f) holds %d cells, %.0f um2, %.0f%% full" \
-    $name $x1 $y1 $x2 $y2 [llength $members] $area $fill]
+    $name {*}[lindex $boxes 0] [llength $members] $area [expr {100.0 * $area / $room}]]
 }
 
 # Fence the merge and packer north of the memories
 # Unguided, the placer drew them beside the eastern memory, 1 mm from the
-# centre, towards the two eastern receivers.
+# centre, towards the two eastern receivers. The merge's comparison of the
+# four heads joins the fence: left out, it sank into the rows under the
+# memories, the nearest free rows to the centre, and took every head bus
+# there. The receivers' head registers join it with the gates of the pop,
+# but without their read muxes, so that the pop comes back to them over a
+# short way.
 set memory_top [expr {$memory_y + [ord::dbu_to_microns [$memory_master getHeight]] + $halo}]
-set band_top [expr {$margin + $band}]
-fence merge_packer $memory_x(lo) $memory_top [expr {$memory_x(hi) + $memory_width}] $band_top {u_merge.* u_packer.*}
+fence merge_packer [list [list $memory_x(lo) $memory_top [expr {$memory_x(hi) + $memory_width}] $band_top]] \
+  {u_merge.* u_packer.*} {u_rx*.head* u_rx*.done_latest*} {u_rx*.head*}
 
-# Fence the time-stamp counter beside the ts_clk pin
-# Its Gray outputs reach every partition, so the placer finds no better spot
-# and drew it 2.2 mm west; beside the pin, ts_clk needs no long trunk.
-set ts_pin_x [ord::dbu_to_microns [[[$block findBTerm ts_clk] getBBox] xCenter]]
-fence ts_counter [expr {$ts_pin_x - 80}] $core_bottom [expr {$ts_pin_x + 80}] [expr {$row_y - 0.01}] u_ts_counter.*
+# Thin out the cells at the memories' outer upper corners
+# The head buses of both receivers on a side turn into the merge rows there,
+# and the write data of the memories' outer halves turns down.
+set corner_width 80.0
+set corner_height 120.0
+foreach x [list [expr {$memory_x(lo) - $corner_width}] [expr {$memory_x(hi) + $memory_width}]] {
+  create_blockage -region [list $x [expr {$memory_top - $corner_height}] [expr {$x + $corner_width}] $band_top] -max_density 30
+}
+
+# Fence the frame FIFO and the time-stamp counter in the rows under the memories
+# The stacked registers are fixed already; the fence brings their muxes, clock
+# gates and the FIFO's counters to them and keeps the receive FIFOs beside the
+# memories out of these rows, whose tracks the read path and the write data
+# need. The time-stamp counter shares the fence, which keeps it at its ts_clk
+# pin: its Gray outputs reach every partition, so the placer found no better
+# spot for it and drew it 2.2 mm west. In the merge rows it added to their
+# overflow.
+set read_top [expr {$memory_y - $halo}]
+set read_boxes {}
+foreach half {lo hi} {
+  lappend read_boxes [list $memory_x($half) $core_bottom [expr {$memory_x($half) + $memory_width}] $read_top]
+}
+fence frame_fifo $read_boxes {u_frame_fifo.* u_ts_counter.*}
+
+# Fence the registers and counters at the AXI4-Lite pins
+# Their only wide buses run between the two of them, and each partition sends
+# the counters four event lines. Unguided, they spread 1.2 mm east of the pins
+# and filled the rows west of the memories, so that receiver 1's FIFO went east
+# of the memories, away from its input stages.
+set registers_width 400.0
+fence registers [list [list [expr {$axi_pins_x - $registers_width / 2}] $core_bottom \
+  [expr {$axi_pins_x + $registers_width / 2}] $band_top]] {u_regs.* u_counters.*}
 
 # Fence the forward stages of the outer receivers along the band
 # Each stage of the receiver whose partition lies west or east of the memories
@@ -276,7 +466,7 @@ foreach partition $partitions {
         lappend patterns "$receiver.$bus\\\[$bit\\\]*"
       }
     }
-    fence ${receiver}_stage$stage [expr {$x - 30}] $core_bottom [expr {$x + 30}] $band_top $patterns
+    fence ${receiver}_stage$stage [list [list [expr {$x - 30}] $core_bottom [expr {$x + 30}] $band_top]] $patterns
   }
 }
 

@@ -4,7 +4,7 @@ source flow/tarazed_eoc/settings.tcl
 load_stage 4_pdn
 
 # Spread the cells once, for the chains' order
-global_placement -density 0.6
+global_placement -density $placement_density
 
 set block [ord::get_db_block]
 set flops [scan_flops_by_clock]
@@ -16,17 +16,44 @@ proc location {name} {
   return [list [$box xCenter] [$box yCenter]]
 }
 
+# Find the memories' span
+set memory_west {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend memory_west [$box xMin]
+    lappend memory_east [$box xMax]
+    set memory_bottom [$box yMin]
+  }
+}
+set memory_west [tcl::mathfunc::min {*}$memory_west]
+set memory_east [tcl::mathfunc::max {*}$memory_east]
+
 # Order flops in columns 20 um wide, up one column and down the next
+# Over the memories' span the rows under and over them are two lanes, east
+# along the lower and back west along the upper, then on east of the
+# memories. A column across the memories would cross them twice, and only
+# TopMetal1 passes over them, at one track in 7 um.
 proc snake {names} {
   set keyed {}
   foreach name $names {
     lassign [location $name] x y
     set column [expr {$x / 20000}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $name]
+    if {$x >= $::memory_east} {
+      set lane 3
+    } elseif {$x <= $::memory_west} {
+      set lane 0
+    } elseif {$y < $::memory_bottom} {
+      set lane 1
+    } else {
+      set lane 2
+      set column [expr {-$column}]
+    }
+    lappend keyed [list $lane $column [expr {$column % 2 ? -$y : $y}] $name]
   }
   set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend order [lindex $item 3]
   }
   return $order
 }

@@ -4,7 +4,10 @@ source flow/tarazed_eoc/settings.tcl
 load_stage 5_scan_chains
 
 # Place for timing, from the first placement
-global_placement -timing_driven -skip_initial_place -density 0.6
+# The placer's own buffers are not kept: it builds them before the cells have
+# spread, and its tree for scan_en drove flops on both sides of the memories
+# from one heap of 800 buffers. repair_design buffers on the final places.
+global_placement -timing_driven -skip_initial_place -density $placement_density -keep_resize_below_overflow 0
 
 # Repair slew, capacitance and fanout, scan_en's tree among them
 estimate_parasitics -placement
@@ -60,5 +63,9 @@ puts [format "place: band utilization %.1f%% (cells %.0f um2, memories %.0f um2,
 # Check the scan enable's tree
 set scan_enable_loads [llength [[[ord::get_db_block] findNet scan_en] getITerms]]
 puts "place: scan_en drives $scan_enable_loads pins directly"
+
+# Route a copy globally, and list the nearest paths
+set_layer_adjustments
+source_hook place
 
 save_stage 6_place

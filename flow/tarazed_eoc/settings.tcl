@@ -13,11 +13,39 @@ file mkdir $pnr_dir
 set die_width 6400.0
 set margin 10.0
 set channel 20.0
-set band 300.0
-# The AXI4-Lite pins sit under partition 0's east half, so that the registers
-# and counters behind them leave the space beside the memories to the receive
-# FIFOs; next to the memories, they had pushed the western FIFOs 600 um out.
-set axi_pins_x 1300.0
+set core_left 10.08
+set core_bottom 11.34
+set row_height 3.78
+set halo 4.0
+
+# Rows of the band under and over the frame FIFO's memories
+# The rows under the memories hold the FIFO's read path, each bit under its
+# pins: the read data, prefetch and output registers with their muxes and a
+# tie cell for each constant pin, about 37,000 um2 over the memories' width.
+# The rows over them hold the merge and the packer, whose buses from the
+# outer receivers turn round the memories' upper corners. The counts follow
+# the nets that cross the band beside the memories' ends, 170 to 250 under
+# them and 250 to 380 over them with the channel; with 14 and 16 rows global
+# routing overflowed by 2,000 to 6,000 tracks.
+set read_rows 16
+set merge_rows 24
+set memory_gap 20.0
+# Global routing cells are 7.2 um on a side here
+set gcell 7.2
+
+# Height of the memories' feet and of the band's top
+proc band_plan {memory_height} {
+  set memory_y [expr {$::core_bottom + $::read_rows * $::row_height + $::halo}]
+  set rows_below_merge [expr {ceil(($memory_y + $memory_height + $::halo - $::core_bottom) / $::row_height)}]
+  set band_top [expr {$::core_bottom + ($rows_below_merge + $::merge_rows) * $::row_height}]
+  return [list $memory_y $band_top]
+}
+
+# The AXI4-Lite pins sit under partition 0's east half, with the registers
+# and counters fenced beside them, so that the rows west of the memories are
+# left to the receive FIFOs. Next to the memories, they had pushed the
+# western FIFOs 600 um out; unfenced, they drew receiver 1's FIFO east.
+set axi_pins_x 1100.0
 set signal_layers Metal2-TopMetal1
 
 proc read_top_libraries {} {
@@ -34,14 +62,76 @@ proc load_stage {stage} {
   set_routing_layers -signal $::signal_layers
 }
 
+# Read a stage's database at the slow and fast corners together
+proc load_stage_corners {stage} {
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$::corner_name($corner).lib
+    read_liberty -corner $corner $::env(SRAM_DIR)/lib/${::sram_master}_$::sram_corner_name($corner).lib
+    read_liberty -corner $corner $::partition_views/eoc_partition_$corner.lib
+  }
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+  read_db $::pnr_dir/$stage.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::signal_layers
+  read_constraints
+}
+
+# Read the constraints on estimated wires
+# Once the tree is built, the port budgets count from its mean arrival, which
+# needs the wires first, and the output loads need a second estimate.
+proc read_constraints {{parasitics placement}} {
+  estimate_parasitics -$parasitics
+  read_sdc $::sdc_file
+  estimate_parasitics -$parasitics
+}
+
 proc save_stage {stage} {
   write_db $::pnr_dir/$stage.odb
   write_def $::pnr_dir/$stage.def
+  write_verilog $::pnr_dir/$stage.v
   puts "$stage: saved in $::pnr_dir"
 }
 
+# Give global routing the tracks that detailed routing leaves it
+proc set_layer_adjustments {} {
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Placement
+set placement_density 0.6
+
 # Scan
 set scan_chain_limit 500
+
+# Clock tree
+set timing_corners {slow fast}
+# Liberty's fanout limit of 8 holds on clock nets too.
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+# Hold margin, which the memories' inputs need at sign-off
+set hold_margin 0.1
+
+# Global routing
+# Metal3 and Metal5 are the band's only horizontal signal layers, and over the
+# memories TopMetal1 is the only vertical one, whose rules (1.64 um wide and
+# apart) leave 2.2 tracks in a 7.2 um cell. With the trial's 0.5 on Metal3
+# and 0.15 above, the rows over and under the memories overflowed by 600 to
+# 1,300 tracks after the clock tree; what was left sat at the via stacks of
+# the grid's first stripes inside the memories' ends, the memories' upper
+# corners and the gap between them.
+set layer_adjustments {Metal2 0.55 Metal3 0.2 Metal4 0.1 Metal5 0.05 TopMetal1 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Fill, without decap cells, which break Metal1 spacing (M1.b)
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final files
+set final_dir build/tarazed_eoc/final
 
 # Sort the top's scan flops by clock
 # axi_clk is core_clk through u_axi_gate, so its flops are taken out of

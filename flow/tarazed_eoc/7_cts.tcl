@@ -1,0 +1,176 @@
+# Top clock tree
+
+source flow/tarazed_eoc/settings.tcl
+load_stage_corners 6_place
+
+# Keep repairs off the column lines
+# Each runs 10 um from its north port to its partition pin. Hold repair
+# padded them with buffers from the band, 850 um away, and their wires
+# crossed the partitions.
+set_dont_touch [get_nets -of_objects [get_ports {col_* ts_drop*}]]
+
+# Build the trees of core_clk and ts_clk
+# The tree reaches the top's registers, the memories, the AXI clock gate and
+# the four partitions' clock pins. Each partition's view gives the tree inside
+# it as max_clock_tree_path, which the tree builder takes as that pin's
+# insertion delay. The tree's wires keep the default rule: with double
+# spacing on half its levels they overflowed the merge rows and the rows
+# under the memories.
+clock_tree_synthesis \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew \
+  -apply_ndr none \
+  -no_inverters
+report_cts
+
+# Hang the frame path's clock gate on the clock port
+# Behind it lie the memories, the FIFO's and the merge's own gates and their
+# trees, 2.4 ns from the gate to a register. The tree builder hung it three
+# buffers down, and the FIFO's and merge's registers came 0.8 to 2 ns after
+# the band's mean, the frame outputs among them. The gate stands by the
+# clock pin, so the port's net reaches it over 40 um.
+set block [ord::get_db_block]
+set gate_clock [[$block findInst u_path_gate.u_cell] findITerm CLK]
+$gate_clock disconnect
+$gate_clock connect [[$block findBTerm core_clk] getNet]
+
+# Bring the tree's buffers into the fences of their loads
+# The tree builder sets its cells outside every fence, so the buffers under
+# the FIFO's clock gates stood beside the memories and their clocks ran back
+# under them, 130 of them through the rows' tracks. A buffer whose loads all
+# lie in one fence moves to their middle and joins it, leaves first.
+proc fence_of_loads {inst} {
+  set output [$inst findITerm X]
+  set regions {}
+  set xs {}
+  set ys {}
+  foreach load [[$output getNet] getITerms] {
+    if {$load eq $output} {
+      continue
+    }
+    set region [[$load getInst] getRegion]
+    lappend regions [expr {$region eq "NULL" ? "" : $region}]
+    set box [[$load getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set regions [lsort -unique $regions]
+  if {[llength $regions] != 1 || [lindex $regions 0] eq ""} {
+    return {}
+  }
+  return [list [lindex $regions 0] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set moved 0
+for {set pass 0} {$pass < 12} {incr pass} {
+  set moved_now 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [$inst getRegion] ne "NULL"} {
+      continue
+    }
+    set found [fence_of_loads $inst]
+    if {[llength $found] == 0} {
+      continue
+    }
+    lassign $found region x y
+    $region addInst $inst
+    $inst setLocation $x $y
+    incr moved_now
+  }
+  incr moved $moved_now
+  if {$moved_now == 0} {
+    break
+  }
+}
+puts "cts: $moved clock buffers moved into the fences of their loads"
+detailed_placement
+
+# Time the ports from the tree's mean arrival
+set clock_tree_built 1
+read_constraints
+
+# Read the partition's insertion delay from its slow view
+# The clock tree arcs are tables by the slew at the pin; the entry for 0.1 ns
+# is taken, midway between the early and the late arc.
+proc partition_insertion {} {
+  set file [open $::partition_views/eoc_partition_slow.lib]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]*)"}]
+    if {![regexp $pattern $text -> row]} {
+      error "cts: no ${kind}_clock_tree_path in the partition's slow view"
+    }
+    lappend values [lindex [split $row ,] 3]
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Clock arrival at a pin at the slow corner, midway between early and late
+proc slow_arrival {pin} {
+  set text [sta::redirect_string_begin; report_arrival -scene slow -digits 6 $pin; sta::redirect_string_end]
+  set head "(core_clk ^) r "
+  set at [string first $head $text]
+  scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
+  return [expr {($early + $late) / 2}]
+}
+
+# Delay each partition's clock pin to the top's registers
+# The tree builder balanced the partitions' registers with the earliest of
+# the top's, 0.3 to 0.4 ns before the mean arrival from which the port
+# budgets count, so col_token missed hold at its port. Delay cells before the
+# pin bring the partition's registers to that mean.
+set insertion [partition_insertion]
+set mean [mean_clock_arrival core_clk slow]
+puts [format "cts: partition insertion delay %.3f ns, top registers' mean arrival %.3f ns" $insertion $mean]
+foreach partition [get_cells u_part*] {
+  set pin [get_pins [get_full_name $partition]/core_clk]
+  for {set added 0} {$added < 8} {incr added} {
+    set short [expr {$mean - [slow_arrival $pin] - $insertion}]
+    if {$short < 0.1} {
+      break
+    }
+    set cell [expr {$short > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clock_delay -net_name clock_delay
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s clock pin at %.3f ns after %d delay cells, its registers %.3f ns from the mean" \
+    [get_full_name $partition] [slow_arrival $pin] $added [expr {[slow_arrival $pin] + $insertion - $mean}]]
+}
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Legalize the tree's buffers
+detailed_placement
+read_constraints
+
+# Repair setup
+repair_timing -setup
+report_worst_slack -max
+report_tns
+
+# Repair hold with the scan enable free, so that shift paths are padded too
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 $scan_enable
+
+# Legalize
+detailed_placement
+check_placement
+
+source_hook cts
+
+# Report timing and area
+read_constraints
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew -setup
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+
+save_stage 7_cts

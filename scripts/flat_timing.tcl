@@ -1,0 +1,78 @@
+# Flat timing of the top and its partitions
+
+# Inputs, by default the sign-off runs' own layouts and parasitics
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set top_run [setting FLAT_TOP_RUN build/signoff/tarazed_eoc]
+set partition_run [setting FLAT_PARTITION_RUN build/signoff/eoc_partition]
+set mode [setting FLAT_MODE func]
+# Extra setup uncertainty on every clock, as a shorter period would take
+set setup_margin [setting FLAT_SETUP_MARGIN 0.0]
+set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+set sram_dir [setting SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
+set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set corners {slow fast}
+puts "flat: mode $mode, top from $top_run, partitions from $partition_run"
+
+# Read the cells at both corners
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  read_liberty -corner $corner $sram_dir/lib/${sram}_$sram_corner($corner).lib
+}
+
+# Link the top with the partitions' own netlists
+read_verilog $partition_run/layout/final.v
+read_verilog $top_run/layout/final.v
+link_design tarazed_eoc
+set partitions [get_cells -filter "ref_name == eoc_partition" *]
+puts "flat: [llength $partitions] partitions linked"
+
+# Annotate every level's wires, the partitions' at their instances
+foreach corner $corners {
+  read_spef -corner $corner $top_run/parasitics/$corner.spef
+  foreach partition $partitions {
+    read_spef -corner $corner -path [get_full_name $partition] $partition_run/parasitics/$corner.spef
+  }
+}
+
+# Read the mode's constraints behind the built tree
+set clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc constraints/tarazed_eoc/$mode.sdc
+# Add the margin to the constraints' setup uncertainty of each clock
+if {$setup_margin > 0} {
+  foreach {clock uncertainty} {core_clk 0.26 axi_clk 0.52 ts_clk 0.75} {
+    set_clock_uncertainty -setup [expr {$uncertainty + $setup_margin}] [get_clocks $clock]
+  }
+  puts "flat: setup uncertainty raised by $setup_margin ns"
+}
+
+# Report the worst setup and hold at each corner
+set failed 0
+foreach corner $corners {
+  foreach {check delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      puts "flat: $mode $corner $check: no path"
+      incr failed
+      continue
+    }
+    set slack [get_property $path slack]
+    set verdict [expr {$slack < 0 ? "FAIL" : "ok"}]
+    puts [format "flat: %s %s %s %.3f ns %s, %s to %s" $mode $corner $check $slack $verdict \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {$slack < 0} {
+      incr failed
+      report_checks -path_delay $delay -corner $corner -group_path_count 1 -format full_clock_expanded
+    }
+  }
+}
+if {$failed > 0} {
+  puts "flat: $failed of [expr {2 * [llength $corners]}] checks fail"
+  exit 1
+}
+puts "flat: all checks pass"
