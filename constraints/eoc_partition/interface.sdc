@@ -23,7 +23,11 @@ set core_outside [at_mean_arrival core_clk]
 # Column interface, north
 set column_inputs [get_ports {col_data[*] col_valid[*]}]
 set_input_delay {*}$core_outside -max 4.35 $column_inputs
-set_input_delay {*}$core_outside -min 0.0 $column_inputs
+# The top clocks the partitions up to 0.16 ns after its own registers at the
+# fast corner, while the chip's column budget allows a minimum delay of 0, so
+# the column inputs keep 0.25 ns of hold margin inside the partition.
+set column_hold_margin 0.25
+set_input_delay {*}$core_outside -min [expr {-$column_hold_margin}] $column_inputs
 set_output_delay {*}$core_outside -max 4.35 [get_ports {col_token[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {col_token[*]}]
 
