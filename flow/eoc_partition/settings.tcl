@@ -28,12 +28,54 @@ set south_pin_layers {Metal2 Metal4}
 set scan_chains 10
 set scan_chain_limit 500
 
+# Clock tree
+set timing_corners {slow fast}
+# Liberty's fanout limit of 8 holds on clock nets too.
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.1
+# Hold margin for the SRAM inputs, whose hold reads tighter at sign-off
+set hold_margin 0.1
+
+# Global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Fill, without decap cells, which break Metal1 spacing (M1.b)
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final files
+set final_dir build/eoc_partition/final
+
 # Read a stage's database with its timing
 proc load_stage {stage {corner slow}} {
   read_kit_libraries $corner
   read_db $::pnr_dir/$stage.odb
   read_sdc $::sdc_file
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Read a stage's database at the slow and fast corners together
+proc load_stage_corners {stage} {
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$::corner_name($corner).lib
+    read_liberty -corner $corner $::env(SRAM_DIR)/lib/${::sram_master}_$::sram_corner_name($corner).lib
+  }
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+  read_db $::pnr_dir/$stage.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_constraints
+}
+
+# Read the constraints on estimated wires
+# Once the tree is built, the port budgets count from its mean arrival, which
+# needs the wires first, and the output loads need a second estimate.
+proc read_constraints {{parasitics placement}} {
+  estimate_parasitics -$parasitics
+  read_sdc $::sdc_file
+  estimate_parasitics -$parasitics
 }
 
 proc save_stage {stage} {

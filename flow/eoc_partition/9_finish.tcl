@@ -1,0 +1,14 @@
+# Partition final files
+
+source flow/eoc_partition/settings.tcl
+load_stage 8_route
+
+# Write the database, the DEF and the netlist
+file mkdir $final_dir
+write_db $final_dir/$design.odb
+write_def $final_dir/$design.def
+write_verilog $final_dir/$design.v
+puts "finish: $final_dir/$design.def"
+
+# Stream the layout with the cells' own layouts
+exec python3 flow/eoc_partition/9_stream.py >@ stdout 2>@ stderr
