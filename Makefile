@@ -15,7 +15,30 @@ BUILD := build
 
 .PHONY: all tech model bench bench-partition bench-top signoff-bench early check-withdrawn ci clean
 
-all: tech synth place
+# Both levels to GDS, with the partition's views for the top
+all: tech synth route-eoc_partition views-eoc_partition finish-top
+
+# Full sign-off of both levels, then the project's own checks
+.PHONY: signoff handoff
+signoff: all
+	$(MAKE) signoff-eoc_partition
+	$(MAKE) signoff-top
+	$(MAKE) flat-timing-top
+	$(MAKE) -k checks
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+handoff: all
+	@mkdir -p $(HANDOFF)
+	@for level in $(LEVELS); do \
+	  for file in $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.def $(BUILD)/$$level/final/$$level.v; do \
+	    test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; cp $$file $(HANDOFF)/; done; \
+	  cp constraints/$$level/func.sdc $(HANDOFF)/$${level}_func.sdc; cp constraints/$$level/shift.sdc $(HANDOFF)/$${level}_shift.sdc; \
+	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+	    test -f $$spef && cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef) || echo "handoff: no parasitics of $$level yet, run make signoff"; done; \
+	done
+	@cp $(BUILD)/eoc_partition/views/*.lef $(BUILD)/eoc_partition/views/*.lib $(HANDOFF)/
+	@ls $(HANDOFF)
 
 # Remove the withdrawn SRAM from the installed kit
 tech:
