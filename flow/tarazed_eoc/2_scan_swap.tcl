@@ -15,11 +15,27 @@ set scan_twin {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable [$block findNet scan_en]
+
+# Leave the reset synchronizers out of the chains
+# Their outputs reset whole domains, so data shifted through them would
+# clear the chains. Kept plain, they hold 1 while the tester keeps the reset
+# pins released.
+set reset_synchronizer {^u_[a-z_]*reset\.stage[12]$}
 set flops {}
+set kept_plain {}
 foreach inst [$block getInsts] {
-  if {[dict exists $scan_twin [[$inst getMaster] getName]]} {
+  if {![dict exists $scan_twin [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp $reset_synchronizer [$inst getName]]} {
+    lappend kept_plain [$inst getName]
+  } else {
     lappend flops $inst
   }
+}
+puts "scan: [llength $kept_plain] reset synchronizer flops kept plain"
+if {[llength $kept_plain] == 0} {
+  error "scan: no reset synchronizer flop found"
 }
 set swapped 0
 foreach inst $flops {
@@ -44,7 +60,8 @@ foreach inst $flops {
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && [$master findMTerm D] ne "NULL" && [$master findMTerm SCD] eq "NULL"} {
+  if {[$master isSequential] && [$master findMTerm D] ne "NULL" && [$master findMTerm SCD] eq "NULL"
+      && [lsearch -exact $kept_plain [$inst getName]] < 0} {
     puts "scan: no twin for [$inst getName] ([$master getName])"
     incr plain
   }
