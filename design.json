@@ -68,7 +68,8 @@
       "+test=backpressure",
       "+test=tot",
       "+test=bursts",
-      "+test=regs"
+      "+test=regs",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1157,6 +1157,11 @@ module eoc_partition_tb;
     require(reads_total - reads_before == 2 * BIN_SLOTS, "single credits: words missing");
     check_done(base + 22'd2, "after the bin's last word left");
     drain("sparse");
+
+    case_done_after_last_word();
+    case_empty_bin_skip();
+    case_credit_while_gated();
+    drain("credit cases");
   endtask
 
   // TOT across every 1024-tick boundary, and hits ahead of time_now
@@ -1402,6 +1407,10 @@ module eoc_partition_tb;
     expect_single(9, now[13:0] + 14'd66, drain_pointer, RULE_ACCEPT);
     expect_single(10, now[13:0] + 14'd65, drain_pointer, RULE_LATE);
     drain("edges stall");
+
+    case_ring_reuse_at_drain();
+    case_write_before_close_read();
+    drain("edge cases");
   endtask
 
   // Resets, column enables and the handshake around them
@@ -1565,6 +1574,333 @@ module eoc_partition_tb;
                column, WORDS, depth_holdoffs - holdoffs, depth_edges - edges);
     end
     drain("buffer");
+  endtask
+
+  // Bench cases from the protocol models
+  string case_name = "";
+  int    case_errors = 0;
+
+  task automatic case_begin(string name, string text);
+    case_name = name;
+    case_errors = errors;
+    $display("case %s: %s", name, text);
+  endtask
+
+  task automatic case_end(string summary);
+    if (errors == case_errors) $display("case %s: pass, %s", case_name, summary);
+    else $display("case %s: FAIL with %0d errors", case_name, errors - case_errors);
+  endtask
+
+  function automatic void case_fail(string text);
+    fail($sformatf("case %s: %s", case_name, text));
+  endfunction
+
+  // Take new settings while idle, with time held
+  task automatic case_settings(logic [4:0] window, bit shift);
+    hold_time(time_now);
+    set_config(window, shift);
+    wait_config();
+    while (idle_run < 10) step(1);
+    foreach (bin_words[b]) bin_words.delete(b);
+  endtask
+
+  task automatic advance_bins(int count);
+    /* verilator unroll_disable */
+    for (int i = 0; i < count; i++) begin
+      hold_time(time_now + 22'd1);
+      step(1);
+    end
+  endtask
+
+  task automatic wait_event(int id, int limit = 60);
+    int start_cycle;
+    start_cycle = cycle;
+    while (hits[id].event_cycle < 0 && cycle - start_cycle < limit) step(1);
+    if (hits[id].event_cycle < 0) case_fail($sformatf("no event for hit %0d in %0d cycles", id, limit));
+  endtask
+
+  // sort_done passes a bin only after its last word
+  task automatic case_done_after_last_word();
+    time_t now;
+    time_t bin;
+    int id;
+    int start_cycle;
+    case_begin("murphi_done_after_last_word", "one hit in the current bin, sort_done checked every cycle");
+    case_settings(5'd1, 1'b0);
+    now = time_now;
+    bin = now;
+    if (sort_done != now - 22'd1) case_fail($sformatf("sort_done %0d when idle, C is %0d", sort_done, now - 22'd1));
+
+    id = add_hit(0, 8'd201, now[13:0], now[13:0] + 14'd12, RULE_ACCEPT);
+    start_cycle = cycle;
+    while (hits[id].event_cycle < 0 && cycle - start_cycle < 60) begin
+      step(1);
+      if (time_before(bin, sort_done))
+        case_fail($sformatf("sort_done %0d past bin %0d before its only word left", sort_done, bin));
+    end
+
+    // Close bin b, two bins on
+    hold_time(now + 22'd1);
+    step(3);
+    hold_time(now + 22'd2);
+    start_cycle = cycle;
+    while (!hits[id].read && cycle - start_cycle < 100) begin
+      step(1);
+      if (time_before(bin, sort_done))
+        case_fail($sformatf("sort_done %0d past bin %0d before its only word left", sort_done, bin));
+    end
+    if (!hits[id].read) begin
+      case_fail("the word never left");
+    end else begin
+      if (sort_done != bin) case_fail($sformatf("sort_done %0d with the word of bin %0d", sort_done, bin));
+      step(1);
+      if (!time_before(bin, sort_done))
+        case_fail($sformatf("sort_done %0d in the cycle after the word, expected past %0d", sort_done, bin));
+    end
+    case_end($sformatf("sort_done held at %0d until the word left at cycle %0d, then %0d", bin,
+                       word_cycle, sort_done));
+  endtask
+
+  // Empty closed bins ahead of a stored bin
+  task automatic case_empty_bin_skip();
+    time_t now;
+    time_t bin;
+    int accepts_before;
+    int dwell;
+    int word_cycles[$];
+    int start_cycle;
+    case_begin("murphi_empty_bin_skip", "two hits in bin b+2, bins b and b+1 empty, time one bin a cycle");
+    case_settings(5'd1, 1'b0);
+    now = time_now;
+    bin = now - 22'd1;
+    if (sort_done != bin) case_fail($sformatf("sort_done %0d when idle, C is %0d", sort_done, bin));
+    accepts_before = rule_total[RULE_ACCEPT];
+    void'(add_hit(0, 8'd202, bin[13:0] + 14'd2, bin[13:0] + 14'd20, RULE_ACCEPT));
+    void'(add_hit(1, 8'd203, bin[13:0] + 14'd2, bin[13:0] + 14'd30, RULE_ACCEPT));
+    start_cycle = cycle;
+    while ((queued_words() > 0 || outstanding > 0) && cycle - start_cycle < 60) step(1);
+    if (rule_total[RULE_ACCEPT] - accepts_before != 2)
+      case_fail($sformatf("%0d of 2 hits stored", rule_total[RULE_ACCEPT] - accepts_before));
+
+    // Close four bins, one a cycle
+    dwell = 0;
+    start_cycle = cycle;
+    /* verilator unroll_disable */
+    for (int i = 1; i <= 4; i++) begin
+      hold_time(now + 22'(i));
+      step(1);
+      if (sort_done == bin + 22'd1) dwell++;
+    end
+    while (word_cycles.size() < 2 && cycle - start_cycle < 60) begin
+      step(1);
+      if (sort_done == bin + 22'd1) dwell++;
+      if (sort_valid) begin
+        word_cycles.push_back(cycle);
+        if (sort_done != bin + 22'd2)
+          case_fail($sformatf("word left with sort_done %0d, expected %0d", sort_done, bin + 22'd2));
+      end
+    end
+    if (dwell != 1) case_fail($sformatf("sort_done showed bin b+1 for %0d cycles, expected 1", dwell));
+    if (word_cycles.size() != 2) case_fail($sformatf("%0d of 2 words left", word_cycles.size()));
+    else if (word_cycles[1] != word_cycles[0] + 1) case_fail("the two words of bin b+2 were not back to back");
+    case_end($sformatf("bin b+1 shown for %0d cycle, words of bin %0d at cycles %0d and %0d", dwell,
+                       bin + 22'd2, word_cycles.size() > 0 ? word_cycles[0] : -1,
+                       word_cycles.size() > 1 ? word_cycles[1] : -1));
+  endtask
+
+  // Credits returned while the partition clock is gated
+  task automatic case_credit_while_gated();
+    localparam int ROUNDS = 20;
+    time_t base;
+    int ids[$];
+    int accepts_before;
+    int reads_before;
+    int burst_reads;
+    int first_read;
+    int slow_wakes;
+    int start_cycle;
+    case_begin("murphi_credit_while_gated",
+               $sformatf("%0d single words, each credit returned while the clock is gated", ROUNDS));
+    case_settings(5'd8, 1'b0);
+    time_running = 1;
+    hold_credits();
+    accepts_before = rule_total[RULE_ACCEPT];
+    reads_before = reads_total;
+    slow_wakes = 0;
+    /* verilator unroll_disable */
+    for (int round = 0; round < ROUNDS; round++) begin
+      int id;
+      int round_reads;
+      round_reads = reads_total;
+      id = add_stamped(0, 8'(round), 0, 30);
+      start_cycle = cycle;
+      while (reads_total == round_reads && cycle - start_cycle < 200) step(1);
+      if (reads_total == round_reads) begin
+        case_fail($sformatf("the word of round %0d never left, credits lost", round));
+        break;
+      end
+      // A token 3 cycles after the word shows that the gate was closed
+      if (hits[id].token_cycle - hits[id].shown_cycle >= 3) slow_wakes++;
+      while (idle_run < 8) step(1);
+      give_credit(2);
+    end
+    if (slow_wakes < ROUNDS - 1)
+      case_fail($sformatf("only %0d of %0d rounds found the clock gated", slow_wakes, ROUNDS));
+
+    // Full bin with every credit back
+    credit_mode = CREDIT_PROMPT;
+    credit_delay = 5;
+    base = time_now + 22'd1;
+    /* verilator unroll_disable */
+    for (int n = 0; n < COLUMNS; n++)
+      ids.push_back(add_hit(n, 8'(32 + n), base[13:0], base[13:0] + 14'(n * 7), RULE_ACCEPT));
+    burst_reads = reads_total;
+    first_read = -1;
+    start_cycle = cycle;
+    while (reads_total < burst_reads + COLUMNS && cycle - start_cycle < 300) begin
+      step(1);
+      if (first_read < 0 && reads_total > burst_reads) first_read = word_cycle;
+    end
+    if (reads_total != burst_reads + COLUMNS)
+      case_fail($sformatf("%0d of %0d words of the full bin left", reads_total - burst_reads, COLUMNS));
+    else if (word_cycle - first_read + 1 != COLUMNS)
+      case_fail($sformatf("%0d words took %0d cycles, so credits were missing", COLUMNS,
+                          word_cycle - first_read + 1));
+    if (rule_total[RULE_ACCEPT] - accepts_before != ROUNDS + COLUMNS ||
+        reads_total - reads_before != ROUNDS + COLUMNS)
+      case_fail($sformatf("%0d accept events and %0d words read, expected %0d each",
+                          rule_total[RULE_ACCEPT] - accepts_before, reads_total - reads_before,
+                          ROUNDS + COLUMNS));
+    case_end($sformatf("%0d rounds gated, %0d words read, the full bin in %0d cycles", slow_wakes,
+                       reads_total - reads_before, word_cycle - first_read + 1));
+  endtask
+
+  // Hit for the ring entry that is being drained
+  task automatic case_ring_reuse_at_drain();
+    time_t now;
+    time_t bin;
+    int ids[$];
+    int ahead_id;
+    int reads_before;
+    logic [31:0] words[$];
+    time_t dones[$];
+    int start_cycle;
+    case_begin("murphi_ring_reuse_at_drain", "bin b held by missing credits, hits at b+63, b+64 and b+65");
+    case_settings(5'd1, 1'b0);
+    now = time_now;
+    bin = now + 22'd1;
+    hold_credits();
+    reads_before = reads_total;
+
+    // Spend the start credits on the bin before b
+    /* verilator unroll_disable */
+    for (int n = 0; n < COLUMNS; n++) void'(add_hit(n, 8'(96 + n), now[13:0], now[13:0] + 14'(n + 3)));
+    /* verilator unroll_disable */
+    for (int n = 0; n < 4; n++)
+      ids.push_back(add_hit(n, 8'(112 + n), bin[13:0], bin[13:0] + 14'(n * 11), RULE_ACCEPT));
+    wait_until_quiet(400, "ring reuse fill");
+    hold_time(bin + 22'd2);
+    step(40);
+    if (reads_total - reads_before != START_CREDITS)
+      case_fail($sformatf("%0d words left on the start credits", reads_total - reads_before));
+    if (sort_done != bin) case_fail($sformatf("sort_done %0d, expected D = b = %0d", sort_done, bin));
+
+    // Three hits at the end of the ring
+    expect_single(4, bin[13:0] + 14'd63, bin, RULE_ACCEPT);
+    ahead_id = hits.size() - 1;
+    expect_single(5, bin[13:0] + 14'd64, bin, RULE_EARLY);
+    expect_single(6, bin[13:0] + 14'd65, bin, RULE_EARLY);
+
+    // Credits back one a cycle
+    release_credits();
+    time_running = 1;
+    start_cycle = cycle;
+    while (words.size() < 5 && cycle - start_cycle < 400) begin
+      step(1);
+      if (sort_valid) begin
+        words.push_back(sort_word);
+        dones.push_back(sort_done);
+      end
+    end
+    if (words.size() < 5) case_fail($sformatf("%0d of 5 words left", words.size()));
+    else begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 4; i++) begin
+        int matched;
+        matched = 0;
+        foreach (ids[j]) if (hits[ids[j]].word == words[i]) matched++;
+        if (dones[i] != bin || matched != 1)
+          case_fail($sformatf("word %0d %08h at sort_done %0d is not one of bin b's words", i, words[i],
+                              dones[i]));
+      end
+      if (words[4] != hits[ahead_id].word || dones[4] != bin + 22'd63)
+        case_fail($sformatf("fifth word %08h at sort_done %0d, expected %08h of bin %0d", words[4],
+                            dones[4], hits[ahead_id].word, bin + 22'd63));
+    end
+    drain("ring reuse");
+    case_end($sformatf("b+63 accepted, b+64 and b+65 early, bin %0d read before bin %0d", bin,
+                       bin + 22'd63));
+  endtask
+
+  // Hit checked in the last cycles before its bin closes
+  // The show cycle is swept towards the tick. Hits checked after C moved are
+  // late, and the last four accepted ones pass the write pipeline while the
+  // bin closes.
+  task automatic case_write_before_close_read();
+    localparam int LEADS = 12;
+    int outcome[LEADS + 1];
+    int evt_after[LEADS + 1];
+    int first_late;
+    int accepted;
+    case_begin("murphi_write_before_close_read",
+               "hit in bin C shown 12 to 0 cycles before the tick, one run each");
+    case_settings(5'd1, 1'b0);
+    /* verilator unroll_disable */
+    for (int lead = LEADS; lead >= 0; lead--) begin
+      time_t now;
+      int id;
+      int tick_cycle;
+      int start_cycle;
+      now = time_now;
+      if (sort_done != now - 22'd1) case_fail($sformatf("sort_done %0d when idle, C is %0d", sort_done,
+                                                      now - 22'd1));
+      id = add_hit(lead % COLUMNS, 8'(128 + lead), now[13:0] - 14'd1, now[13:0] + 14'd4);
+      step(lead);
+      hold_time(now + 22'd1);
+      tick_cycle = cycle;
+      wait_event(id);
+      outcome[lead] = hits[id].event_rule;
+      evt_after[lead] = hits[id].event_cycle - tick_cycle;
+      advance_bins(3);
+      start_cycle = cycle;
+      if (outcome[lead] == RULE_ACCEPT) begin
+        while (!hits[id].read && cycle - start_cycle < 100) step(1);
+        if (!hits[id].read) case_fail($sformatf("word shown %0d cycles before the tick was stored but never read",
+                                                lead));
+      end else if (outcome[lead] != RULE_LATE) begin
+        case_fail($sformatf("hit shown %0d cycles before the tick got evt %s", lead,
+                            rule_name(rule_t'(outcome[lead]))));
+      end
+      while (idle_run < 10) step(1);
+    end
+
+    // Accepted runs first, then late ones
+    first_late = -1;
+    accepted = 0;
+    /* verilator unroll_disable */
+    for (int lead = LEADS; lead >= 0; lead--) begin
+      if (outcome[lead] == RULE_ACCEPT && first_late >= 0)
+        case_fail($sformatf("hit shown %0d cycles before the tick accepted after an earlier one was late", lead));
+      if (outcome[lead] == RULE_ACCEPT) accepted++;
+      else if (first_late < 0) first_late = lead;
+    end
+    if (first_late < 0) case_fail("no run reached the closing edge, every hit was accepted");
+    if (accepted < 4) case_fail($sformatf("%0d runs accepted, fewer than 4", accepted));
+    /* verilator unroll_disable */
+    for (int lead = first_late + 4; lead > first_late && lead <= LEADS; lead--)
+      $display("case %s: shown %0d cycles before the tick, evt_accept at tick + %0d, word read",
+               case_name, lead, evt_after[lead]);
+    case_end($sformatf("%0d runs accepted and read, %0d late", accepted, LEADS + 1 - accepted));
   endtask
 
   // Run selection

@@ -142,6 +142,9 @@ module tarazed_eoc_tb;
     int allowed;
     int forced;
     int group;
+    longint packet_number;
+    longint packet_cycle;
+    int packet_lag;
   endclass
 
   hit_record column_queue[64][$];
@@ -504,6 +507,9 @@ module tarazed_eoc_tb;
       fail($sformatf("packet of a hit that must be dropped (outcomes %b, taken at cycle %0d): %s",
                      h.allowed, h.token_cycle, packet_text(packet)));
     h.delivered = 1;
+    h.packet_number = hit_packets_seen;
+    h.packet_cycle = cycle;
+    h.packet_lag = time_diff(now, h.arrival);
     delivered_count[p]++;
     if (h.group != 0)
       group_delivered[h.group] = group_delivered.exists(h.group) ? group_delivered[h.group] + 1 : 1;
@@ -2097,6 +2103,256 @@ module tarazed_eoc_tb;
         expect_register(counter_address(i), 32'h0);
   endtask
 
+  // Bench cases from the protocol models
+  string case_name = "";
+  int case_errors = 0;
+
+  task automatic case_begin(string name, string text);
+    case_name = name;
+    case_errors = error_count;
+    $display("case %s: %s", name, text);
+  endtask
+
+  task automatic case_end(string summary);
+    if (error_count == case_errors)
+      $display("case %s: pass, %s", case_name, summary);
+    else
+      $display("case %s: FAIL with %0d errors", case_name, error_count - case_errors);
+  endtask
+
+  function automatic void case_fail(string text);
+    fail($sformatf("case %s: %s", case_name, text));
+  endfunction
+
+  // Write CTRL and wait until every partition has taken it
+  task automatic case_settings(logic [31:0] ctrl);
+    longint start;
+    write_register(ADDR_CTRL, ctrl);
+    start = cycle;
+    while (cycle - start < 3000) begin
+      bit settled = 1;
+      for (int p = 0; p < 4; p++)
+        if (settled_ctrl[p] != ctrl)
+          settled = 0;
+      if (settled)
+        return;
+      @(negedge core_clk);
+    end
+    case_fail($sformatf("CTRL %08h not in force after 3000 cycles", ctrl));
+  endtask
+
+  task automatic wait_delivered(hit_record group[$], int limit);
+    longint start = cycle;
+    int missing;
+    while (cycle - start < limit) begin
+      missing = 0;
+      foreach (group[i])
+        if (!group[i].delivered)
+          missing++;
+      if (missing == 0)
+        return;
+      @(negedge core_clk);
+    end
+    case_fail($sformatf("%0d of %0d hits not delivered in %0d cycles", missing, group.size(), limit));
+  endtask
+
+  // Bin of a hit arrival, given as ticks ahead of now
+  function automatic int ahead_of(logic [21:0] arrival);
+    return time_diff(arrival, now);
+  endfunction
+
+  // Credits returned while partition 0 is gated
+  task automatic case_credit_while_gated();
+    localparam int ROUNDS = 20;
+    hit_record round_hit[$];
+    hit_record bin_hits[$];
+    int slow_tokens = 0;
+    longint first_cycle;
+    longint last_cycle;
+    case_begin("murphi_credit_while_gated",
+               $sformatf("%0d single hits on column 0, each after partition 0 has gated", ROUNDS));
+    case_settings(32'h0000_0008);
+    for (int round = 0; round < ROUNDS; round++) begin
+      hit_record h = new_hit(0, 0, 20 + round, DELIVER);
+      round_hit.delete();
+      round_hit.push_back(h);
+      wait_delivered(round_hit, 400);
+      if (!h.delivered)
+        break;
+      if (h.token_cycle - h.shown_cycle >= 3)
+        slow_tokens++;
+      wait_cycles(30);
+    end
+    if (slow_tokens < ROUNDS)
+      case_fail($sformatf("only %0d of %0d hits found partition 0 gated", slow_tokens, ROUNDS));
+
+    // Full bin on every credit
+    for (int i = 0; i < 16; i++)
+      bin_hits.push_back(new_hit(i, 1, 40 + i, DELIVER));
+    wait_delivered(bin_hits, 600);
+    first_cycle = bin_hits[0].packet_cycle;
+    last_cycle = first_cycle;
+    foreach (bin_hits[i]) begin
+      if (bin_hits[i].packet_cycle < first_cycle)
+        first_cycle = bin_hits[i].packet_cycle;
+      if (bin_hits[i].packet_cycle > last_cycle)
+        last_cycle = bin_hits[i].packet_cycle;
+    end
+    if (last_cycle - first_cycle > 16)
+      case_fail($sformatf("the 16 packets of one bin spread over %0d cycles", last_cycle - first_cycle + 1));
+    case_end($sformatf("%0d rounds gated, the full bin left within %0d cycles", slow_tokens,
+                       last_cycle - first_cycle + 1));
+  endtask
+
+  // Packet of bin b before the packet of bin b+1
+  task automatic case_done_after_last_word();
+    hit_record pair[$];
+    case_begin("murphi_done_after_last_word",
+               "one hit in bin b on partition 0 and one in bin b+1 on partition 1");
+    case_settings(32'h0000_0001);
+    pair.push_back(new_hit(0, 1, 15, DELIVER));
+    pair.push_back(new_hit(16, 2, 16, DELIVER));
+    wait_delivered(pair, 600);
+    if (pair[0].delivered && pair[1].delivered && pair[0].packet_number > pair[1].packet_number)
+      case_fail($sformatf("packet of bin %0d sent after the packet of bin %0d", pair[0].arrival,
+                          pair[1].arrival));
+    case_end($sformatf("bin %0d at cycle %0d, bin %0d at cycle %0d", pair[0].arrival,
+                       pair[0].packet_cycle, pair[1].arrival, pair[1].packet_cycle));
+  endtask
+
+  // Partition 0 traffic past idle partitions
+  task automatic case_idle_partition_done();
+    localparam int HITS = 200;
+    hit_record steady[$];
+    int worst = 0;
+    int bound;
+    case_begin("murphi_idle_partition_done",
+               $sformatf("%0d hits on partition 0, one every 10 cycles, partitions 1 to 3 idle", HITS));
+    wait_cycles(200);
+    for (int i = 0; i < HITS; i++) begin
+      steady.push_back(new_hit(i % 16, 0, $urandom_range(300), DELIVER));
+      wait_cycles(10);
+    end
+    wait_delivered(steady, 600);
+
+    // Allow the window, the idle lag of sort_done and 10 ticks for the path to the pins
+    // The path covers the receiver, merge, packer padding and the testbench's lead on time_now.
+    bound = window_bins(config_regs.ctrl[4:0]) + 4 + 10;
+    foreach (steady[i]) begin
+      if (!steady[i].delivered)
+        continue;
+      if (steady[i].packet_lag > worst)
+        worst = steady[i].packet_lag;
+      if (i > 0 && steady[i].packet_number < steady[i - 1].packet_number)
+        case_fail($sformatf("hit at %0d sent before the hit at %0d", steady[i].arrival,
+                            steady[i - 1].arrival));
+    end
+    if (worst > bound)
+      case_fail($sformatf("a packet left %0d ticks after its arrival, bound %0d", worst, bound));
+    case_end($sformatf("%0d packets in bin order, at most %0d ticks after arrival (bound %0d)", HITS,
+                       worst, bound));
+  endtask
+
+  // Bin b of partition 1 ahead of bin b+1 of partition 0
+  task automatic case_merge_waits_for_sort_done();
+    hit_record bin_hits[$];
+    hit_record later[$];
+    logic [21:0] bin;
+    longint last_cycle = 0;
+    int earlier = 0;
+    case_begin("murphi_merge_waits_for_sort_done",
+               "16 hits in bin b on partition 1, one in bin b+1 on partition 0");
+    case_settings(32'h0000_0008);
+    bin = now + 22'd2;
+    for (int i = 0; i < 16; i++) begin
+      bin_hits.push_back(new_hit(16 + i, ahead_of(bin), 60 + i, DELIVER));
+      if (i == 0)
+        later.push_back(new_hit(0, ahead_of(bin + 22'd1), 77, DELIVER));
+      wait_cycles(1);
+    end
+    wait_delivered(bin_hits, 600);
+    wait_delivered(later, 600);
+    foreach (bin_hits[i]) begin
+      if (bin_hits[i].packet_number < later[0].packet_number)
+        earlier++;
+      if (bin_hits[i].packet_cycle > last_cycle)
+        last_cycle = bin_hits[i].packet_cycle;
+    end
+    if (earlier != 16)
+      case_fail($sformatf("%0d of 16 packets of bin %0d sent before the packet of bin %0d", earlier, bin,
+                          bin + 22'd1));
+    case_end($sformatf("16 packets of bin %0d by cycle %0d, bin %0d at cycle %0d", bin, last_cycle,
+                       bin + 22'd1, later[0].packet_cycle));
+  endtask
+
+  // Sixteen words of partition 0 held in its receive FIFO
+  task automatic fifo_bin(string label);
+    hit_record bin_hits[$];
+    logic [21:0] bin = now + 22'd2;
+    longint first;
+    longint last;
+    for (int i = 0; i < 16; i++) begin
+      bin_hits.push_back(new_hit(i, ahead_of(bin), 90 + i, DELIVER));
+      wait_cycles(1);
+    end
+    wait_cycles(int'(12.0 * cycles_per_tick) + 80);
+    frame_ready_mode = 0;
+    wait_delivered(bin_hits, 3000);
+    first = bin_hits[0].packet_number;
+    last = first;
+    foreach (bin_hits[i]) begin
+      if (bin_hits[i].packet_number < first)
+        first = bin_hits[i].packet_number;
+      if (bin_hits[i].packet_number > last)
+        last = bin_hits[i].packet_number;
+    end
+    if (last - first != 15)
+      case_fail($sformatf("%s: the 16 packets of bin %0d spread over %0d hit packets", label, bin,
+                          last - first + 1));
+    $display("case %s: %s, 16 packets of bin %0d sent back to back", case_name, label, bin);
+  endtask
+
+  task automatic case_receive_fifo_depth();
+    logic [31:0] status;
+    longint start;
+    case_begin("murphi_receive_fifo_depth",
+               "16 words of one bin on partition 0, with frame_ready high, then behind a full frame FIFO");
+    fifo_bin("frame_ready high");
+
+    // Fill the frame FIFO from partitions 2 and 3
+    early_any = 1;
+    deadline_checks = 0;
+    frame_ready_mode = 2;
+    traffic_columns = 64'hFFFF_FFFF_0000_0000;
+    traffic_rate = 1.0;
+    start = cycle;
+    do begin
+      wait_cycles(50);
+      read_register(ADDR_STATUS, status);
+    end while (!status[2] && cycle - start < 4000);
+    traffic_rate = 0.0;
+    if (!status[2])
+      case_fail("the frame FIFO never filled");
+    fifo_bin("frame FIFO full until the bin was read");
+    traffic_columns = '1;
+    drain();
+    early_any = 0;
+    deadline_checks = 1;
+    case_end("no receive FIFO overflow, every word sent");
+  endtask
+
+  task automatic run_cases();
+    reset_all();
+    latency_ticks = 6;
+    case_credit_while_gated();
+    case_done_after_last_word();
+    case_idle_partition_done();
+    case_merge_waits_for_sort_done();
+    case_receive_fifo_depth();
+    drain();
+    check_accounting("cases");
+  endtask
+
   // Watchdog
   initial begin
     real limit_us = 2000.0;
@@ -2143,6 +2399,7 @@ module tarazed_eoc_tb;
       "tot":      run_tot();
       "bursts":   run_bursts();
       "regs":     run_regs();
+      "cases":    run_cases();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
