@@ -1,0 +1,43 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with the
+record that describes it. Slacks are at the slow corner (1.08 V, 125 C)
+with 5% OCV and the specification's uncertainty; hold is at the fast corner.
+A dash means the stage did not reach that figure.
+
+Layout runs
+-----------
+
+======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
+Run     Level            Stage reached           WNS (ns)    TNS (ns)  Hold (ns) Overflow           DRC    Area, utilization    Record
+======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
+S1      both             synthesis (depth 2)     +0.20       0         --        --                 --     see record           synthesis.rst
+S2      eoc_partition    synthesis, depth 1-3    +0.12       0         --        --                 --     14,069 cells         synthesis.rst
+P1      eoc_partition    placement (depth 2)     +0.91       0         --        --                 --     52.5%                eoc_partition_place.rst
+P2      eoc_partition    placement (depth 3)     +0.52       0         --        --                 --     52.7%                eoc_partition_place.rst
+T1      tarazed_eoc      placement               +0.459      0         --        5,200 gcells       --     band 41.2%           tarazed_eoc_place.rst
+R1      eoc_partition    sign-off, port buffers  +1.006      0         +0.037    0                  0      54%                  eoc_partition_route.rst
+R2      eoc_partition    sign-off                +1.140      0         +0.031    0                  0      55%                  eoc_partition_route.rst
+R3      eoc_partition    sign-off, all but       +1.064      0         +0.039    0                  0      54.4%                eoc_partition_route.rst
+                         the figure record
+R4      eoc_partition    sign-off with record    see record  0         see       0                  0      see record           eoc_partition_route.rst
+T2      tarazed_eoc      clock tree              +0.56       0         -0.10     1 gcell, 1 track   --     band 383 um          tarazed_eoc_route.rst
+======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
+
+Functional runs
+---------------
+
+===========================  =======================================================  =========================
+Run                          Result                                                   Record
+===========================  =======================================================  =========================
+Murphi, release and merge    clean, 10,181,528 states; nine broken variants caught     doc/models.rst
+Murphi, sorter pipeline      clean, 3,571,360 states                                  doc/models.rst
+Partition bench, 12 runs     pass; sort 114.94 Mhit/s, latency 3, capacity 1,024      sign-off bench check
+Top bench, 9 runs            pass; 114.91 Mhit/s                                      sign-off bench check
+Partition mutants            30 of 30 and 19 of 20 caught, then the last survivor     this table
+                             caught by the reset run
+Top mutants                  27 of 30 and 18 of 20; survivors listed in README        this table
+Idle power                   35.3% of the workload's, then 12.9% after exact          design_review.rst, 12
+                             enables on free-clock registers
+===========================  =======================================================  =========================

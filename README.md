@@ -1,0 +1,75 @@
+# Tarazed-EOC
+
+Tarazed-EOC is the digital end-of-column periphery of a 128 x 128 hybrid
+pixel readout chip on IHP SG13G2. It takes hits from the matrix's 64 double
+columns, sorts them by arrival time in four hardened partitions of 16 double
+columns, merges the four streams bin by bin and sends them to the serializer
+block as 64-bit frames at up to 115 Mhit/s, with configuration and rate
+counters behind AXI4-Lite. The core runs at 115 MHz, the time stamp at
+40 MHz. Each partition holds its sorter in two 512x32 two-port SRAMs, and
+the top holds a 512-frame FIFO in two more.
+
+![Placed top: four partitions on the north edge, the FIFO SRAMs and top logic in the south band](doc/images/tarazed_eoc_placed.png)
+
+The design is **not signed off**. The partition passes every sign-off check
+of its own; the top is placed and clock-treed but not yet routed. The
+targets and their state are below, each with the run that measured it.
+
+## Targets
+
+| Target (specification) | Measured | Run | Commit |
+|---|---|---|---|
+| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 114.94 | partition bench `rate` | RESULT_COMMIT |
+| Sorter read latency <= 4 cycles | 3 | partition bench `latency` | RESULT_COMMIT |
+| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity` | RESULT_COMMIT |
+| Delivered rate >= 114.9 Mhit/s | 114.91 | top bench `workload` | RESULT_COMMIT |
+| Partition setup at the slow corner, 8.696 ns with 5% OCV | +1.06 ns | partition sign-off, runs/eoc_partition_route.rst | PART_COMMIT |
+| Partition hold, every corner | +0.04 ns (fast) | partition sign-off | PART_COMMIT |
+| Partition DRC and LVS, no waiver | 0 markers, clean | partition sign-off | PART_COMMIT |
+| Static IR drop <= 1% per level | 0.11% (partition); top not run | partition sign-off | PART_COMMIT |
+| Partition utilization 52% (placed, before the tree) | 52.7% | runs/eoc_partition_place.rst | PART_COMMIT |
+| Channels between partitions <= 30 um | 20 um | layout targets check on the placed top | TOP_COMMIT |
+| Placed WNS on `core_clk` >= -0.43 ns | partition +1.03 ns, top +0.46 ns | runs/*_place.rst | TOP_COMMIT |
+| Idle standard-cell power <= 15% of the workload's | 12.9% (synthesized netlists, estimate) | idle-power check | RESULT_COMMIT |
+| Flops behind clock gates >= 90% | 100.0% partition, 98.5% top, 99.6% in all | gated-share check | RESULT_COMMIT |
+| Cells: partition about 16,000, top about 9,000 | 14,522 and 14,497 | synthesis, runs/synthesis.rst | RESULT_COMMIT |
+| No instance of the withdrawn SRAM | none in any netlist or layout | `make check-withdrawn` | RESULT_COMMIT |
+
+The top's own logic is 61% over its estimate: its four receive FIFOs (16
+words of 44 bits each, in flops) and nineteen 32-bit counters take most of
+it. See runs/synthesis.rst.
+
+## Closed and open
+
+Closed: the specification, the interface and the review table (doc/); two
+Murphi models of the release and merge protocol and of the sorter pipeline,
+clean, with their counterexamples replayed by the benches; both benches,
+coverage and mutants; the partition from RTL to GDS with every sign-off
+check passing.
+
+Open: the top's detailed routing, GDS and sign-off run; flat timing across
+the hierarchy; the scan shift simulation of the top after the reset
+synchronizers left its chains. `signoff/pending` lists every known miss.
+
+**RTL freeze:** the RTL is frozen at commit FREEZE_COMMIT. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message.
+
+## Using it
+
+You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts'
+platform in `$FLOW_HOME`, OpenROAD, Verilator and KLayout, the synthesis,
+layout, simulation and equivalence tools listed in tools/README.rst, and the
+sign-off command `signoff`, which is the project's sign-off.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test: what CI runs (benches, coverage, mutants, partition placement and its checks, equivalence, early sign-off of both levels) |
+| `make` | both levels from RTL to GDS, after removing the withdrawn SRAM from the kit |
+| `make signoff` | rebuild, then the full sign-off of both levels and the project's own checks |
+| `make handoff` | GDS, DEF, netlist, SDC, LEF, Liberty and SPEF into build/handoff |
+| `make model` | the Murphi models (outside CI) |
+| `make bench` | both testbenches in the simulator |
+
+`build/` may be a link to a folder of your choice. doc/index.rst lists the
+documents; runs/index.rst lists the runs.
