@@ -21,7 +21,7 @@ R1      eoc_partition    sign-off, port buffers  +1.006      0         +0.037   
 R2      eoc_partition    sign-off                +1.140      0         +0.031    0                  0      55%                  eoc_partition_route.rst
 R3      eoc_partition    sign-off, all but       +1.064      0         +0.039    0                  0      54.4%                eoc_partition_route.rst
                          the figure record
-R4      eoc_partition    sign-off with record    see record  0         see       0                  0      see record           eoc_partition_route.rst
+R4      eoc_partition    SIGNOFF PASS            +1.024      0         +0.043    0                  0      54.4%                eoc_partition_route.rst
 T2      tarazed_eoc      clock tree              +0.56       0         -0.10     1 gcell, 1 track   --     band 383 um          tarazed_eoc_route.rst
 ======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
 

@@ -11,29 +11,30 @@ the top holds a 512-frame FIFO in two more.
 
 ![Placed top: four partitions on the north edge, the FIFO SRAMs and top logic in the south band](doc/images/tarazed_eoc_placed.png)
 
-The design is **not signed off**. The partition passes every sign-off check
-of its own; the top is placed and clock-treed but not yet routed. The
-targets and their state are below, each with the run that measured it.
+The design is **not signed off**. The partition is: its whole sign-off run
+gave SIGNOFF PASS (run R4 in runs/index.rst, figures in runs/signoff.csv).
+The top is routed to GDS and its sign-off is open. The targets and their
+state are below, each with the run that measured it.
 
 ## Targets
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 114.94 | partition bench `rate` | RESULT_COMMIT |
-| Sorter read latency <= 4 cycles | 3 | partition bench `latency` | RESULT_COMMIT |
-| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity` | RESULT_COMMIT |
-| Delivered rate >= 114.9 Mhit/s | 114.91 | top bench `workload` | RESULT_COMMIT |
-| Partition setup at the slow corner, 8.696 ns with 5% OCV | +1.06 ns | partition sign-off, runs/eoc_partition_route.rst | PART_COMMIT |
-| Partition hold, every corner | +0.04 ns (fast) | partition sign-off | PART_COMMIT |
-| Partition DRC and LVS, no waiver | 0 markers, clean | partition sign-off | PART_COMMIT |
-| Static IR drop <= 1% per level | 0.11% (partition); top not run | partition sign-off | PART_COMMIT |
-| Partition utilization 52% (placed, before the tree) | 52.7% | runs/eoc_partition_place.rst | PART_COMMIT |
-| Channels between partitions <= 30 um | 20 um | layout targets check on the placed top | TOP_COMMIT |
-| Placed WNS on `core_clk` >= -0.43 ns | partition +1.03 ns, top +0.46 ns | runs/*_place.rst | TOP_COMMIT |
-| Idle standard-cell power <= 15% of the workload's | 12.9% (synthesized netlists, estimate) | idle-power check | RESULT_COMMIT |
-| Flops behind clock gates >= 90% | 100.0% partition, 98.5% top, 99.6% in all | gated-share check | RESULT_COMMIT |
-| Cells: partition about 16,000, top about 9,000 | 14,522 and 14,497 | synthesis, runs/synthesis.rst | RESULT_COMMIT |
-| No instance of the withdrawn SRAM | none in any netlist or layout | `make check-withdrawn` | RESULT_COMMIT |
+| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 114.94 | partition bench `rate` | 6cfa23e |
+| Sorter read latency <= 4 cycles | 3 | partition bench `latency` | 6cfa23e |
+| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity` | 6cfa23e |
+| Delivered rate >= 114.9 Mhit/s | 114.91 | top bench `workload` | 6cfa23e |
+| Partition setup at the slow corner, 8.696 ns with 5% OCV | +1.024 ns | partition sign-off R4 | 933d3f9 |
+| Partition hold, every corner | +0.043 ns (fast) | partition sign-off R4 | 933d3f9 |
+| Partition DRC and LVS, no waiver | 0 markers, clean | partition sign-off | 933d3f9 |
+| Static IR drop <= 1% per level | 0.11% (partition); top open | partition sign-off R3 | 933d3f9 |
+| Partition utilization 52% (placed, before the tree) | 52.7% | runs/eoc_partition_place.rst | 933d3f9 |
+| Channels between partitions <= 30 um | 20 um | layout targets check on the placed top | 933d3f9 |
+| Placed WNS on `core_clk` >= -0.43 ns | partition +1.03 ns, top +0.46 ns | runs/*_place.rst | 933d3f9 |
+| Idle standard-cell power <= 15% of the workload's | 12.9% (synthesized netlists, estimate) | idle-power check | 6cfa23e |
+| Flops behind clock gates >= 90% | 100.0% partition, 98.5% top, 99.6% in all | gated-share check | 6cfa23e |
+| Cells: partition about 16,000, top about 9,000 | 14,522 and 14,497 | synthesis, runs/synthesis.rst | 6cfa23e |
+| No instance of the withdrawn SRAM | none in any netlist or layout | `make check-withdrawn` | 6cfa23e |
 
 The top's own logic is 61% over its estimate: its four receive FIFOs (16
 words of 44 bits each, in flops) and nineteen 32-bit counters take most of
@@ -47,11 +48,11 @@ clean, with their counterexamples replayed by the benches; both benches,
 coverage and mutants; the partition from RTL to GDS with every sign-off
 check passing.
 
-Open: the top's detailed routing, GDS and sign-off run; flat timing across
-the hierarchy; the scan shift simulation of the top after the reset
-synchronizers left its chains. `signoff/pending` lists every known miss.
+Open: the top's sign-off run and its misses; flat timing across the
+hierarchy; the scan shift simulation of the routed top. `signoff/pending`
+lists every known miss.
 
-**RTL freeze:** the RTL is frozen at commit FREEZE_COMMIT. A later RTL change
+**RTL freeze:** the RTL is frozen at commit c56654b. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit message.
 
