@@ -69,7 +69,8 @@
       "+test=tot",
       "+test=bursts",
       "+test=regs",
-      "+test=cases"
+      "+test=cases",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

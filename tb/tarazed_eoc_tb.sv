@@ -170,6 +170,8 @@ module tarazed_eoc_tb;
   int frame_ready_mode = 0;
   int frame_ready_percent = 100;
   int aclken_mode = 0;
+  logic [63:0] late_columns = '0;
+  int late_age = 1000;
 
   // Time base and reset state
   time_base_model matrix_time = new();
@@ -922,11 +924,15 @@ module tarazed_eoc_tb;
   endfunction
 
   // Check the time stamp drops
-  // The count's reset is released at the second ts_clk edge after the pin
-  // rises. The count shows 1 first after the third edge, or after the fourth
-  // where a register follows the counter.
+  // The drops show 0 up to the third ts_clk edge after the pin is released
+  // and 1 at the fourth.
   logic [13:0] ts_count_before = '0;
   int ts_edges_released = 0;
+  int ts_releases = 0;
+  int ts_restarts_checked = 0;
+
+  always @(posedge ts_rst_n)
+    ts_releases++;
 
   always @(posedge ts_clk)
     ts_edges_released = ts_rst_n ? ts_edges_released + 1 : 0;
@@ -937,13 +943,15 @@ module tarazed_eoc_tb;
     count = gray_decode(ts_drop[13:0]);
     if (ts_drop != {64{ts_drop[13:0]}})
       fail("ts_drop copies differ between columns");
-    if (!ts_rst_n || ts_edges_released <= 2)
+    if (!ts_rst_n || ts_edges_released <= 3)
       expected = 14'd0;
     else
       expected = ts_count_before + 14'd1;
-    if (count != expected && !(ts_edges_released == 3 && count == 14'd0))
+    if (count != expected)
       fail($sformatf("ts_drop count %0d, expected %0d (%0d ts_clk edges after the reset)", count,
                      expected, ts_edges_released));
+    if (ts_rst_n && ts_edges_released == 4)
+      ts_restarts_checked++;
     ts_count_before = count;
   end
 
@@ -1077,6 +1085,12 @@ module tarazed_eoc_tb;
       if ($urandom_range(9999) < int'(remaining * 10000.0))
         random_hit();
     end
+
+    // Keep a late word waiting on each late column
+    if (late_columns != 0 && core_rst_n && matrix_time.valid)
+      for (int n = 0; n < 64; n++)
+        if (late_columns[n] && shown[n] == null && column_queue[n].size() == 0)
+          void'(new_hit(n, -late_age, $urandom_range(300), LATE));
 
     // Column words
     for (int n = 0; n < 64; n++)
@@ -2341,6 +2355,55 @@ module tarazed_eoc_tb;
     case_end("no receive FIFO overflow, every word sent");
   endtask
 
+  // Counters past 16 bits
+  // LATE0, PACKETS and FRAMES are taken past 65,536 before the exact reads,
+  // because the high half of a counter moves only on a carry from the low half.
+  task automatic run_counters();
+    localparam longint TARGET = 65_536 + 500;
+    logic [31:0] data;
+    longint late_hits;
+    longint start;
+    reset_all();
+    drop_any = 1;
+    latency_ticks = 40;
+    deadline_checks = 0;
+
+    $display("counters: late words on columns 0 to 15, traffic on partitions 1 to 3");
+    start = cycle;
+    late_columns = 64'h0000_0000_0000_FFFF;
+    traffic_columns = 64'hFFFF_FFFF_FFFF_0000;
+    traffic_ahead_max = 2;
+    traffic_rate = 1.0;
+    while (late_columns != 0 || frames_counter < TARGET) begin
+      wait_cycles(1000);
+      if (late_columns != 0 && offered_count[0] >= TARGET) begin
+        late_columns = '0;
+        $display("FIGURE counters_late_per_cycle %0.3f", real'(offered_count[0]) / real'(cycle - start));
+      end
+      if ((cycle - start) % 10000 < 1000)
+        $display("counters: cycle %0d, %0d late words taken on partition 0, %0d frames", cycle,
+                 offered_count[0], frames_counter);
+    end
+    traffic_rate = 0.0;
+    $display("FIGURE counters_frames_per_cycle %0.3f", real'(frames_counter) / real'(cycle - start));
+
+    // Read the counters at a quiet point
+    drain();
+    wait_marker_gap();
+    late_hits = offered_count[0] - base_offered[0];
+    read_register(ADDR_LATE, data);
+    $display("counters: LATE0 reads %0d, %0d late words taken", data, late_hits);
+    if (longint'(data) != late_hits)
+      fail($sformatf("counters: LATE0 %0d, expected %0d", data, late_hits));
+    read_register(ADDR_FRAMES, data);
+    $display("counters: FRAMES reads %0d, %0d frames transferred", data, frames_counter);
+    if (longint'(data) != frames_counter)
+      fail($sformatf("counters: FRAMES %0d, expected %0d", data, frames_counter));
+    if (late_hits <= 65_536 || hit_packets_seen <= 65_536 || frames_counter <= 65_536)
+      fail("counters: LATE0, PACKETS or FRAMES did not pass 65,536");
+    check_accounting("counters");
+  endtask
+
   task automatic run_cases();
     reset_all();
     latency_ticks = 6;
@@ -2400,8 +2463,15 @@ module tarazed_eoc_tb;
       "bursts":   run_bursts();
       "regs":     run_regs();
       "cases":    run_cases();
+      "counters": run_counters();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
+
+    $display("ts_drop: restart checked after %0d of %0d ts_rst_n releases", ts_restarts_checked,
+             ts_releases);
+    if (ts_releases == 0 || ts_restarts_checked != ts_releases)
+      fail($sformatf("ts_drop restart checked after %0d of %0d ts_rst_n releases", ts_restarts_checked,
+                     ts_releases));
 
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
