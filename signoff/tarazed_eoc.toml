@@ -57,3 +57,19 @@ output_ns = [0.0, 3.5]
 scheme = "synchroniser"
 from = ["u_ts_counter.ts_gray"]
 reason = "Gray count, one bit changes a tick"
+
+# The AXI4-Lite registers are 32-bit words, and the interface ignores the
+# byte offset of each address.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "byte offset of word-aligned register addresses, ignored by the interface"
+
+# Scan data reaches the partitions' chains only while scan_en shifts, which
+# the functional mode holds at 0 by case analysis.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan data, read only in shift; the functional mode holds scan_en at 0"
