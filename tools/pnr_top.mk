@@ -1,12 +1,27 @@
 # Layout of the top level with laypnr
 
 TOP_PNR_DIR := $(BUILD)/tarazed_eoc/pnr
+TOP_FINAL := $(BUILD)/tarazed_eoc/final
 TOP_PNR_STAGES := 1_floorplan 2_scan_swap 3_macros_pins 4_pdn 5_scan_chains 6_place
 TOP_NETLIST ?= $(BUILD)/tarazed_eoc/synth/tarazed_eoc.v
 TOP_PARTITION_VIEWS := $(BUILD)/eoc_partition/views
+TOP_PARTITION_GDS := $(BUILD)/eoc_partition/final/eoc_partition.gds
+
+# Inputs that other rules make: the netlist and the partition's views and GDS
+# They are named by absolute path, which no rule makes, so that make takes
+# them as they stand: a newer RTL, constraint or partition source then reruns
+# neither synthesis nor the partition's flow before the top, while a new
+# netlist or view still reruns the top's stages that read it. Rebuild them
+# first with their own targets.
+top_input = $(abspath $(1))
+TOP_NETLIST_IN := $(call top_input,$(TOP_NETLIST))
+TOP_ABSTRACT_IN := $(call top_input,$(TOP_PARTITION_VIEWS)/eoc_partition.lef)
+TOP_VIEWS_IN := $(call top_input,$(addprefix $(TOP_PARTITION_VIEWS)/eoc_partition_,slow.lib typ.lib fast.lib))
+TOP_PARTITION_GDS_IN := $(call top_input,$(TOP_PARTITION_GDS))
+
 # Run with a fixed thread count, so that runs repeat: four, or eight on a quiet machine
 TOP_THREADS ?= 4
-TOP_PNR_ENV := NUM_CORES=$(TOP_THREADS) PNR_DIR=$(TOP_PNR_DIR) TOP_NETLIST=$(TOP_NETLIST) \
+TOP_PNR_ENV := NUM_CORES=$(TOP_THREADS) PNR_DIR=$(TOP_PNR_DIR) FINAL_DIR=$(TOP_FINAL) TOP_NETLIST=$(TOP_NETLIST) \
   PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) PNR_HOOKS=tools/hooks/tarazed_eoc
 
 .PHONY: place-top picture-top early-top route-top finish-top routed-picture-top signoff-top timing-top flat-timing-top
@@ -14,17 +29,23 @@ TOP_PNR_ENV := NUM_CORES=$(TOP_THREADS) PNR_DIR=$(TOP_PNR_DIR) TOP_NETLIST=$(TOP
 place-top: $(TOP_PNR_DIR)/6_place.odb
 
 # Each stage reads the database of the one before
-$(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_VIEWS)/eoc_partition.lef \
-  $(TOP_PARTITION_VIEWS)/eoc_partition_slow.lib $(wildcard constraints/tarazed_eoc/*.sdc)
+$(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_NETLIST_IN) $(TOP_PNR_DIR)/eoc_partition.lef $(wildcard constraints/tarazed_eoc/*.sdc)
 $(TOP_PNR_DIR)/2_scan_swap.odb: $(TOP_PNR_DIR)/1_floorplan.odb
 $(TOP_PNR_DIR)/3_macros_pins.odb: $(TOP_PNR_DIR)/2_scan_swap.odb
 $(TOP_PNR_DIR)/4_pdn.odb: $(TOP_PNR_DIR)/3_macros_pins.odb
 $(TOP_PNR_DIR)/5_scan_chains.odb: $(TOP_PNR_DIR)/4_pdn.odb
 $(TOP_PNR_DIR)/6_place.odb: $(TOP_PNR_DIR)/5_scan_chains.odb $(wildcard tools/hooks/tarazed_eoc/place.tcl)
 
-$(TOP_PNR_DIR)/7_cts.odb: $(TOP_PNR_DIR)/6_place.odb $(wildcard tools/hooks/tarazed_eoc/cts.tcl) \
-  $(TOP_PARTITION_VIEWS)/eoc_partition_fast.lib
-$(TOP_PNR_DIR)/8_route.odb: $(TOP_PNR_DIR)/7_cts.odb $(wildcard tools/hooks/tarazed_eoc/route.tcl)
+$(TOP_PNR_DIR)/7_cts.odb: $(TOP_PNR_DIR)/6_place.odb $(wildcard tools/hooks/tarazed_eoc/cts.tcl) $(TOP_VIEWS_IN)
+$(TOP_PNR_DIR)/8_route.odb: $(TOP_PNR_DIR)/7_cts.odb $(wildcard tools/hooks/tarazed_eoc/route.tcl) $(TOP_VIEWS_IN)
+
+# Copy the partition's abstract only where it changed
+# The partition's flow writes its abstract anew with its timing views. The
+# floorplan follows the copy, so that a rebuilt partition of the same outline
+# and pins reruns the top from its clock tree and not from its floorplan.
+$(TOP_PNR_DIR)/eoc_partition.lef: $(TOP_ABSTRACT_IN)
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp -p $< $@; echo "pnr-top: the partition's abstract changed"; }
 
 $(TOP_PNR_DIR)/%.odb: flow/tarazed_eoc/%.tcl flow/tarazed_eoc/settings.tcl flow/common/kit.tcl
 	@mkdir -p $(TOP_PNR_DIR)/logs
@@ -34,15 +55,13 @@ $(TOP_PNR_DIR)/%.odb: flow/tarazed_eoc/%.tcl flow/tarazed_eoc/settings.tcl flow/
 
 # Route the top and write its final files and GDS
 # The GDS takes in the routed partition's own, which is reused as it stands.
-TOP_FINAL := $(BUILD)/tarazed_eoc/final
-TOP_PARTITION_GDS := $(BUILD)/eoc_partition/final/eoc_partition.gds
 
 route-top: $(TOP_PNR_DIR)/8_route.odb
 
 finish-top: $(TOP_FINAL)/tarazed_eoc.gds
 
 $(TOP_FINAL)/tarazed_eoc.gds: $(TOP_PNR_DIR)/8_route.odb flow/tarazed_eoc/9_finish.tcl flow/tarazed_eoc/9_stream.py \
-  $(TOP_PARTITION_GDS)
+  $(TOP_PARTITION_GDS_IN) $(TOP_PNR_DIR)/eoc_partition.lef
 	@mkdir -p $(TOP_PNR_DIR)/logs
 	@echo "pnr-top: 9_finish, log in $(TOP_PNR_DIR)/logs/9_finish.log"
 	@$(TOP_PNR_ENV) PARTITION_GDS=$(TOP_PARTITION_GDS) laypnr -exit flow/tarazed_eoc/9_finish.tcl \

@@ -131,7 +131,7 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Final files
-set final_dir build/tarazed_eoc/final
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/tarazed_eoc/final"}]
 
 # Sort the top's scan flops by clock
 # axi_clk is core_clk through u_axi_gate, so its flops are taken out of
