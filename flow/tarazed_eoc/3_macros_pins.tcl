@@ -459,11 +459,16 @@ foreach partition $partitions {
   set stage_count [llength [get_cells $receiver.stage_valid*]]
   for {set stage 0} {$stage < $stage_count} {incr stage} {
     set x [expr {$gap_x + ($stage + 1.0) / ($stage_count + 1) * ($edge_x - $gap_x)}]
-    set patterns {}
-    foreach bus {stage_valid stage_word stage_done} {
-      set width [expr {[llength [get_cells $receiver.$bus*]] / $stage_count}]
-      for {set bit [expr {$stage * $width}]} {$bit < ($stage + 1) * $width} {incr bit} {
-        lappend patterns "$receiver.$bus\\\[$bit\\\]*"
+    # Stage 0 registers are first_word and first_done; later stages are bits
+    # of the packed stage_word and stage_done buses
+    set patterns [list "$receiver.stage_valid\\\[$stage\\\]*"]
+    if {$stage == 0} {
+      lappend patterns "$receiver.first_word*" "$receiver.first_done*"
+    } else {
+      foreach {bus width} {stage_word 32 stage_done 22} {
+        for {set bit [expr {$stage * $width}]} {$bit < ($stage + 1) * $width} {incr bit} {
+          lappend patterns "$receiver.$bus\\\[$bit\\\]*"
+        }
       }
     }
     fence ${receiver}_stage$stage [list [list [expr {$x - 30}] $core_bottom [expr {$x + 30}] $band_top]] $patterns
