@@ -311,6 +311,14 @@ the die, 10 + 4 x 1,580 + 3 x 20 + 10 = 6,400 um. Down the die, 10 um of
 margin, the 740 um partition, a 20 um channel, the 300 um top band and
 10 um of margin add up to the 1,080 um first estimate.
 
+As built, the synthesized partition (14,522 cells at `EOC_DEPTH` 3, with
+scan flops 367,256 um2) and its SRAMs need (367,256 + 301,300) / 0.52 =
+1,286,000 um2 of core, which is 835.38 um at 1,570.08 um of core width, so
+the partition is 1,580 x 842.94 um. The top band grew to 383.12 um, because
+the nets that pass beside the FIFO SRAMs need 16 rows under them and 24 over
+them: 1.34 + 16 x 3.78 + 4 + 219.77 + 4 + 2.45 + 24 x 3.78 = 383.12 um. The
+die is therefore 10 + 842.94 + 20 + 383.12 + 10 = 1,266.06 um high.
+
 Pins
 ~~~~
 
@@ -448,27 +456,21 @@ Scan
 
 Every chain holds at most 500 flops, all of one clock. In shift mode the
 chains run at 20 MHz, so loading a full chain takes 25 us. `scan_mode` holds
-every clock gate open and makes each reset synchronizer pass its reset pin
-straight through, so that the tester controls the resets.
+every clock gate open. The reset synchronizers stay out of the chains, so
+that their outputs hold 1 while the tester keeps the reset pins released.
 
-The interface allots 10 chains to each partition and 8 to the top's own
-logic, 48 in all, with `scan_in[47:0]` and `scan_out[47:0]` at the top.
+The first synthesis fixed the counts:
 
-=========  ================================  ===============  ===========
-Level      Flops (estimate)                  Chains needed    Chains set
-=========  ================================  ===============  ===========
-partition  about 3,500 (EOCs 2,600, arbiter  7, or 9 at       10
-           250, sorter 700)                  `EOC_DEPTH` 3
-top        about 4,500 on `core_clk`, about  9 + 1 + 1 = 11   8
-           100 on `axi_clk`, about 20 on
-           `ts_clk`
-=========  ================================  ===============  ===========
+=========  ================================  ==========================  =====
+Level      Flops                             Chains                      Ports
+=========  ================================  ==========================  =====
+partition  4,020 on `core_clk`               10 of 402                   10
+top        4,853 on `core_clk`, 87 on        10 of 485 or 486, one of    12
+           `axi_clk`, 28 on `ts_clk`         87, one of 28
+=========  ================================  ==========================  =====
 
-The top's estimate is dominated by the four receive FIFOs, which hold
-4 x 16 x 44 = 2,816 flops when each entry keeps 12 bits of bin time with its
-word. At this estimate the top needs more chains than the 8 now set. The
-first synthesis fixes both counts and the width of `scan_in` and
-`scan_out`. The chains are stitched after placement.
+With four partitions the top has `scan_in[51:0]` and `scan_out[51:0]`. The
+chains are stitched by location after placement.
 
 Verification
 ------------
@@ -483,27 +485,6 @@ measures the delivered rate and gives the activity for the power figures.
 Targets and results
 -------------------
 
-The benches print each figure as `FIGURE name value`. Measured values come
-from the runs (see runs/).
-
-=============================  ===========================  ==================  ========
-Target                         Figure                       Limit               Measured
-=============================  ===========================  ==================  ========
-partition sort rate            `sort_mhits_per_s`           at least 114.9      pending
-                                                            Mhit/s
-sorter read latency            `sorter_latency_cycles`      at most 4 cycles    pending
-sorter capacity                `sorter_capacity_hits`       at least 1,024      pending
-delivered rate                 `mhits_per_s`                at least 114.9      pending
-                                                            Mhit/s
-idle standard-cell power                                    at most 15% of      pending
-                                                            workload
-flops behind clock gates                                    at least 90%        pending
-partition utilization                                       52%                 pending
-static IR drop, each level                                  at most 1%          pending
-setup and hold, both modes,                                 no violation        pending
-slow and fast corners
-cells, partition and top                                    16,000 and 9,000    pending
-                                                            (estimates)
-instances of the withdrawn                                  none                pending
-SRAM
-=============================  ===========================  ==================  ========
+The benches print each figure as `FIGURE name value`. The measured values,
+each with the run that gave it, are in the README's targets table and in the
+table of runs.

@@ -992,7 +992,8 @@ module tarazed_eoc_tb;
     for (int p = 0; p < 4; p++)
       if (col_valid[16*p +: 16] != 0)
         valid_part_cycle[p] = cycle;
-    if (col_token != 0)
+    // Judge no token before the power-up reset has acted at the first edge
+    if (col_token != 0 && !(core_in_reset && core_assert_cycle == 0 && cycle <= 2))
       for (int n = 0; n < 64; n++)
         if (col_token[n])
           check_token(n);
