@@ -21,8 +21,11 @@ R1      eoc_partition    sign-off, port buffers  +1.006      0         +0.037   
 R2      eoc_partition    sign-off                +1.140      0         +0.031    0                  0      55%                  eoc_partition_route.rst
 R3      eoc_partition    sign-off, all but       +1.064      0         +0.039    0                  0      54.4%                eoc_partition_route.rst
                          the figure record
-R4      eoc_partition    SIGNOFF PASS            +1.024      0         +0.043    0                  0      54.4%                eoc_partition_route.rst
+R4      eoc_partition    SIGNOFF PASS            +1.024      0         +0.043    0                  0      55.3%                eoc_partition_route.rst
 T2      tarazed_eoc      clock tree              +0.56       0         -0.10     1 gcell, 1 track   --     band 383 um          tarazed_eoc_route.rst
+T3      tarazed_eoc      GDS, whole sign-off     see record  0         -0.027    0                  --     band 383 um          tarazed_eoc_route.rst
+                         on a stale netlist
+T4      tarazed_eoc      GDS, timing sign-off    +0.433      0         +0.014    0                  --     band 383 um          tarazed_eoc_route.rst
 ======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
 
 Functional runs
@@ -37,7 +40,19 @@ Partition bench, 12 runs     pass; sort 114.94 Mhit/s, latency 3, capacity 1,024
 Top bench, 9 runs            pass; 114.91 Mhit/s                                      sign-off bench check
 Partition mutants            30 of 30 and 19 of 20 caught, then the last survivor     this table
                              caught by the reset run
-Top mutants                  27 of 30 and 18 of 20; survivors listed in README        this table
+Top mutants                  29 of 30 and 18 of 20; the three survivors are           this table
+                             equivalent (see the commit that added the counters run)
 Idle power                   35.3% of the workload's, then 12.9% after exact          design_review.rst, 12
                              enables on free-clock registers
 ===========================  =======================================================  =========================
+
+Notes on the top runs
+---------------------
+
+T3 was routed from a netlist synthesized before the last two RTL changes,
+so its equivalence with the RTL, its gate-level runs and its power failed
+for that reason alone. It still showed the classes of miss that T4 keeps:
+port buffers at the column ports, the frame outputs' clock skew and a clock
+slew. T4 is the top rebuilt from the frozen RTL, timed by sign-off's slack,
+electrical and clock checks only; its whole sign-off run had not finished
+when this table was written.
