@@ -4,6 +4,10 @@
 proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
+proc fail {message} {
+  puts "flat: $message"
+  exit 1
+}
 set top_run [setting FLAT_TOP_RUN build/signoff/tarazed_eoc]
 set partition_run [setting FLAT_PARTITION_RUN build/signoff/eoc_partition]
 set mode [setting FLAT_MODE func]
@@ -17,6 +21,27 @@ array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set corners {slow fast}
 puts "flat: mode $mode, top from $top_run, partitions from $partition_run"
 
+# Refuse a mode, margin or file that the run cannot use
+set sdc constraints/tarazed_eoc/$mode.sdc
+if {![file exists $sdc]} {
+  fail "no constraints for mode '$mode' ($sdc)"
+}
+if {![string is double -strict $setup_margin] || $setup_margin < 0} {
+  fail "FLAT_SETUP_MARGIN must be a number of ns, 0 or more, not '$setup_margin'"
+}
+set inputs {}
+foreach run [list $partition_run $top_run] {
+  lappend inputs $run/layout/final.v
+  foreach corner $corners {
+    lappend inputs $run/parasitics/$cell_corner($corner).spef
+  }
+}
+foreach input $inputs {
+  if {![file exists $input]} {
+    fail "missing $input"
+  }
+}
+
 # Read the cells at both corners
 define_corners {*}$corners
 foreach corner $corners {
@@ -29,20 +54,26 @@ read_verilog $partition_run/layout/final.v
 read_verilog $top_run/layout/final.v
 link_design tarazed_eoc
 set partitions [get_cells -filter "ref_name == eoc_partition" *]
+if {[llength $partitions] != 4} {
+  fail "[llength $partitions] partitions linked, 4 expected"
+}
 puts "flat: [llength $partitions] partitions linked"
 
 # Annotate every level's wires, the partitions' at their instances
 foreach corner $corners {
-  read_spef -corner $corner $top_run/parasitics/$corner.spef
+  read_spef -corner $corner $top_run/parasitics/$cell_corner($corner).spef
   foreach partition $partitions {
-    read_spef -corner $corner -path [get_full_name $partition] $partition_run/parasitics/$corner.spef
+    read_spef -corner $corner -path [get_full_name $partition] $partition_run/parasitics/$cell_corner($corner).spef
   }
 }
 
 # Read the mode's constraints behind the built tree
+# The port budgets count from the mean arrival at the registers, which here
+# takes in the partitions' registers too.
 set clock_tree_built 1
+read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_sdc constraints/tarazed_eoc/$mode.sdc
+
 # Add the margin to the constraints' setup uncertainty of each clock
 if {$setup_margin > 0} {
   foreach {clock uncertainty} {core_clk 0.26 axi_clk 0.52 ts_clk 0.75} {
@@ -72,7 +103,6 @@ foreach corner $corners {
   }
 }
 if {$failed > 0} {
-  puts "flat: $failed of [expr {2 * [llength $corners]}] checks fail"
-  exit 1
+  fail "$failed of [expr {2 * [llength $corners]}] checks fail"
 }
 puts "flat: all checks pass"

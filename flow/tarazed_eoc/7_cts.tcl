@@ -9,6 +9,55 @@ load_stage_corners 6_place
 # crossed the partitions.
 set_dont_touch [get_nets -of_objects [get_ports {col_* ts_drop*}]]
 
+# Find the one fence that holds every load of an output, and the loads' middle
+proc fence_of_loads {inst {pin X}} {
+  set output [$inst findITerm $pin]
+  set regions {}
+  set xs {}
+  set ys {}
+  foreach load [[$output getNet] getITerms] {
+    if {$load eq $output} {
+      continue
+    }
+    set region [[$load getInst] getRegion]
+    lappend regions [expr {$region eq "NULL" ? "" : $region}]
+    set box [[$load getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set regions [lsort -unique $regions]
+  if {[llength $regions] != 1 || [lindex $regions 0] eq ""} {
+    return {}
+  }
+  return [list [lindex $regions 0] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Bring each clock gate into the fence of its registers
+# Fences take registers and their logic, not the gates that clock them. The
+# merge's gates stood at the memories' lower outer corners, near the clock
+# pin. Their gated clocks climbed the memories' outer edges to the merge
+# rows (10 of the 17 nets through the cell that overflowed at the high
+# memory's upper corner), and an enable from the merge ran 1.3 mm to its gate
+# and missed setup by 1.8 ns after the tree.
+set block [ord::get_db_block]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getRegion] ne "NULL" ||
+      [$inst getPlacementStatus] in {FIRM LOCKED}} {
+    continue
+  }
+  set found [fence_of_loads $inst GCLK]
+  if {[llength $found] == 0} {
+    continue
+  }
+  lassign $found region x y
+  $region addInst $inst
+  $inst setLocation $x $y
+  incr gates_moved
+}
+puts "cts: $gates_moved clock gates moved into the fences of their registers"
+detailed_placement
+
 # Build the trees of core_clk and ts_clk
 # The tree reaches the top's registers, the memories, the AXI clock gate and
 # the four partitions' clock pins. Each partition's view gives the tree inside
@@ -30,7 +79,6 @@ report_cts
 # buffers down, and the FIFO's and merge's registers came 0.8 to 2 ns after
 # the band's mean, the frame outputs among them. The gate stands by the
 # clock pin, so the port's net reaches it over 40 um.
-set block [ord::get_db_block]
 set gate_clock [[$block findInst u_path_gate.u_cell] findITerm CLK]
 $gate_clock disconnect
 $gate_clock connect [[$block findBTerm core_clk] getNet]
@@ -40,28 +88,6 @@ $gate_clock connect [[$block findBTerm core_clk] getNet]
 # the FIFO's clock gates stood beside the memories and their clocks ran back
 # under them, 130 of them through the rows' tracks. A buffer whose loads all
 # lie in one fence moves to their middle and joins it, leaves first.
-proc fence_of_loads {inst} {
-  set output [$inst findITerm X]
-  set regions {}
-  set xs {}
-  set ys {}
-  foreach load [[$output getNet] getITerms] {
-    if {$load eq $output} {
-      continue
-    }
-    set region [[$load getInst] getRegion]
-    lappend regions [expr {$region eq "NULL" ? "" : $region}]
-    set box [[$load getInst] getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
-  }
-  set regions [lsort -unique $regions]
-  if {[llength $regions] != 1 || [lindex $regions 0] eq ""} {
-    return {}
-  }
-  return [list [lindex $regions 0] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
 set moved 0
 for {set pass 0} {$pass < 12} {incr pass} {
   set moved_now 0
@@ -139,6 +165,96 @@ foreach partition [get_cells u_part*] {
   puts [format "cts: %s clock pin at %.3f ns after %d delay cells, its registers %.3f ns from the mean" \
     [get_full_name $partition] [slow_arrival $pin] $added [expr {[slow_arrival $pin] + $insertion - $mean}]]
 }
+
+# List the registers that a clock gate's branch reaches, by their timing names
+proc branch_registers {gate} {
+  set registers {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal]} {
+        continue
+      }
+      if {[string match clkbuf* [$inst getName]]} {
+        lappend front [[$inst findITerm X] getNet]
+      } else {
+        lappend registers [string map {\\ {}} [$inst getName]]
+      }
+    }
+  }
+  return $registers
+}
+
+# Find the pin where a register's own branch of the tree starts
+# That is the clock pin of the nearest clock gate above it if that gate
+# clocks only the given registers, or else the register's own.
+proc branch_pin {register registers} {
+  set term [[[ord::get_db_block] findInst $register] findITerm CLK]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach other [[$term getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      foreach sink [branch_registers $driver] {
+        if {[lsearch -exact $registers $sink] < 0} {
+          return "$register/CLK"
+        }
+      }
+      return "[string map {\\ {}} [$driver getName]]/CLK"
+    }
+    if {![string match clkbuf* [$driver getName]]} {
+      break
+    }
+    set term [$driver findITerm A]
+  }
+  return "$register/CLK"
+}
+
+# Delay the frame port registers' branches to the mean arrival
+# The port budgets count from the top registers' mean arrival. The frame
+# path's gate hangs on the clock port, so the registers behind the FIFO's
+# output gates came 1.0 to 1.2 ns before the mean, over the 0.5 ns that
+# sign-off allows registers on port paths. Delay cells before each of their
+# gates bring the middle of each branch within 0.15 ns of the mean.
+set registers {}
+foreach cell [concat [get_fanin -to [get_ports {frame_data[*] frame_valid}] -startpoints_only -only_cells] \
+    [get_fanout -from [get_ports frame_ready] -endpoints_only -only_cells]] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    lappend registers [get_full_name $cell]
+  }
+}
+set port_registers {}
+foreach register $registers {
+  dict lappend port_registers [branch_pin $register $registers] $register/CLK
+}
+set delayed 0
+dict for {branch pins} $port_registers {
+  for {set added 0} {$added < 10} {incr added} {
+    set arrivals [lmap pin $pins {slow_arrival [get_pins $pin]}]
+    set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+    set short [expr {$mean - $middle}]
+    if {$short < 0.15} {
+      break
+    }
+    set cell [expr {$short > 0.8 ? "sg13g2_dlygate4sd3_1" : ($short > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $branch] -buffer_name clock_delay -net_name clock_delay
+    estimate_parasitics -placement
+    incr delayed
+  }
+}
+set offsets [lmap pin [concat {*}[dict values $port_registers]] {expr {[slow_arrival [get_pins $pin]] - $mean}}]
+puts [format "cts: %d frame port registers on %d branches, %d delay cells, %.3f to %.3f ns from the mean" \
+  [llength $offsets] [dict size $port_registers] $delayed [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 report_clock_skew -setup
 report_clock_skew -hold
 
@@ -157,7 +273,13 @@ unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $scan_enable
 
-# Legalize
+# Legalize, and buffer the clock wires of registers that the repairs moved
+# Setup repair drew registers away from their leaf buffers after the tree,
+# up to 1.5 mm, and a buf_2 leaf then drove u_rx0.count[2] at 0.50 ns of
+# slew against the 0.15 ns that sign-off allows. The tool's own threshold
+# for a long clock wire was 1,472 um.
+detailed_placement
+repair_clock_nets -max_wire_length 300
 detailed_placement
 check_placement
 

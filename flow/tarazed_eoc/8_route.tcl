@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 
 # Put a diode beside a pin, in the pin's fence if it has one, and join it to the pin's net
-proc add_diode {net x y} {
+proc add_diode {net x y {prefix antenna_partition}} {
   set block [ord::get_db_block]
-  set diode [odb::dbInst_create $block $::diode_master "antenna_partition_[incr ::diode_count]"]
+  set diode [odb::dbInst_create $block $::diode_master "${prefix}_[incr ::diode_count]"]
   $diode setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
@@ -74,9 +74,76 @@ global_connect
 detailed_placement
 check_placement
 
+# Take the grid out of the empty places between and beside the memories
+# The TopMetal1 pairs at x = 2,476.8, 3,196.8 and 3,916.8 um cross the gap
+# between the memories and the thinned corners at their upper outer ends.
+# Each of their stacks down to a rail blocks some five Metal2 and Metal4
+# tracks, which left 12 to 16 tracks in the cells where the nets between the
+# merge rows and the band turn up past the memories, against 20 elsewhere.
+# No cell stands in these places, so every grid shape below the TopMetal1
+# stripes that lies wholly inside one goes, and with it the gap's rows and
+# rails, which feed nothing. The corners' rails run on and stay fed from the
+# next pairs 80 um out. This is done only now, once the places are known to
+# be empty, because the wire estimates of placement and of the tree's
+# repairs read the grid too.
+proc holds_cells {box} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc inside {shape box} {
+  return [expr {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] &&
+    [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]}]
+}
+
+set top_level [[[[ord::get_db] getTech] findLayer TopMetal1] getRoutingLevel]
+set grid_shapes 0
+set empty_rows 0
+foreach blockage [$block getBlockages] {
+  set place [$blockage getBBox]
+  if {[$blockage isSoft] || [holds_cells $place]} {
+    continue
+  }
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach shape [$wire getWires] {
+        if {![inside $shape $place]} {
+          continue
+        }
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set upper [expr {$via eq "NULL" ? [[$shape getBlockVia] getTopLayer] : [$via getTopLayer]}]
+          set kept [expr {[$upper getRoutingLevel] > $top_level}]
+        } else {
+          set kept [expr {[[$shape getTechLayer] getRoutingLevel] >= $top_level}]
+        }
+        if {!$kept} {
+          odb::dbSBox_destroy $shape
+          incr grid_shapes
+        }
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    if {[inside [$row getBBox] $place]} {
+      odb::dbRow_destroy $row
+      incr empty_rows
+    }
+  }
+}
+puts "route: $grid_shapes grid shapes and $empty_rows rows taken out of the empty places at the memories"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Route globally
 set_layer_adjustments
 set congestion_report $pnr_dir/reports/8_route_congestion.rpt
+file delete -force $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 read_constraints global_routing
 report_worst_slack -max
@@ -93,6 +160,13 @@ set scan_enable [get_ports scan_en]
 global_route -start_incremental
 repair_timing -setup
 unset_case_analysis $scan_enable
+
+# Time hold from the scan inputs and to the scan outputs as shift does
+# The functional constraints cut these ports, so the tree left the first
+# flop of each chain to be clocked up to 0.5 ns after the tester's data.
+# The exceptions come back with the constraints' next reading.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $scan_enable
 detailed_placement
@@ -119,11 +193,38 @@ check_placement
 # Route in detail
 detailed_route -output_drc $pnr_dir/reports/8_route_drc.rpt -verbose 1
 
-# Check the cells that antenna repair added, and the wires
+source_hook route
+
+# Repair the antennas that the last routes left
+# Routes made after the antenna repair can break the rule again: one scan
+# input ran 1.6 mm on TopMetal1 to its first flop, for a ratio of 1,685
+# against 200. The repair places no diode inside a fence, where that flop
+# stands, so each gate named in the report also gets one beside it. The fill
+# makes way for the repair and comes back after it.
+set antenna_report $pnr_dir/reports/8_route_antennas.rpt
+if {[check_antennas -report_file $antenna_report] > 0} {
+  remove_fillers
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  set file [open $antenna_report]
+  set text [read $file]
+  close $file
+  foreach {match inst_name pin_name} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/(\S+)\s} $text] {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      add_diode [[$inst findITerm $pin_name] getNet] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]] antenna_route
+    }
+  }
+  detailed_placement
+  global_connect
+  filler_placement $fill_cells
+  detailed_route -output_drc $pnr_dir/reports/8_route_drc.rpt -verbose 1
+}
+
+# Check the cells that the repairs added, and the wires
 check_placement
 check_antennas -report_file $pnr_dir/reports/8_route_antennas.rpt
-
-source_hook route
+drt::check_drc -output_file $pnr_dir/reports/8_route_drc.rpt
 
 # Save before extraction, which drops the router's patches
 save_stage 8_route
@@ -134,5 +235,6 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded

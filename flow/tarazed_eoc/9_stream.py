@@ -10,8 +10,9 @@ sram = os.environ.get("SRAM_DIR", os.path.join(os.environ["PDK_ROOT"], "ihp-sg13
 views = os.environ.get("PARTITION_VIEWS", "build/eoc_partition/views")
 partition_gds = os.environ.get("PARTITION_GDS", "build/eoc_partition/final/eoc_partition.gds")
 design = "tarazed_eoc"
-def_file = os.environ.get("STREAM_DEF", f"build/{design}/final/{design}.def")
-gds_file = os.environ.get("STREAM_GDS", f"build/{design}/final/{design}.gds")
+final_dir = os.environ.get("FINAL_DIR", f"build/{design}/final")
+def_file = os.environ.get("STREAM_DEF", f"{final_dir}/{design}.def")
+gds_file = os.environ.get("STREAM_GDS", f"{final_dir}/{design}.gds")
 sram_master = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 partition_master = "eoc_partition"
 
