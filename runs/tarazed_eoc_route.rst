@@ -174,3 +174,42 @@ Not run or not passed
   the sign-off had not run when this record was written.
 - Flat timing (``scripts/flat_timing.tcl``) needs the sign-off runs'
   netlists and parasitics of both levels, which did not exist yet.
+
+Routed top on the frozen RTL
+----------------------------
+
+The stages were run again from the floorplan on the netlist synthesized from
+the frozen RTL, after the last overflowing gcell was cleared: the merge's
+clock gates and the clock buffers whose loads sit in one fence now stand in
+that fence, and the grid shapes in the empty places beside the FIFO SRAMs
+are taken out before routing. Detailed routing, fill and the GDS merge with
+the routed partition's GDS then completed. Sign-off's slack, electrical and
+clock checks on that layout (run T4 in the table of runs) read:
+
+==============================  ===========================================
+Item                            Result
+==============================  ===========================================
+setup, every mode and corner    +0.433 ns, TNS 0
+hold, every mode and corner     +0.014 ns
+port buffers                    3,167 ports meet logic with no buffer
+port skew, ``core_clk``, slow   1.196 ns, frame output registers at 1.379 ns
+                                against a mean of 2.575 ns (limit 0.5)
+clock slew, typical             497.8 ps at three receiver count registers
+                                (limit 150)
+==============================  ===========================================
+
+An earlier whole sign-off run (T3) had been started on a layout built from a
+netlist synthesized before the last two RTL changes. Its equivalence with
+the RTL, its gate-level runs and its power and IR checks failed for that
+reason alone; lock, design, size, antenna, equivalence with the synthesized
+netlist, placement, grid, parasitics, corners, routing, LVS, bench, macros,
+coverage, mutants, exceptions, constrained and sdc passed. It was stopped
+before its DRC finished. The whole sign-off of the top on the frozen RTL has
+not been run, so DRC, IR drop and power of the routed top are unmeasured.
+
+The frame output registers sit in the frame FIFO's fence under the SRAMs,
+clocked through the path gate that hangs on the clock port, and so reach
+their clock 1.2 ns before the band's mean. The column ports run straight
+into the partitions' pins, 10 um from the die edge, with no room for a row
+of buffers of the top's own. Both need floorplan work, listed in
+signoff/pending.
