@@ -27,9 +27,9 @@ module tarazed_eoc_tb;
   // Ports
   logic          core_clk = 1'b0;
   logic          ts_clk = 1'b0;
-  logic          core_rst_n = 1'b0;
-  logic          ts_rst_n = 1'b0;
-  logic          s_axil_aresetn = 1'b0;
+  logic          core_rst_n = 1'b1;
+  logic          ts_rst_n = 1'b1;
+  logic          s_axil_aresetn = 1'b1;
   logic [2047:0] col_data = '0;
   logic [63:0]   col_valid = '0;
   logic [63:0]   col_token;
@@ -110,6 +110,16 @@ module tarazed_eoc_tb;
   initial begin
     #1.003;
     forever #(ts_period_ns / 2.0) ts_clk = ~ts_clk;
+  end
+
+  // Assert every reset with an edge before the first clock edge
+  // A reset held low from time 0 has no falling edge, and a netlist flop
+  // behind a closed clock gate then keeps its random start state.
+  initial begin
+    #0.5;
+    core_rst_n = 1'b0;
+    ts_rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
   end
 
   // Errors
