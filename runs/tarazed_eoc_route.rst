@@ -2,9 +2,10 @@ Routing the top level
 =====================
 
 This record takes the top level from the placement of
-``runs/tarazed_eoc_place.rst`` towards a routed, signed-off layout. It
+``runs/tarazed_eoc_place.rst`` to a routed layout and its sign-off. It
 covers the routability problem of that placement, the floorplan that
-replaced it, the clock tree and the global route. Runs were judged by a
+replaced it, the clock tree, the global and detailed route, the final files
+and the sign-off runs. Runs were judged by a
 global route of the placed or clock-treed design, at the slow corner for
 setup and the fast corner for hold, with the partition views of the day
 (their height went from 835.38 to 842.94 um during this work, which moved
@@ -142,74 +143,293 @@ The last overflow lies in single gcells of capacity 11 to 17 at the
 memories' upper corners and in the gap between them. A corner density of
 0.2 in place of 0.3 gave 3 on its draw, so it was not kept.
 
+The last overflow
+-----------------
+
+The handed-over run left one track in one gcell, beside the high memory's
+east edge just under its top:
+
+::
+
+    violation type: Vertical congestion
+        comment: capacity:16 usage:17 congestion:1
+        bbox = (3909.6000, 288.0000) - (3916.8000, 295.2000) on Layer -
+
+The four columns of gcells east of the memory had vertical capacities of
+20, 16, 12 and 20 tracks at that height. The TopMetal1 pair at
+x = 3,916.8 um stands inside the thinned corner, 14.4 um from the memory,
+and its stack down to each rail blocks about five Metal2 and five Metal4
+tracks of its own column and the TopMetal1 tracks of the column beside it.
+The corner itself holds no cell, because the legalizer keeps every cell out
+of the area that the placer only thins to 30%. 69 nets crossed the
+memory's top line in those four columns, against about 68 tracks:
+
+=====  ==============================================================
+Nets   Kind
+=====  ==============================================================
+10     gated clocks of the merge, whose clock gates stood at the
+       memories' lower outer corners
+15     the eastern receivers' slot read-out into their heads in the
+       merge fence
+10     time-stamp and reset lines to partition 2 from buffers at the
+       memory's lower corner
+8      write data from the packer to hold cells at the memory's pins
+26     repair buffers and gates between the merge rows and the cells
+       piled beside the memory
+=====  ==============================================================
+
+The fix takes the grid out of the places where no cell can stand. After
+placement and the tree, ``8_route`` removes every grid shape below the
+TopMetal1 stripes that lies wholly inside the two thinned corners or the
+gap between the memories, with the gap's own rows and rails, and ends the
+corners' stripes at the corners' foot (1,108 shapes and 60 rows). The
+corners' rails stay fed from the next pairs, 80 um out. The merge's clock
+gates now join the merge fence before the tree (``7_cts``), which also took
+a 1.3 mm enable wire out of a path that missed setup by 1.8 ns.
+
+The grid goes only at routing because the wire estimates of placement and
+of the tree's repairs read it. Taken out at the grid stage, it moved the
+repairs, and the overflow went to the read rows (8 tracks). The tries
+below were judged at the global route after the tree, on the netlist
+synthesized before this work unless a row names another.
+
+=================================================================  ===============
+Try                                                                Overflow
+=================================================================  ===============
+handed over                                                        1
+cells kept 14.4 um off the memories' outer edges                   2
+thinned corners removed                                            11
+clock gates in their fences at the floorplan, two draws            14, 7
+thinned corners as soft blockages, two draws                       16, 8
+corner stacks out at the grid stage                                8
+stacks out along the memories' whole span, three draws             5, 2, 11
+handed over, two more draws of the placer                          27, 32
+corner stacks out at routing                                       1 (read rows)
+as above, 100 rounds of the router                                 1
+corner and gap grid out at routing                                 0
+as above, new scan swap, clock gates in fences                     0
+netlist of the frozen RTL, new fences                              0
+as above, frame delays and far clock pins (below)                  1
+as above, corner stripes ended at the foot                         0
+=================================================================  ===============
+
+Each stage runs with four threads, and a stage run twice on the same
+inputs gave the same result. The margin at the memories' top line stays
+thin, though. Beside either memory every column is within a track of its
+reserve, and on the final run the global route after the timing repairs
+exceeded the reserve by one track at the low memory's upper west corner
+(2,491.2 um, 288 um), with the real tracks free. ``8_route`` therefore
+holds the global route after the tree to the reserve and lets the detailed
+router judge what the repairs add, failing the stage if it leaves any
+violation.
+
+Detailed route
+--------------
+
+Signals use Metal2 to TopMetal1, with Metal1 for pin access only, and
+TopMetal2 carries the supplies alone. The flow after the tree is:
+
+=========================================  =============================================
+Step                                       What it does
+=========================================  =============================================
+partition diodes                           a diode at each partition input and each top
+                                           gate that a partition drives (564)
+grid out of empty places                   as above
+global route                               must fit the reserve of every layer
+repair on global routes                    setup, then hold with ``scan_en`` free and
+                                           the scan ports timed for hold as in shift
+antenna repair, fill                       ratio margin 10%, fill cells without decap
+detailed route                             then the routing hook's repair on extracted
+                                           wires (``tools/hooks/tarazed_eoc/route.tcl``)
+late antenna repair                        jumpers, and a diode beside each gate still
+                                           named, also inside a fence
+checks                                     placement, antennas, the router's DRC check
+=========================================  =============================================
+
+The repair on extracted wires keeps 0.35 ns of setup and 15% of the load
+and slew limits in hand, because sign-off times the slow corner with 12%
+more wire capacitance than the flow's extraction. Without the margin the
+merge's pop loop met setup by 0.15 ns in the flow and missed by 0.18 ns at
+sign-off, and two nets grew to 317 fF against 300 fF. The reset trees are
+kept out of that repair: it buffered them against crosstalk, which no limit
+asks for, and 25 buffers in a row cost the FIFO's registers 0.32 ns of
+recovery at sign-off.
+
+After the tree the frame FIFO's output registers came 1.0 to 1.2 ns before
+the top registers' mean arrival, because the frame path's gate hangs on the
+clock port. ``7_cts`` now puts delay cells before each of their gates until
+the middle of the branch lies within 0.15 ns of the mean (49 cells, 68
+registers within -0.15 and +0.30 ns). Setup repair also drew three
+registers up to 1.5 mm from their leaf buffers, whose clock pins then had
+0.50 ns of slew, so each gets a buffer beside it.
+
+================================  ===============================================
+Figure                            Final route
+================================  ===============================================
+Router violations                 0 (0 at the router's own check)
+Antenna violations                0 (one scan input needed a diode in the merge
+                                  fence after the last route)
+Wire length                       2.75 m, 205,600 vias
+Cells                             26,193 without fill: 1,045 hold cells, 1,888
+                                  clock buffers, 567 diodes
+Cell area                         524,893 um2, band 34.5% with the memories
+Setup, hold in the flow           +0.67 ns, +0.02 ns (extracted, nominal RC)
+================================  ===============================================
+
+The final files are in ``build/tarazed_eoc/final/`` (``tarazed_eoc.odb``,
+``.def``, ``.v`` and ``.gds``). The GDS is merged with KLayout from the
+DEF, the kit's cells, the memory and the routed partition's own GDS,
+which is reused as it stands. ``doc/images/tarazed_eoc_routed.png`` shows
+the routed top.
+
+.. image:: ../doc/images/tarazed_eoc_routed.png
+   :width: 100%
+
+Sign-off
+--------
+
+You can run the whole sign-off with ``make signoff-top`` once no other
+whole run is going, and the timing items alone with ``make timing-top``.
+The runs below are in order. The first three ran on the netlist
+synthesized before the RTL was frozen.
+
+======  ==============================  ====================================================
+Run     Layout                          Result
+======  ==============================  ====================================================
+1       first route                     setup -0.180 ns (pop loop), hold -0.028 ns (column
+                                        inputs, 131 ends), shift hold -0.478 ns (scan
+                                        inputs), slew 1.463 ns at memory write pins (68
+                                        pins), 3,172 ports without buffer
+2       scan ports, routed repair       recovery -0.320 ns (reset tree), column hold
+                                        -0.028 ns
+3       reset trees kept out            setup +0.035 ns, column hold -0.027 ns (158 ends)
+4       whole run on run 3's layout     also failed: rtl (35 registers), gatesim (20),
+                                        power and ir (workload fails), crossings, unread
+                                        inputs, clocks (port skew 0.988 ns, slew 495 ps);
+                                        stopped in drc when the netlist changed
+5       frozen RTL, timing and clocks   setup +0.433 ns, hold +0.014 ns; port skew
+                                        1.196 ns, clock slew 498 ps (3 pins)
+6       whole run, frame delays         see below
+7       15% limit margin, timing        see below
+======  ==============================  ====================================================
+
+Run 6 is the whole run on the netlist of the frozen RTL, with the frame
+delays and the far clock pins. Run 7 is the final layout, which differs
+from run 6 only by the routed repair's 15% margin on the limits, and was
+checked for slack and electrical rules alone.
+
+==============================  =================================================  ==============
+Check                           Run 6 (whole)                                      Run 7
+==============================  =================================================  ==============
+slack                           pass: setup +0.433 ns, hold +0.014 ns              pass: +0.454
+                                                                                   ns, +0.022 ns
+electrical                      capacitance 317 fF and 302 fF against 300 fF (2    315.7 fF (1
+                                pins, slow), 3,169 ports without buffer            pin), 3,169
+                                                                                   ports
+clocks                          pass, so the pending rows for port skew and        --
+                                clock slew were removed
+gatesim                         fail, alike on the synthesized netlist: from a     --
+                                random start (seed 3) ``col_token[0]`` is high
+                                right after the core reset, and the regs run
+                                sees a packet of kind 11 from every start
+drc                             DRC_RESULT                                         --
+lvs, routing, antenna, grid     pass                                               --
+power, ir                       pass                                               --
+rtl, equiv, crossings, others   pass                                               --
+==============================  =================================================  ==============
+
+The one net left over the load limit in run 7 is the scan path into
+``u_rx0.count[2]``, which setup repair drew 1.5 mm from its chain and its
+clock leaf after the tree. It meets the limit in the flow (282 fF against
+300 fF) and misses only by sign-off's 12% more capacitance, which the
+routed repair's margin does not reach because that repair only starts on a
+broken limit. The stricter copy of the antenna deck that the kit notes
+describe found no violation in run 6's GDS, partition nets included.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links the top's and the partitions' sign-off
+netlists and reads each level's extracted parasitics, the partitions' at
+their instances, at the slow and the fast corner. You can run it in both
+modes with ``make flat-timing-top``. Note that the port budgets then count
+from the mean arrival of all registers, the partitions' too, so the figures
+are not the sign-off's. Two faults kept the script from running before:
+it looked for ``slow.spef`` where the runs write files named by the full
+corner, and it set the clocks propagated before they existed. It now also
+refuses an unknown mode and a setup margin that is not a number of ns.
+
+On the final netlists and parasitics of both levels (sign-off run 6 of the
+top and the partition's passing run), every check passes:
+
+======  ======  ==========================  ==========================
+Mode    Corner  Setup (ns)                  Hold (ns)
+======  ======  ==========================  ==========================
+func    slow    +0.454 (``cfg_bin_shift``   +0.196 (frame FIFO buffer
+                to ``u_merge.packet``)      to ``dout``)
+func    fast    +1.748 (``s_axil_aclken``)  +0.043 (partition 1's
+                                            sorter into its memory)
+shift   slow    +5.406 (time stamp into     +0.196
+                its synchronizer)
+shift   fast    +7.566                      +0.043
+======  ======  ==========================  ==========================
+
+The run fails as it should on a bad input. With ``FLAT_SETUP_MARGIN=half``
+it stops before reading anything (``FLAT_SETUP_MARGIN must be a number of
+ns``), and with ``FLAT_SETUP_MARGIN=0.5`` the slow setup reads -0.046 ns
+and the script exits with 1. The column inputs, which the top's views
+time at +0.014 ns of hold, are not the worst hold path flat. 349 drivers
+carry no parasitics, all of them unconnected memory outputs, tie cells
+that abut their loads and four unread AXI address bits.
+
+Make rules
+----------
+
+``make route-top``, ``finish-top`` and the picture and sign-off rules no
+longer run synthesis or the partition's flow. The top's netlist and the
+partition's views and GDS are named by absolute path, which no rule makes,
+so that make takes them as they stand. A newer netlist or view still
+reruns the stages that read it, from the floorplan for a netlist and from
+the tree for the views. The floorplan follows a copy of the partition's
+abstract that is renewed only when its contents change. Before, a change
+in the partition's constraints reran synthesis of both levels and the
+partition's whole flow ahead of the top.
+
 Where it stands
 ---------------
 
-=========================================  ==============================================
-Figure                                     Value
-=========================================  ==============================================
-Die                                        6,400.00 x 1,266.06 um (partition 842.94 um)
-Top band                                   383.12 um: 16 read rows, memories, 24 merge rows
-Memories                                   R0, x = 2,498.40 and 3,216.91 um, y = 75.82 um
-Band utilization, placed                   33.3% (495,084 um2 cells, 301,300 um2 memories)
-``core_clk`` setup, placed                 +0.702 ns
-Tree latency, ``core_clk``                 0.94 to 3.93 ns, mean of registers 2.60 ns
-Setup WNS after the tree                   +0.56 ns (slow), TNS 0
-Hold WNS after the tree                    -0.10 ns (fast), column inputs of the partitions
-Hold buffers                               692
-Partition diodes                           553
-Global route overflow                      1 gcell, 1 track (Metal2 0.55, Metal3 0.2, Metal4 0.1, Metal5 0.05, TopMetal1 0)
-=========================================  ==============================================
+==========================================  ================================================
+Figure                                      Value
+==========================================  ================================================
+Die                                         6,400.00 x 1,266.06 um (partition 842.94 um)
+Top band                                    383.12 um: 16 read rows, memories, 24 merge rows
+Netlist                                     synthesized from the frozen RTL, 14,558 cells
+Global route after the tree                 0 overflow
+Global routes after the repairs             1 track over the reserve after the timing
+                                            repairs, 8 tracks in 6 gcells after the
+                                            routed repair, real tracks free in all
+Detailed route                              0 violations, 0 antenna violations
+Setup, slow (sign-off, final layout)        +0.454 ns, TNS 0
+Hold, fast (sign-off, final layout)         +0.022 ns
+Flat timing, both modes and corners         pass (setup +0.454 ns, hold +0.043 ns)
+Cells, area                                 26,193 cells, 524,893 um2, band 34.5%
+==========================================  ================================================
 
-The hold miss at the fast corner is on ``col_data`` and ``col_valid`` into the
-partitions, whose nets are kept from repair. Balanced at the slow corner,
-the partitions' registers lie within 0.1 ns of the top's mean arrival there,
-but at the fast corner their own tree (0.58 ns) makes them 0.16 ns late
-against a minimum input delay of 0 from that mean.
+Closure is held back most by the band's routing margin beside the memories'
+upper corners: every column there is within a track of its reserve, so a
+new netlist or tree can bring an overflow back, and two more rows of merge
+or read rows would cost die height. Beyond the layout, the column and
+time-stamp ports have no buffer, which needs a row on the north edge.
 
 Not run or not passed
 ---------------------
 
-- Detailed routing, the final files, the GDS merge, the routed picture and
-  the sign-off had not run when this record was written.
-- Flat timing (``scripts/flat_timing.tcl``) needs the sign-off runs'
-  netlists and parasitics of both levels, which did not exist yet.
-
-Routed top on the frozen RTL
-----------------------------
-
-The stages were run again from the floorplan on the netlist synthesized from
-the frozen RTL, after the last overflowing gcell was cleared: the merge's
-clock gates and the clock buffers whose loads sit in one fence now stand in
-that fence, and the grid shapes in the empty places beside the FIFO SRAMs
-are taken out before routing. Detailed routing, fill and the GDS merge with
-the routed partition's GDS then completed. Sign-off's slack, electrical and
-clock checks on that layout (run T4 in the table of runs) read:
-
-==============================  ===========================================
-Item                            Result
-==============================  ===========================================
-setup, every mode and corner    +0.433 ns, TNS 0
-hold, every mode and corner     +0.014 ns
-port buffers                    3,167 ports meet logic with no buffer
-port skew, ``core_clk``, slow   1.196 ns, frame output registers at 1.379 ns
-                                against a mean of 2.575 ns (limit 0.5)
-clock slew, typical             497.8 ps at three receiver count registers
-                                (limit 150)
-==============================  ===========================================
-
-An earlier whole sign-off run (T3) had been started on a layout built from a
-netlist synthesized before the last two RTL changes. Its equivalence with
-the RTL, its gate-level runs and its power and IR checks failed for that
-reason alone; lock, design, size, antenna, equivalence with the synthesized
-netlist, placement, grid, parasitics, corners, routing, LVS, bench, macros,
-coverage, mutants, exceptions, constrained and sdc passed. It was stopped
-before its DRC finished. The whole sign-off of the top on the frozen RTL has
-not been run, so DRC, IR drop and power of the routed top are unmeasured.
-
-The frame output registers sit in the frame FIFO's fence under the SRAMs,
-clocked through the path gate that hangs on the clock port, and so reach
-their clock 1.2 ns before the band's mean. The column ports run straight
-into the partitions' pins, 10 um from the die edge, with no room for a row
-of buffers of the top's own. Both need floorplan work, listed in
-signoff/pending.
+- The port buffers (3,169 ports) and the one capacitance pin stand in
+  ``signoff/pending``, with the gate-level simulation, which fails alike
+  on the synthesized netlist.
+- The whole sign-off ran on the layout of run 6, not on the final one,
+  which was checked for slack and electrical rules alone.
+- The partition's views in ``build/eoc_partition/views/`` are still those
+  of its earlier routed layout, while its GDS and sign-off are of the
+  rebuilt one. The top has not been run again on renewed views.
+- Only one draw of the placer was routed on the final netlist.

@@ -229,7 +229,7 @@ set registers {}
 foreach cell [concat [get_fanin -to [get_ports {frame_data[*] frame_valid}] -startpoints_only -only_cells] \
     [get_fanout -from [get_ports frame_ready] -endpoints_only -only_cells]] {
   set inst [$block findInst [get_full_name $cell]]
-  if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+  if {$inst ne "NULL" && [[$inst getMaster] findMTerm Q] ne "NULL"} {
     lappend registers [get_full_name $cell]
   }
 }
@@ -273,13 +273,36 @@ unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $scan_enable
 
-# Legalize, and buffer the clock wires of registers that the repairs moved
-# Setup repair drew registers away from their leaf buffers after the tree,
-# up to 1.5 mm, and a buf_2 leaf then drove u_rx0.count[2] at 0.50 ns of
-# slew against the 0.15 ns that sign-off allows. The tool's own threshold
-# for a long clock wire was 1,472 um.
-detailed_placement
-repair_clock_nets -max_wire_length 300
+# Buffer the clock pins of registers that the repairs drew off their leaves
+# Setup repair moved registers up to 1.5 mm from their leaf buffers after
+# the tree, and a buf_2 leaf then drove u_rx0.count[2] at 0.50 ns of slew
+# against the 0.15 ns that sign-off allows. Buffering every long clock wire
+# put 181 buffers into the trunk and 3 ns of skew, so only the far pins of
+# the leaves get a buffer beside them.
+set far_pins 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {![string match clkbuf* [$inst getName]] || $output eq "NULL"} {
+    continue
+  }
+  set driver_box [$inst getBBox]
+  foreach load [[$output getNet] getITerms] {
+    set sink [$load getInst]
+    if {$load eq $output || [[$load getMTerm] getName] ne "CLK" || [[$sink getMaster] getName] eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    set box [$sink getBBox]
+    set distance [ord::dbu_to_microns [expr {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])}]]
+    if {$distance > 300} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [string map {\\ {}} [$sink getName]]/CLK] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name clock_far -net_name clock_far
+      incr far_pins
+    }
+  }
+}
+puts "cts: $far_pins register clock pins over 300 um from their leaf buffers"
+
+# Legalize
 detailed_placement
 check_placement
 

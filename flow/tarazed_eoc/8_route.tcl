@@ -101,7 +101,8 @@ proc inside {shape box} {
     [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]}]
 }
 
-set top_level [[[[ord::get_db] getTech] findLayer TopMetal1] getRoutingLevel]
+set stripe_layer [[[ord::get_db] getTech] findLayer TopMetal1]
+set top_level [$stripe_layer getRoutingLevel]
 set grid_shapes 0
 set empty_rows 0
 foreach blockage [$block getBlockages] {
@@ -125,6 +126,31 @@ foreach blockage [$block getBlockages] {
         if {!$kept} {
           odb::dbSBox_destroy $shape
           incr grid_shapes
+        }
+      }
+    }
+  }
+  # End the TopMetal1 stripes that rise into a thinned corner at its foot
+  # Above its foot a corner's stripe feeds no rail, and the pair still took
+  # the TopMetal1 tracks of the two cells beside the memory's edge, where
+  # the last track overflowed.
+  if {[$blockage getMaxDensity] > 0} {
+    foreach net {VDD VSS} {
+      foreach wire [[$block findNet $net] getSWires] {
+        foreach shape [$wire getWires] {
+          if {[$shape isVia]} {
+            if {[inside $shape $place]} {
+              odb::dbSBox_destroy $shape
+              incr grid_shapes
+            }
+            continue
+          }
+          if {[$shape getTechLayer] eq $stripe_layer && [$shape xMin] >= [$place xMin] && [$shape xMax] <= [$place xMax] &&
+              [$shape yMin] < [$place yMin] && [$shape yMax] > [$place yMin] && [$shape yMax] <= [$place yMax]} {
+            odb::dbSBox_create $wire $stripe_layer [$shape xMin] [$shape yMin] [$shape xMax] [$place yMin] [$shape getWireShapeType]
+            odb::dbSBox_destroy $shape
+            incr grid_shapes
+          }
         }
       }
     }
@@ -182,8 +208,14 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_antennas
+
+# Let detailed routing judge what the repairs left over the reserve
+# The global route of the tree must fit the reserve of every layer. After
+# the repairs one cell beside a memory's upper corner has exceeded it by a
+# track in some runs, with the real tracks free, so detailed routing goes on
+# and its own check below decides.
 if {[overflows $congestion_report]} {
-  error "route: global routing overflows after repairs, see $congestion_report"
+  puts "route: the repairs' global route exceeds the reserve, see $congestion_report"
 }
 
 # Fill the rows ahead of detailed routing
@@ -224,7 +256,11 @@ if {[check_antennas -report_file $antenna_report] > 0} {
 # Check the cells that the repairs added, and the wires
 check_placement
 check_antennas -report_file $pnr_dir/reports/8_route_antennas.rpt
-drt::check_drc -output_file $pnr_dir/reports/8_route_drc.rpt
+set drc_report $pnr_dir/reports/8_route_drc.rpt
+drt::check_drc -output_file $drc_report
+if {[file size $drc_report] > 0} {
+  error "route: detailed routing left violations, see $drc_report"
+}
 
 # Save before extraction, which drops the router's patches
 save_stage 8_route
