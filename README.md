@@ -13,8 +13,11 @@ the top holds a 512-frame FIFO in two more.
 
 The design is **not signed off**. The partition is: its whole sign-off run
 gave SIGNOFF PASS (run R4 in runs/index.rst, figures in runs/signoff.csv).
-The top is routed to GDS from the frozen RTL (run T4); its timing meets
-setup and hold at every corner, and its whole sign-off run is open. The targets and their
+The top is routed to GDS from the frozen RTL. Its whole sign-off run
+(run 6 in runs/tarazed_eoc_route.rst) passed timing, clocks, LVS, routing,
+antennas, grid, power, IR drop, equivalence and the benches, and failed
+load capacitance on two pins, a buffer at each port, and the gate-level
+runs; its DRC result is in that record. The targets and their
 state are below, each with the run that measured it.
 
 ## Targets
@@ -28,13 +31,13 @@ state are below, each with the run that measured it.
 | Partition setup at the slow corner, 8.696 ns with 5% OCV | +1.024 ns | partition sign-off R4 | 933d3f9 |
 | Partition hold, every corner | +0.043 ns (fast) | partition sign-off R4 | 933d3f9 |
 | Partition DRC and LVS, no waiver | 0 markers, clean | partition sign-off | 933d3f9 |
-| Static IR drop <= 1% per level | 0.11% (partition); top open | partition sign-off R3 | 933d3f9 |
+| Static IR drop <= 1% per level | 0.11% partition, 0.12% top | partition R3, top run 6 | 9369151 |
 | Partition utilization 52% (placed, before the tree) | 52.7% | runs/eoc_partition_place.rst | 933d3f9 |
 | Channels between partitions <= 30 um | 20 um | layout targets check on the placed top | 933d3f9 |
 | Placed WNS on `core_clk` >= -0.43 ns | partition +1.03 ns, top +1.08 ns | runs/*_place.rst | 933d3f9 |
-| Top setup and hold after routing | +0.433 ns, +0.014 ns | top timing sign-off T4 | 99559f6 |
-| Top port-register skew <= 0.5 ns | 1.20 ns (frame outputs) | top timing sign-off T4 | 99559f6 |
-| A buffer at each switching port | 3,167 top ports without | top timing sign-off T4 | 99559f6 |
+| Top setup and hold after routing | +0.454 ns, +0.022 ns | top sign-off, run 7 | 9369151 |
+| Top port-register skew and clock slew | pass | top whole sign-off, run 6 | 9369151 |
+| A buffer at each switching port | 3,169 top ports without | top whole sign-off, run 6 | 9369151 |
 | Idle standard-cell power <= 15% of the workload's | 12.9% (synthesized netlists, estimate) | idle-power check | 6cfa23e |
 | Flops behind clock gates >= 90% | 100.0% partition, 98.5% top, 99.6% in all | gated-share check | 6cfa23e |
 | Cells: partition about 16,000, top about 9,000 | 14,522 and 14,497 | synthesis, runs/synthesis.rst | 6cfa23e |
@@ -52,12 +55,11 @@ clean, with their counterexamples replayed by the benches; both benches,
 coverage and mutants; the partition from RTL to GDS with every sign-off
 check passing.
 
-Open: the top's whole sign-off run, and three misses that its timing
-checks already show (the column ports have no buffer of the top's own, the
-frame outputs are clocked 1.2 ns early against the port registers' mean,
-and three clock pins see a slow edge); flat timing across the hierarchy;
-half of the routed top's scan chains, which show unknown bits in the shift
-simulation. `signoff/pending` lists every known miss with its figure.
+Open: the top's misses (no buffer of the top's own at the 3,072 column
+ports, two pins over the load limit, the gate-level runs); flat timing
+across the hierarchy; half of the routed top's scan chains, which show
+unknown bits in the shift simulation. `signoff/pending` lists every known
+miss with its figure.
 
 **RTL freeze:** the RTL is frozen at commit c56654b. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
