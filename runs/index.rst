@@ -26,6 +26,9 @@ T2      tarazed_eoc      clock tree              +0.56       0         -0.10    
 T3      tarazed_eoc      GDS, whole sign-off     see record  0         -0.027    0                  --     band 383 um          tarazed_eoc_route.rst
                          on a stale netlist
 T4      tarazed_eoc      GDS, timing sign-off    +0.433      0         +0.014    0                  --     band 383 um          tarazed_eoc_route.rst
+T5      tarazed_eoc      GDS, whole sign-off     +0.433      0         +0.014    0                  record band 383 um          tarazed_eoc_route.rst, run 6
+T6      tarazed_eoc      GDS, slack and          +0.454      0         +0.022    0                  --     band 383 um          tarazed_eoc_route.rst, run 7
+                         electrical only
 ======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
 
 Functional runs
@@ -54,5 +57,7 @@ so its equivalence with the RTL, its gate-level runs and its power failed
 for that reason alone. It still showed the classes of miss that T4 keeps:
 port buffers at the column ports, the frame outputs' clock skew and a clock
 slew. T4 is the top rebuilt from the frozen RTL, timed by sign-off's slack,
-electrical and clock checks only; its whole sign-off run had not finished
-when this table was written.
+electrical and clock checks only. T5 is the whole sign-off run after the
+frame path's clock delay and the far clock pins' buffers; T6 is its layout
+with a 15% margin in the routed repair. T1 to T6 are numbered 1 to 7 in the
+top's own run record, which gives their figures in full.
