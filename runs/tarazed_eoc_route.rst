@@ -143,8 +143,8 @@ The last overflow lies in single gcells of capacity 11 to 17 at the
 memories' upper corners and in the gap between them. A corner density of
 0.2 in place of 0.3 gave 3 on its draw, so it was not kept.
 
-The last overflow
------------------
+Clearing the last overflow
+--------------------------
 
 The handed-over run left one track in one gcell, beside the high memory's
 east edge just under its top:
@@ -173,7 +173,8 @@ Nets   Kind
        merge fence
 10     time-stamp and reset lines to partition 2 from buffers at the
        memory's lower corner
-8      write data from the packer to hold cells at the memory's pins
+8      write data from the packer to hold cells beside the memory's
+       lower corner
 26     repair buffers and gates between the merge rows and the cells
        piled beside the memory
 =====  ==============================================================
@@ -191,7 +192,7 @@ The grid goes only at routing because the wire estimates of placement and
 of the tree's repairs read it. Taken out at the grid stage, it moved the
 repairs, and the overflow went to the read rows (8 tracks). The tries
 below were judged at the global route after the tree, on the netlist
-synthesized before this work unless a row names another.
+synthesized before the RTL was frozen unless a row names another.
 
 =================================================================  ===============
 Try                                                                Overflow
@@ -269,10 +270,10 @@ Figure                            Final route
 Router violations                 0 (0 at the router's own check)
 Antenna violations                0 (one scan input needed a diode in the merge
                                   fence after the last route)
-Wire length                       2.75 m, 205,600 vias
-Cells                             26,193 without fill: 1,045 hold cells, 1,888
+Wire length                       2.75 m, 205,790 vias
+Cells                             26,220 without fill: 1,044 hold cells, 1,888
                                   clock buffers, 567 diodes
-Cell area                         524,893 um2, band 34.5% with the memories
+Cell area                         525,185 um2, band 34.5% with the memories
 Setup, hold in the flow           +0.67 ns, +0.02 ns (extracted, nominal RC)
 ================================  ===============================================
 
@@ -332,7 +333,10 @@ gatesim                         fail, alike on the synthesized netlist: from a  
                                 random start (seed 3) ``col_token[0]`` is high
                                 right after the core reset, and the regs run
                                 sees a packet of kind 11 from every start
-drc                             DRC_RESULT                                         --
+drc                             main rules clean; extra rules one M3.d marker      --
+                                at (849.1, 414.3) um, where a top wire meets
+                                partition 0's pin, and two of their six parts
+                                still running when this was written
 lvs, routing, antenna, grid     pass                                               --
 power, ir                       pass                                               --
 rtl, equiv, crossings, others   pass                                               --
@@ -412,13 +416,13 @@ Detailed route                              0 violations, 0 antenna violations
 Setup, slow (sign-off, final layout)        +0.454 ns, TNS 0
 Hold, fast (sign-off, final layout)         +0.022 ns
 Flat timing, both modes and corners         pass (setup +0.454 ns, hold +0.043 ns)
-Cells, area                                 26,193 cells, 524,893 um2, band 34.5%
+Cells, area                                 26,220 cells, 525,185 um2, band 34.5%
 ==========================================  ================================================
 
 Closure is held back most by the band's routing margin beside the memories'
 upper corners: every column there is within a track of its reserve, so a
-new netlist or tree can bring an overflow back, and two more rows of merge
-or read rows would cost die height. Beyond the layout, the column and
+new netlist or tree can bring an overflow back, and more merge or read rows
+would cost die height. Beyond the layout, the column and
 time-stamp ports have no buffer, which needs a row on the north edge.
 
 Not run or not passed
@@ -433,3 +437,5 @@ Not run or not passed
   of its earlier routed layout, while its GDS and sign-off are of the
   rebuilt one. The top has not been run again on renewed views.
 - Only one draw of the placer was routed on the final netlist.
+- The extra DRC rules had not finished on run 6 when this was written, so
+  its verdict line is missing here.
