@@ -16,8 +16,8 @@ gave SIGNOFF PASS (run R4 in runs/index.rst, figures in runs/signoff.csv).
 The top is routed to GDS from the frozen RTL. Its whole sign-off run
 (run 6 in runs/tarazed_eoc_route.rst) passed timing, clocks, LVS, routing,
 antennas, grid, power, IR drop, equivalence and the benches, and failed
-load capacitance on two pins, a buffer at each port, and the gate-level
-runs; its DRC result is in that record. The targets and their
+load capacitance on one pin, a buffer at each port, and the gate-level
+runs; its DRC is in that record. The targets and their
 state are below, each with the run that measured it.
 
 ## Targets
@@ -55,10 +55,14 @@ clean, with their counterexamples replayed by the benches; both benches,
 coverage and mutants; the partition from RTL to GDS with every sign-off
 check passing.
 
+Flat timing across the hierarchy (both levels' final netlists and
+parasitics) passes at the slow and fast corners in both modes: setup
++0.454 ns, hold +0.043 ns.
+
 Open: the top's misses (no buffer of the top's own at the 3,072 column
-ports, two pins over the load limit, the gate-level runs); flat timing
-across the hierarchy; half of the routed top's scan chains, which show
-unknown bits in the shift simulation. `signoff/pending` lists every known
+ports, one pin over the load limit, the gate-level runs, one DRC marker of
+the extra rules where a top wire meets a partition pin); half of the routed
+top's scan chains, which show unknown bits in the shift simulation. `signoff/pending` lists every known
 miss with its figure.
 
 **RTL freeze:** the RTL is frozen at commit c56654b. A later RTL change
