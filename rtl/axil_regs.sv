@@ -27,7 +27,7 @@ module axil_regs (
   input  logic               s_axil_rready,
 
   output logic [4:0]         cfg_window,
-  output logic               cfg_bin_shift,
+  output logic [2:0]         cfg_bin_shift,
   output logic [63:0]        cfg_col_enable,
   output logic [18:0]        clear,
   input  logic [18:0][31:0]  count,
@@ -144,7 +144,7 @@ module axil_regs (
   always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_window <= 5'd4;
-      cfg_bin_shift <= 1'b1;
+      cfg_bin_shift <= 3'd1;
       cfg_col_enable <= '1;
     end else if (write_apply) begin
       case (write_index)
@@ -153,7 +153,7 @@ module axil_regs (
             cfg_window <= write_data[4:0];
           end
           if (write_strb[1]) begin
-            cfg_bin_shift <= write_data[8];
+            cfg_bin_shift <= write_data[10:8];
           end
         end
         REG_COL_LO: begin
@@ -195,7 +195,7 @@ module axil_regs (
         read_value = ID_VALUE;
       end
       REG_CTRL: begin
-        read_value = {23'd0, cfg_bin_shift, 3'd0, cfg_window};
+        read_value = {21'd0, cfg_bin_shift, 3'd0, cfg_window};
       end
       REG_COL_LO: begin
         read_value = cfg_col_enable[31:0];

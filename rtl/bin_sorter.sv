@@ -6,7 +6,7 @@ module bin_sorter (
   input  logic        rst_n,
   input  logic [21:0] time_now,
   input  logic [4:0]  cfg_window,
-  input  logic        cfg_bin_shift,
+  input  logic [2:0]  cfg_bin_shift,
   input  logic        upstream_busy,
   input  logic        hit_valid,
   input  logic [43:0] hit_word,
@@ -32,7 +32,7 @@ module bin_sorter (
   logic        credit_in;
   logic [4:0]  credit_count;
   logic [4:0]  window_active;
-  logic        shift_active;
+  logic [2:0]  shift_active;
   logic        time_valid;
   logic [21:0] close_bin;
   logic [21:0] close_delay1;
@@ -64,7 +64,9 @@ module bin_sorter (
   logic        config_change;
   logic        shift_change;
   logic [21:0] bin_mask;
-  logic [5:0]  window_ticks;
+  logic [11:0] window_ticks;
+  logic [21:0] mask_next;
+  logic [14:0] early_mask;
   logic [21:0] close_next;
   logic        time_start;
 
@@ -106,7 +108,7 @@ module bin_sorter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_active <= 5'd4;
-      shift_active <= 1'b1;
+      shift_active <= 3'd1;
     end else if (config_change) begin
       window_active <= window_next;
       shift_active <= cfg_bin_shift;
@@ -114,9 +116,9 @@ module bin_sorter (
   end
 
   // Closing pointer
-  assign bin_mask = shift_active ? 22'h3FFFFE : 22'h3FFFFF;
-  assign window_ticks = shift_active ? {window_active, 1'b0} : {1'b0, window_active};
-  assign close_next = (time_now & bin_mask) - {16'd0, window_ticks};
+  assign bin_mask = 22'h3FFFFF << shift_active;
+  assign window_ticks = {7'd0, window_active} << shift_active;
+  assign close_next = (time_now & bin_mask) - {10'd0, window_ticks};
   assign time_start = !time_valid && (time_now != 22'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,7 +168,8 @@ module bin_sorter (
   assign hit_from_drain = hit_bin - drain_bin;
   // Hits before the first valid time_now are dropped as late, because C and D are not set yet
   assign hit_late = !time_valid || hit_from_close[21] || hit_from_drain[21];
-  assign hit_early = shift_active ? |hit_from_drain[20:7] : |hit_from_drain[20:6];
+  assign early_mask = 15'h7FFF << shift_active;
+  assign hit_early = |(hit_from_drain[20:6] & early_mask);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,7 +188,7 @@ module bin_sorter (
     end else if (hit_valid) begin
       w1_late <= hit_late;
       w1_early <= !hit_late && hit_early;
-      w1_ring <= shift_active ? hit_arrival[6:1] : hit_arrival[5:0];
+      w1_ring <= 6'(hit_arrival >> shift_active);
       w1_word <= {hit_word[43:32], hit_word[19:0]};
     end
   end
@@ -222,11 +225,11 @@ module bin_sorter (
   end
 
   // Read engine decision
-  assign drain_ring = shift_active ? drain_bin[6:1] : drain_bin[5:0];
+  assign drain_ring = 6'(drain_bin >> shift_active);
   assign drain_count = bin_count[drain_ring];
   assign drain_from_close = drain_bin - close_read;
   assign drain_closed = time_valid && drain_from_close[21];
-  assign drain_step = drain_bin + (shift_active ? 22'd2 : 22'd1);
+  assign drain_step = drain_bin + (22'd1 << shift_active);
   assign store_empty = (held_count == 11'd0) && !w1_valid && (write_enable == 2'b00);
   assign credit_ready = (credit_count != 5'd0) || credit_in;
 
@@ -235,7 +238,7 @@ module bin_sorter (
   assign issue = drain_closed && !store_empty && ({1'b0, slot} < drain_count) && credit_ready;
   assign last_slot = issue && ({1'b0, slot} + 5'd1 == drain_count);
 
-  // Clear the low bit of a jump target, because close_read lags a change of k by four cycles
+  // Clear the low bits of a jump target, because close_read lags a change of k by four cycles
   always_comb begin
     if (jump) begin
       drain_moved = close_read & bin_mask;
@@ -248,7 +251,8 @@ module bin_sorter (
 
   // Start at C once time is valid, and round up to a whole bin when k grows
   assign drain_base = !time_valid ? (time_start ? close_next : 22'd0) : drain_moved;
-  assign drain_next = (shift_change && cfg_bin_shift && drain_base[0]) ? drain_base + 22'd1 : drain_base;
+  assign mask_next = 22'h3FFFFF << cfg_bin_shift;
+  assign drain_next = shift_change ? (drain_base + ~mask_next) & mask_next : drain_base;
 
   // Load D only on the terms that move it, because D stays 0 until the start
   assign drain_load = time_start || jump || skip || last_slot || shift_change;

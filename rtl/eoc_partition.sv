@@ -13,7 +13,7 @@ module eoc_partition #(
   output logic [15:0]  col_token,
   input  logic [15:0]  cfg_col_enable,
   input  logic [4:0]   cfg_window,
-  input  logic         cfg_bin_shift,
+  input  logic [2:0]   cfg_bin_shift,
   output logic         sort_valid,
   output logic [31:0]  sort_word,
   output logic [21:0]  sort_done,

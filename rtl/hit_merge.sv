@@ -4,7 +4,7 @@ module hit_merge (
   input  logic                  clk,
   input  logic                  gated_clk,
   input  logic                  rst_n,
-  input  logic                  bin_shift,
+  input  logic [2:0]            bin_shift,
   input  logic                  path_open,
   input  logic [3:0]            head_valid,
   input  logic [3:0][31:0]      head_word,
@@ -24,6 +24,8 @@ module hit_merge (
   // FIFO space is counted in 16-bit units: a packet is 3, a frame is 4
   localparam logic [11:0] CAPACITY = 12'd2048;
 
+  logic [6:0]       mask_next;
+  logic [6:0]       bin_mask;
   logic [3:0][21:0] arrival;
   logic [3:0][21:0] head_bin;
   logic [3:0][21:0] limit;
@@ -40,6 +42,9 @@ module hit_merge (
 
   logic [11:0]      block_01;
   logic [11:0]      block_23;
+  logic [11:0]      pair_01;
+  logic [11:0]      pair_23;
+  logic             pair_valid;
   logic [11:0]      block_min;
   logic [11:0]      block_seen;
   logic             block_seen_valid;
@@ -53,11 +58,25 @@ module hit_merge (
   logic             room;
   logic [47:0]      hit_packet;
 
+  // Keep a copy of the bin mask beside the merge
+  // The configuration register stands by the AXI4-Lite pins, over a
+  // millimetre away, and its shift would lie on the pop path. A new k takes
+  // effect here one cycle after the write.
+  assign mask_next = 7'h7F << bin_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_mask <= 7'h7E;
+    end else if (bin_mask != mask_next) begin
+      bin_mask <= mask_next;
+    end
+  end
+
   // Head times and limits
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       arrival[p] = {head_high[p], head_word[p][19:10]};
-      head_bin[p] = {arrival[p][21:1], arrival[p][0] && !bin_shift};
+      head_bin[p] = {arrival[p][21:7], arrival[p][6:0] & bin_mask};
       limit[p] = head_valid[p] ? head_bin[p] : done_latest[p];
     end
   end
@@ -85,10 +104,31 @@ module hit_merge (
     end
   end
 
-  // Find the oldest block
+  // Find the oldest block in two steps
+  // The markers may lag the limits, which only delays them: a head in a later
+  // block waits for its marker through block_ok. The second step and the valid
+  // flag follow the pairs by one cycle each, so they stay in step.
   assign block_01 = earlier_block(limit[0][21:10], limit[1][21:10]);
   assign block_23 = earlier_block(limit[2][21:10], limit[3][21:10]);
-  assign block_min = earlier_block(block_01, block_23);
+  assign block_min = earlier_block(pair_01, pair_23);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_01 <= '0;
+      pair_23 <= '0;
+      pair_valid <= 1'b0;
+    end else begin
+      if (pair_01 != block_01) begin
+        pair_01 <= block_01;
+      end
+      if (pair_23 != block_23) begin
+        pair_23 <= block_23;
+      end
+      if (pair_valid != &done_seen) begin
+        pair_valid <= &done_seen;
+      end
+    end
+  end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -108,8 +148,8 @@ module hit_merge (
       if (block_seen != block_min) begin
         block_seen <= block_min;
       end
-      if (block_seen_valid != &done_seen) begin
-        block_seen_valid <= &done_seen;
+      if (block_seen_valid != pair_valid) begin
+        block_seen_valid <= pair_valid;
       end
     end
   end

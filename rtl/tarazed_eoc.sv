@@ -57,7 +57,7 @@ module tarazed_eoc (
   logic              time_valid;
 
   logic [4:0]        cfg_window;
-  logic              cfg_bin_shift;
+  logic [2:0]        cfg_bin_shift;
   logic [63:0]       cfg_col_enable;
 
   logic [3:0]        sort_valid;
@@ -95,21 +95,21 @@ module tarazed_eoc (
   logic              scan_unused;
 
   // Reset synchronizers
-  reset_sync u_core_reset (
+  // The core and AXI4-Lite resets take effect at a core_clk edge, because
+  // each domain's registers feed the other's: an asynchronous clear there
+  // could load a part-cleared address, write strobe or counter. The core
+  // reset's last stage has a second copy, which drives only the three AXI
+  // ready gates, so that they close in the cycle the core registers enter
+  // reset without waiting for the core reset's buffer tree. The copy needs a
+  // third stage, because a synchronizer's first stage may feed only one flop.
+  reset_sync #(
+    .SYNC_ASSERT (1'b1),
+    .STAGES      (3),
+    .COPIES      (2)
+  ) u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
-    .rst_n_out (core_reset_n)
-  );
-
-  // Copy the core reset for the AXI ready gates
-  // The synchronized core reset has over a thousand loads and arrives too late for the
-  // AXI output budget, so this copy drives only the three ready gates. It runs on the
-  // AXI clock, so the readies change only at AXI edges, and it releases no earlier
-  // than the core registers behind the port.
-  reset_sync u_ready_reset (
-    .clk       (axi_clk),
-    .rst_n_in  (core_rst_n),
-    .rst_n_out (core_active)
+    .rst_n_out ({core_active, core_reset_n})
   );
 
   reset_sync u_ts_reset (
@@ -118,7 +118,9 @@ module tarazed_eoc (
     .rst_n_out (ts_reset_n)
   );
 
-  reset_sync u_axi_reset (
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_axi_reset (
     .clk       (core_clk),
     .rst_n_in  (s_axil_aresetn),
     .rst_n_out (axi_reset_n)

@@ -35,9 +35,15 @@ reason = "scan flops and chains are added after synthesis; the RTL ties the top'
 # Asynchronous inputs named by the specification
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "ts_rst_n", "s_axil_aresetn"]
+from = ["ts_rst_n"]
 modes = ["func"]
-reason = "each domain's reset is asserted asynchronously at its pin and released by a reset synchronizer"
+reason = "the time-stamp reset clears the ts_clk count at once and is released by a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "the core and AXI4-Lite resets are synchronized to core_clk in both edges, because each domain's registers feed the other's"
 
 # Scan shift budgets at the tester's pins
 [[timing.port]]

@@ -44,7 +44,7 @@ set_output_delay -clock ts_clk -min 0.0 [get_ports {ts_drop[*]}]
 # from the time base and configuration registers. rst_n is the top's released
 # core reset, so it is timed like data and gets recovery and removal checks.
 set south_budget 3.48
-set south_inputs [get_ports {rst_n time_now[*] cfg_col_enable[*] cfg_window[*] cfg_bin_shift sort_credit}]
+set south_inputs [get_ports {rst_n time_now[*] cfg_col_enable[*] cfg_window[*] cfg_bin_shift[*] sort_credit}]
 set south_outputs [get_ports {sort_valid sort_word[*] sort_done[*] evt_accept evt_late evt_early evt_full}]
 set_input_delay {*}$core_outside -max $south_budget $south_inputs
 set_input_delay {*}$core_outside -min 0.0 $south_inputs

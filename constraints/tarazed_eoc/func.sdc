@@ -15,10 +15,11 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/tarazed_eoc/interface.sdc
 
 # Resets
-# Each reset is asserted at once and released by its synchronizer, which stands
-# beside the pin. ts_rst_n also enters a core_clk synchronizer in ts_sync.
+# Each reset pin enters its synchronizer, which stands beside the pin:
+# core_rst_n and s_axil_aresetn at the first stage's data input, ts_rst_n at
+# its stages' clear. ts_rst_n also enters a core_clk synchronizer in ts_sync.
 # Bound every pin to synchronizer path to half a core_clk period, and cut hold
-# because assertion has no phase relation to any clock.
+# because the pins have no phase relation to any clock.
 set reset_inputs [get_ports {core_rst_n ts_rst_n s_axil_aresetn}]
 set_max_delay 4.35 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

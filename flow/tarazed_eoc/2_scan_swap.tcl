@@ -20,7 +20,7 @@ set scan_enable [$block findNet scan_en]
 # Their outputs reset whole domains, so data shifted through them would
 # clear the chains. Kept plain, they hold 1 while the tester keeps the reset
 # pins released.
-set reset_synchronizer {^u_[a-z_]*reset\.stage[12](\$.*)?$}
+set reset_synchronizer {^u_[a-z_]*reset\.(stage|rst_n_out)(\\?\[[0-9]+\\?\])?(\$.*)?$}
 set flops {}
 set kept_plain {}
 foreach inst [$block getInsts] {
