@@ -174,9 +174,12 @@ if {$level eq "eoc_partition"} {
   finish
 }
 
-# Check the partitions: R0, at x = 10 + 1600p, 10 um under the die's north edge
+# Check the partitions: R0, at x = 10 + 1600p, under the port band
+# The port band's rows start on the first whole row above the partitions'
+# 4 um halo and end 10 um under the die's north edge.
 set partition_left 10.0
 set partition_pitch 1600.0
+set partition_halo 4.0
 set north_margin 10.0
 set channel_limit 30.0
 set partitions {}
@@ -189,10 +192,28 @@ for {set index 0} {$index < 4} {incr index} {
   lappend partitions $inst
   set box [$inst getBBox]
   set x [um [$box xMin]]
-  set north_gap [expr {$die_top - [um [$box yMax]]}]
+  set top [um [$box yMax]]
+  set band_bottom $die_top
+  set band_top $top
+  set row_height 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[um [$row_box yMin]] >= $top - 0.001} {
+      set band_bottom [expr {min($band_bottom, [um [$row_box yMin]])}]
+      set band_top [expr {max($band_top, [um [$row_box yMax]])}]
+      set row_height [um [$row_box dy]]
+    }
+  }
   set wanted [expr {$partition_left + $partition_pitch * $index}]
-  report "partition u_part$index" [expr {[$inst getOrient] eq "R0" && abs($x - $wanted) < 0.01 && abs($north_gap - $north_margin) < 0.01}] \
-    [format "%s at x = %.2f um (%.0f wanted), %.2f um under the north edge" [$inst getOrient] $x $wanted $north_gap]
+  set under_band [expr {$row_height > 0 && $band_bottom - $top >= $partition_halo && $band_bottom - $top < $partition_halo + $row_height && abs($die_top - $band_top - $north_margin) < 0.01}]
+  if {$row_height > 0} {
+    set band [format "%.2f um under the port band, whose rows end %.2f um under the north edge" \
+      [expr {$band_bottom - $top}] [expr {$die_top - $band_top}]]
+  } else {
+    set band [format "no port band above it, %.2f um under the north edge" [expr {$die_top - $top}]]
+  }
+  report "partition u_part$index" [expr {[$inst getOrient] eq "R0" && abs($x - $wanted) < 0.01 && $under_band}] \
+    [format "%s at x = %.2f um (%.0f wanted), %s" [$inst getOrient] $x $wanted $band]
 }
 
 # Check the channels between neighbouring partitions

@@ -23,14 +23,15 @@ proc instances_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Place the partitions along the north edge
-# They reach about 1 um past the core, whose edges follow the site and row grid,
-# so they are placed in the database rather than by the macro placer.
+# Place the partitions along the north edge, under the port band
+# Their edges lie off the site and row grid, so they are placed in the
+# database rather than by the macro placer.
 # Partition p serves double columns 16p to 16p + 15, so its copies go west to
 # east in the order of their names, 1,600 um apart.
 set partitions [instances_of eoc_partition]
 set partition_height [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getHeight]]
-set partition_y [expr {$die_height - $margin - $partition_height}]
+lassign [band_plan [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getHeight]]] memory_y band_top
+lassign [north_plan $band_top $partition_height] partition_y
 set index 0
 foreach partition $partitions {
   place_block $partition [expr {$margin + 1600 * $index}] $partition_y

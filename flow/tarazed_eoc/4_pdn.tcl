@@ -32,7 +32,57 @@ set tm2_offset [expr {fmod($partition_y + 10.0 - $core_bottom, 30.0)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 80.0 -offset $tm1_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset $tm2_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset $tm2_offset -starts_with GROUND -extend_to_boundary
+
+# Give the port band both supplies on TopMetal2
+# The band's TopMetal1 stripes end at the partitions, so only TopMetal2
+# stripes that cross the band feed it. The pattern above puts at most one
+# there, VSS at even counts from its offset, and each net that it misses gets
+# a stripe of the layer's least width where the band leaves it farthest from
+# the others. The grid places a stripe's centre at the offset but wants room
+# for its whole width above that.
+set core_top [ord::dbu_to_microns [$core yMax]]
+set port_rows_y $core_top
+foreach row [[ord::get_db_block] getRows] {
+  set row_y [ord::dbu_to_microns [[$row getBBox] yMin]]
+  if {$row_y > $partition_y} {
+    set port_rows_y [expr {min($port_rows_y, $row_y)}]
+  }
+}
+set band_stripes {}
+set near {}
+for {set count 0} {$core_bottom + $tm2_offset + 30.0 * $count + 2.5 <= $core_top} {incr count} {
+  set y [expr {$core_bottom + $tm2_offset + 30.0 * $count}]
+  if {$y + 2.5 > $port_rows_y} {
+    dict set band_stripes [expr {$count % 2 ? "VDD" : "VSS"}] $y
+  }
+  if {$y + 2.5 > $port_rows_y - 5.0} {
+    lappend near $y
+  }
+}
+set band_low [expr {$port_rows_y + 1.0}]
+set band_high [expr {$core_top - 2.0}]
+foreach net {VSS VDD} {
+  if {[dict exists $band_stripes $net]} {
+    continue
+  }
+  set best ""
+  for {set y $band_high} {$y >= $band_low} {set y [expr {$y - 0.21}]} {
+    set clearance [tcl::mathfunc::min 1e9 {*}[lmap other $near {expr {abs($y - $other)}}]]
+    if {$best eq "" || $clearance > $best_clearance} {
+      set best $y
+      set best_clearance $clearance
+    }
+  }
+  if {$best_clearance < 5.5} {
+    error "pdn: no room for a $net stripe in the port band, [format %.2f $best_clearance] um from the next"
+  }
+  add_pdn_stripe -grid core -layer TopMetal2 -width 2.0 -pitch 60.0 -offset [expr {$best - $core_bottom}] \
+    -number_of_straps 1 -nets $net -extend_to_boundary
+  dict set band_stripes $net $best
+  lappend near $best
+  puts [format "pdn: port band %s stripe at y = %.2f um" $net $best]
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -3,11 +3,9 @@
 source flow/tarazed_eoc/settings.tcl
 load_stage_corners 6_place
 
-# Keep repairs off the column lines
-# Each runs 10 um from its north port to its partition pin. Hold repair
-# padded them with buffers from the band, 850 um away, and their wires
-# crossed the partitions.
-set_dont_touch [get_nets -of_objects [get_ports {col_* ts_drop*}]]
+# Keep repairs off the port buffers and the north ports' nets
+lassign [keep_port_buffers] kept kept_nets
+puts "cts: $kept port buffers and $kept_nets nets in the port band kept from repair"
 
 # Find the one fence that holds every load of an output, and the loads' middle
 proc fence_of_loads {inst {pin X}} {
@@ -317,5 +315,9 @@ report_tns
 report_clock_skew -setup
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+
+# Report hold at the column ports, whose buffers repair leaves alone
+report_checks -path_delay min -from [get_ports {col_data[*] col_valid[*]}] -group_path_count 3 -format end
+report_checks -path_delay min -to [get_ports {col_token[*] ts_drop[*]}] -group_path_count 3 -format end
 
 save_stage 7_cts

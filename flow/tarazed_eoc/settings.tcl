@@ -41,6 +41,23 @@ proc band_plan {memory_height} {
   return [list $memory_y $band_top]
 }
 
+# Rows of the port band between the partitions and the north margin
+# Each north port has its buffer there, beside its pin: 3,072 of
+# sg13g2_buf_2 take 7,373 um of row, 29% of four rows across the die.
+set port_rows 4
+set port_buffer_cell sg13g2_buf_2
+
+# Foot of the partitions, foot of the port band and height of the die
+# The port band starts on the first whole row above the partitions' halo,
+# since the rows are cut at the halo round every block.
+proc north_plan {band_top partition_height} {
+  set partition_y [expr {$band_top + $::channel}]
+  set partition_top [expr {$partition_y + $partition_height + $::halo}]
+  set rows_y [expr {$::core_bottom + ceil(($partition_top - $::core_bottom) / $::row_height - 1e-6) * $::row_height}]
+  set die_height [expr {$rows_y + $::port_rows * $::row_height + $::margin}]
+  return [list $partition_y $rows_y $die_height]
+}
+
 # The AXI4-Lite pins sit under partition 0's east half, with the registers
 # and counters fenced beside them, so that the rows west of the memories are
 # left to the receive FIFOs. Next to the memories, they had pushed the
@@ -91,6 +108,33 @@ proc save_stage {stage} {
   write_def $::pnr_dir/$stage.def
   write_verilog $::pnr_dir/$stage.v
   puts "$stage: saved in $::pnr_dir"
+}
+
+# Keep the port buffers from repair, and the nets of those in the port band
+# Hold repair once padded the column lines with buffers from the band under
+# the partitions, 850 um away, whose wires crossed the partitions.
+proc keep_port_buffers {} {
+  set kept 0
+  set nets 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match port_buffer* [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr kept
+    set region [$inst getRegion]
+    if {$region eq "NULL" || [$region getName] ne "port_band"} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+        incr nets
+      }
+    }
+  }
+  return [list $kept $nets]
 }
 
 # Give global routing the tracks that detailed routing leaves it
