@@ -1,36 +1,6 @@
 # Routing hook of the layout tool
 
-# Collect the nets of the reset trees, from each synchronizer through its buffers
-proc reset_tree_nets {} {
-  set block [ord::get_db_block]
-  set nets {}
-  set front {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^u_[a-z_]*reset\.stage2} [$inst getName]]} {
-      lappend front [[$inst findITerm Q] getNet]
-    }
-  }
-  while {[llength $front] > 0} {
-    set net [lindex $front end]
-    set front [lrange $front 0 end-1]
-    if {[dict exists $nets [$net getName]]} {
-      continue
-    }
-    dict set nets [$net getName] 1
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {![$term isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend front [$output getNet]
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
-}
+source [file join [file dirname [info script]] reset_trees.tcl]
 
 # Repair timing and limits on extracted wires, and route the changes
 # Sign-off times the slow corner with 12% more wire capacitance than this
