@@ -130,19 +130,19 @@ package eoc_model_pkg;
   endfunction
 
   // Bins
-  function automatic time_t bin_time(time_t arrival, bit shift);
-    return shift ? {arrival[21:1], 1'b0} : arrival;
+  function automatic time_t bin_time(time_t arrival, logic [2:0] shift);
+    return (arrival >> shift) << shift;
   endfunction
 
-  function automatic logic [5:0] bin_index(time_t arrival, bit shift);
-    return shift ? arrival[6:1] : arrival[5:0];
+  function automatic logic [5:0] bin_index(time_t arrival, logic [2:0] shift);
+    return 6'(arrival >> shift);
   endfunction
 
-  function automatic int bin_ticks(bit shift);
-    return shift ? 2 : 1;
+  function automatic int bin_ticks(logic [2:0] shift);
+    return 1 << shift;
   endfunction
 
-  function automatic bit word_in_bin(logic [31:0] word, time_t bin, bit shift);
+  function automatic bit word_in_bin(logic [31:0] word, time_t bin, logic [2:0] shift);
     return bin_time(word_arrival(word, bin), shift) == bin;
   endfunction
 
@@ -150,17 +150,17 @@ package eoc_model_pkg;
     return (window == 0) ? 1 : int'(window);
   endfunction
 
-  function automatic time_t closing_pointer(time_t time_now, logic [4:0] window, bit shift);
+  function automatic time_t closing_pointer(time_t time_now, logic [4:0] window, logic [2:0] shift);
     return bin_time(time_now, shift) - time_t'(window_bins(window) * bin_ticks(shift));
   endfunction
 
-  function automatic time_t round_up_bin(time_t value, bit shift);
-    return shift ? bin_time(value + 22'd1, 1'b1) : value;
+  function automatic time_t round_up_bin(time_t value, logic [2:0] shift);
+    return bin_time(value + time_t'(bin_ticks(shift) - 1), shift);
   endfunction
 
   // Drop rules in their priority
   function automatic rule_t drop_rule(time_t bin, time_t closing, time_t drain, int words,
-                                      bit shift);
+                                      logic [2:0] shift);
     if (time_before(bin, closing) || time_before(bin, drain)) return RULE_LATE;
     if (time_diff(bin, drain) >= BIN_COUNT * bin_ticks(shift)) return RULE_EARLY;
     if (words >= BIN_SLOTS) return RULE_FULL;

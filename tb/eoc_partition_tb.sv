@@ -33,6 +33,8 @@ module eoc_partition_tb;
     int          event_rule;
     int          event_cycle;
     bit          read;
+    logic [31:0] read_word;
+    time_t       read_done;
     bit          void_hit;
     int          expect_rule;
     int          shown_cycle;
@@ -43,7 +45,7 @@ module eoc_partition_tb;
 
   typedef struct {
     logic [4:0] window;
-    bit         shift;
+    logic [2:0] shift;
     int         written;
   } config_t;
 
@@ -74,7 +76,7 @@ module eoc_partition_tb;
   logic [15:0]  col_token;
   logic [15:0]  cfg_col_enable = '1;
   logic [4:0]   cfg_window = 5'd4;
-  logic         cfg_bin_shift = 1'b1;
+  logic [2:0]   cfg_bin_shift = 3'd1;
   logic         sort_valid;
   logic [31:0]  sort_word;
   logic [21:0]  sort_done;
@@ -112,7 +114,7 @@ module eoc_partition_tb;
   bit           time_running = 1'b0;
   real          tick_phase = 0.0;
   logic [4:0]   window_next = 5'd4;
-  bit           shift_next = 1'b1;
+  logic [2:0]   shift_next = 3'd1;
   logic [15:0]  enable_next = '1;
   credit_mode_t credit_mode = CREDIT_PROMPT;
   int           credit_delay = 4;
@@ -188,12 +190,16 @@ module eoc_partition_tb;
     return linear_now + longint'(time_diff(value, valid_time));
   endfunction
 
-  function automatic longint linear_bin(longint value, bit shift);
-    return shift ? (value & ~64'sd1) : value;
+  function automatic longint linear_bin(longint value, logic [2:0] shift);
+    return value & ~((64'sd1 << shift) - 64'sd1);
   endfunction
 
-  function automatic longint linear_closing(longint now, logic [4:0] window, bit shift);
+  function automatic longint linear_closing(longint now, logic [4:0] window, logic [2:0] shift);
     return linear_bin(now, shift) - longint'(window_bins(window) * bin_ticks(shift));
+  endfunction
+
+  function automatic longint bin_key(longint value, logic [2:0] shift);
+    return linear_bin(value, shift) * 8 + longint'(shift);
   endfunction
 
   function automatic int past(int offset);
@@ -211,7 +217,8 @@ module eoc_partition_tb;
     hit = '{column: column, pixel: pixel, stamped: 0, offset: 0, span: 0, arrival: arrival,
             end_count: end_count, col_word: column_word(pixel, arrival, end_count),
             token_cycle: -1, arrival_time: '0, arrival_linear: 0, word: '0, allowed: '0,
-            classified: 0, event_rule: -1, event_cycle: -1, read: 0, void_hit: 0,
+            classified: 0, event_rule: -1, event_cycle: -1, read: 0, read_word: '0,
+            read_done: '0, void_hit: 0,
             expect_rule: expect_rule, shown_cycle: -1, prompt: 0, wake: 0, held_reset: 0};
     hits.push_back(hit);
     column_queue[column].push_back(hits.size() - 1);
@@ -236,7 +243,7 @@ module eoc_partition_tb;
   endfunction
 
   // Configuration record
-  function automatic void set_config(logic [4:0] window, bit shift);
+  function automatic void set_config(logic [4:0] window, logic [2:0] shift);
     config_t version;
     window_next = window;
     shift_next = shift;
@@ -366,8 +373,8 @@ module eoc_partition_tb;
     hits[id].arrival_linear = linear_of(hits[id].arrival_time);
     hits[id].word = eoc_word(4'(n), hits[id].col_word, time_now);
     board.expect_word(bin_time(hits[id].arrival_time, versions[config_newest].shift), hits[id].word, 1, id);
-    bin_hits[linear_bin(hits[id].arrival_linear, 0) * 2].push_back(id);
-    bin_hits[linear_bin(hits[id].arrival_linear, 1) * 2 + 1].push_back(id);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++) bin_hits[bin_key(hits[id].arrival_linear, 3'(k))].push_back(id);
     tokens_total++;
     outstanding++;
     candidates.push_back(id);
@@ -400,10 +407,16 @@ module eoc_partition_tb;
     if (outstanding == 0) candidates.delete();
   endfunction
 
+  // Bound D by the narrowest bin that the hit may have been stored in
   function automatic void make_definite(int id);
+    int narrowest;
     board.make_mandatory(id);
     if (!hits[id].read && !definite_unread.exists(id)) begin
-      definite_unread[id] = linear_bin(hits[id].arrival_linear, 1'b1);
+      narrowest = 7;
+      /* verilator unroll_disable */
+      for (int v = oldest_config_at[past(cycle - hits[id].token_cycle + 7)]; v < versions.size(); v++)
+        if (int'(versions[v].shift) < narrowest) narrowest = int'(versions[v].shift);
+      definite_unread[id] = linear_bin(hits[id].arrival_linear, 3'(narrowest));
       if (definite_unread[id] < oldest_definite) oldest_definite = definite_unread[id];
     end
   endfunction
@@ -430,6 +443,8 @@ module eoc_partition_tb;
     if (window_open) reads_in_window++;
     if (tag < 0) return;
     hits[tag].read = 1;
+    hits[tag].read_word = sort_word;
+    hits[tag].read_done = sort_done;
     if (hits[tag].classified && !hits[tag].allowed[RULE_ACCEPT])
       fail($sformatf("hit %0d read although the model drops it", tag));
     if (definite_unread.exists(tag)) begin
@@ -443,7 +458,7 @@ module eoc_partition_tb;
   // closing and drain pointers over that span and allows every outcome the
   // bounds permit. A hit alone in the partition gets its event exactly.
   function automatic bit [3:0] choices(int id, longint bin, longint close_min, longint close_max,
-                                      longint drain_min, longint drain_max, bit shift, int first,
+                                      longint drain_min, longint drain_max, logic [2:0] shift, int first,
                                       int last);
     bit [3:0] mask;
     int possible;
@@ -457,7 +472,7 @@ module eoc_partition_tb;
     if (bin - drain_max >= longint'(BIN_COUNT * bin_ticks(shift))) return mask;
     possible = 0;
     certain = 0;
-    key = bin * 2 + longint'(shift);
+    key = bin_key(bin, shift);
     key_hits = bin_hits[key];
     foreach (key_hits[i]) begin
       int other;
@@ -482,7 +497,7 @@ module eoc_partition_tb;
     int last;
     int oldest;
     int newest;
-    bit [1:0] accept_shift;
+    bit [7:0] accept_shift;
     bit [3:0] mask;
     longint drain_min;
     longint drain_max;
@@ -510,7 +525,7 @@ module eoc_partition_tb;
       if (part[RULE_ACCEPT]) accept_shift[versions[v].shift] = 1;
       mask |= part;
     end
-    if (accept_shift == 2'b11) fail($sformatf("hit %0d: bin width not settled while it was stored", id));
+    if ($countones(accept_shift) > 1) fail($sformatf("hit %0d: bin width not settled while it was stored", id));
     if (hits[id].read) begin
       if (!mask[RULE_ACCEPT])
         fail($sformatf("hit %0d (arrival %0d, column %0d) read, but the model drops it (choices %b)",
@@ -668,10 +683,12 @@ module eoc_partition_tb;
           close_max = linear_closing(linear_now, versions[v].window, versions[v].shift);
     peak_at[cycle] = (cycle > reset_cycle && peak_at[cycle - 1] > close_max) ? peak_at[cycle - 1]
                                                                              : close_max;
-    // A change to 2-tick bins rounds the drain pointer up, one tick past the closing pointer
+    // A change to wider bins rounds the drain pointer up, past the closing pointer
     /* verilator unroll_disable */
     for (int v = config_oldest; v <= config_newest; v++)
-      if (versions[v].shift && peak_at[cycle] > -FAR) peak_at[cycle] = linear_bin(peak_at[cycle] + 1, 1'b1);
+      if (peak_at[cycle] > -FAR)
+        peak_at[cycle] = linear_bin(peak_at[cycle] + longint'(bin_ticks(versions[v].shift)) - 1,
+                                    versions[v].shift);
     if (oldest_stale) begin
       oldest_definite = FAR;
       foreach (definite_unread[id])
@@ -702,7 +719,7 @@ module eoc_partition_tb;
     /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) reset_at[i] = 1'b0;
     foreach (rule_total[i]) rule_total[i] = 0;
-    set_config(5'd4, 1'b1);
+    set_config(5'd4, 3'd1);
     forever begin
       @(negedge core_clk);
       sample_cycle();
@@ -778,7 +795,7 @@ module eoc_partition_tb;
   endtask
 
   // Reset, configure and start the time base
-  task automatic start(logic [4:0] window, bit shift, time_t start_time);
+  task automatic start(logic [4:0] window, logic [2:0] shift, time_t start_time);
     $display("run %s: start, window %0d, bin shift %0d, time %0d", test_name, window, shift,
              start_time);
     set_config(window, shift);
@@ -842,7 +859,7 @@ module eoc_partition_tb;
   function automatic rule_t model_rule(logic [13:0] arrival, time_t drain, int words);
     time_t arrival_time;
     time_t bin;
-    bit shift;
+    logic [2:0] shift;
     shift = versions[versions.size() - 1].shift;
     arrival_time = extend_arrival(arrival, time_now);
     bin = bin_time(arrival_time, shift);
@@ -964,7 +981,7 @@ module eoc_partition_tb;
   task automatic test_rate();
     real rate;
     int accepts_start;
-    start(5'd16, 1'b1, 22'd16384 + 22'd5000);
+    start(5'd16, 3'd1, 22'd16384 + 22'd5000);
     time_running = 1;
     credit_delay = 4;
     stream(0, COLUMNS - 1, 190, 0, 3);
@@ -991,7 +1008,7 @@ module eoc_partition_tb;
     int worst;
     int reads_before;
     base = 22'd16384 + 22'd1000;
-    start(5'd1, 1'b0, base);
+    start(5'd1, 3'd0, base);
     hold_credits();
     /* verilator unroll_disable */
     for (int n = 0; n < COLUMNS; n++) void'(add_hit(n, 8'(n), base[13:0], base[13:0] + 14'(n)));
@@ -1033,7 +1050,7 @@ module eoc_partition_tb;
     int reads_before;
     int first_read;
     base = 22'd16384 + 22'd3000;
-    start(5'd1, 1'b0, base);
+    start(5'd1, 3'd0, base);
     /* verilator unroll_disable */
     for (int n = 0; n < COLUMNS; n++) begin
       /* verilator unroll_disable */
@@ -1071,7 +1088,7 @@ module eoc_partition_tb;
   task automatic test_backpressure();
     time_t base;
     base = 22'd16384 + 22'd7000;
-    start(5'd31, 1'b1, base);
+    start(5'd31, 3'd1, base);
     time_running = 1;
     hold_credits();
     /* verilator unroll_disable */
@@ -1090,7 +1107,7 @@ module eoc_partition_tb;
 
   // Bursts with idle gaps, across the 22-bit wrap
   task automatic test_bursts();
-    start(5'd3, 1'b1, 22'd16384 + 22'd700);
+    start(5'd3, 3'd1, 22'd16384 + 22'd700);
     // Step the time base wrap by wrap, as a restarted count does, up to the 22-bit wrap
     /* verilator unroll_disable */
     for (int wrap = 2; wrap < 256; wrap++) begin
@@ -1098,7 +1115,7 @@ module eoc_partition_tb;
       step(3);
     end
     step(10);
-    check_done(closing_pointer(time_now, 5'd3, 1'b1), "after stepping to the last wrap");
+    check_done(closing_pointer(time_now, 5'd3, 3'd1), "after stepping to the last wrap");
     time_running = 1;
     credit_delay = 14;
     /* verilator unroll_disable */
@@ -1115,7 +1132,7 @@ module eoc_partition_tb;
     drain("bursts");
     hold_time(time_now);
     step(20);
-    check_done(closing_pointer(time_now, 5'd3, 1'b1), "when idle");
+    check_done(closing_pointer(time_now, 5'd3, 3'd1), "when idle");
     require(rule_total[RULE_ACCEPT] == tokens_total, "bursts: hits dropped");
   endtask
 
@@ -1123,7 +1140,7 @@ module eoc_partition_tb;
   task automatic test_sparse();
     time_t base;
     int reads_before;
-    start(5'd2, 1'b0, 22'd16384 + 22'd9000);
+    start(5'd2, 3'd0, 22'd16384 + 22'd9000);
     time_running = 1;
     credit_delay = 3;
     /* verilator unroll_disable */
@@ -1167,11 +1184,17 @@ module eoc_partition_tb;
   // TOT across every 1024-tick boundary, and hits ahead of time_now
   task automatic test_tot();
     int alias_spans[8] = '{1024, 1025, 1030, 1100, 1500, 1800, 2047, 2048};
+    int dropped;
     int wrap;
     int pixel;
     logic [13:0] boundary;
-    start(5'd31, 1'b0, 22'd16384 + 22'd500);
-    wrap = 2;
+    start(5'd31, 3'd0, 22'd16384 + 22'd500);
+    case_arrival_wrap({8'd3, 14'd16383}, 5'd31, 3'd1);
+    case_arrival_wrap({8'd4, 14'd16382}, 5'd20, 3'd2);
+    case_arrival_wrap({8'd5, 14'd16320}, 5'd5, 3'd4);
+    case_settings(5'd31, 3'd0);
+    dropped = tokens_total - rule_total[RULE_ACCEPT];
+    wrap = 6;
     pixel = 0;
     /* verilator unroll_disable */
     for (int j = 1; j <= 16; j++) begin
@@ -1194,7 +1217,7 @@ module eoc_partition_tb;
         wrap++;
         hold_time(round_time);
         step(10);
-        check_done(closing_pointer(round_time, 5'd31, 1'b0), "at the start of a TOT round");
+        check_done(closing_pointer(round_time, 5'd31, 3'd0), "at the start of a TOT round");
         column = 0;
         /* verilator unroll_disable */
         for (int x = 0; x < 23; x++) begin
@@ -1216,7 +1239,7 @@ module eoc_partition_tb;
               pixel++;
             end
         wait_until_quiet(3000, "TOT fill");
-        require(rule_total[RULE_ACCEPT] == tokens_total, "TOT round: a hit was dropped");
+        require(tokens_total - rule_total[RULE_ACCEPT] == dropped, "TOT round: a hit was dropped");
         drain("TOT round");
         hold_time(time_now);
       end
@@ -1224,31 +1247,37 @@ module eoc_partition_tb;
     end
 
     // Hits ahead of time_now across the 14-bit wrap
-    set_config(5'd31, 1'b1);
+    set_config(5'd31, 3'd1);
     hold_time({8'(wrap), 14'd16380});
     wait_config();
     step(10);
     foreach (bin_words[b]) bin_words.delete(b);
     /* verilator unroll_disable */
     for (int ahead = 1; ahead <= 9; ahead++)
-      expect_single(ahead, 14'd16380 + 14'(ahead), closing_pointer(time_now, 5'd31, 1'b1),
+      expect_single(ahead, 14'd16380 + 14'(ahead), closing_pointer(time_now, 5'd31, 3'd1),
                     RULE_ACCEPT);
-    expect_single(10, 14'd16380 + 14'd40, closing_pointer(time_now, 5'd31, 1'b1), RULE_ACCEPT);
-    expect_single(11, 14'd16380 + 14'd63, closing_pointer(time_now, 5'd31, 1'b1), RULE_ACCEPT);
-    expect_single(12, 14'd16380 + 14'd64, closing_pointer(time_now, 5'd31, 1'b1), RULE_LATE);
+    expect_single(10, 14'd16380 + 14'd40, closing_pointer(time_now, 5'd31, 3'd1), RULE_ACCEPT);
+    expect_single(11, 14'd16380 + 14'd63, closing_pointer(time_now, 5'd31, 3'd1), RULE_ACCEPT);
+    expect_single(12, 14'd16380 + 14'd64, closing_pointer(time_now, 5'd31, 3'd1), RULE_LATE);
     drain("ahead hits");
+
+    case_long_tot();
+    case_arrival_wrap({8'd255, 14'd16383}, 5'd31, 3'd3);
+    drain("TOT cases");
   endtask
 
   // Configuration writes during traffic
   task automatic test_config();
     int odd_bins;
     int written;
-    start(5'd4, 1'b1, 22'd16384 + 22'd12000);
+    int order[8];
+    start(5'd4, 3'd1, 22'd16384 + 22'd12000);
     time_running = 1;
     stream(0, 7, 40, 14);
     step(200);
     $display("run config: window 31 and 1-tick bins written during traffic");
-    set_config(5'd31, 1'b0);
+    written = cycle;
+    set_config(5'd31, 3'd0);
     /* verilator unroll_disable */
     for (int i = 0; i < 6; i++) begin
       void'(add_stamped(12, 8'(i), -16, 20));
@@ -1258,9 +1287,9 @@ module eoc_partition_tb;
     while (queued_words() > 0 || outstanding > 0 || reads_total < accepts_total) step(1);
     hold_time(time_now);
     wait_config();
-    require(linear_of(sort_done) > linear_closing(linear_now, 5'd31, 1'b0) &&
-            linear_of(sort_done) <= linear_closing(linear_now, 5'd4, 1'b1) &&
-            linear_of(sort_done) >= linear_closing(linear_at[written], 5'd4, 1'b1),
+    require(linear_of(sort_done) > linear_closing(linear_now, 5'd31, 3'd0) &&
+            linear_of(sort_done) <= linear_closing(linear_now, 5'd4, 3'd1) &&
+            linear_of(sort_done) >= linear_closing(linear_at[written], 5'd4, 3'd1),
             $sformatf("sort_done %0d not held at the old closing pointer after widening", sort_done));
     wait_drained(3000, "config old traffic");
 
@@ -1273,7 +1302,7 @@ module eoc_partition_tb;
       step(30);
     end
     odd_bins = reads_total;
-    set_config(5'd2, 1'b1);
+    set_config(5'd2, 3'd1);
     stream(8, 11, 10, 20);
     /* verilator unroll_disable */
     for (int i = 0; i < 5; i++) begin
@@ -1284,10 +1313,48 @@ module eoc_partition_tb;
     wait_config();
     hold_time(time_now);
     step(10);
-    check_done(closing_pointer(time_now, 5'd2, 1'b1), "after the second write");
+    check_done(closing_pointer(time_now, 5'd2, 3'd1), "after the second write");
     require(rule_total[RULE_LATE] >= 6, "config: hits behind the old window not dropped");
     stream(0, 3, 10, 8);
     drain("config new traffic");
+
+    // Random settings during traffic, every bin width once
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) order[i] = i;
+    /* verilator unroll_disable */
+    for (int i = 7; i > 0; i--) begin
+      int other;
+      int swap;
+      other = $urandom_range(i, 0);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+    foreach (order[i]) begin
+      logic [4:0] window;
+      logic [2:0] shift;
+      window = 5'($urandom_range(31, 0));
+      shift = 3'(order[i]);
+      $display("run config: window %0d and %0d-tick bins written during traffic", window, bin_ticks(shift));
+      time_running = 1;
+      stream(0, 7, 8, 10);
+      step(60);
+      set_config(window, shift);
+      stream(8, 11, 8, 10);
+      wait_until_quiet(3000, "config random write");
+      close_bins("config random write");
+      wait_config();
+      hold_time(time_now + 22'd8192);
+      step(12);
+      check_done(closing_pointer(time_now, window, shift), "after a random write");
+      time_running = 1;
+      stream(0, 11, 10, 6);
+      wait_until_quiet(3000, "config random traffic");
+      close_bins("config random traffic");
+    end
+
+    case_shift_pairs();
+    drain("shift pairs");
   endtask
 
   // Late, early and full rules at their edges
@@ -1295,7 +1362,7 @@ module eoc_partition_tb;
     time_t now;
     time_t drain_pointer;
     now = 22'd16384 + 22'd2001;
-    start(5'd1, 1'b0, now);
+    start(5'd1, 3'd0, now);
     drain_pointer = now - 22'd1;
     expect_single(0, now[13:0] - 14'd2, drain_pointer, RULE_LATE);
     expect_single(1, now[13:0] - 14'd1, drain_pointer, RULE_ACCEPT);
@@ -1308,7 +1375,7 @@ module eoc_partition_tb;
     // Window 0 counts as 1
     now = time_now;
     hold_time(now);
-    set_config(5'd0, 1'b0);
+    set_config(5'd0, 3'd0);
     wait_config();
     foreach (bin_words[b]) bin_words.delete(b);
     drain_pointer = now - 22'd1;
@@ -1321,7 +1388,7 @@ module eoc_partition_tb;
     now = time_now;
     hold_time(now);
     step(6);
-    set_config(5'd31, 1'b0);
+    set_config(5'd31, 3'd0);
     wait_config();
     check_done(now - 22'd1, "after widening the window");
     foreach (bin_words[b]) bin_words.delete(b);
@@ -1345,11 +1412,11 @@ module eoc_partition_tb;
     now = time_now;
     if (now[0]) now = now + 22'd1;
     hold_time(now);
-    set_config(5'd1, 1'b0);
+    set_config(5'd1, 3'd0);
     wait_config();
     step(8);
     check_done(now - 22'd1, "with an odd drain pointer");
-    set_config(5'd31, 1'b1);
+    set_config(5'd31, 3'd1);
     wait_config();
     check_done(now, "after the bin width doubled");
     foreach (bin_words[b]) bin_words.delete(b);
@@ -1362,11 +1429,11 @@ module eoc_partition_tb;
 
     now = time_now;
     hold_time(now);
-    set_config(5'd1, 1'b1);
+    set_config(5'd1, 3'd1);
     wait_config();
     step(4);
     foreach (bin_words[b]) bin_words.delete(b);
-    drain_pointer = closing_pointer(now, 5'd1, 1'b1);
+    drain_pointer = closing_pointer(now, 5'd1, 3'd1);
     check_done(drain_pointer, "with 2-tick bins and window 1");
     expect_single(1, drain_pointer[13:0] - 14'd1, drain_pointer, RULE_LATE);
     expect_single(2, drain_pointer[13:0], drain_pointer, RULE_ACCEPT);
@@ -1410,6 +1477,7 @@ module eoc_partition_tb;
 
     case_ring_reuse_at_drain();
     case_write_before_close_read();
+    case_bin_edges();
     drain("edge cases");
   endtask
 
@@ -1417,7 +1485,7 @@ module eoc_partition_tb;
   task automatic test_reset();
     time_t resume;
     int dropped;
-    start(5'd31, 1'b1, 22'd16384 + 22'd4000);
+    start(5'd31, 3'd1, 22'd16384 + 22'd4000);
     stream(0, 3, 3, 0);
     apply_reset(6);
     require(tokens_total == 0, "tokens while the reset was asserted");
@@ -1501,9 +1569,9 @@ module eoc_partition_tb;
   task automatic test_start_far();
     time_t base;
     base = 22'h30_0000 + 22'd777;
-    start(5'd3, 1'b1, base);
+    start(5'd3, 3'd1, base);
     step(20);
-    check_done(closing_pointer(time_now, 5'd3, 1'b1), "20 cycles after the first time_now");
+    check_done(closing_pointer(time_now, 5'd3, 3'd1), "20 cycles after the first time_now");
     time_running = 1;
     stream(0, 3, 6, 6);
     drain("far start");
@@ -1529,7 +1597,7 @@ module eoc_partition_tb;
     time_t now;
     int pixel;
     now = 22'd16384 + 22'd6000;
-    start(5'd31, 1'b0, now);
+    start(5'd31, 3'd0, now);
     pixel = 0;
 
     /* verilator unroll_disable */
@@ -1596,7 +1664,7 @@ module eoc_partition_tb;
   endfunction
 
   // Take new settings while idle, with time held
-  task automatic case_settings(logic [4:0] window, bit shift);
+  task automatic case_settings(logic [4:0] window, logic [2:0] shift);
     hold_time(time_now);
     set_config(window, shift);
     wait_config();
@@ -1626,7 +1694,7 @@ module eoc_partition_tb;
     int id;
     int start_cycle;
     case_begin("murphi_done_after_last_word", "one hit in the current bin, sort_done checked every cycle");
-    case_settings(5'd1, 1'b0);
+    case_settings(5'd1, 3'd0);
     now = time_now;
     bin = now;
     if (sort_done != now - 22'd1) case_fail($sformatf("sort_done %0d when idle, C is %0d", sort_done, now - 22'd1));
@@ -1670,7 +1738,7 @@ module eoc_partition_tb;
     int word_cycles[$];
     int start_cycle;
     case_begin("murphi_empty_bin_skip", "two hits in bin b+2, bins b and b+1 empty, time one bin a cycle");
-    case_settings(5'd1, 1'b0);
+    case_settings(5'd1, 3'd0);
     now = time_now;
     bin = now - 22'd1;
     if (sort_done != bin) case_fail($sformatf("sort_done %0d when idle, C is %0d", sort_done, bin));
@@ -1721,7 +1789,7 @@ module eoc_partition_tb;
     int start_cycle;
     case_begin("murphi_credit_while_gated",
                $sformatf("%0d single words, each credit returned while the clock is gated", ROUNDS));
-    case_settings(5'd8, 1'b0);
+    case_settings(5'd8, 3'd0);
     time_running = 1;
     hold_credits();
     accepts_before = rule_total[RULE_ACCEPT];
@@ -1786,7 +1854,7 @@ module eoc_partition_tb;
     time_t dones[$];
     int start_cycle;
     case_begin("murphi_ring_reuse_at_drain", "bin b held by missing credits, hits at b+63, b+64 and b+65");
-    case_settings(5'd1, 1'b0);
+    case_settings(5'd1, 3'd0);
     now = time_now;
     bin = now + 22'd1;
     hold_credits();
@@ -1854,7 +1922,7 @@ module eoc_partition_tb;
     int accepted;
     case_begin("murphi_write_before_close_read",
                "hit in bin C shown 12 to 0 cycles before the tick, one run each");
-    case_settings(5'd1, 1'b0);
+    case_settings(5'd1, 3'd0);
     /* verilator unroll_disable */
     for (int lead = LEADS; lead >= 0; lead--) begin
       time_t now;
@@ -1901,6 +1969,290 @@ module eoc_partition_tb;
       $display("case %s: shown %0d cycles before the tick, evt_accept at tick + %0d, word read",
                case_name, lead, evt_after[lead]);
     case_end($sformatf("%0d runs accepted and read, %0d late", accepted, LEADS + 1 - accepted));
+  endtask
+
+  // Bin time of an arrival by the bin rule
+  function automatic time_t spec_bin(time_t arrival, logic [2:0] shift);
+    return arrival & (22'h3F_FFFF << shift);
+  endfunction
+
+  // Check a word at the output against its arrival time and TOT
+  function automatic void check_read_out(int id, time_t arrival, logic [2:0] shift, int tot);
+    logic [31:0] expected;
+    expected = {4'(hits[id].column), hits[id].pixel, arrival[9:0], 10'(tot)};
+    if (!hits[id].read) begin
+      case_fail($sformatf("hit %0d (arrival %0d) was never read", id, arrival));
+      return;
+    end
+    if (hits[id].read_word != expected)
+      case_fail($sformatf("hit %0d read as %08h, expected %08h for arrival %0d and TOT %0d", id,
+                          hits[id].read_word, expected, arrival, tot));
+    if (hits[id].read_done != spec_bin(arrival, shift))
+      case_fail($sformatf("hit %0d read with sort_done %0d, expected %0d for arrival %0d in %0d-tick bins",
+                          id, hits[id].read_done, spec_bin(arrival, shift), arrival, bin_ticks(shift)));
+  endfunction
+
+  // Jump time past every open bin and read them out
+  task automatic close_bins(string what, int limit = 2000);
+    int span;
+    span = 0;
+    /* verilator unroll_disable */
+    for (int v = config_oldest; v < versions.size(); v++)
+      if ((window_bins(versions[v].window) + 2) * bin_ticks(versions[v].shift) > span)
+        span = (window_bins(versions[v].window) + 2) * bin_ticks(versions[v].shift);
+    hold_time(time_now + 22'(span + 64));
+    release_credits();
+    wait_drained(limit, what);
+  endtask
+
+  // Hits 0 to 63 ticks ahead of time_now, and four taken as past
+  task automatic case_arrival_wrap(time_t now, logic [4:0] window, logic [2:0] shift);
+    int ahead_past[4] = '{64, 65, 127, 8191};
+    int ids[64];
+    int tots[64];
+    int accepts_before;
+    int lates_before;
+    int others_before;
+    case_begin($sformatf("arrival_wrap_%0d_%0d", now[21:14], now[13:0]),
+               $sformatf("time_now %0d x 16384 + %0d, hits 0 to 63 ticks ahead, %0d-tick bins, window %0d",
+                         now[21:14], now[13:0], bin_ticks(shift), window));
+    case_settings(window, shift);
+
+    // Step forward in parts, because a jump of half the 22-bit range would run time backward
+    while (22'(now - time_now) > 22'h10_0000) begin
+      hold_time(time_now + 22'h10_0000);
+      step(8);
+    end
+    hold_time(now);
+    step(12);
+    if (sort_done != closing_pointer(now, window, shift))
+      case_fail($sformatf("sort_done %0d when idle, C is %0d", sort_done, closing_pointer(now, window, shift)));
+    accepts_before = rule_total[RULE_ACCEPT];
+    lates_before = rule_total[RULE_LATE];
+    others_before = rule_total[RULE_EARLY] + rule_total[RULE_FULL];
+
+    /* verilator unroll_disable */
+    for (int ahead = 0; ahead < 64; ahead++) begin
+      ids[ahead] = add_hit(ahead % COLUMNS, 8'(ahead), now[13:0] + 14'(ahead),
+                           now[13:0] + 14'(ahead + (ahead * 37 + 5) % 1024), RULE_ACCEPT);
+      tots[ahead] = int'(tot_of_counts(hits[ids[ahead]].arrival, hits[ids[ahead]].end_count));
+    end
+    foreach (ahead_past[i])
+      void'(add_hit(i, 8'(64 + i), now[13:0] + 14'(ahead_past[i]), now[13:0] + 14'(ahead_past[i] + 9),
+                    RULE_LATE));
+    wait_until_quiet(1500, case_name);
+    if (rule_total[RULE_ACCEPT] - accepts_before != 64 || rule_total[RULE_LATE] - lates_before != 4 ||
+        rule_total[RULE_EARLY] + rule_total[RULE_FULL] != others_before)
+      case_fail($sformatf("%0d accepted and %0d late, expected 64 and 4, %0d early or full",
+                          rule_total[RULE_ACCEPT] - accepts_before, rule_total[RULE_LATE] - lates_before,
+                          rule_total[RULE_EARLY] + rule_total[RULE_FULL] - others_before));
+    close_bins(case_name);
+
+    /* verilator unroll_disable */
+    for (int ahead = 0; ahead < 64; ahead++) check_read_out(ids[ahead], now + 22'(ahead), shift, tots[ahead]);
+    if (now == 22'(3 * 16384 + 16383)) check_read_out(ids[2], 22'(4 * 16384 + 1), shift, tots[2]);
+    case_end("64 hits read at time_now plus their lead, 4 taken as past and late");
+  endtask
+
+  // Long TOT, each word shown after its discharge end
+  // Every arrival starts a 1024-tick block, so the whole TOT is reported.
+  task automatic case_long_tot();
+    int tots[4] = '{1000, 1023, 1000, 1023};
+    int waits[4] = '{0, 0, 900, 961};
+    int ids[4];
+    time_t arrivals[4];
+    time_t now;
+    time_t arrival;
+    case_begin("long_tot", "window 31 of 64-tick bins for TOT 1000 and 1023, window 31 of 2-tick bins for TOT 100");
+    case_settings(5'd31, 3'd6);
+    foreach (ids[i]) begin
+      arrivals[i] = {time_now[21:10] + 12'd2, 10'd0};
+      now = arrivals[i] + 22'(tots[i] + waits[i]);
+      hold_time(now);
+      step(12);
+      if (sort_done != spec_bin(now, 3'd6) - 22'd1984)
+        case_fail($sformatf("sort_done %0d, C is %0d", sort_done, spec_bin(now, 3'd6) - 22'd1984));
+      single(i, arrivals[i][13:0], tots[i], RULE_ACCEPT);
+      ids[i] = hits.size() - 1;
+      close_bins(case_name);
+    end
+
+    // One tick past the window
+    now = {time_now[21:10] + 12'd4, 10'd0};
+    hold_time(now);
+    step(12);
+    arrival = now - 22'd1985;
+    single(4, arrival[13:0], 1023, RULE_LATE);
+    close_bins(case_name);
+    foreach (ids[i]) check_read_out(ids[i], arrivals[i], 3'd6, tots[i]);
+
+    // Two-tick bins keep a TOT of 62 at most
+    case_settings(5'd31, 3'd1);
+    now = {time_now[21:10] + 12'd8, 10'd512};
+    hold_time(now);
+    step(12);
+    if (sort_done != now - 22'd62) case_fail($sformatf("sort_done %0d, C is %0d", sort_done, now - 22'd62));
+    arrival = now - 22'd62;
+    single(5, arrival[13:0], 62, RULE_ACCEPT);
+    ids[0] = hits.size() - 1;
+    arrival = now - 22'd63;
+    single(6, arrival[13:0], 63, RULE_LATE);
+    arrival = now - 22'd100;
+    single(7, arrival[13:0], 100, RULE_LATE);
+    close_bins(case_name);
+    check_read_out(ids[0], now - 22'd62, 3'd1, 62);
+    case_end("TOT 1000 and 1023 stored after waits up to 961 ticks, TOT 63 and 100 late in 2-tick bins");
+  endtask
+
+  // Open, closed, full and early bins at every bin width
+  task automatic case_bin_edges();
+    int windows[8] = '{31, 31, 9, 4, 17, 2, 31, 6};
+    case_begin("bin_edges", "k = 0 to 7: oldest open bin, the bin just closed, a full bin, 63 and 64 bins after D");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] shift;
+      logic [4:0] window;
+      int ticks;
+      int reads_before;
+      time_t now;
+      time_t close;
+      time_t next_bin;
+      shift = 3'(k);
+      window = 5'(windows[k]);
+      ticks = bin_ticks(shift);
+      case_settings(window, shift);
+      now = time_now + 22'd8192;
+      hold_time(now);
+      step(12);
+      close = closing_pointer(now, window, shift);
+      if (sort_done != close) case_fail($sformatf("k %0d: sort_done %0d when idle, C is %0d", k, sort_done, close));
+      hold_credits();
+      reads_before = reads_total;
+
+      // Bin C open, the bin before it closed
+      expect_single(0, close[13:0], close, RULE_ACCEPT);
+      expect_single(1, close[13:0] + 14'(ticks - 1), close, RULE_ACCEPT);
+      expect_single(2, close[13:0] - 14'd1, close, RULE_LATE);
+      /* verilator unroll_disable */
+      for (int i = 2; i < BIN_SLOTS; i++) expect_single(i, close[13:0] + 14'(i % ticks), close, RULE_ACCEPT);
+      expect_single(3, close[13:0] + 14'(ticks - 1), close, RULE_FULL);
+      next_bin = close + 22'(ticks);
+      expect_single(4, next_bin[13:0], close, RULE_ACCEPT);
+
+      // Close both bins, so D waits at the next one for a credit
+      now = next_bin + 22'(64 * ticks - 32);
+      hold_time(now);
+      step(40);
+      if (reads_total - reads_before != START_CREDITS)
+        case_fail($sformatf("k %0d: %0d words left on the start credits", k, reads_total - reads_before));
+      if (sort_done != next_bin)
+        case_fail($sformatf("k %0d: sort_done %0d with credits withheld, expected %0d", k, sort_done, next_bin));
+      expect_single(5, next_bin[13:0] + 14'(63 * ticks), next_bin, RULE_ACCEPT);
+      expect_single(6, next_bin[13:0] + 14'(64 * ticks), next_bin, RULE_EARLY);
+      close_bins($sformatf("bin edges at k %0d", k));
+    end
+    case_end("every rule at its edge for k = 0 to 7");
+  endtask
+
+  // Walk through every ordered pair of bin widths, each step once
+  function automatic void shift_walk(int first, ref int walk[$]);
+    bit used[8][8];
+    int path[$];
+    foreach (used[a, b]) used[a][b] = 0;
+    walk.delete();
+    path.push_back(first);
+    while (path.size() > 0) begin
+      int from;
+      int to;
+      from = path[path.size() - 1];
+      to = -1;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++) if (to < 0 && k != from && !used[from][k]) to = k;
+      if (to >= 0) begin
+        used[from][to] = 1;
+        path.push_back(to);
+      end else begin
+        walk.push_front(from);
+        void'(path.pop_back());
+      end
+    end
+  endfunction
+
+  // Change k between every pair of values while idle
+  task automatic case_shift_pairs();
+    int walk[$];
+    bit seen[8][8];
+    int pairs;
+    case_begin("shift_pairs", "k changed between every ordered pair of values while idle, window drawn at random");
+    foreach (seen[a, b]) seen[a][b] = 0;
+    case_settings(versions[versions.size() - 1].window, versions[versions.size() - 1].shift);
+    shift_walk(int'(versions[versions.size() - 1].shift), walk);
+    pairs = 0;
+    /* verilator unroll_disable */
+    for (int i = 1; i < walk.size(); i++) begin
+      logic [2:0] old_shift;
+      logic [2:0] new_shift;
+      logic [4:0] old_window;
+      logic [4:0] new_window;
+      time_t now;
+      time_t old_close;
+      time_t new_close;
+      time_t rounded;
+      time_t expected;
+      time_t arrival;
+      int widest;
+      int tot;
+      int id;
+      old_shift = 3'(walk[i - 1]);
+      new_shift = 3'(walk[i]);
+      old_window = versions[versions.size() - 1].window;
+      new_window = 5'($urandom_range(31, 0));
+      if (old_shift != shift_next) case_fail($sformatf("walk step %0d starts from k %0d, k %0d in force", i, old_shift, shift_next));
+
+      // Park D at an odd multiple of the old bin, so that rounding up shows
+      now = time_now + 22'd8192;
+      if ((((now >> old_shift) - 22'(window_bins(old_window))) & 22'd1) == 0) now = now + 22'(bin_ticks(old_shift));
+      hold_time(now);
+      step(12);
+      old_close = closing_pointer(now, old_window, old_shift);
+      if (sort_done != old_close)
+        case_fail($sformatf("k %0d to %0d: sort_done %0d before the change, C is %0d", old_shift, new_shift,
+                            sort_done, old_close));
+
+      // D rounded up to the new bin, or C if that is later
+      set_config(new_window, new_shift);
+      wait_config();
+      step(8);
+      rounded = spec_bin(old_close + 22'(bin_ticks(new_shift) - 1), new_shift);
+      new_close = closing_pointer(now, new_window, new_shift);
+      expected = time_before(rounded, new_close) ? new_close : rounded;
+      if (sort_done != expected)
+        case_fail($sformatf("k %0d to %0d, window %0d to %0d: sort_done %0d, expected %0d (D %0d rounded up, C %0d)",
+                            old_shift, new_shift, old_window, new_window, sort_done, expected, old_close,
+                            new_close));
+
+      // One hit in a bin that differs between the two widths
+      now = now + 22'd8192;
+      now = {now[21:7], 7'd100};
+      hold_time(now);
+      step(12);
+      if (sort_done != closing_pointer(now, new_window, new_shift))
+        case_fail($sformatf("k %0d: sort_done %0d when idle, C is %0d", new_shift, sort_done,
+                            closing_pointer(now, new_window, new_shift)));
+      widest = (old_shift > new_shift) ? int'(old_shift) : int'(new_shift);
+      arrival = now | 22'((1 << widest) - 1);
+      if (spec_bin(arrival, old_shift) == spec_bin(arrival, new_shift))
+        case_fail($sformatf("arrival %0d lies in the same bin at k %0d and %0d", arrival, old_shift, new_shift));
+      id = add_hit(i % COLUMNS, 8'(i), arrival[13:0], arrival[13:0] + 14'($urandom_range(1023, 0)), RULE_ACCEPT);
+      tot = int'(tot_of_counts(hits[id].arrival, hits[id].end_count));
+      wait_until_quiet(200, case_name);
+      close_bins(case_name);
+      check_read_out(id, arrival, new_shift, tot);
+      if (!seen[old_shift][new_shift]) pairs++;
+      seen[old_shift][new_shift] = 1;
+    end
+    if (pairs != 56) case_fail($sformatf("%0d of 56 ordered pairs of k changed", pairs));
+    case_end($sformatf("%0d changes of k, D rounded up and the next hit binned at the new width", pairs));
   endtask
 
   // Run selection

@@ -70,7 +70,7 @@ module scan_shift_tb;
     .col_token      (),
     .cfg_col_enable ('0),
     .cfg_window     (5'd4),
-    .cfg_bin_shift  (1'b1),
+    .cfg_bin_shift  (3'd1),
     .sort_valid     (),
     .sort_word      (),
     .sort_done      (),
@@ -126,6 +126,11 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       for (int cycle = 0; cycle < cycles; cycle++)
         pattern[chain][cycle] = 1'($urandom_range(1, 0));
+
+    // Clock four times with the resets released before the shift
+    // The reset synchronizers stand outside the chains, and the core reset's
+    // has three stages, so until its third edge every flop is held in reset.
+    repeat (4) @(negedge clock);
 
     // Drive at the falling edge and sample scan_out just before driving
     for (int cycle = 0; cycle < cycles; cycle++) begin

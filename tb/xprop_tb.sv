@@ -137,7 +137,7 @@ module xprop_tb;
     .col_token      (col_token),
     .cfg_col_enable ('1),
     .cfg_window     (5'd4),
-    .cfg_bin_shift  (1'b1),
+    .cfg_bin_shift  (3'd1),
     .sort_valid     (sort_valid),
     .sort_word      (),
     .sort_done      (),
