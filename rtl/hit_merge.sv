@@ -31,6 +31,7 @@ module hit_merge (
   logic [3:0][21:0] limit;
   logic [3:0][3:0]  not_after;
   logic [3:0]       block_ok;
+  logic [3:0]       block_passed;
   logic [3:0]       eligible;
   logic [3:0]       rotated;
   logic [1:0]       offset;
@@ -42,9 +43,6 @@ module hit_merge (
 
   logic [11:0]      block_01;
   logic [11:0]      block_23;
-  logic [11:0]      pair_01;
-  logic [11:0]      pair_23;
-  logic             pair_valid;
   logic [11:0]      block_min;
   logic [11:0]      block_seen;
   logic             block_seen_valid;
@@ -104,31 +102,10 @@ module hit_merge (
     end
   end
 
-  // Find the oldest block in two steps
-  // The markers may lag the limits, which only delays them: a head in a later
-  // block waits for its marker through block_ok. The second step and the valid
-  // flag follow the pairs by one cycle each, so they stay in step.
+  // Find the oldest block
   assign block_01 = earlier_block(limit[0][21:10], limit[1][21:10]);
   assign block_23 = earlier_block(limit[2][21:10], limit[3][21:10]);
-  assign block_min = earlier_block(pair_01, pair_23);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_01 <= '0;
-      pair_23 <= '0;
-      pair_valid <= 1'b0;
-    end else begin
-      if (pair_01 != block_01) begin
-        pair_01 <= block_01;
-      end
-      if (pair_23 != block_23) begin
-        pair_23 <= block_23;
-      end
-      if (pair_valid != &done_seen) begin
-        pair_valid <= &done_seen;
-      end
-    end
-  end
+  assign block_min = earlier_block(block_01, block_23);
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -136,6 +113,7 @@ module hit_merge (
     end
   end
 
+  // Keep the oldest block until the merge is armed, which alone reads it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_seen <= '0;
@@ -145,17 +123,28 @@ module hit_merge (
       if (done_seen != done_seen_next) begin
         done_seen <= done_seen_next;
       end
-      if (block_seen != block_min) begin
+      if (!armed) begin
         block_seen <= block_min;
       end
-      if (block_seen_valid != pair_valid) begin
-        block_seen_valid <= pair_valid;
+      if (block_seen_valid != &done_seen) begin
+        block_seen_valid <= &done_seen;
       end
     end
   end
 
   // Send a marker for each block passed
-  assign marker_due = armed && block_before(last_block, block_seen);
+  // No limit lies before last_block once the merge is armed, so a marker is
+  // due as soon as every limit lies after it. Compared with the limits
+  // themselves and not with a registered oldest block, the marker leaves in
+  // the cycle after the last word of its block, which the delivered rate needs
+  // at each 1,024-tick boundary.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      block_passed[q] = block_before(last_block, limit[q][21:10]);
+    end
+  end
+
+  assign marker_due = armed && (&block_passed);
 
   assign marker_now = marker_due && path_open && room;
 
