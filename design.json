@@ -70,7 +70,8 @@
       "+test=bursts",
       "+test=regs",
       "+test=cases",
-      "+test=counters"
+      "+test=counters",
+      "+test=review"
     ]
   },
   "spec": "doc/interface.rst",

@@ -136,7 +136,7 @@ package eoc_stream_model_pkg;
 
   localparam logic [31:0] ID_VALUE   = 32'h7A2E_0100;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0104;
-  localparam logic [31:0] CTRL_MASK  = 32'h0000_011F;
+  localparam logic [31:0] CTRL_MASK  = 32'h0000_071F;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0002;
 
   // Counter numbering
@@ -267,8 +267,9 @@ package eoc_stream_model_pkg;
 
     function void hit(logic [21:0] arrival, int check_shift);
       logic [21:0] bin;
-      bin = bin_time(arrival, check_shift != 0);
-      if (have_hit && time_before(bin, last_bin))
+      bin = bin_time(arrival, 3'(check_shift));
+      // Compare at the width in force now, which may be wider than the last hit's
+      if (have_hit && time_before(bin, bin_time(last_bin, 3'(check_shift))))
         errors.push_back($sformatf("hit at %0d (bin %0d) after bin %0d", arrival, bin, last_bin));
       if (have_marker) begin
         if (time_before(arrival, last_marker))

@@ -15,6 +15,10 @@ module tarazed_eoc_tb;
   localparam int ANY     = 15;
 
   localparam int ENABLE_GRACE = 6;
+
+  // Edges from a reset pin to its synchronizer's output
+  localparam int CORE_SYNC_EDGES = 3;
+  localparam int AXI_SYNC_EDGES = 2;
   localparam int FIFO_FRAMES = 512;
 
   // Run options
@@ -112,14 +116,20 @@ module tarazed_eoc_tb;
     forever #(ts_period_ns / 2.0) ts_clk = ~ts_clk;
   end
 
-  // Assert every reset with an edge before the first clock edge
-  // A reset held low from time 0 has no falling edge, and a netlist flop
-  // behind a closed clock gate then keeps its random start state.
+  // Release every reset for four core_clk edges, then assert them at an edge
+  // A netlist starts from any state. The core and AXI4-Lite synchronizers
+  // only follow their pins at clock edges, and a flop behind a closed clock
+  // gate clears only on a falling reset, so the synchronizers must first
+  // reach 1. The bench counts cycles and judges the ports from the assertion.
+  bit started = 0;
+
   initial begin
-    #0.5;
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n = 1'b0;
     ts_rst_n = 1'b0;
     s_axil_aresetn = 1'b0;
+    started = 1;
   end
 
   // Errors
@@ -154,6 +164,7 @@ module tarazed_eoc_tb;
     int group;
     longint packet_number;
     longint packet_cycle;
+    longint packet_frame;
     int packet_lag;
   endclass
 
@@ -187,6 +198,7 @@ module tarazed_eoc_tb;
   time_base_model matrix_time = new();
   logic [21:0] now;
   longint core_release_cycle = 0;
+  longint core_free_cycle = CORE_SYNC_EDGES;
   longint core_assert_cycle = 0;
   longint time_valid_cycle = -1;
   logic [21:0] time_valid_value;
@@ -198,6 +210,16 @@ module tarazed_eoc_tb;
   bit ts_jump = 0;
   longint axi_release_cycle = 0;
   bit axi_in_reset = 1;
+
+  // Reset pins as the synchronizers see them, bit i sampled i edges ago
+  // Both resets take effect some edges after the pin falls, and until then the
+  // logic runs on and its ports accept transfers.
+  logic [7:0] core_pin_history = '0;
+  logic [7:0] axi_pin_history = '0;
+  longint core_effect_cycle = -1;
+  longint axi_effect_cycle = -1;
+  int core_resets = 0;
+  int writes_cut = 0;
 
   // Configuration as written and as taken by each partition
   config_model config_regs = new();
@@ -214,7 +236,7 @@ module tarazed_eoc_tb;
   longint base_delivered[4];
   longint base_packets = 0;
   longint base_markers = 0;
-  int bin_load[logic [22:0]];
+  int bin_load[logic [26:0]];
   int group_delivered[int];
   int group_expected[int];
 
@@ -254,27 +276,51 @@ module tarazed_eoc_tb;
 
   // Configuration bounds of one partition
   function automatic int ctrl_ticks(logic [31:0] ctrl);
-    return window_bins(ctrl[4:0]) << ctrl[8];
+    return window_bins(ctrl[4:0]) << ctrl[10:8];
+  endfunction
+
+  // A partition that holds hits keeps its old CTRL through several writes,
+  // and may take any value written since it last settled.
+  int window_min[4];
+  int window_max[4];
+  int shift_min[4];
+  int shift_max[4];
+
+  function automatic void settle_config(int p, logic [31:0] ctrl);
+    settled_ctrl[p] = ctrl;
+    window_min[p] = ctrl_ticks(ctrl);
+    window_max[p] = ctrl_ticks(ctrl);
+    shift_min[p] = int'(ctrl[10:8]);
+    shift_max[p] = int'(ctrl[10:8]);
+  endfunction
+
+  function automatic void widen_config(logic [31:0] ctrl);
+    for (int p = 0; p < 4; p++) begin
+      if (ctrl_ticks(ctrl) < window_min[p])
+        window_min[p] = ctrl_ticks(ctrl);
+      if (ctrl_ticks(ctrl) > window_max[p])
+        window_max[p] = ctrl_ticks(ctrl);
+      if (int'(ctrl[10:8]) < shift_min[p])
+        shift_min[p] = int'(ctrl[10:8]);
+      if (int'(ctrl[10:8]) > shift_max[p])
+        shift_max[p] = int'(ctrl[10:8]);
+    end
   endfunction
 
   function automatic int window_low(int p);
-    int a = ctrl_ticks(settled_ctrl[p]);
-    int b = ctrl_ticks(config_regs.ctrl);
-    return (a < b) ? a : b;
+    return window_min[p];
   endfunction
 
   function automatic int window_high(int p);
-    int a = ctrl_ticks(settled_ctrl[p]);
-    int b = ctrl_ticks(config_regs.ctrl);
-    return (a > b) ? a : b;
+    return window_max[p];
   endfunction
 
   function automatic int shift_low(int p);
-    return (settled_ctrl[p][8] && config_regs.ctrl[8]) ? 1 : 0;
+    return shift_min[p];
   endfunction
 
   function automatic int shift_high(int p);
-    return (settled_ctrl[p][8] || config_regs.ctrl[8]) ? 1 : 0;
+    return shift_max[p];
   endfunction
 
   function automatic int window_low_all();
@@ -385,7 +431,7 @@ module tarazed_eoc_tb;
     bit early_sure;
     bit early_possible;
     bit full_possible;
-    logic [22:0] load_key;
+    logic [26:0] load_key;
 
     age = time_diff(now, h.arrival);
     low = window_low(p);
@@ -393,14 +439,21 @@ module tarazed_eoc_tb;
     shift_l = shift_low(p);
     shift_h = shift_high(p);
 
-    load_key = {p[1:0], h.arrival[21:1]};
-    load = bin_load.exists(load_key) ? bin_load[load_key] + 1 : 1;
-    bin_load[load_key] = load;
+    // Count the load at every bin width, because a partition can still hold another k
+    load = 0;
+    for (int k = 0; k < 8; k++) begin
+      int count;
+      load_key = {3'(k), p[1:0], bin_time(h.arrival, 3'(k))};
+      count = bin_load.exists(load_key) ? bin_load[load_key] + 1 : 1;
+      bin_load[load_key] = count;
+      if (k == shift_h)
+        load = count;
+    end
 
     late_sure = age >= high + (1 << shift_h) + 4;
     late_possible = age >= low - (1 << shift_h) + 2 - latency_ticks;
     early_sure = (-age) - (1 << shift_h) + 1 - latency_ticks + low >= (64 << shift_h);
-    early_possible = early_any || ((-age) + high + 10 >= (64 << shift_l));
+    early_possible = early_any || ((-age) + high + (1 << shift_h) + 10 >= (64 << shift_l));
     full_possible = load > 16;
 
     mask = 0;
@@ -454,7 +507,7 @@ module tarazed_eoc_tb;
   // Check one column's token
   function automatic void check_token(int n);
     hit_record h = shown[n];
-    if (!core_rst_n || cycle < core_release_cycle + 2) begin
+    if (core_in_reset || cycle < core_free_cycle) begin
       fail($sformatf("col_token[%0d] high in or right after the core reset", n));
       return;
     end
@@ -468,9 +521,9 @@ module tarazed_eoc_tb;
 
     // Exact delays where the clock gate is known to be closed
     if (h.shown_cycle < core_release_cycle && last_token_column[n] < core_release_cycle) begin
-      if (cycle != core_release_cycle + 5)
+      if (cycle != core_free_cycle + 3)
         fail($sformatf("col_token[%0d] for a word held over the core reset at cycle %0d, expected %0d",
-                       n, cycle, core_release_cycle + 5));
+                       n, cycle, core_free_cycle + 3));
     end else if (h.idle_partition && enable_change[n] < h.shown_cycle && cycle - h.shown_cycle != 3) begin
       fail($sformatf("col_token[%0d] %0d cycles after the first word reached idle partition %0d, expected 3",
                      n, cycle - h.shown_cycle, n / 16));
@@ -496,7 +549,7 @@ module tarazed_eoc_tb;
     last_hit_packet_cycle = cycle;
     last_packet_part[p] = cycle;
     if (window_start_cycle >= 0 && window_end_cycle < 0) begin
-      logic [21:0] bin = bin_time(packet.arrival, 1'b1);
+      logic [21:0] bin = bin_time(packet.arrival, 3'd1);
       if (window_hits > 0 && time_diff(bin, window_last_bin) > 2)
         window_empty_bins += (time_diff(bin, window_last_bin) - 2) / 2;
       window_last_bin = bin;
@@ -521,6 +574,7 @@ module tarazed_eoc_tb;
     h.delivered = 1;
     h.packet_number = hit_packets_seen;
     h.packet_cycle = cycle;
+    h.packet_frame = transfers;
     h.packet_lag = time_diff(now, h.arrival);
     delivered_count[p]++;
     if (h.group != 0)
@@ -566,6 +620,7 @@ module tarazed_eoc_tb;
 
   // Reset actions on the testbench side
   function automatic void on_core_reset();
+    core_resets++;
     foreach (offered_hits[i])
       if (!offered_hits[i].delivered)
         hit_by_key.delete(hit_key(offered_hits[i].column, offered_hits[i].pixel,
@@ -589,7 +644,7 @@ module tarazed_eoc_tb;
       delivered_count[p] = 0;
       base_offered[p] = 0;
       base_delivered[p] = 0;
-      settled_ctrl[p] = CTRL_RESET;
+      settle_config(p, CTRL_RESET);
     end
     hit_packets_seen = 0;
     markers_seen = 0;
@@ -647,6 +702,7 @@ module tarazed_eoc_tb;
   // AXI monitor state
   bit axi_edge;
   bit axi_edge_before = 0;
+  bit scan_mode_before = 0;
   logic [40:0] axi_outputs_before;
   bit write_pending = 0;
   logic [1:0] write_expected;
@@ -677,6 +733,7 @@ module tarazed_eoc_tb;
   bit transfer_before = 0;
   longint counter_last[COUNTERS];
   bit counter_loose[COUNTERS];
+  int read_epoch;
 
   localparam int READ_EXACT   = 0;
   localparam int READ_STATUS  = 1;
@@ -694,9 +751,10 @@ module tarazed_eoc_tb;
   function automatic void expect_read(logic [11:0] address);
     register_type_t kind = register_type(address);
     logic [11:0] word = {address[11:2], 2'b00};
-    bit in_reset = !core_rst_n || cycle <= core_release_cycle + 1;
+    bit in_reset = core_in_reset || cycle < core_free_cycle;
     read_address = word;
     read_cycle = cycle;
+    read_epoch = core_resets;
     read_expected_response = (kind == REG_HOLE) ? 2'b10 : 2'b00;
     read_expected_data = '0;
     read_kind = READ_EXACT;
@@ -787,8 +845,10 @@ module tarazed_eoc_tb;
                            read_time_high));
           if (time_read_valid && time_before(data[21:0], last_time_read))
             fail($sformatf("TIME_NOW %0d after %0d: time ran backward", data[21:0], last_time_read));
-          last_time_read = data[21:0];
-          time_read_valid = 1;
+          if (read_epoch == core_resets) begin
+            last_time_read = data[21:0];
+            time_read_valid = 1;
+          end
         end
       end
       READ_LEVEL: begin
@@ -799,7 +859,8 @@ module tarazed_eoc_tb;
         int index = counter_index(read_address);
         if (longint'(data) < read_low || longint'(data) > read_high)
           fail($sformatf("%s %0d outside %0d to %0d", name, data, read_low, read_high));
-        counter_last[index] = longint'(data);
+        if (read_epoch == core_resets)
+          counter_last[index] = longint'(data);
       end
       default: ;
     endcase
@@ -812,12 +873,13 @@ module tarazed_eoc_tb;
     logic [11:0] word = {address[11:2], 2'b00};
     logic [63:0] enable_before;
     write_expected = (kind == REG_HOLE) ? 2'b10 : 2'b00;
-    if (!core_rst_n)
+    if (core_in_reset)
       return;
     case (kind)
       REG_RW: begin
         enable_before = config_regs.col_enable;
         config_regs.write(word, data, strobe);
+        widen_config(config_regs.ctrl);
         for (int n = 0; n < 64; n++)
           if (config_regs.col_enable[n] != enable_before[n])
             enable_change[n] = cycle;
@@ -842,11 +904,13 @@ module tarazed_eoc_tb;
   // Monitor the AXI4-Lite slave
   function automatic void monitor_axi(bit transfer_now);
     logic [40:0] outputs;
+    logic [40:0] moved;
     outputs = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
                s_axil_rvalid, s_axil_rresp, s_axil_rdata};
 
-    if (!s_axil_aresetn) begin
-      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+    if (!axi_pin_history[AXI_SYNC_EDGES]) begin
+      if (cycle > 2 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid
+                        || s_axil_rvalid))
         fail("AXI4-Lite ready or response high during s_axil_aresetn");
       write_pending = 0;
       read_pending = 0;
@@ -863,17 +927,26 @@ module tarazed_eoc_tb;
     end
 
     // Ready held low while the registers are in reset
-    if ((s_axil_awready || s_axil_wready || s_axil_arready)
-        && ((!core_rst_n && cycle > core_assert_cycle + 2)
-            || (core_rst_n && cycle <= core_release_cycle + 1)))
+    if ((s_axil_awready || s_axil_wready || s_axil_arready) && cycle > 2
+        && (core_in_reset || cycle < core_free_cycle))
       fail("AXI4-Lite ready high during the core reset");
 
     // Outputs move only at AXI clock edges
-    if (!axi_edge_before && cycle > axi_release_cycle + 1 && outputs != axi_outputs_before)
+    // The readies also close and open at the core_clk edges at which the core reset
+    // takes effect and is released.
+    moved = outputs ^ axi_outputs_before;
+    if (cycle == core_assert_cycle || cycle == core_free_cycle) begin
+      moved[40:39] = '0;
+      moved[35] = 1'b0;
+    end
+    // With scan_mode high every clock gate is open, and the port is not defined
+    if (!axi_edge_before && cycle > axi_release_cycle + 1 && moved != '0 && !scan_mode
+        && !scan_mode_before)
       fail($sformatf("AXI4-Lite outputs changed at a core_clk edge with s_axil_aclken low (%011h to %011h, core reset released at cycle %0d)",
-                     axi_outputs_before, outputs, core_release_cycle + 1));
+                     axi_outputs_before, outputs, core_free_cycle - 1));
     axi_edge_before = axi_edge;
     axi_outputs_before = outputs;
+    scan_mode_before = scan_mode;
     if (!axi_edge)
       return;
 
@@ -927,7 +1000,11 @@ module tarazed_eoc_tb;
         fail("write taken while a write response is pending");
       if (read_accept_cycle == cycle && {s_axil_awaddr[11:2], 2'b00} == read_address)
         same_edge_read_write++;
-      apply_write(s_axil_awaddr, s_axil_wdata, s_axil_wstrb, transfer_now);
+      // A write taken at the edge at which s_axil_aresetn takes effect changes nothing
+      if (!axi_pin_history[AXI_SYNC_EDGES - 1])
+        writes_cut++;
+      else
+        apply_write(s_axil_awaddr, s_axil_wdata, s_axil_wstrb, transfer_now);
       write_pending = 1;
       write_accept_cycle = cycle;
     end
@@ -947,7 +1024,7 @@ module tarazed_eoc_tb;
   always @(posedge ts_clk)
     ts_edges_released = ts_rst_n ? ts_edges_released + 1 : 0;
 
-  always @(negedge ts_clk) begin
+  always @(negedge ts_clk) if (started) begin
     logic [13:0] count;
     logic [13:0] expected;
     count = gray_decode(ts_drop[13:0]);
@@ -966,21 +1043,31 @@ module tarazed_eoc_tb;
   end
 
   // Monitor at every core_clk edge
-  always @(posedge core_clk) begin
+  always @(posedge core_clk) if (started) begin
     bit transfer_now;
     cycle++;
 
     // Reset edges
-    if (!core_rst_n) begin
-      if (!core_in_reset) begin
-        core_assert_cycle = cycle;
-        on_core_reset();
+    // The effect cycle is the edge at which a reset clears its logic, and the
+    // bench takes the core reset from the cycle after it.
+    core_pin_history = {core_pin_history[6:0], core_rst_n};
+    axi_pin_history = {axi_pin_history[6:0], s_axil_aresetn};
+    if (core_pin_history[CORE_SYNC_EDGES -: 2] == 2'b10)
+      core_effect_cycle = cycle;
+    if (axi_pin_history[AXI_SYNC_EDGES -: 2] == 2'b10)
+      axi_effect_cycle = cycle;
+    if (core_in_reset) begin
+      time_valid_cycle = -1;
+      if (core_rst_n) begin
+        core_in_reset = 0;
+        core_release_cycle = cycle;
+        core_free_cycle = cycle + CORE_SYNC_EDGES;
       end
+    end else if (core_pin_history[CORE_SYNC_EDGES + 1 -: 2] == 2'b10) begin
+      core_assert_cycle = cycle;
+      on_core_reset();
       core_in_reset = 1;
       time_valid_cycle = -1;
-    end else if (core_in_reset) begin
-      core_in_reset = 0;
-      core_release_cycle = cycle;
     end
     if (!ts_rst_n) begin
       if (!ts_in_reset)
@@ -993,7 +1080,7 @@ module tarazed_eoc_tb;
     end
 
     // Time base
-    matrix_time.step(!core_rst_n, !ts_rst_n, gray_decode(ts_drop[13:0]));
+    matrix_time.step(core_in_reset, !ts_rst_n, gray_decode(ts_drop[13:0]));
     now = matrix_time.now;
     if (matrix_time.valid && time_valid_cycle < 0)
       on_time_valid();
@@ -1010,7 +1097,7 @@ module tarazed_eoc_tb;
 
     // Frame output
     axi_edge = s_axil_aclken;
-    transfer_now = core_rst_n && frame_valid && frame_ready;
+    transfer_now = !core_in_reset && frame_valid && frame_ready;
     if (!frame_ready) begin
       frame_ready_low_cycle = cycle;
       stall_cycles++;
@@ -1019,8 +1106,8 @@ module tarazed_eoc_tb;
       if (!frame_valid)
         window_empty_cycles++;
     end
-    if (!core_rst_n) begin
-      if (frame_valid)
+    if (core_in_reset) begin
+      if (frame_valid && cycle > 2)
         fail("frame_valid high during the core reset");
       frame_hold = 0;
     end else begin
@@ -1075,10 +1162,11 @@ module tarazed_eoc_tb;
     end
 
     for (int p = 0; p < 4; p++)
-      if (settled_ctrl[p] != config_regs.ctrl
+      if ((settled_ctrl[p] != config_regs.ctrl || window_min[p] != window_max[p]
+           || shift_min[p] != shift_max[p])
           && cycle - last_token_part[p] >= int'((window_high(p) + 12) * cycles_per_tick) + 200
           && cycle - last_packet_part[p] >= 150 && cycle - frame_ready_low_cycle >= 300)
-        settled_ctrl[p] = config_regs.ctrl;
+        settle_config(p, config_regs.ctrl);
   endfunction
 
   // Drive the inputs between edges
@@ -1320,10 +1408,17 @@ module tarazed_eoc_tb;
   // A full set of counter reads takes about 60 ticks, so the next boundary
   // must stay that far away.
   task automatic wait_marker_gap();
-    int high = window_high_all() + 40;
-    int low = window_low_all();
-    while (int'(now[9:0]) < high || int'(now[9:0]) > 1024 + low - 70)
+    int spread = window_high_all() + 40 - window_low_all();
+    logic [9:0] phase;
+    if (spread > 900) begin
+      fail($sformatf("testbench: windows %0d to %0d leave no gap between markers", window_low_all(),
+                     window_high_all()));
+      return;
+    end
+    do begin
       @(negedge core_clk);
+      phase = now[9:0] - 10'(window_low_all());
+    end while (int'(phase) < spread || int'(phase) > 1024 - 70);
   endtask
 
   // Read every counter and hold it to the tallies
@@ -1579,7 +1674,7 @@ module tarazed_eoc_tb;
         core_rst_n = 1'b1;
         frame_ready_mode = 0;
         frame_ready = 1'b1;
-        wait_cycles(2);
+        wait_cycles(CORE_SYNC_EDGES);
         for (int n = 0; n < 64; n++)
           if (shown[n] == null && column_queue[n].size() == 0) begin
             h = new_hit(n, 0, 17);
@@ -1588,10 +1683,10 @@ module tarazed_eoc_tb;
           end
       end
     join
-    $display("FIGURE core_reset_first_read_cycles %0d", first_read_cycle - core_release_cycle - 1);
-    if (first_read_cycle <= core_release_cycle + 1 || first_read_cycle > core_release_cycle + 5)
+    $display("FIGURE core_reset_first_read_cycles %0d", first_read_cycle - core_free_cycle + 1);
+    if (first_read_cycle < core_free_cycle || first_read_cycle > core_free_cycle + 3)
       fail($sformatf("resets: read waiting through the core reset taken at cycle %0d, released at %0d",
-                     first_read_cycle, core_release_cycle + 1));
+                     first_read_cycle, core_free_cycle - 1));
     wait_cycles(20);
     if (!h.offered || h.token_cycle - h.shown_cycle > 4)
       fail("resets: word shown in the first cycle after the core reset got no token within 4 cycles");
@@ -1717,6 +1812,23 @@ module tarazed_eoc_tb;
     traffic_rate = 0.3;
     wait_cycles(1000);
     traffic_rate = 0.0;
+
+    // Wider bins drawn at random under traffic
+    // The window is kept within 2048 ticks to bound the run time. At 128-tick
+    // bins the traffic exceeds the sustained rate, so some hits are dropped as full.
+    for (int round = 0; round < 2; round++) begin
+      int shift = $urandom_range(7, 2);
+      int window = $urandom_range((2048 >> shift) < 31 ? (2048 >> shift) : 31, 1);
+      $display("config: bins of %0d ticks and a window of %0d bins during traffic", 1 << shift,
+               window);
+      write_register(ADDR_CTRL, {21'd0, 3'(shift), 3'd0, 5'(window)});
+      traffic_rate = 0.3;
+      wait_cycles(1500);
+      traffic_rate = 0.0;
+      wait_cycles(300);
+    end
+    write_register(ADDR_CTRL, CTRL_RESET);
+    drain();
 
     // Early drops at one-tick bins and a window of 31
     $display("config: hits 45 ticks ahead at one-tick bins");
@@ -1936,9 +2048,6 @@ module tarazed_eoc_tb;
   endtask
 
   // Register map
-  longint scan_start_transfers;
-  longint scan_start_offered;
-
   task automatic run_regs();
     logic [31:0] data;
     logic [31:0] value;
@@ -1946,7 +2055,20 @@ module tarazed_eoc_tb;
     bit done;
     logic [11:0] holes[10] = '{12'h01C, 12'h020, 12'h03C, 12'h08C, 12'h090, 12'h0FC, 12'h100,
                                12'h200, 12'h7FC, 12'hFFC};
-    reset_all();
+
+    // Raise scan_mode only while every reset holds the logic
+    // The interface defines nothing with scan_mode high in operation: the clock
+    // gates that synthesis infers then load their registers in every cycle.
+    $display("regs: scan_mode held high in the reset");
+    fork
+      reset_all(24);
+      begin
+        wait_cycles(6);
+        scan_mode = 1'b1;
+        wait_cycles(12);
+        scan_mode = 1'b0;
+      end
+    join
     wait_cycles(20);
 
     $display("regs: reset values");
@@ -1969,9 +2091,9 @@ module tarazed_eoc_tb;
     write_register(ADDR_CTRL, 32'h0);
     expect_register(ADDR_CTRL, 32'h0);
     write_register(ADDR_CTRL, 32'hFFFF_FFFF, 4'b0010);
-    expect_register(ADDR_CTRL, 32'h0000_0100);
+    expect_register(ADDR_CTRL, 32'h0000_0700);
     write_register(ADDR_CTRL, 32'hFFFF_FF15, 4'b1101);
-    expect_register(ADDR_CTRL, 32'h0000_0115);
+    expect_register(ADDR_CTRL, 32'h0000_0715);
     for (int r = 0; r < 2; r++) begin
       logic [11:0] address = r ? ADDR_COL_ENABLE_HI : ADDR_COL_ENABLE_LO;
       write_register(address, 32'hA5C3_0F96);
@@ -2020,7 +2142,7 @@ module tarazed_eoc_tb;
     $display("regs: read and write of one register in one cycle");
     for (int i = 0; i < 8; i++) begin
       logic [11:0] address = (i % 2) ? ADDR_COL_ENABLE_LO : ADDR_CTRL;
-      value = (i % 2) ? $urandom : 32'h0000_0100 | 32'($urandom_range(31));
+      value = (i % 2) ? $urandom : {21'd0, 3'($urandom_range(7)), 3'd0, 5'($urandom_range(31))};
       fork
         axi_write(address, value, 4'hF, response, done, i % 3);
         axi_read(address, data, response, done, i % 4);
@@ -2064,15 +2186,6 @@ module tarazed_eoc_tb;
     end
     aclken_mode = 0;
 
-    $display("regs: scan_mode held high");
-    scan_start_transfers = transfers;
-    scan_start_offered = offered_count[0] + offered_count[1] + offered_count[2] + offered_count[3];
-    scan_mode = 1'b1;
-    wait_cycles(600);
-    scan_mode = 1'b0;
-    $display("regs: %0d frames and %0d column words taken with scan_mode high",
-             transfers - scan_start_transfers,
-             offered_count[0] + offered_count[1] + offered_count[2] + offered_count[3] - scan_start_offered);
     traffic_rate = 0.0;
 
     $display("regs: reads waiting through the core reset");
@@ -2081,7 +2194,7 @@ module tarazed_eoc_tb;
     wait_cycles(100);
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    wait_cycles(2);
+    wait_cycles(CORE_SYNC_EDGES);
     fork
       begin
         expect_register(ADDR_CTRL, CTRL_RESET);
@@ -2152,9 +2265,11 @@ module tarazed_eoc_tb;
   // Write CTRL and wait until every partition has taken it
   task automatic case_settings(logic [31:0] ctrl);
     longint start;
+    int limit;
     write_register(ADDR_CTRL, ctrl);
     start = cycle;
-    while (cycle - start < 3000) begin
+    limit = 3000 + int'((window_high_all() + 12) * cycles_per_tick);
+    while (cycle - start < limit) begin
       bit settled = 1;
       for (int p = 0; p < 4; p++)
         if (settled_ctrl[p] != ctrl)
@@ -2163,7 +2278,7 @@ module tarazed_eoc_tb;
         return;
       @(negedge core_clk);
     end
-    case_fail($sformatf("CTRL %08h not in force after 3000 cycles", ctrl));
+    case_fail($sformatf("CTRL %08h not in force after %0d cycles", ctrl, limit));
   endtask
 
   task automatic wait_delivered(hit_record group[$], int limit);
@@ -2427,6 +2542,589 @@ module tarazed_eoc_tb;
     check_accounting("cases");
   endtask
 
+  // Review cases
+
+  // Count of AXI clock edges so far, for handshake latencies
+  longint axi_edges = 0;
+  longint read_accept_edges = 0;
+  longint write_accept_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (s_axil_aclken)
+      axi_edges++;
+    if (s_axil_aclken && s_axil_arready && s_axil_arvalid)
+      read_accept_edges = axi_edges;
+    if (s_axil_aclken && s_axil_awready && s_axil_wready && s_axil_awvalid && s_axil_wvalid)
+      write_accept_edges = axi_edges;
+  end
+
+  function automatic void check_tot(hit_record h, int expected);
+    if (int'(h.tot) != expected)
+      case_fail($sformatf("testbench: arrival %0d with TOT %0d decodes to %0d", h.arrival, expected,
+                          h.tot));
+  endfunction
+
+  // Long TOT at 64-tick bins
+  task automatic review_long_tot();
+    int tots[4] = '{100, 500, 1023, 500};
+    int starts[4] = '{0, 0, 0, 800};
+    hit_record long_hits[$];
+    hit_record late_hit;
+    logic [21:0] block;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] accept_before;
+    logic [31:0] accept_after;
+    case_begin("long_tot", "k = 6 and W = 31, words shown only after their discharge end");
+    case_settings(32'h0000_061F);
+    block = {now[21:10] + 12'd1, 10'd0};
+
+    // Show each word two ticks after its discharge end, in order of the end
+    for (int j = 0; j < 4; j++) begin
+      logic [21:0] shown_at = block + 22'(starts[j] + tots[j] + 2);
+      hit_record h;
+      wait_count(shown_at[13:0]);
+      h = new_hit(16 * j + 3, -(tots[j] + 2), tots[j], DELIVER);
+      check_tot(h, tots[j]);
+      $display("case long_tot: arrival %0d with TOT %0d shown at %0d on column %0d", h.arrival, h.tot,
+               now, h.column);
+      long_hits.push_back(h);
+    end
+    wait_delivered(long_hits, 8000);
+    foreach (long_hits[i])
+      if (long_hits[i].delivered)
+        $display("case long_tot: arrival %0d TOT %0d delivered %0d ticks after arrival",
+                 long_hits[i].arrival, long_hits[i].tot, long_hits[i].packet_lag);
+
+    // A 62-tick window drops a TOT of 100 as late
+    case_settings(32'h0000_011F);
+    read_register(ADDR_LATE + 12'd4, late_before);
+    read_register(ADDR_ACCEPT + 12'd4, accept_before);
+    late_hit = new_hit(21, -102, 100, LATE);
+    check_tot(late_hit, 100);
+    wait_cycles(400);
+    read_register(ADDR_LATE + 12'd4, late_after);
+    read_register(ADDR_ACCEPT + 12'd4, accept_after);
+    $display("case long_tot: k = 1, W = 31, TOT 100 shown at its end + 2: LATE1 %0d -> %0d", late_before,
+             late_after);
+    if (!late_hit.offered)
+      case_fail("the late word got no token");
+    if (late_after != late_before + 32'd1)
+      case_fail($sformatf("LATE1 went from %0d to %0d, expected one more", late_before, late_after));
+    if (accept_after != accept_before)
+      case_fail($sformatf("ACCEPT1 went from %0d to %0d for a late hit", accept_before, accept_after));
+    case_end($sformatf("%0d long hits delivered, the TOT-100 hit at a 62-tick window counted late",
+                       long_hits.size()));
+  endtask
+
+  // A hit 1024 ticks after the bin at which a full frame FIFO stopped the merge
+  task automatic review_held_block();
+    localparam int TWINS = 20;
+    hit_record stalled[$];
+    hit_record twins[$];
+    logic [21:0] round_bin[$];
+    logic [31:0] status;
+    logic [31:0] level;
+    bit full_seen = 0;
+    bit stop_feed = 0;
+    int first_twin;
+    int rounds;
+    longint return_frame;
+    longint stalled_last = 0;
+    bit held_any = 0;
+    logic [21:0] held_bin;
+    int held_round = -1;
+    case_begin("held_block", "k = 0, frame FIFO full, partition 1 idle, then a hit one block later");
+    case_settings(32'h0000_0004);
+    early_any = 1;
+    deadline_checks = 0;
+    frame_ready_mode = 2;
+
+    // Rounds of 12 hits in one bin on partitions 0, 2 and 3 until the FIFO is full
+    // The rounds come every 15 cycles, below the merge's packet a cycle, so that
+    // the merge is close behind the last round when the FIFO fills.
+    fork
+      begin
+        for (int round = 0; !stop_feed; round++) begin
+          logic [21:0] bin = now + 22'd2;
+          round_bin.push_back(bin);
+          for (int i = 0; i < 12; i++) begin
+            int p = (i < 4) ? 0 : (i < 8) ? 2 : 3;
+            hit_record h = new_hit(16 * p + (4 * round + i % 4) % 16, 2, $urandom_range(60));
+            stalled.push_back(h);
+          end
+          wait_cycles(15);
+        end
+      end
+      begin
+        longint start = cycle;
+        while (!full_seen && cycle - start < 4000) begin
+          read_register(ADDR_STATUS, status);
+          full_seen = status[2];
+        end
+        // Four more rounds after the FIFO is seen full
+        wait_cycles(60);
+        stop_feed = 1;
+      end
+    join
+    rounds = round_bin.size();
+    $display("case held_block: frame FIFO full after %0d rounds of 12 hits, bins %0d to %0d", rounds,
+             round_bin[0], round_bin[rounds - 1]);
+    if (!full_seen)
+      case_fail("the frame FIFO never filled");
+
+    // Partition 1 gets one hit 1024 ticks after each of the last rounds, same arrival[9:0]
+    first_twin = (rounds > TWINS) ? rounds - TWINS : 0;
+    for (int r = first_twin; r < rounds; r++) begin
+      logic [21:0] twin_time = round_bin[r] + 22'd1024;
+      hit_record h;
+      wait_count(twin_time[13:0] + 14'd1);
+      h = new_hit(16 + r % 16, -1, 20 + r % 16, DELIVER);
+      if (h.arrival != twin_time)
+        case_fail($sformatf("testbench: twin of bin %0d at %0d", round_bin[r], h.arrival));
+      twins.push_back(h);
+    end
+    wait_cycles(200);
+    read_register(ADDR_FIFO_LEVEL, level);
+    $display("case held_block: %0d hits on partition 1 from %0d to %0d, FIFO_LEVEL %0d, frame_ready high",
+             twins.size(), twins[0].arrival, twins[twins.size() - 1].arrival, level);
+    if (level != FIFO_FRAMES)
+      case_fail($sformatf("FIFO_LEVEL %0d before frame_ready returned, expected %0d", level, FIFO_FRAMES));
+    return_frame = transfers;
+    frame_ready_mode = 0;
+    wait_cycles(3000);
+    foreach (twins[i])
+      if (!twins[i].delivered)
+        case_fail($sformatf("hit of partition 1 at %0d not delivered with its own arrival time",
+                            twins[i].arrival));
+
+    // Bin at which the merge stopped: the oldest hit not in the first 512 frames
+    foreach (stalled[i])
+      if (stalled[i].delivered) begin
+        if (stalled[i].packet_number > stalled_last)
+          stalled_last = stalled[i].packet_number;
+        if (stalled[i].packet_frame > return_frame + FIFO_FRAMES
+            && (!held_any || time_before(stalled[i].arrival, held_bin))) begin
+          held_any = 1;
+          held_bin = stalled[i].arrival;
+        end
+      end
+    if (!held_any)
+      case_fail("no hit of partitions 0, 2 and 3 waited behind the full frame FIFO");
+    else begin
+      for (int r = first_twin; r < rounds; r++)
+        if (round_bin[r] == held_bin)
+          held_round = r;
+      $display("case held_block: the merge stopped at bin %0d", held_bin);
+      if (held_round < 0)
+        case_fail($sformatf("the merge stopped at bin %0d, which got no hit 1024 ticks later", held_bin));
+    end
+
+    // Every hit of the stopped bins before the hits one block later, and those in time order
+    foreach (twins[i]) begin
+      if (!twins[i].delivered)
+        continue;
+      if (twins[i].packet_number < stalled_last)
+        case_fail($sformatf("hit at %0d sent before a hit of bin %0d or earlier", twins[i].arrival,
+                            twins[i].arrival - 22'd1024));
+      if (i > 0 && twins[i - 1].delivered && twins[i].packet_number < twins[i - 1].packet_number)
+        case_fail($sformatf("hit at %0d sent before the hit at %0d", twins[i].arrival,
+                            twins[i - 1].arrival));
+    end
+    early_any = 0;
+    deadline_checks = 1;
+    drain();
+    case_end($sformatf("%0d hits of partition 1 left after packet %0d, with their own block",
+                       twins.size(), stalled_last));
+  endtask
+
+  // Twelve words of one bin in the receive FIFOs at once
+  task automatic review_same_bin();
+    localparam int ROUNDS = 24;
+    hit_record burst[$];
+    hit_record follow_hits[$];
+    int shift;
+    int misordered = 0;
+    case_begin("same_bin", $sformatf("three hits of one bin on every partition in the same cycle, %0d bins in a row",
+                                     ROUNDS));
+    case_settings(CTRL_RESET);
+    shift = int'(CTRL_RESET[10:8]);
+    for (int round = 0; round < ROUNDS; round++) begin
+      logic [21:0] bin = bin_time(now + 22'd3, 3'(shift));
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 3; i++) begin
+          hit_record h = new_hit(16 * p + (4 * round + i) % 16, ahead_of(bin + 22'(i % 2)), 30 + i,
+                                 DELIVER);
+          show_now(h);
+          burst.push_back(h);
+        end
+      end
+
+      // One word of the next bin on a rotating partition, behind its three
+      // In odd rounds the opposite partition gets three more words of the bin,
+      // so that the next bin's word reaches its head while bin words still wait.
+      begin
+        int p = (round / 2) % 4;
+        int q = (p + 2) % 4;
+        hit_record h = new_hit(16 * p + (4 * round + 3) % 16, ahead_of(bin + 22'(1 << shift)), 40,
+                               DELIVER);
+        show_now(h);
+        burst.push_back(h);
+        if (round % 2 == 1)
+          for (int i = 0; i < 3; i++) begin
+            h = new_hit(16 * q + (4 * round + 8 + i) % 16, ahead_of(bin + 22'(i % 2)), 35 + i, DELIVER);
+            show_now(h);
+            burst.push_back(h);
+          end
+      end
+      wait_cycles(int'((1 << shift) * cycles_per_tick) + 1);
+    end
+    wait_delivered(burst, 3000);
+
+    // Every word before any word of a later bin
+    foreach (burst[i])
+      foreach (burst[j])
+        if (burst[i].delivered && burst[j].delivered
+            && time_before(bin_time(burst[i].arrival, 3'(shift)), bin_time(burst[j].arrival, 3'(shift)))
+            && burst[i].packet_number > burst[j].packet_number)
+          misordered++;
+    if (misordered != 0)
+      case_fail($sformatf("%0d pairs of words left after a word of a later bin", misordered));
+
+    // Traffic goes on, so the credits came back
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 16; i++)
+        follow_hits.push_back(new_hit(16 * p + i, 2 + i % 4, 50, DELIVER));
+    wait_delivered(follow_hits, 1500);
+    case_end($sformatf("%0d words of %0d bins in bin order, then %0d more", burst.size(), ROUNDS,
+                       follow_hits.size()));
+  endtask
+
+  // Bin width written from k = 1 to k = 0 while partition 1 stays busy
+  task automatic review_width_change();
+    hit_record pair[$];
+    hit_record later[$];
+    hit_record h;
+    logic [21:0] tick;
+    case_begin("width_change", "k = 1 -> 0 under traffic, ticks 101 and 100 on partition 1 in that order");
+    case_settings(32'h0000_0108);
+    steady_columns = 64'h0000_0000_0FFF_0000;
+    steady_period = 4;
+    traffic_columns = 64'hFFFF_FFFF_0000_FFFF;
+    traffic_rate = 0.2;
+    wait_cycles(400);
+    write_register(ADDR_CTRL, 32'h0000_0008);
+    wait_cycles(100);
+
+    // Tick 101 first, then tick 100 once the first word has its token
+    tick = {now[21:10] + 12'd1, 10'd101};
+    wait_count(tick[13:0]);
+    h = new_hit(28, 0, 25, DELIVER);
+    show_now(h);
+    pair.push_back(h);
+    while (!h.offered)
+      @(negedge core_clk);
+    wait_cycles(6);
+    h = new_hit(29, ahead_of(tick - 22'd1), 26, DELIVER);
+    show_now(h);
+    pair.push_back(h);
+    $display("case width_change: tick %0d taken at cycle %0d, tick %0d shown at cycle %0d, time %0d",
+             pair[0].arrival, pair[0].token_cycle, pair[1].arrival, pair[1].shown_cycle, now);
+    wait_cycles(600);
+    steady_period = 0;
+    traffic_rate = 0.0;
+    traffic_columns = '1;
+    steady_columns = '0;
+    wait_delivered(pair, 1500);
+    if (pair[0].delivered && pair[1].delivered && pair[0].packet_number > pair[1].packet_number)
+      case_fail($sformatf("tick %0d sent before tick %0d, so partition 1 left k = 1 while it held hits",
+                          pair[1].arrival, pair[0].arrival));
+    drain();
+
+    // All partitions at one-tick bins: the later tick shown first leaves second
+    for (int p = 0; p < 4; p++)
+      if (settled_ctrl[p] != 32'h0000_0008)
+        case_fail($sformatf("testbench: partition %0d not idle long enough to take k = 0", p));
+    tick = (now + 22'd3) | 22'd1;
+    wait_count(tick[13:0]);
+    for (int p = 0; p < 4; p++) begin
+      h = new_hit(16 * p + 12, 0, 25, DELIVER);
+      show_now(h);
+      later.push_back(h);
+    end
+    wait_cycles(8);
+    for (int p = 0; p < 4; p++) begin
+      h = new_hit(16 * p + 13, ahead_of(tick - 22'd1), 26, DELIVER);
+      show_now(h);
+      later.push_back(h);
+    end
+    wait_delivered(later, 1500);
+    for (int i = 0; i < 4; i++)
+      for (int j = 4; j < 8; j++)
+        if (later[i].delivered && later[j].delivered && later[i].packet_number < later[j].packet_number)
+          case_fail($sformatf("tick %0d of partition %0d sent before tick %0d of partition %0d at k = 0",
+                              later[i].arrival, i, later[j].arrival, j - 4));
+    case_end($sformatf("tick 101 before tick 100 at k = 1 (packets %0d, %0d), tick 100 first at k = 0",
+                       pair[0].packet_number, pair[1].packet_number));
+  endtask
+
+  // Counter values, with the ones that move while idle marked
+  task automatic read_counters(output logic [31:0] values[COUNTERS]);
+    for (int i = 0; i < COUNTERS; i++)
+      read_register(counter_address(i), values[i]);
+  endtask
+
+  function automatic void compare_counters(logic [31:0] counts_before[COUNTERS], logic [31:0] counts_after[COUNTERS],
+                                           string label);
+    for (int i = 0; i < COUNTERS; i++) begin
+      bit moving = (i == COUNTER_MARKERS || i == COUNTER_FRAMES);
+      if ((!moving && counts_after[i] != counts_before[i]) || (moving && counts_after[i] < counts_before[i]))
+        case_fail($sformatf("%s: %s went from %0d to %0d", label, register_name(counter_address(i)),
+                            counts_before[i], counts_after[i]));
+    end
+  endfunction
+
+  // Raise a read and a write at this falling edge and count AXI edges to each acceptance
+  task automatic timed_access(logic [11:0] read_address, logic [11:0] write_address,
+                              logic [31:0] write_data, output int read_edges, output int write_edges);
+    longint start = cycle;
+    longint edges = axi_edges;
+    s_axil_araddr = read_address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    s_axil_awaddr = write_address;
+    s_axil_wdata = write_data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    read_edges = -1;
+    write_edges = -1;
+    while ((read_edges < 0 || write_edges < 0 || read_done_cycle <= read_accept_cycle
+            || write_done_cycle <= write_accept_cycle) && cycle - start < 60) begin
+      @(negedge core_clk);
+      if (read_edges < 0 && read_accept_cycle > start) begin
+        read_edges = int'(read_accept_edges - edges);
+        s_axil_arvalid = 1'b0;
+      end
+      if (write_edges < 0 && write_accept_cycle > start) begin
+        write_edges = int'(write_accept_edges - edges);
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      0:       return "before";
+      1:       return "at";
+      default: return "after";
+    endcase
+  endfunction
+
+  // Write cut by s_axil_aresetn, falling lead cycles after the request
+  task automatic axi_reset_write(logic [11:0] address, logic [31:0] old_value, logic [31:0] new_value,
+                                 int lead, int read_edges, int write_edges, output int outcome);
+    logic [31:0] counts_before[COUNTERS];
+    logic [31:0] counts_after[COUNTERS];
+    logic [31:0] others[2];
+    logic [11:0] other_address[2];
+    logic [31:0] expected;
+    longint start;
+    int got_read;
+    int got_write;
+    logic [31:0] value;
+    bit taken;
+    other_address[0] = (address == ADDR_CTRL) ? ADDR_COL_ENABLE_LO : ADDR_CTRL;
+    other_address[1] = ADDR_COL_ENABLE_HI;
+    write_register(address, old_value);
+    foreach (other_address[i])
+      read_register(other_address[i], others[i]);
+    read_counters(counts_before);
+
+    // Hold the request until it is taken or the reset has closed the port
+    wait_axi_slot();
+    start = cycle;
+    s_axil_awaddr = address;
+    s_axil_wdata = new_value;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    for (int i = 0; i <= lead + 10; i++) begin
+      if (i == lead)
+        s_axil_aresetn = 1'b0;
+      if (i == lead + 10)
+        s_axil_aresetn = 1'b1;
+      @(negedge core_clk);
+      if (write_accept_cycle > start || axi_effect_cycle > start) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+      if (axi_effect_cycle > start)
+        s_axil_bready = 1'b0;
+    end
+    taken = write_accept_cycle > start;
+    if (axi_effect_cycle <= start)
+      case_fail("testbench: s_axil_aresetn never took effect");
+    if (!taken || write_accept_cycle == axi_effect_cycle)
+      expected = old_value;
+    else
+      expected = new_value;
+    outcome = !taken ? 0 : (write_accept_cycle == axi_effect_cycle) ? 1 : 2;
+
+    // First cycle after the release: one read and one write as in normal operation
+    @(negedge core_clk);
+    timed_access(address, other_address[1], others[1], got_read, got_write);
+    value = read_data;
+    if (read_response !== 2'b00 || value !== expected)
+      case_fail($sformatf("%s reads %08h after the reset took effect %s the write's acceptance, expected %08h",
+                          register_name(address), value, outcome_name(outcome), expected));
+    if (got_read != read_edges || got_write != write_edges)
+      case_fail($sformatf("first read and write after the release taken after %0d and %0d AXI edges, %0d and %0d in normal operation",
+                          got_read, got_write, read_edges, write_edges));
+    foreach (other_address[i])
+      expect_register(other_address[i], others[i]);
+    read_counters(counts_after);
+    compare_counters(counts_before, counts_after, $sformatf("%s write, reset %0d cycles after the request",
+                                              register_name(address), lead));
+    $display("case axi_reset: %s write, reset pin %0d cycles after the request, reset edge %s the acceptance: reads %08h",
+             register_name(address), lead, outcome_name(outcome), value);
+  endtask
+
+  // Counter read met by the core reset, falling lead cycles after the request
+  task automatic core_reset_read(int lead, output int outcome);
+    hit_record group[$];
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint start;
+    longint edges;
+    int after_release;
+
+    // Known, non-zero ACCEPT0
+    for (int i = 0; i < 5; i++)
+      group.push_back(new_hit(i, 1, 20, DELIVER));
+    wait_delivered(group, 600);
+    wait_cycles(40);
+    read_register(ADDR_ACCEPT, value);
+
+    wait_axi_slot();
+    start = cycle;
+    s_axil_araddr = ADDR_ACCEPT;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    for (int i = 0; i <= lead + 12; i++) begin
+      if (i == lead)
+        core_rst_n = 1'b0;
+      if (i == lead + 12)
+        core_rst_n = 1'b1;
+      @(negedge core_clk);
+      if (read_accept_cycle > start)
+        s_axil_arvalid = 1'b0;
+    end
+
+    // Count AXI edges from the first cycle after the release
+    repeat (CORE_SYNC_EDGES - 1) begin
+      @(negedge core_clk);
+      if (read_accept_cycle > start)
+        s_axil_arvalid = 1'b0;
+    end
+    edges = axi_edges;
+    while ((read_accept_cycle <= start || read_done_cycle <= read_accept_cycle) && cycle - start < 100)
+      @(negedge core_clk);
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    if (read_accept_cycle <= start || read_done_cycle <= read_accept_cycle) begin
+      case_fail($sformatf("ACCEPT0 read with the core reset %0d cycles after it never completed", lead));
+      outcome = -1;
+      return;
+    end
+    outcome = (read_accept_cycle < core_effect_cycle) ? 2 : (read_accept_cycle == core_effect_cycle) ? 1 : 0;
+    expected = (outcome == 0) ? 32'd0 : value;
+    if (read_data !== expected)
+      case_fail($sformatf("ACCEPT0 read with the core reset edge %s its acceptance returned %0d, expected %0d",
+                          outcome_name(outcome), read_data, expected));
+    if (outcome == 0) begin
+      after_release = int'(read_accept_edges - edges);
+      if (read_accept_cycle < core_free_cycle || after_release > 2)
+        case_fail($sformatf("read waiting through the core reset taken at cycle %0d, %0d AXI edges after the release at %0d",
+                            read_accept_cycle, after_release, core_free_cycle - 1));
+    end
+    $display("case axi_reset: core reset pin %0d cycles after an ACCEPT0 read, reset edge %s the acceptance: returned %0d",
+             lead, outcome_name(outcome), read_data);
+    wait_cycles(40);
+  endtask
+
+  task automatic review_axi_reset();
+    int read_edges[2];
+    int write_edges[2];
+    int outcome;
+    int seen[3];
+    logic [31:0] data;
+    logic [11:0] targets[2] = '{ADDR_COL_ENABLE_LO, ADDR_CTRL};
+    logic [31:0] old_values[2] = '{32'hFFFF_FFFF, CTRL_RESET};
+    logic [31:0] new_values[2] = '{32'h5AC3_3CA5, 32'h0000_061B};
+    case_begin("axi_reset", "s_axil_aresetn around the acceptance of a write, core reset around a counter read");
+    case_settings(CTRL_RESET);
+    wait_cycles(100);
+
+    // Normal latency, from a falling edge just after and one just before an AXI edge
+    wait_axi_slot();
+    timed_access(ADDR_ID, ADDR_COL_ENABLE_HI, 32'hFFFF_FFFF, read_edges[0], write_edges[0]);
+    wait_axi_slot();
+    @(negedge core_clk);
+    timed_access(ADDR_ID, ADDR_COL_ENABLE_HI, 32'hFFFF_FFFF, read_edges[1], write_edges[1]);
+    $display("case axi_reset: read taken %0d/%0d and write %0d/%0d AXI edges after the request",
+             read_edges[0], read_edges[1], write_edges[0], write_edges[1]);
+    if (read_edges[0] != read_edges[1] || write_edges[0] != write_edges[1] || read_edges[0] < 1)
+      case_fail("testbench: the normal handshake latency depends on the AXI clock phase");
+
+    for (int t = 0; t < 2; t++) begin
+      seen = '{0, 0, 0};
+      for (int lead = 0; lead < 6; lead++) begin
+        axi_reset_write(targets[t], old_values[t], new_values[t], lead, read_edges[0], write_edges[0],
+                        outcome);
+        seen[outcome]++;
+      end
+      if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0)
+        case_fail($sformatf("%s: writes not taken, taken at and taken before the reset edge %0d, %0d and %0d times",
+                            register_name(targets[t]), seen[0], seen[1], seen[2]));
+      write_register(targets[t], old_values[t]);
+    end
+
+    // Core reset around a counter read
+    seen = '{0, 0, 0};
+    for (int lead = 0; lead < 4; lead++) begin
+      core_reset_read(lead, outcome);
+      if (outcome >= 0)
+        seen[outcome]++;
+    end
+    if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0)
+      case_fail($sformatf("counter reads taken after, at and before the core reset edge %0d, %0d and %0d times",
+                          seen[0], seen[1], seen[2]));
+    case_end($sformatf("%0d writes cut at the reset edge, each register whole, no counter cleared", writes_cut));
+  endtask
+
+  task automatic run_review();
+    reset_all();
+    latency_ticks = 6;
+    review_long_tot();
+    review_held_block();
+    review_same_bin();
+    review_width_change();
+    drain();
+    check_accounting("review");
+    review_axi_reset();
+    drain();
+    check_accounting("review after the resets");
+  endtask
+
   // Watchdog
   initial begin
     real limit_us = 2000.0;
@@ -2445,7 +3143,7 @@ module tarazed_eoc_tb;
       seed = 1;
     void'($urandom(seed));
     for (int p = 0; p < 4; p++) begin
-      settled_ctrl[p] = CTRL_RESET;
+      settle_config(p, CTRL_RESET);
       last_token_part[p] = 0;
       last_packet_part[p] = 0;
       valid_part_cycle[p] = 0;
@@ -2463,6 +3161,7 @@ module tarazed_eoc_tb;
       fail($sformatf("reference model misses %0d worked TOT values of the interface document",
                      tot_table_errors()));
 
+    wait (started);
     $display("BENCH START test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
     case (test_name)
       "workload": run_workload();
@@ -2475,6 +3174,7 @@ module tarazed_eoc_tb;
       "regs":     run_regs();
       "cases":    run_cases();
       "counters": run_counters();
+      "review":   run_review();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
