@@ -263,10 +263,15 @@ source_hook route
 # against 200. The repair places no diode inside a fence, where that flop
 # stands, so each gate named in the report also gets one beside it. The fill
 # makes way for the repair and comes back after it.
+# The repair runs with its margin even when the check finds nothing, because
+# the check keeps none, and the partition's abstract leaves out the metal
+# behind each pin inside the block, which sign-off adds: a partition input
+# passed here at a ratio that sign-off read as 200.10 against 200.
 set antenna_report $pnr_dir/reports/8_route_antennas.rpt
-if {[check_antennas -report_file $antenna_report] > 0} {
-  remove_fillers
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+set antenna_violations [check_antennas -report_file $antenna_report]
+remove_fillers
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+if {$antenna_violations > 0} {
   set file [open $antenna_report]
   set text [read $file]
   close $file
@@ -277,11 +282,11 @@ if {[check_antennas -report_file $antenna_report] > 0} {
       add_diode [[$inst findITerm $pin_name] getNet] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]] antenna_route
     }
   }
-  detailed_placement
-  global_connect
-  filler_placement $fill_cells
-  detailed_route -output_drc $pnr_dir/reports/8_route_drc.rpt -verbose 1
 }
+detailed_placement
+global_connect
+filler_placement $fill_cells
+detailed_route -output_drc $pnr_dir/reports/8_route_drc.rpt -verbose 1
 
 # Check the cells that the repairs added, and the wires
 check_placement
