@@ -43,7 +43,11 @@ case "$stage" in
         || fail "cannot write a netlist of $top_def"
     fi
     ;;
-  *) fail "stage must be synth or placed, not '$stage'" ;;
+  routed)
+    partition_netlist=build/eoc_partition/final/eoc_partition.v
+    top_netlist=build/tarazed_eoc/final/tarazed_eoc.v
+    ;;
+  *) fail "stage must be synth, placed or routed, not '$stage'" ;;
 esac
 
 # Copy both netlists with plain names, so that the activity file and the timer agree
