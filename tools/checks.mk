@@ -34,6 +34,7 @@ check-gating:
 # Idle against workload standard-cell power
 check-power:
 	@bash scripts/idle_power.sh synth
+	@bash scripts/idle_power.sh routed
 
 # Floorplan, pins and macros of the latest layouts
 check-layout: $(addprefix check-layout-,$(CHECK_LEVELS))
