@@ -186,3 +186,97 @@ findings are listed here, numbered on from the plan's.
        receivers' and counters' gates sit behind common gates.
      - Idle-power script, and a cycle-by-cycle comparison of the outputs
        before and after the change over both benches.
+
+Second review of the plan
+-------------------------
+
+A second reading of the requirements and the plan, after the first layout,
+raised six cases. Each was tried on the design as it stood with a directed
+test. Two were faults of the design and were fixed, and four were faults of
+the plan that the design had already avoided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 18 32 7 28 22
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 13
+     - Every hit with a TOT above 62 ticks is dropped as late
+     - A column word holds the discharge end, so it leaves the matrix at
+       least TOT ticks after the arrival. With bins of at most 2 ticks and
+       31 bins the longest window is 62 ticks, so a hit at tick 1,000 that
+       ends at 1,200 reaches a bin that closed near tick 1,064.
+     - high
+     - `cfg_bin_shift` is 3 bits and k runs from 0 to 7. At k = 6 and 31
+       bins the window is 1,984 ticks. The interface gives the sustained
+       rate for each k, one hit a cycle up to k = 2.
+     - Partition bench: tot (long TOT), edges (every k). Top bench:
+       review (long TOT).
+   * - 14
+     - After 25.6 us of back-pressure a hit takes the time of a bin 1,024
+       ticks older
+     - With the merge stopped at bin 5,000, an idle partition releases a
+       hit at tick 6,024, whose arrival bits [9:0] equal those of bin
+       5,000. A merge that took the upper bits from its own bin would
+       report 5,000.
+     - high
+     - Already avoided: each receive FIFO entry holds bits [21:10] of the
+       `sort_done` that arrived with its word, and the merge compares and
+       reports full 22-bit times.
+     - Top bench: review (long back-pressure).
+   * - 15
+     - The merge can leave bin b while words of b still wait in the receive
+       FIFOs
+     - Four partitions release three words of bin b in the same cycles,
+       and their `sort_done` values pass b while nine words still wait.
+       A rule that accepts a `sort_done` past b moves on too early.
+     - high
+     - Already avoided: the merge takes a partition's head time while its
+       receive FIFO holds a word, and otherwise the `sort_done` that came
+       through the same stages as the words, one cycle behind the last
+       word written.
+     - Top bench: review (same-bin burst). Release and merge model.
+   * - 16
+     - Partitions and merge with different bin widths after a `CTRL`
+       write
+     - k changes from 1 to 0 while partition 1 keeps k = 1 under steady
+       traffic. Its hits at ticks 101 and 100 leave in that order, and a
+       merge that keeps a bin pointer finds 100 behind it and stops.
+     - high
+     - Already avoided: the merge keeps no bin pointer, only a 1,024-tick
+       block count for the time markers, and no bin of any width crosses a
+       block. It sends any head that is not after another partition's
+       limit, so order holds for the wider bin, as the interface states.
+     - Top bench: review (bin width change).
+   * - 17
+     - A hit just after the 14-bit wrap is extended into the old wrap
+     - `time_now` ends in 16,383 and a hit carries stamp 1, two ticks
+       ahead. Taking the current wrap gives W x 16,384 + 1, 16,382 ticks
+       in the past, so the hit is dropped as late.
+     - low
+     - Already avoided: the EOC adds the 14-bit modular difference to
+       `time_now` with carry into bits [21:14]. The interface gives the
+       example.
+     - Partition bench: tot (arrival across the wrap).
+   * - 18
+     - An asynchronous reset clears a register that feeds the other reset
+       domain part way through a cycle
+     - `s_axil_aresetn` falls just before a `core_clk` edge while a write
+       is applied. The write toggle clears and the configuration register
+       loads an old or mixed value. A clear from `core_rst_n` likewise
+       changes the counters and the AXI ready gates while an AXI4-Lite flop
+       samples them, on paths that no timing check sees.
+     - medium
+     - Both resets are synchronized to `core_clk` in both edges, so every
+       clear is timed like data. The core reset has a copy of its last
+       stage for the ready gates, so the port closes in the cycle the
+       registers behind it enter reset. A transfer in the two or three
+       cycles before a reset takes effect is accepted as before it: those
+       cycles are not blocked, because the logic is not yet in reset.
+     - Top bench: review (AXI4-Lite reset during a write), resets. Sign-off
+       slack (recovery and removal) and crossings.

@@ -82,11 +82,14 @@ it to make `axi_clk`, so the master's clock and `axi_clk` rise at the same
 Resets
 ------
 
-`core_rst_n`, `ts_rst_n` and `s_axil_aresetn` are active low. Each is taken
-asynchronously and released inside the block by a reset synchronizer, two
-edges of its own clock after its pin rises. Keep the clocks running while a
-reset is released. The three resets are independent, and what each one
-alone does is given in Tarazed-EOC interface, section "Resets".
+`core_rst_n`, `ts_rst_n` and `s_axil_aresetn` are active low, and each
+enters a reset synchronizer inside the block. `core_rst_n` takes effect
+and is released at the third `core_clk` edge after its pin changes, and
+`s_axil_aresetn` at the second. `ts_rst_n` takes effect at once and is
+released two `ts_clk` edges after its pin rises. Keep the clocks running
+while a reset is asserted or released. The three resets are independent,
+and what each one alone does is given in Tarazed-EOC interface, section
+"Resets".
 
 At power-up:
 
@@ -103,10 +106,11 @@ column, with a window of 4 bins of 2 ticks.
 Scan
 ----
 
-The block has 48 chains, with ports `scan_in[47:0]` and `scan_out[47:0]`.
-Chains 0 to 7 belong to the top's own logic, and chains 8 + 10p to 17 + 10p
-to partition p. Each chain holds at most 500 flops of one clock. The first
-synthesis may change the number of chains, and the netlist gives their order.
+The block has 52 chains, with ports `scan_in[51:0]` and `scan_out[51:0]`.
+Chains 0 to 11 belong to the top's own logic (chain 0 to `ts_clk`, chain 1
+to `axi_clk`, the rest to `core_clk`), and chains 12 + 10p to 21 + 10p to
+partition p. Each chain holds at most 500 flops of one clock, and the
+netlist gives their order.
 
 =============  ==================================================
 Port           Use
@@ -117,9 +121,11 @@ Port           Use
 `scan_out`     chain outputs
 =============  ==================================================
 
-Shift at 20 MHz on `core_clk` and `ts_clk`. A full chain loads in 25 us.
-`scan_mode` holds every clock gate open, so `axi_clk` follows `core_clk`,
-and it passes each reset pin straight to the flops. Pulse `core_clk` and
+Shift at 20 MHz on `core_clk` and `ts_clk`, with every reset pin released.
+A full chain loads in 25 us. The reset synchronizers are not in the chains,
+so clock at least three `core_clk` and two `ts_clk` edges before the first
+load. `scan_mode` holds every clock gate open, so `axi_clk` follows
+`core_clk`. Pulse `core_clk` and
 `ts_clk` in separate capture cycles, because no path between the two
 domains is timed.
 
@@ -163,8 +169,12 @@ Known limits
   field allows two ends, the earlier one is taken, as the interface states
   under "Time over threshold". This shortens about T/2048 of the hits whose
   true TOT is T.
-- Bins are 1 or 2 ticks wide and the window is 1 to 31 bins. A hit whose
-  bin has closed before it reaches the sorter is dropped as late.
+- Bins are 1 to 128 ticks wide (k = 0 to 7) and the window is 1 to 31
+  bins. A hit whose bin has closed before it reaches the sorter is dropped
+  as late, and a hit leaves the matrix only after its discharge end, so set
+  W x 2^k above the longest TOT to be kept: k = 6 and W = 31 cover every
+  TOT. Bins wider than 4 ticks sustain less than one hit a cycle in a
+  partition (the interface gives the rate for each k).
 - With `frame_ready` held low, the 512-frame FIFO and then the sorters'
   rings fill, and new hits are dropped as early or full and counted. No
   accepted hit is lost.

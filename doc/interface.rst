@@ -108,7 +108,9 @@ The EOC decodes the 14-bit Gray arrival to binary a, and extends it against
 - otherwise the hit lies in the past, and A = `time_now` - (16,384 - d).
 
 The first case covers hits that carry a count ahead of the lagging
-`time_now`, also across a wrap of the 14-bit count.
+`time_now`, also across a wrap of the 14-bit count: the addition carries
+into bits [21:14]. For example, with `time_now` = 3 x 16,384 + 16,383 and
+a = 1, d is 2 and A is 4 x 16,384 + 1.
 
 Time over threshold
 ~~~~~~~~~~~~~~~~~~~
@@ -178,7 +180,7 @@ Port                   Dir    Width      Meaning
 `col_token`            out    16         column tokens
 `cfg_col_enable`       in     16         column enables
 `cfg_window`           in     5          window in bins, 1 to 31
-`cfg_bin_shift`        in     1          k: a bin is 2^k ticks
+`cfg_bin_shift`        in     3          k: a bin is 2^k ticks, 0 to 7
 `sort_valid`           out    1          `sort_word` holds a hit
 `sort_word`            out    32         sorted hit
 `sort_done`            out    22         time of the oldest unfinished bin
@@ -235,6 +237,28 @@ stored (`evt_accept`) or dropped with exactly one reason, in this priority:
 A hit that reaches the checks before the partition has a valid time base
 is dropped as late.
 
+A column word leaves the matrix only after its discharge end, so a hit
+reaches the checks at least TOT ticks after its arrival. Its bin closes
+W x 2^k ticks after the bin time, for a window of W bins, so a hit is
+stored only if W x 2^k ticks exceed its TOT and its wait in the matrix and
+the EOC. With k = 6 and W = 31 the window is 1,984 ticks, which covers
+every TOT up to 1,023 with 961 ticks to spare. A bin holds 16 words and a
+tick is 2.875 cycles, so one partition sustains at most 16 / (2.875 x 2^k)
+hits a cycle:
+
+=====  ===========  ===================================
+k      Bin (ticks)  Sustained hits a cycle, one partition
+=====  ===========  ===================================
+0-2    1-4          1 (the sort rate)
+3      8            0.70
+4      16           0.35
+5      32           0.17
+6      64           0.087
+7      128          0.043
+=====  ===========  ===================================
+
+Hits above that rate in one bin are dropped as full.
+
 A bin at D is read only once it is closed, so a hit for the bin at D is late
 whenever that bin is being read. The early rule keeps a new bin out of the
 ring slot of a closed bin that has not been read yet, for example while the
@@ -287,7 +311,9 @@ Configuration
 only in a cycle in which the partition holds no hit (none in an EOC, the
 arbiter, the write pipeline, a bin, the read pipeline or the output
 register). Until then the old values stay in force, so stored hits are never
-remapped. When k changes, D is rounded up to a whole bin of the new width. A
+remapped. When k changes, D is rounded up to a whole bin of the new width, so
+after a change to wider bins D can lie ahead of C until `time_now` catches
+up. A
 `cfg_window` of 0 is taken as 1.
 
 `cfg_col_enable` acts at once.
@@ -336,22 +362,31 @@ Scan chains 0 to 11 belong to the top's own logic (chain 0 holds the
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and released in step with its clock by
-a reset synchronizer.
+Each reset pin is asynchronous and passes through a reset synchronizer.
+`core_rst_n` takes effect at the third `core_clk` edge after the pin falls
+and is released at the third `core_clk` edge after it rises.
+`s_axil_aresetn` does the same at the second `core_clk` edge. Both
+assertion and release of these two fall on clock edges, and until a reset
+takes effect the logic behind it runs on as before the pin fell, and its
+ports accept transfers. `ts_rst_n` takes effect at once and is released at
+the second `ts_clk` edge after the pin rises.
 
 ================  ==============================================================
 Reset alone       Effect
 ================  ==============================================================
 `core_rst_n`      Clears the partitions, the receivers, merge, packer and frame
                   FIFO, the rate counters and the configuration, and drops every
-                  hit held. `col_token` and `frame_valid` stay low until the
-                  reset is released. `time_now` returns to 0 and is valid again
+                  hit held. From the edge at which the reset takes effect,
+                  `col_token` and `frame_valid` stay low until the reset is
+                  released. `time_now` returns to 0 and is valid again
                   within 4 cycles. The AXI4-Lite interface holds `s_axil_awready`,
-                  `s_axil_wready` and `s_axil_arready` low until the core
-                  reset is released, because the registers behind it are in
-                  reset. A response already due is still given. A word
+                  `s_axil_wready` and `s_axil_arready` low from the same edge
+                  until the core reset is released, because the registers
+                  behind it are in reset. A response already due is still
+                  given, and a read accepted at that edge returns the value
+                  from before it. A word
                   that waits at the column pins through the reset gets its
-                  token in the fifth cycle after the first cycle in which
+                  token in the sixth cycle after the first cycle in which
                   `core_rst_n` is high.
 `ts_rst_n`        Restarts the 14-bit count at 0, so `ts_drop` shows 0. `time_now`
                   is held, then continues from the next wrap (rule 4 above).
@@ -366,12 +401,16 @@ Reset alone       Effect
 `s_axil_aresetn`  Clears the AXI4-Lite interface, ends any transfer in progress
                   without a response, and holds `s_axil_awready`,
                   `s_axil_wready` and `s_axil_arready` low. The configuration,
-                  the counters and the data path are not touched.
+                  the counters and the data path are not touched. A write
+                  accepted before the reset takes effect changes its register
+                  whole or, when accepted at that edge, not at all; only a
+                  valid write or `core_rst_n` changes the configuration.
 ================  ==============================================================
 
-A reset counts as released at the second edge of its clock after the pin
-is deasserted, when its reset synchronizer releases the logic. From the
-cycle after that edge every port accepts transfers again: a column word is
+A reset counts as released at the edge given above (the third `core_clk`
+edge after the pin is deasserted for `core_rst_n`, the second `core_clk`
+edge for `s_axil_aresetn` and the second `ts_clk` edge for `ts_rst_n`),
+when the synchronizer releases the logic. From the cycle after that edge every port accepts transfers again: a column word is
 taken and gets its token by the handshake, an AXI4-Lite address is accepted,
 and a frame at the output is transferred.
 
@@ -449,7 +488,7 @@ Register map:
 Offset   Name               Type  Reset         Fields
 =======  =================  ====  ============  ==========================================
 0x000    `ID`               RO    0x7A2E_0100   identification and version
-0x004    `CTRL`             RW    0x0000_0104   [4:0] window, [8] bin shift
+0x004    `CTRL`             RW    0x0000_0104   [4:0] window, [10:8] bin shift
 0x008    `COL_ENABLE_LO`    RW    0xFFFF_FFFF   enables of columns 0 to 31
 0x00C    `COL_ENABLE_HI`    RW    0xFFFF_FFFF   enables of columns 32 to 63
 0x010    `STATUS`           RO    0x0000_0002   [0] time valid, [1] frame FIFO
@@ -495,5 +534,8 @@ clock gate load in every cycle, so the function is defined only for the
 scan shift. In shift mode (`scan_en` high)
 `core_clk` and `ts_clk` run at 20 MHz, and each chain shifts one bit a cycle
 from `scan_in` to `scan_out`. Each chain holds at most 500 flops of one
-clock. In the RTL the scan outputs are tied low; the chains are stitched
+clock. The reset synchronizers are not in the chains, so clock at least three
+`core_clk` and two `ts_clk` edges with every reset pin released before the
+first bit is loaded; until then the synchronizers may hold the chains in
+reset. In the RTL the scan outputs are tied low; the chains are stitched
 after placement.

@@ -115,11 +115,21 @@ column whose EOC is full is held off without loss.
 Bin width
 ~~~~~~~~~
 
-A tick is 25 / 8.696 = 2.875 cycles. At one hit per cycle an 8-tick bin
-would receive 23 hits for its 16 slots, and a 4-tick bin 11.5 on average,
-which still loses hits in bursts. Bins are therefore 1 or 2 ticks wide
-(`cfg_bin_shift` of 0 or 1), which gives 2.9 or 5.75 hits per bin at full
-rate.
+A tick is 25 / 8.696 = 2.875 cycles. At one hit per cycle a bin of 2^k
+ticks receives 2.875 x 2^k hits for its 16 slots: 2.9, 5.75 and 11.5 for
+k = 0, 1 and 2. Wider bins fill, so they serve only lower rates (the
+interface lists the rate for each k).
+
+Bins must still be wide for long pulses. A column word holds the
+discharge end, so it leaves the matrix no earlier than TOT ticks after the
+hit's arrival, and the sorter stores it only while its bin is open, W x 2^k
+ticks. At k = 1 the longest window is 62 ticks, and every hit with a longer
+TOT would be dropped as late. `cfg_bin_shift` is therefore 3 bits and k
+runs from 0 to 7: with k = 6 and W = 31 the window is 1,984 ticks, which
+covers the 10-bit TOT range. The reset value stays at k = 1 and W = 4.
+Every k keeps a 2^k-tick bin inside one 1,024-tick block, so the sorter
+word's arrival bits [9:0] and the bin time's bits [21:10] still give the
+full arrival time.
 
 Window and ring
 ~~~~~~~~~~~~~~~
@@ -131,8 +141,8 @@ new hits are dropped as early. The frame FIFO adds 512 frames in
 front of this, which is 682 packets or 5.9 us at full rate.
 
 A hit that reaches its sorter after its bin has closed is dropped as late.
-Choose the window so that W x 2^k ticks exceed the longest time that a hit
-waits in the matrix and in its EOC.
+Choose the window so that W x 2^k ticks exceed the longest TOT to be
+kept plus the time that a hit waits in the matrix and in its EOC.
 
 Latency
 ~~~~~~~
@@ -223,8 +233,20 @@ is high in each `core_clk` cycle that ends on an AXI clock edge, and it
 enables the clock gate that makes `axi_clk`. Paths between `axi_clk` and
 `core_clk` are timed as one clock family.
 
-Each clock domain has its own active-low reset, asserted asynchronously and
-released through `reset_sync` at the top.
+Each clock domain has its own active-low reset pin, which enters a
+`reset_sync` at the top. The `axi_clk` registers feed `core_clk` registers
+and read them, so `core_rst_n` and `s_axil_aresetn` are synchronized to
+`core_clk` in both edges: the core reset takes effect at the third edge
+after its pin falls and is released at the third edge after it rises, the
+AXI4-Lite reset at the second. A clear that
+came straight from the pin could reach a register of the other domain part
+way through a cycle and load a mixed address, data word or counter, on a
+path that no timing check sees. Synchronized, the clear is timed like data
+(recovery, removal and the paths through each flop's clear). The core reset
+has a second copy of its output register, which drives only the AXI ready
+gates, so that the port closes at the same edge as the registers behind it
+enter reset. That copy is why the core reset has a third stage: a
+synchronizer's first stage may feed only its second. `ts_rst_n` only clears the `ts_clk` count and takes effect at once.
 
 ================  ==========  ===================================================
 Reset             Domain      Resets
@@ -300,8 +322,10 @@ height follows the first synthesis, and it is first estimated at 1,080 um.
 =========  ============================================  =====================
 Region     Place                                         Size (estimate)
 =========  ============================================  =====================
-partition  north edge, x = 10 + 1,600p um, 10 um below   1,580 x 740 um
-p          the die edge, orientation R0
+port band  north edge, between the partitions and the    6,400 x 21.58 um
+           10 um margin
+partition  north edge, x = 10 + 1,600p um, under the     1,580 x 740 um
+p          port band, orientation R0
 channels   between partitions                            20 um (limit 30 um)
 top band   south edge, under the partitions              6,400 x 300 um
 =========  ============================================  =====================
@@ -309,15 +333,23 @@ top band   south edge, under the partitions              6,400 x 300 um
 Partition p therefore starts at x = 10, 1,610, 3,210 and 4,810 um. Across
 the die, 10 + 4 x 1,580 + 3 x 20 + 10 = 6,400 um. Down the die, 10 um of
 margin, the 740 um partition, a 20 um channel, the 300 um top band and
-10 um of margin add up to the 1,080 um first estimate.
+10 um of margin add up to the 1,080 um first estimate, before the port band.
 
-As built, the synthesized partition (14,522 cells at `EOC_DEPTH` 3, with
-scan flops 367,256 um2) and its SRAMs need (367,256 + 301,300) / 0.52 =
-1,286,000 um2 of core, which is 835.38 um at 1,570.08 um of core width, so
-the partition is 1,580 x 842.94 um. The top band grew to 383.12 um, because
-the nets that pass beside the FIFO SRAMs need 16 rows under them and 24 over
-them: 1.34 + 16 x 3.78 + 4 + 219.77 + 4 + 2.45 + 24 x 3.78 = 383.12 um. The
-die is therefore 10 + 842.94 + 20 + 383.12 + 10 = 1,266.06 um high.
+As built, the synthesized partition (14,794 cells at `EOC_DEPTH` 3, with
+scan flops 369,838 um2) plans its cells with 3% for repair and its SRAMs
+at 682,234 um2. At 52% of the 1,570.08 um core width that takes 222 rows of
+3.78 um, so the partition is 1,580 x 846.72 um. The top band grew to
+383.12 um, because the nets that pass beside the FIFO SRAMs need 16 rows
+under them and 24 over them: 1.34 + 16 x 3.78 + 4 + 219.77 + 4 + 2.45 +
+24 x 3.78 = 383.12 um.
+
+Above the partitions, the port band holds a buffer (`sg13g2_buf_2`, 2.4 um
+wide) for each of the 3,072 north ports, in the row under its pin, so that
+no port meets a partition pin directly. Rows are kept 4 um clear of every
+block, so the band starts on the first whole row above that halo, 6.46 um
+above the partitions, and its four rows add 4 x 3.78 = 15.12 um. The
+buffers fill 29% of them. The die is therefore 10 + 383.12 + 20 + 846.72 +
+21.58 + 10 = 1,291.42 um high.
 
 Pins
 ~~~~
@@ -327,7 +359,7 @@ order from the west. Each column has 48 of them (32 data, valid, token and
 14 time-stamp drops), so each partition has 768 north pins and the die
 3,072. At a spacing of about 2.1 um they sit on vertical layers with a
 routing pitch of 0.48 um. The frame, AXI4-Lite, clock, reset and test pins
-are on the south edge of the die, and the partition's own south pins (142)
+are on the south edge of the die, and the partition's own south pins (144)
 sit in the gap between its two SRAMs.
 
 Inside a partition
