@@ -417,7 +417,16 @@ module bin_sorter (
   assign busy = w1_valid || (write_enable != 2'b00) || (held_count != 11'd0) || (read_enable != 2'b00) || r1_valid || r2_valid || sort_valid;
 
   // Keep the two ports of a bank apart
-  bank0_ports_apart : assert property (@(posedge gated_clk) disable iff (!rst_n) !(write_enable[0] && read_enable[0] && write_address == read_address));
-  bank1_ports_apart : assert property (@(posedge gated_clk) disable iff (!rst_n) !(write_enable[1] && read_enable[1] && write_address == read_address));
+  // The checks start at the first reset. A gate-level run starts from any
+  // state, and the top's reset takes effect only at its third clock edge, so
+  // the partition runs a few cycles from that state first.
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen = 1'b1;
+  end
+
+  bank0_ports_apart : assert property (@(posedge gated_clk) disable iff (!rst_n || !reset_seen) !(write_enable[0] && read_enable[0] && write_address == read_address));
+  bank1_ports_apart : assert property (@(posedge gated_clk) disable iff (!rst_n || !reset_seen) !(write_enable[1] && read_enable[1] && write_address == read_address));
 
 endmodule

@@ -909,8 +909,8 @@ module tarazed_eoc_tb;
                s_axil_rvalid, s_axil_rresp, s_axil_rdata};
 
     if (!axi_pin_history[AXI_SYNC_EDGES]) begin
-      if (cycle > 2 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid
-                        || s_axil_rvalid))
+      if (cycle > CORE_SYNC_EDGES && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid
+                                      || s_axil_rvalid))
         fail("AXI4-Lite ready or response high during s_axil_aresetn");
       write_pending = 0;
       read_pending = 0;
@@ -927,7 +927,7 @@ module tarazed_eoc_tb;
     end
 
     // Ready held low while the registers are in reset
-    if ((s_axil_awready || s_axil_wready || s_axil_arready) && cycle > 2
+    if ((s_axil_awready || s_axil_wready || s_axil_arready) && cycle > CORE_SYNC_EDGES
         && (core_in_reset || cycle < core_free_cycle))
       fail("AXI4-Lite ready high during the core reset");
 
@@ -1089,8 +1089,11 @@ module tarazed_eoc_tb;
     for (int p = 0; p < 4; p++)
       if (col_valid[16*p +: 16] != 0)
         valid_part_cycle[p] = cycle;
-    // Judge no token before the power-up reset has acted at the first edge
-    if (col_token != 0 && !(core_in_reset && core_assert_cycle == 0 && cycle <= 2))
+    // Judge no token before the power-up reset has acted
+    // A netlist starts from any state, and the core reset clears it only at
+    // the edge at which it takes effect, so the ports are judged from the
+    // cycle after that edge.
+    if (col_token != 0 && !(core_in_reset && core_assert_cycle == 0 && cycle <= CORE_SYNC_EDGES))
       for (int n = 0; n < 64; n++)
         if (col_token[n])
           check_token(n);
@@ -1107,7 +1110,7 @@ module tarazed_eoc_tb;
         window_empty_cycles++;
     end
     if (core_in_reset) begin
-      if (frame_valid && cycle > 2)
+      if (frame_valid && cycle > CORE_SYNC_EDGES)
         fail("frame_valid high during the core reset");
       frame_hold = 0;
     end else begin
