@@ -88,6 +88,23 @@ foreach port [get_ports *] {
   }
 }
 
+# Read the tree inside a partition from its view at this corner
+# The view gives it as max_clock_tree_path, a table by the slew at the clock
+# pin; the entry for 0.1 ns is taken, as the top's tree stage does. The
+# partition's registers are clocked that much after its pin.
+set partition_insertion 0.0
+if {$level eq "tarazed_eoc"} {
+  set file [open build/eoc_partition/views/eoc_partition_$corner.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]*)"} $text -> row]} {
+    puts "skew: FAIL no max_clock_tree_path in the partition's $corner view"
+    exit 1
+  }
+  set partition_insertion [lindex [split $row ,] 3]
+  puts [format "skew: partition registers %.3f ns after the partition's clock pin" $partition_insertion]
+}
+
 # Find the clock pin of the register on a data pin, and its latest arrival
 proc clock_arrival {data_pin} {
   set cell [get_cells -of_objects $data_pin]
@@ -100,7 +117,11 @@ proc clock_arrival {data_pin} {
   }
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] eq $clock_pin} {
-      return [list [get_full_name $cell] [get_property $pin arrival_max_rise] $master]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$master eq "eoc_partition"} {
+        set arrival [expr {$arrival + $::partition_insertion}]
+      }
+      return [list [get_full_name $cell] $arrival $master]
     }
   }
   error "no clock pin $clock_pin on [get_full_name $cell]"
