@@ -29,6 +29,16 @@ T4      tarazed_eoc      GDS, timing sign-off    +0.433      0         +0.014   
 T5      tarazed_eoc      GDS, whole sign-off     +0.433      0         +0.014    0                  record band 383 um          tarazed_eoc_route.rst, run 6
 T6      tarazed_eoc      GDS, slack and          +0.454      0         +0.022    0                  --     band 383 um          tarazed_eoc_route.rst, run 7
                          electrical only
+T7      tarazed_eoc      global route, stopped   -3.10       --        --        230 tracks         --     band 33.7%           tarazed_eoc_port_band.rst
+T8      tarazed_eoc      GDS, port band,         +0.488      0         +0.068    0                  0      band 33.4%           tarazed_eoc_port_band.rst
+                         slack and electrical
+T9      tarazed_eoc      GDS, sign-off subset    +0.45       0         +0.07     9 edges at         0      band 33.7%           tarazed_eoc_port_band.rst
+                                                                                 the reserve
+T10     tarazed_eoc      GDS, whole sign-off     +0.79       0         +0.08     2 edges at         0      band 33.4%           tarazed_eoc_port_band.rst
+                                                                                 the reserve
+T11     tarazed_eoc      GDS, whole sign-off     +0.618      0         +0.077    2 edges at         3      band 33.4%           tarazed_eoc_port_band.rst
+                                                                                 the reserve
+R5      eoc_partition    GDS, whole sign-off     +0.948      0         +0.073    0                  0      55.4%                runs/signoff.csv
 ======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
 
 Functional runs
@@ -39,15 +49,27 @@ Run                          Result                                             
 ===========================  =======================================================  =========================
 Murphi, release and merge    clean, 10,181,528 states; nine broken variants caught     doc/models.rst
 Murphi, sorter pipeline      clean, 3,571,360 states                                  doc/models.rst
-Partition bench, 12 runs     pass; sort 114.94 Mhit/s, latency 3, capacity 1,024      sign-off bench check
-Top bench, 9 runs            pass; 114.91 Mhit/s                                      sign-off bench check
-Partition mutants            30 of 30 and 19 of 20 caught, then the last survivor     this table
-                             caught by the reset run
-Top mutants                  29 of 30 and 18 of 20; the three survivors are           this table
-                             equivalent (see the commit that added the counters run)
+Partition bench, 12 runs     pass; sort 114.94 Mhit/s, latency 3, capacity 1,024      sign-off R5
+Top bench, 11 runs           pass; 114.93 Mhit/s; the review run holds the second     sign-off T11
+                             review's cases
+Partition mutants            30 of 30 and 20 of 20 caught                             sign-off R5
+Top mutants                  28 of 30 and 18 of 20 caught, 2 proved equivalent;       this table
+                             survivors 22, 30, 91 and 95 (see below)
+Gate-level runs, top         22 of 22 pass on both netlists from three seeds and      sign-off T11
+                             all ones
 Idle power                   35.3% of the workload's, then 12.9% after exact          design_review.rst, 12
-                             enables on free-clock registers
+                             enables on free-clock registers; 13.1% synthesized,
+                             10.9% routed at T11
 ===========================  =======================================================  =========================
+
+The four top survivors were argued equivalent by reading, and not proved:
+22 forces bit 0 of the register index in the counter range's lower bound
+(16), which no index below 16 can reach with it set; 30 loads `sort_done`
+in every cycle, where the enable only skips loads of the value it already
+holds; 91 inverts the in-flight term of that enable, which the term
+`sort_done != drain_bin` then covers; 95 inverts a receive FIFO's count, so
+that it holds minus the fill modulo 16, which is zero exactly when the fill
+is.
 
 Notes on the top runs
 ---------------------

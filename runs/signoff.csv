@@ -15,3 +15,29 @@ eoc_partition,setup_slack_ns,0.948243
 eoc_partition,synth_cells,14792
 eoc_partition,timed_endpoints,26262
 eoc_partition,wire_length_um,1.28099e+06
+tarazed_eoc,bench_axi_reset_first_write_cycles,4
+tarazed_eoc,bench_backpressure_dropped_hits,1570
+tarazed_eoc,bench_core_reset_first_read_cycles,2
+tarazed_eoc,bench_counters_frames_per_cycle,0.75
+tarazed_eoc,bench_counters_late_per_cycle,1.001
+tarazed_eoc,bench_cycles,7808
+tarazed_eoc,bench_idle_end_ns,104639
+tarazed_eoc,bench_idle_markers,5
+tarazed_eoc,bench_idle_start_ns,287
+tarazed_eoc,bench_mhits_per_s,114.93
+tarazed_eoc,bench_workload_end_ns,61532.9
+tarazed_eoc,bench_workload_packets_per_cycle,0.9995
+tarazed_eoc,bench_workload_start_ns,13331
+tarazed_eoc,cell_area_um2,557910
+tarazed_eoc,core_area_um2,8.1027e+06
+tarazed_eoc,die_area_um2,8.26509e+06
+tarazed_eoc,excepted_endpoints,170
+tarazed_eoc,exceptions,13
+tarazed_eoc,hold_slack_ns,0.076815
+tarazed_eoc,max_delays_ns,13.0455
+tarazed_eoc,period_ns,8.6955
+tarazed_eoc,power_mw,102.705
+tarazed_eoc,setup_slack_ns,0.617864
+tarazed_eoc,synth_cells,14698
+tarazed_eoc,timed_endpoints,31037
+tarazed_eoc,wire_length_um,2.73746e+06

@@ -12,36 +12,38 @@ the top holds a 512-frame FIFO in two more.
 ![Routed top: four partitions on the north edge, the FIFO SRAMs and top logic in the south band](doc/images/tarazed_eoc_routed.png)
 
 The design is **not signed off**. The partition is: its whole sign-off run
-gave SIGNOFF PASS (run R4 in runs/index.rst, figures in runs/signoff.csv).
-The top is routed to GDS from the frozen RTL. Its whole sign-off run
-(run 6 in runs/tarazed_eoc_route.rst) passed timing, clocks, LVS, routing,
-antennas, grid, power, IR drop, equivalence and the benches, and failed
-load capacitance on one pin, a buffer at each port, and the gate-level
-runs; its DRC is in that record. The targets and their
-state are below, each with the run that measured it.
+gave SIGNOFF PASS (run R5 in runs/index.rst, figures in runs/signoff.csv).
+The top is routed to GDS with a buffer at every port (run T11 in
+runs/tarazed_eoc_port_band.rst). Its whole sign-off run passed every check
+but two, gate-level simulation and DRC, and each of those failed only on a
+row of `signoff/pending` for a miss that this layout no longer has. The
+rows are removed, and no whole run has been made since. Three Metal3
+area markers that sign-off's DRC does not count, at partition pins in the
+merged GDS, are described in that record. The targets and
+their state are below, each with the run that measured it.
 
 ## Targets
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 114.94 | partition bench `rate` | 6cfa23e |
-| Sorter read latency <= 4 cycles | 3 | partition bench `latency` | 6cfa23e |
-| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity` | 6cfa23e |
-| Delivered rate >= 114.9 Mhit/s | 114.91 | top bench `workload` | 6cfa23e |
-| Partition setup at the slow corner, 8.696 ns with 5% OCV | +1.024 ns | partition sign-off R4 | 933d3f9 |
-| Partition hold, every corner | +0.043 ns (fast) | partition sign-off R4 | 933d3f9 |
-| Partition DRC and LVS, no waiver | 0 markers, clean | partition sign-off | 933d3f9 |
-| Static IR drop <= 1% per level | 0.11% partition, 0.12% top | partition R3, top run 6 | 9369151 |
-| Partition utilization 52% (placed, before the tree) | 52.7% | runs/eoc_partition_place.rst | 933d3f9 |
-| Channels between partitions <= 30 um | 20 um | layout targets check on the placed top | 933d3f9 |
-| Placed WNS on `core_clk` >= -0.43 ns | partition +1.03 ns, top +1.08 ns | runs/*_place.rst | 933d3f9 |
-| Top setup and hold after routing | +0.454 ns, +0.022 ns | top sign-off, run 7 | 9369151 |
-| Top port-register skew and clock slew | pass | top whole sign-off, run 6 | 9369151 |
-| A buffer at each switching port | 3,169 top ports without | top whole sign-off, run 6 | 9369151 |
-| Idle standard-cell power <= 15% of the workload's | 12.9% (synthesized netlists, estimate) | idle-power check | 6cfa23e |
-| Flops behind clock gates >= 90% | 100.0% partition, 98.5% top, 99.6% in all | gated-share check | 6cfa23e |
-| Cells: partition about 16,000, top about 9,000 | 14,522 and 14,497 | synthesis, runs/synthesis.rst | 6cfa23e |
-| No instance of the withdrawn SRAM | none in any netlist or layout | `make check-withdrawn` | 6cfa23e |
+| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 114.94 | partition bench `rate`, R5 | 97df321 |
+| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R5 | 97df321 |
+| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R5 | 97df321 |
+| Delivered rate >= 114.9 Mhit/s | 114.93 | top bench `workload`, T11 | 97df321 |
+| Partition setup at the slow corner, 8.696 ns with 5% OCV | +0.948 ns | partition sign-off R5 | 97df321 |
+| Partition hold, every corner | +0.073 ns (fast) | partition sign-off R5 | 97df321 |
+| Partition DRC and LVS, no waiver | 0 markers, clean | partition sign-off R5 | 97df321 |
+| Top DRC and LVS, no waiver | sign-off DRC passes its items, LVS clean; 3 M3.d markers in the merged GDS at partition pins | top sign-off T11 | 97df321 |
+| Static IR drop <= 1% per level | 0.11% partition, 0.12% top | R5, T10 | 97df321 |
+| Partition utilization 52% (placed, before the tree) | 52.6% | layout targets check | 97df321 |
+| Channels between partitions <= 30 um | 20 um | layout targets check on the routed top | 97df321 |
+| Top setup and hold after routing | +0.618 ns (slow), +0.077 ns (fast) | top sign-off, T11 | 97df321 |
+| Top port-register skew and clock slew | sign-off pass; own script 0.390 ns at slow (limit 0.300) | T11, `make check-skew` | 97df321 |
+| A buffer at each switching port | 0 ports without | top sign-off, T11 | 97df321 |
+| Idle standard-cell power <= 15% of the workload's | 10.9% routed, 13.1% synthesized | `make check-power` | 97df321 |
+| Flops behind clock gates >= 90% | 100.0% partition, 98.5% top, 99.6% in all | `make check-gating` | 97df321 |
+| Cells: partition about 16,000, top about 9,000 | 14,794 and 14,704 | synthesis | 97df321 |
+| No instance of the withdrawn SRAM | none in any netlist or layout | `make check-withdrawn` | 97df321 |
 
 The top's own logic is 61% over its estimate: its four receive FIFOs (16
 words of 44 bits each, in flops) and nineteen 32-bit counters take most of
@@ -49,25 +51,31 @@ it. See runs/synthesis.rst.
 
 ## Closed and open
 
-Closed: the specification, the interface and the review table (doc/); two
-Murphi models of the release and merge protocol and of the sorter pipeline,
-clean, with their counterexamples replayed by the benches; both benches,
-coverage and mutants; the partition from RTL to GDS with every sign-off
-check passing.
+Closed: the specification, the interface and the review table (doc/), with
+a second review of the plan whose two faults (hits with a TOT above 62
+ticks always dropped as late, and asynchronous resets clearing registers
+that feed the other reset domain) are fixed in the RTL; two Murphi models
+of the release and merge protocol and of the sorter pipeline, clean, with
+their counterexamples replayed by the benches; both benches, coverage and
+mutants; the partition from RTL to GDS with every sign-off check passing;
+the top's port band, with a buffer at every port.
 
-Flat timing across the hierarchy (both levels' final netlists and
-parasitics) passes at the slow and fast corners in both modes: setup
-+0.454 ns, hold +0.043 ns.
+The project's own checks on the routed layouts: every scan chain of both
+levels shifts clean (52 at the top, 10 in the partition); no control output
+is unknown after reset; flat timing across the hierarchy passes at the slow
+and fast corners in both modes (setup +0.617 ns, hold +0.077 ns, from run
+T11's extraction); idle power is 10.9% of the workload's.
 
-Open: the top's misses (no buffer of the top's own at the 3,072 column
-ports, one pin over the load limit, the gate-level runs, one DRC marker of
-the extra rules where a top wire meets a partition pin); half of the routed
-top's scan chains, which show unknown bits in the shift simulation. `signoff/pending` lists every known
-miss with its figure.
+Open: a whole sign-off run of the top after the stale pending rows were
+removed; the three Metal3 area markers at partition pins; the project's
+skew script at the slow corner (`signoff/pending`). The top's run record
+lists what failed or went unchecked.
 
-**RTL freeze:** the RTL is frozen at commit c56654b. A later RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit message.
+**RTL freeze:** the RTL was frozen at commit c56654b. Each later RTL change
+names its reason from a report, a review or a failing test in its commit
+message: the second review of the plan (6af885a), the top's placement and
+bench reports (157038f) and the gate-level runs (see the commit that
+starts the sorter's checks at the first reset).
 
 ## Using it
 
