@@ -57,3 +57,9 @@ max = 4
 [[goal]]
 figure = "bench_sorter_capacity_hits"
 min = 1024
+
+# Outline at RTL freeze: 1,580 um wide for 16 double columns, and as high as
+# 52% utilization needs (1,580 x 846.72 um), with room for one more row.
+[[goal]]
+figure = "die_area_um2"
+max = 1344000

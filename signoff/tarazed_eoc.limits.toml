@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size of the top's own logic is 9,000 cells; the bar is twice that,
-# because synthesis settings alone move the count by half.
+# The top's own logic was planned at 9,000 cells and synthesizes to about
+# 14,700, because its four receive FIFOs and nineteen rate counters are in
+# flops. The setting stays at twice the plan.
 cells = 18000
 
 [limits]
@@ -89,3 +90,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mhits_per_s"
 min = 114.9
+
+# Outline at RTL freeze: the 6,400 um strip, as high as the partitions at 52%
+# utilization, the north port band and the south band for the FIFO and the top
+# logic (6,400 x 1,291.42 um), with room for one more partition row.
+[[goal]]
+figure = "die_area_um2"
+max = 8290000
