@@ -62,6 +62,8 @@ check-faults:
 	@python3 scripts/clock_gating_share.py --bypass-gates; test $$? -ne 0
 	@LAYOUT_LEVEL=tarazed_eoc LAYOUT_BREAK=channel openroad -exit -no_init scripts/check_layout_targets.tcl 2>&1 \
 	  | grep '^layout:'; test $${PIPESTATUS[0]} -ne 0
+	@LAYOUT_LEVEL=tarazed_eoc LAYOUT_BREAK=keepout openroad -exit -no_init scripts/check_layout_targets.tcl 2>&1 \
+	  | grep '^layout:'; test $${PIPESTATUS[0]} -ne 0
 	@LAYOUT_LEVEL=eoc_partition LAYOUT_BREAK=orientation openroad -exit -no_init scripts/check_layout_targets.tcl 2>&1 \
 	  | grep '^layout:'; test $${PIPESTATUS[0]} -ne 0
 	@SKEW_LEVEL=eoc_partition SKEW_BREAK=late openroad -exit -no_init scripts/clock_skew.tcl 2>&1 \

@@ -38,6 +38,7 @@ $(TOP_PNR_DIR)/6_place.odb: $(TOP_PNR_DIR)/5_scan_chains.odb $(wildcard tools/ho
 
 $(TOP_PNR_DIR)/7_cts.odb: $(TOP_PNR_DIR)/6_place.odb $(wildcard tools/hooks/tarazed_eoc/cts.tcl tools/hooks/tarazed_eoc/reset_trees.tcl) $(TOP_VIEWS_IN)
 $(TOP_PNR_DIR)/8_route.odb: $(TOP_PNR_DIR)/7_cts.odb $(wildcard tools/hooks/tarazed_eoc/route.tcl tools/hooks/tarazed_eoc/reset_trees.tcl) $(TOP_VIEWS_IN)
+$(TOP_PNR_DIR)/8_eco.odb: $(TOP_PNR_DIR)/8_route.odb scripts/clock_skew.tcl $(wildcard tools/hooks/tarazed_eoc/eco.tcl) $(TOP_VIEWS_IN)
 
 # Copy the partition's abstract only where it changed
 # The partition's flow writes its abstract anew with its timing views. The
@@ -56,11 +57,11 @@ $(TOP_PNR_DIR)/%.odb: flow/tarazed_eoc/%.tcl flow/tarazed_eoc/settings.tcl flow/
 # Route the top and write its final files and GDS
 # The GDS takes in the routed partition's own, which is reused as it stands.
 
-route-top: $(TOP_PNR_DIR)/8_route.odb
+route-top: $(TOP_PNR_DIR)/8_eco.odb
 
 finish-top: $(TOP_FINAL)/tarazed_eoc.gds
 
-$(TOP_FINAL)/tarazed_eoc.gds: $(TOP_PNR_DIR)/8_route.odb flow/tarazed_eoc/9_finish.tcl flow/tarazed_eoc/9_stream.py \
+$(TOP_FINAL)/tarazed_eoc.gds: $(TOP_PNR_DIR)/8_eco.odb flow/tarazed_eoc/9_finish.tcl flow/tarazed_eoc/9_stream.py \
   $(TOP_PARTITION_GDS_IN) $(TOP_PNR_DIR)/eoc_partition.lef
 	@mkdir -p $(TOP_PNR_DIR)/logs
 	@echo "pnr-top: 9_finish, log in $(TOP_PNR_DIR)/logs/9_finish.log"
