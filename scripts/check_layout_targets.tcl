@@ -56,8 +56,8 @@ switch -- $level {
     exit 1
   }
 }
-if {$break_mode ni {"" channel orientation} || ($break_mode eq "channel" && $level ne "tarazed_eoc")} {
-  puts "layout: FAIL unknown LAYOUT_BREAK mode '$break_mode' (channel at the top, or orientation)"
+if {$break_mode ni {"" channel orientation keepout} || ($break_mode in {channel keepout} && $level ne "tarazed_eoc")} {
+  puts "layout: FAIL unknown LAYOUT_BREAK mode '$break_mode' (channel or keepout at the top, or orientation)"
   exit 1
 }
 set routed [file readable $routed_def]
@@ -93,7 +93,7 @@ read_def $def_file
 set block [ord::get_db_block]
 
 # Spoil the layout on request, to show that the checks catch it
-if {$break_mode ne ""} {
+if {$break_mode in {channel orientation}} {
   set victim [expr {$break_mode eq "channel" ? "u_part1" : [[lindex [memories] 0] getName]}]
   set inst [$block findInst $victim]
   $inst setPlacementStatus PLACED
@@ -268,5 +268,27 @@ foreach term [$block getBTerms] {
 }
 report "pin sides" [expr {[llength $misplaced] == 0}] \
   "$north column pins north in their columns, $south pins south[expr {[llength $misplaced] ? "; [join [lrange $misplaced 0 4] {; }]" : ""}]"
+
+# Check that the top draws nothing on Metal1 to Metal3 inside a partition
+# Its wires may overlap a partition's pin shapes, which is the connection,
+# and nothing else. The rule holds for the routed layout's GDS.
+set gds build/tarazed_eoc/final/tarazed_eoc.gds
+if {!$routed} {
+  puts "layout: the top is not routed yet, so the partition keep-out is not checked"
+} elseif {![file readable $gds]} {
+  report "partition keep-out" 0 "cannot read $gds"
+} else {
+  set command [list python3 scripts/partition_keepout.py $gds eoc_partition]
+  if {$break_mode eq "keepout"} {
+    lappend command --break
+  }
+  set status [catch {exec {*}$command 2>@1} output]
+  foreach line [split $output \n] {
+    if {[string match {keepout: *} $line] && ![string match {keepout: PASS*} $line] && ![string match {keepout: FAIL*} $line]} {
+      puts "layout:   $line"
+    }
+  }
+  report "partition keep-out" [expr {$status == 0}] "top shapes on Metal1 to Metal3 inside the partitions' outlines, beyond their pins, in $gds"
+}
 
 finish

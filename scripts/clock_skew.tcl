@@ -30,7 +30,9 @@ if {![info exists corner_name($corner)]} {
 
 # Take the routed layout, else the one after the clock tree
 set candidates [dict create routed build/$level/final/$level.def cts build/$level/pnr/7_cts.def]
-if {$stage eq "latest"} {
+if {[info exists ::env(SKEW_DEF)]} {
+  set candidates [list $::env(SKEW_DEF)]
+} elseif {$stage eq "latest"} {
   set candidates [dict values $candidates]
 } elseif {[dict exists $candidates $stage]} {
   set candidates [list [dict get $candidates $stage]]
@@ -63,7 +65,7 @@ read_def $def_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract the routed wires, or estimate them from placement before routing
-if {[string match */final/* $def_file]} {
+if {[string match */final/* $def_file] || [info exists ::env(SKEW_DEF)]} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   puts "skew: wires extracted from the routes"
@@ -177,6 +179,9 @@ foreach clock [lsort [dict keys $arrivals]] {
   set passed 1
   foreach {name entry} $registers {
     lassign $entry arrival master
+    if {[info exists ::env(SKEW_LIST)]} {
+      puts [format "skew:   offset %s %s %s %+.3f" $clock $master $name [expr {$arrival - $mean}]]
+    }
     if {[string match {RM_IHPSG13_*} $master] || $master eq "eoc_partition"} {
       incr macros
       set limit [expr {max($macro_share * $period, $macro_limit)}]

@@ -1,7 +1,7 @@
 # Top final files
 
 source flow/tarazed_eoc/settings.tcl
-load_stage 8_route
+load_stage 8_eco
 
 # Write the database, the DEF and the netlist
 file mkdir $final_dir

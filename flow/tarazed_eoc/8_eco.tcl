@@ -1,0 +1,90 @@
+# Top clock ECO on the routed layout
+
+source flow/tarazed_eoc/settings.tcl
+set clock_tree_built 1
+load_stage_corners 8_route
+set block [ord::get_db_block]
+
+# Read the port registers' clock offsets from the skew check
+# The check times the routed layout at the slow corner alone, as the
+# project's own check of the port budgets does, and lists every register's
+# distance from its clock's mean.
+proc clock_offsets {def_file} {
+  set status [catch {exec env SKEW_LEVEL=tarazed_eoc SKEW_CORNER=slow SKEW_DEF=$def_file SKEW_LIST=1 \
+    openroad -exit -no_init scripts/clock_skew.tcl 2>@1} output]
+  set offsets {}
+  foreach line [split $output \n] {
+    if {[regexp {^skew:   offset core_clk (\S+) (\S+) ([-+][0-9.]+)$} $line -> master name offset]} {
+      dict set offsets $name [list $master $offset]
+    } elseif {[regexp {^skew: (core_clk|FAIL|PASS) } $line]} {
+      puts "eco: $line"
+    }
+  }
+  if {[dict size $offsets] == 0} {
+    error "eco: the skew check listed no port register of core_clk on $def_file"
+  }
+  return $offsets
+}
+
+# Clock arrival at a pin at the slow corner, midway between early and late
+proc slow_arrival {pin} {
+  set text [sta::redirect_string_begin; report_arrival -scene slow -digits 6 $pin; sta::redirect_string_end]
+  set head "(core_clk ^) r "
+  set at [string first $head $text]
+  scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
+  return [expr {($early + $late) / 2}]
+}
+
+# Delay the port registers that the routed tree clocks early
+# The tree stage balances the port registers on estimated wires, and the
+# routes moved frame_taken 0.39 ns before the port registers' mean, where it
+# ended alone on a branch of the ungated tree. A flop more than 0.15 ns early
+# gets delay cells beside its clock pin, until the added delay, timed here on
+# the same wires, brings it within that.
+set eco_target 0.15
+set inserted 0
+dict for {name entry} [clock_offsets $pnr_dir/8_route.def] {
+  lassign $entry master offset
+  if {$master eq "eoc_partition" || $offset >= -$eco_target} {
+    continue
+  }
+  set pin [get_pins $name/CLK]
+  set box [[$block findInst $name] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set start [slow_arrival $pin]
+  for {set added 0} {$added < 4} {incr added} {
+    set short [expr {-$offset - ([slow_arrival $pin] - $start)}]
+    if {$short <= $eco_target} {
+      break
+    }
+    set cell [expr {$short > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name clock_eco -net_name clock_eco
+    estimate_parasitics -placement
+    incr inserted
+  }
+  puts [format "eco: %s %+.3f ns from the mean, %d delay cells add %.3f ns" $name $offset $added \
+    [expr {[slow_arrival $pin] - $start}]]
+}
+puts "eco: $inserted delay cells inserted"
+
+# Place and route the edits
+source_hook eco
+
+# Check the cells and the wires
+check_placement
+set drc_report $pnr_dir/reports/8_eco_drc.rpt
+drt::check_drc -output_file $drc_report
+if {[file size $drc_report] > 0} {
+  error "eco: routing left violations, see $drc_report"
+}
+check_antennas -report_file $pnr_dir/reports/8_eco_antennas.rpt
+save_stage 8_eco
+
+# Report timing on extracted wires, and the port registers again
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+clock_offsets $pnr_dir/8_eco.def
