@@ -6,12 +6,13 @@ SHELL := /bin/bash
 LEVELS := eoc_partition tarazed_eoc
 BUILD := build
 
-# Tool-specific rules: synthesis, layout, equivalence
+# Tool-specific rules: synthesis, layout, equivalence, checks, hand-off
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/pnr_top.mk
 -include tools/equiv.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 
 .PHONY: all tech model bench bench-partition bench-top signoff-bench early check-withdrawn ci clean
 
@@ -19,26 +20,12 @@ BUILD := build
 all: tech synth route-eoc_partition views-eoc_partition finish-top
 
 # Full sign-off of both levels, then the project's own checks
-.PHONY: signoff handoff
+.PHONY: signoff
 signoff: all
 	$(MAKE) signoff-eoc_partition
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing-top
 	$(MAKE) -k checks
-
-# Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-handoff: all
-	@mkdir -p $(HANDOFF)
-	@for level in $(LEVELS); do \
-	  for file in $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.def $(BUILD)/$$level/final/$$level.v; do \
-	    test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; cp $$file $(HANDOFF)/; done; \
-	  cp constraints/$$level/func.sdc $(HANDOFF)/$${level}_func.sdc; cp constraints/$$level/shift.sdc $(HANDOFF)/$${level}_shift.sdc; \
-	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-	    test -f $$spef && cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef) || echo "handoff: no parasitics of $$level yet, run make signoff"; done; \
-	done
-	@cp $(BUILD)/eoc_partition/views/*.lef $(BUILD)/eoc_partition/views/*.lib $(HANDOFF)/
-	@ls $(HANDOFF)
 
 # Remove the withdrawn SRAM from the installed kit
 tech:

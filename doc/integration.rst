@@ -12,33 +12,76 @@ floorplan and clocking in the Tarazed-EOC specification.
 Hand-off views
 --------------
 
-`make handoff` builds every view from a clean checkout into
-`build/handoff/`, one folder for each level. Run the technology set-up
-script first (see "Withdrawn SRAM" below).
+Once both levels are routed (`make`), `make handoff` writes the views of
+both levels from their final layouts into `build/handoff/`, each file named
+by its level. It takes the layouts as they stand and never reruns a layout
+stage. If a final layout or one of the partition's views is missing, it
+stops with that file's name, and if a written view is missing or lacks what
+its kind must hold (a LEF without supply pins, for example), it stops with
+no manifest. You can name the layout run with `HANDOFF_RUN` (for example
+`make handoff HANDOFF_RUN=T12`), and it is recorded in the manifest.
 
-=========  ====================================================  ==========================
-View       Contents                                              Corners or modes
-=========  ====================================================  ==========================
-GDS        merged layout, partitions and SRAMs included
-LEF        abstract with size, pins, supply pins and blockages
-Liberty    timing model of the ports                             slow (1.08 V, 125 C),
-                                                                 typical (1.2 V, 25 C),
-                                                                 fast (1.32 V, -40 C)
-netlist    gate-level Verilog, scan chains stitched
-SPEF       extracted parasitics                                  slow and fast
-SDC        clocks, port budgets and exceptions                   `func` and `shift`
-=========  ====================================================  ==========================
+=========================  ======================================================  ===========================
+File                       Contents                                                Corners or modes
+=========================  ======================================================  ===========================
+`<level>.gds`              merged layout, partitions and SRAMs included
+`<level>.def`              routed layout
+`<level>.odb`              routed layout as the flow's database
+`<level>.v`                gate-level netlist, scan chains stitched
+`<level>.lef`              abstract with size, pins, supply pins and blockages
+`<level>_<corner>.lib`     timing model of the ports                               `slow`, `typ`, `fast`
+`<level>_<corner>.spef`    extracted parasitics                                    `slow`, `typ`, `fast`
+`<level>_<mode>.sdc`       clocks, port budgets and exceptions                     `func`, `shift`
+`tech_setup.tcl`           removes the withdrawn SRAM from the installed PDK
+`manifest.tsv`             name, size and SHA-256 of every file, the commit
+                           (and whether the tree was clean), the run, and the
+                           verdict of each level's last whole sign-off run
+=========================  ======================================================  ===========================
 
 The same views are built for `eoc_partition`, for reference. You need only
 the top level's views to integrate the block.
+
+The database has a newer schema than OpenROAD 26Q2 reads, so give other
+tools the DEF with the LEF views. OpenROAD 26Q2 reads the DEF, SPEF, SDC,
+LEF and Liberty files, and on the layouts of this release it timed both
+levels within 0.03 ns of the flow's own figures.
+
+The top's SPEF holds the top's own nets, with each partition as a macro.
+For flat timing, read the partition's SPEF once for each instance
+(`u_part0` to `u_part3`). The SDC files are written from the routed layout,
+so that every port budget names the register clock pin from which it counts
+(see "Port budgets"). They also hold the input drivers and output loads.
+
+=========  ===============  =================  ======================  =====================
+Corner     Cells            SRAMs              Capacitance             Derate, early and late
+=========  ===============  =================  ======================  =====================
+`slow`     1.08 V, 125 C    1.08 V, 125 C      1.12 x extracted        0.95 and 1.05
+`typ`      1.20 V, 25 C     1.20 V, 25 C       1.00 x extracted        0.95 and 1.05
+`fast`     1.32 V, -40 C    1.32 V, -55 C      0.88 x extracted        0.95 and 1.05
+=========  ===============  =================  ======================  =====================
+
+The slow and fast SPEF files carry their scale in the capacitance unit
+(`*C_UNIT 1.12 PF` and `*C_UNIT 0.88 PF`), so their values are those of the
+extraction. Each of the top's Liberty models is written in a session of its
+own, on its corner's SPEF, from the functional constraints without the input
+drivers.
+Their setup and hold checks at the inputs include the derates, but their
+clock-to-output delays do not, and no model holds clock uncertainty, so add
+the chip's own. The models leave out the exceptions that end at a pin
+inside the block or at an output (the false paths to `scan_out`, for
+example), so they can be tighter than the block itself. The partition's
+models, from which the top was built, take the extracted capacitance at
+every corner.
 
 Port budgets
 ------------
 
 Each budget is the time that the chip's own path outside the block may take,
-measured from the clock edge at the block's clock pin. The earliest arrival
-is 0 ns after that edge. The block's timing assumes that every input is
-driven like `sg13g2_buf_4` and that every output drives 10 fF.
+measured from the mean arrival of the clock at the block's registers. The
+SDC files name the register whose clock pin is nearest that mean, and the
+Liberty models give the insertion delay from the clock pin. The earliest
+arrival is 0 ns after that edge. The block's timing assumes that every input
+is driven like `sg13g2_buf_4` and that every output drives 10 fF.
 
 =================  ======================================  ===============  ========
 Interface          Ports                                   Clock            Budget
@@ -51,11 +94,21 @@ frames, south      `frame_data[63:0]`, `frame_valid` out,  `core_clk`       3.5 
                    `frame_ready` in
 AXI4-Lite, south   `s_axil_*`                              `axi_clk`        6.1 ns
 AXI clock phase    `s_axil_aclken` in                      `core_clk`       6.1 ns
+scan, south        `scan_in[51:0]` in, `scan_out[51:0]`    clock of the     20 ns
+                   out, in the `shift` mode                chain
 =================  ======================================  ===============  ========
 
 The column budgets cover the 6.4 mm matrix lines in each direction. The
 time-stamp drops carry a Gray code, which changes one bit per tick, so skew
-between drop bits up to a fraction of the 25 ns tick does no harm.
+between drop bits up to a fraction of the 25 ns tick does no harm. The reset
+pins are asynchronous. Inside the block each path from a reset pin to its
+synchronizer is held to 4.35 ns, and none has a hold check.
+
+The column inputs keep 0.25 ns of hold margin inside each partition. The
+top clocks the partitions up to 0.16 ns after its own registers at the fast
+corner, while the column budget allows an arrival at 0 ns, so the margin
+covers that lag with 0.09 ns to spare. The chip needs no margin of its own
+for it.
 
 Clocks
 ------
@@ -83,19 +136,37 @@ Resets
 ------
 
 `core_rst_n`, `ts_rst_n` and `s_axil_aresetn` are active low, and each
-enters a reset synchronizer inside the block. `core_rst_n` takes effect
-and is released at the third `core_clk` edge after its pin changes, and
-`s_axil_aresetn` at the second. `ts_rst_n` takes effect at once and is
-released two `ts_clk` edges after its pin rises. Keep the clocks running
-while a reset is asserted or released. The three resets are independent,
-and what each one alone does is given in Tarazed-EOC interface, section
-"Resets".
+enters a reset synchronizer inside the block. Keep the clocks running while
+a reset is asserted or released. The three resets are independent, and each
+acts alone as follows:
+
+================  ======================  ===================  ==============================================
+Reset             Takes effect            Is released          Alone, it
+================  ======================  ===================  ==============================================
+`core_rst_n`      3rd `core_clk` edge     3rd `core_clk` edge  clears the partitions, the receivers, merge,
+                  after the pin falls     after the pin rises  packer and frame FIFO, the rate counters and
+                                                               the configuration, and drops every hit held.
+                                                               `col_token`, `frame_valid` and the AXI4-Lite
+                                                               ready outputs stay low until the release.
+`s_axil_aresetn`  2nd `core_clk` edge     2nd `core_clk` edge  clears the AXI4-Lite interface and ends a
+                                                               transfer in progress without a response. The
+                                                               configuration, the counters and the data path
+                                                               are kept.
+`ts_rst_n`        at once                 2nd `ts_clk` edge    restarts the time-stamp count at 0. `time_now`
+                                          after the pin rises  is held and then continues from the next wrap,
+                                                               hits stamped before the reset are dropped as
+                                                               late, and hits already stored are sent.
+================  ======================  ===================  ==============================================
+
+Until `core_rst_n` or `s_axil_aresetn` takes effect, the logic behind it
+runs on, and its ports accept transfers. The Tarazed-EOC interface, section
+"Resets", gives every case to the cycle.
 
 At power-up:
 
 1. Start `core_clk` and `ts_clk` with all three resets asserted, and drive
    `s_axil_aclken`.
-2. Release `ts_rst_n`, `core_rst_n` and `s_axil_aresetn`.
+2. Release `ts_rst_n`, `core_rst_n` and `s_axil_aresetn`, in any order.
 3. Read `STATUS` until bit 0 shows that the time base is valid.
 4. Write `CTRL`, `COL_ENABLE_LO` and `COL_ENABLE_HI` as needed.
 
@@ -103,37 +174,86 @@ The configuration registers are reset by `core_rst_n` only, so write them
 after the core reset has ended. Their reset values already enable every
 column, with a window of 4 bins of 2 ticks.
 
+Rates and latency
+-----------------
+
+The testbenches measure these figures on the RTL at the 8.696 ns period.
+The workload offers 1.05 hits a cycle on the 64 columns with `frame_ready`
+high, which is more than the one packet a cycle that the frame output
+carries.
+
+================================  ================  ===============================
+Figure                            Value             Run
+================================  ================  ===============================
+sorter read latency               3 cycles          partition bench `latency`, R5
+sorter capacity, each partition   1,024 hits        partition bench `capacity`, R5
+delivered rate, workload          114.93 Mhit/s     top bench `workload`, T11
+delivered rate, overload          placeholder, to   see Runs, section
+                                  be filled         "Functional runs"
+================================  ================  ===============================
+
 Scan
 ----
 
 The block has 52 chains, with ports `scan_in[51:0]` and `scan_out[51:0]`.
-Chains 0 to 11 belong to the top's own logic (chain 0 to `ts_clk`, chain 1
-to `axi_clk`, the rest to `core_clk`), and chains 12 + 10p to 21 + 10p to
-partition p. Each chain holds at most 500 flops of one clock, and the
-netlist gives their order.
+Chain 12 + 10p + c of the block is chain c of partition p. The lengths below
+are those of this release's layout, and the netlist gives the order of the
+flops in each chain.
+
+=================  ===============  ==========  ======================
+Chains             Logic            Clock       Flops in each chain
+=================  ===============  ==========  ======================
+0                  top              `ts_clk`    28
+1                  top              `axi_clk`   87
+2 to 11            top              `core_clk`  486, or 487 in chains 6
+                                                and 11
+12 + 10p to        partition p      `core_clk`  403
+20 + 10p
+21 + 10p           partition p      `core_clk`  395
+=================  ===============  ==========  ======================
 
 =============  ==================================================
 Port           Use
 =============  ==================================================
 `scan_mode`    static, high for the whole test
 `scan_en`      high while shifting
-`scan_in`      chain inputs
-`scan_out`     chain outputs
+`scan_in`      chain inputs, 20 ns from the tester
+`scan_out`     chain outputs, 20 ns to the tester
 =============  ==================================================
 
-Shift at 20 MHz on `core_clk` and `ts_clk`, with every reset pin released.
-A full chain loads in 25 us. The reset synchronizers are not in the chains,
-so clock at least three `core_clk` and two `ts_clk` edges before the first
-load. `scan_mode` holds every clock gate open, so `axi_clk` follows
-`core_clk`. Pulse `core_clk` and
-`ts_clk` in separate capture cycles, because no path between the two
-domains is timed.
+To shift:
+
+1. Hold `scan_mode` and `scan_en` high and every reset pin released.
+2. Clock four rising edges of `core_clk` and `ts_clk` before the first bit,
+   as the scan test of the routed netlists does. The reset synchronizers are
+   not in the chains, and every flop is held in reset until the core
+   synchronizer's third edge.
+3. Shift at 20 MHz, with `core_clk` and `ts_clk` on the same clock. Sample
+   `scan_out` and then change `scan_in` at each falling edge. The longest
+   chain loads in 24.4 us.
+
+`scan_mode` holds every clock gate open, so `axi_clk` follows `core_clk`
+whatever `s_axil_aclken` does. Pulse `core_clk` and `ts_clk` in separate
+capture cycles, because no path between the two domains is timed.
 
 Power
 -----
 
-The block has one supply pair, `VDD` and `VSS`, with its pins on
-TopMetal2. The SRAMs' array supply is joined to `VDD` inside the block.
+The block has one supply pair, `VDD` and `VSS`. Its supply pins are 22
+stripes of each net on TopMetal2, the kit's top metal, which run east to
+west across the whole block and reach both of its edges. Join the chip's
+grid to them at those edges. The SRAMs' array supply is joined to `VDD`
+inside the block.
+
+=========  =========================================================  ===========
+Level      Grid                                                       Pins
+=========  =========================================================  ===========
+partition  Metal1 rails, TopMetal1 stripes (2.2 um wide, 75.6 um      TopMetal1
+           pitch), Metal5 straps over the SRAMs (2.0 um, 20 um)
+top        Metal1 rails, TopMetal1 stripes (2.2 um, 80 um pitch),     TopMetal2
+           TopMetal2 stripes (5 um, 60 um pitch for each net),
+           Metal5 straps over the SRAMs (2.2 um, 20 um)
+=========  =========================================================  ===========
 
 Static IR drop is at most 2% per rail inside the block, shared as 1% in a
 partition and 1% at the top, measured from the block's supply pins. The
@@ -141,24 +261,24 @@ drop of the chip's own grid up to those pins adds to it. The block's power
 at the sustained workload and at idle is measured by the project's runs,
 and its idle standard-cell power is at most 15% of the workload's.
 
-=====================================  ========
+=====================================  ==============
 Figure                                 Value
-=====================================  ========
+=====================================  ==============
 power at sustained workload            pending
 power at idle                          pending
-static IR drop, partition              pending
-static IR drop, top                    pending
-=====================================  ========
+static IR drop, partition              0.11%, run R5
+static IR drop, top                    0.12%, run T10
+=====================================  ==============
 
 Withdrawn SRAM
 --------------
 
 The current memory release withdraws `RM_IHPSG13_2P_1024x32_c2_bm_bist`.
 The block does not use it, and the chip must not either. Run
-`scripts/tech_setup.tcl` before any other step. It removes every view of that
-macro (GDS, LEF, Liberty, Verilog, CDL and datasheet) from the installed PDK,
-so that no step can pick it up. The block is signed off only with no
-instance of it.
+`scripts/tech_setup.tcl` (`tech_setup.tcl` in the hand-off) with `tclsh`
+before any other step. It removes every view of that macro (GDS, LEF,
+Liberty, Verilog, CDL and datasheet) from the installed PDK, so that no step
+can pick it up. The block is signed off only with no instance of it.
 
 Known limits
 ------------
@@ -184,5 +304,8 @@ Known limits
   arrival times of later hits are not continuous with earlier ones.
 - At the fast corner, the SRAM timing model is characterized at -55 C and
   the cell library at -40 C.
+- `s_axil_awready` and `s_axil_wready` are one net inside the block, which
+  the LEF abstract cannot state. An antenna check on the abstract alone can
+  therefore miss a fault on that net.
 - The SRAMs' share of power and IR drop comes from their library models,
   so those figures are estimates. Only static IR drop is checked.

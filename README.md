@@ -89,7 +89,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | `bash .ci/run` | the test: what CI runs (benches, coverage, mutants, partition placement and its checks, equivalence, early sign-off of both levels) |
 | `make` | both levels from RTL to GDS, after removing the withdrawn SRAM from the kit |
 | `make signoff` | rebuild, then the full sign-off of both levels and the project's own checks |
-| `make handoff` | GDS, DEF, netlist, SDC, LEF, Liberty and SPEF into build/handoff |
+| `make handoff` | the views of both levels from their final layouts, with a manifest, into build/handoff (listed in the integration notes) |
 | `make model` | the Murphi models (outside CI) |
 | `make bench` | both testbenches in the simulator |
 
