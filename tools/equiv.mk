@@ -32,3 +32,36 @@ $(EQUIV_DIR)/passed: $(EQUIV_NETLIST) tools/equiv_job.tcl
 	@cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.txt 2>&1 || { tail -5 eqcheck.txt; exit 1; }
 	@grep -o 'Verdict: [A-Z]*[^:]*' $(EQUIV_DIR)/eqcheck.txt | sed 's/^/equiv: /'
 	@touch $@
+
+# Equivalence of the mutation check's survivors with the RTL
+
+MUTANT_JOBS := $(sort $(wildcard tools/mutants/*.job))
+MUTANT_CONTROLS := $(sort $(wildcard tools/mutants/control/*.job))
+
+.PHONY: prove-mutants prove-mutants-controls
+
+# Prove every survivor, then list the verdicts and fail on any that is not proved
+prove-mutants:
+	@failed=0; for job in $(MUTANT_JOBS); do bash tools/mutants/prove.sh $$job || failed=1; done; \
+	  echo "prove-mutants: verdicts and seconds"; \
+	  for job in $(MUTANT_JOBS); do name=$$(basename $$job .job); \
+	    printf '  %-22s %s\n' $$name "$$(cat build/mutants/$$name/verdict.txt 2>/dev/null || echo MISSING)"; done; \
+	  exit $$failed
+
+# Each control is a change that does show, so the proof of each must fail with a difference
+prove-mutants-controls:
+	@failed=0; for job in $(MUTANT_CONTROLS); do bash tools/mutants/prove.sh $$job; status=$$?; \
+	  if [ $$status = 1 ]; then echo "prove-mutants: $$(basename $$job .job): refused, as it must be"; \
+	  else echo "prove-mutants: $$(basename $$job .job): not refused (exit $$status)"; failed=1; fi; done; \
+	  exit $$failed
+
+# Show the in-flight survivor's difference at the sorter, where time_now may jump
+.PHONY: trace-in-flight
+
+trace-in-flight:
+	@mkdir -p build/mutants/in_flight_trace
+	@sed -e "$$(sed -n 's/^change //p' tools/mutants/done_load_in_flight.job)" -e 's/^module bin_sorter (/module bin_sorter_mutant (/' \
+	  rtl/bin_sorter.sv > build/mutants/in_flight_trace/bin_sorter_mutant.sv
+	@poppy sim rtl/bin_sorter.sv build/mutants/in_flight_trace/bin_sorter_mutant.sv tools/mutants/in_flight_trace_tb.sv \
+	  --top in_flight_trace_tb --seed 1 --threads 1 > build/mutants/in_flight_trace/sim.log 2>&1; status=$$?; \
+	  grep '^trace:\|ERROR' build/mutants/in_flight_trace/sim.log; exit $$status

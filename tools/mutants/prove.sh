@@ -1,0 +1,128 @@
+#!/usr/bin/env bash
+# Mutant equivalence proof
+set -u
+
+job=$1
+name=$(basename "$job" .job)
+library=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Read the job's keys
+key() {
+  sed -n "s/^$1 //p" "$job"
+}
+
+unit=$(key unit)
+sources=$(key sources)
+edited=$(key edit)
+change=$(key change)
+method=$(key method)
+clocks=$(key clocks)
+reset=$(key reset)
+budget=$(key budget)
+budget=${budget:-600}
+
+say() {
+  echo "prove-mutants: $name: $*"
+}
+
+# Work in the real folder, because the checker refuses paths through a link
+mkdir -p build/mutants
+run=$(realpath build/mutants)/$name
+rm -rf "$run"
+mkdir -p "$run/in"
+
+# Take only the two known methods
+if [ "$method" != combinational ] && [ "$method" != sequential ]; then
+  say "no method '$method'"
+  echo "ERROR" > "$run/verdict.txt"
+  exit 2
+fi
+
+# See that the text the change rests on is still there
+while read -r text; do
+  if [ "$(grep -cF -- "$text" "$edited")" != 1 ]; then
+    say "$edited no longer holds: $text"
+    echo "ERROR" > "$run/verdict.txt"
+    exit 2
+  fi
+done < <(key holds)
+
+# Make the mutant copy and see that exactly one line changed
+sed -e "$change" "$edited" > "$run/$(basename "$edited")"
+removed=$(diff "$edited" "$run/$(basename "$edited")" | grep -c '^<')
+added=$(diff "$edited" "$run/$(basename "$edited")" | grep -c '^>')
+if [ "$removed" != 1 ] || [ "$added" != 1 ]; then
+  say "the change does not fit $edited ($removed lines out, $added in)"
+  echo "ERROR" > "$run/verdict.txt"
+  exit 2
+fi
+diff "$edited" "$run/$(basename "$edited")" | sed -n 's/^[<>]/  &/p'
+mutant_sources=$(for source in $sources; do
+  if [ "$source" = "$edited" ]; then echo "$run/$(basename "$edited")"; else echo "$source"; fi
+done)
+
+# Write both copies as references, without assertions as the mutation check reads them
+say "references of $unit"
+gatesyn ref --top "$unit" --lib "$library" --ignore-assertions --findings "$run/in/findings.txt" \
+  -o "$run/in/original.v" $sources > "$run/ref_original.log" 2>&1 \
+  || { tail -5 "$run/ref_original.log"; echo "ERROR" > "$run/verdict.txt"; exit 2; }
+gatesyn ref --top "$unit" --lib "$library" --ignore-assertions \
+  -o "$run/mutant_ref.v" $mutant_sources > "$run/ref_mutant.log" 2>&1 \
+  || { tail -5 "$run/ref_mutant.log"; echo "ERROR" > "$run/verdict.txt"; exit 2; }
+
+# Lower the mutant to single-bit cells, since the checker takes word cells in the golden alone
+# Its x bits are tied to 0, because the checker refuses x in the candidate, and the
+# original keeps its own x as free values that the mutant has to match.
+yosys -q -l "$run/lower.log" -p "read_liberty -lib $library; read_verilog -icells $run/mutant_ref.v; hierarchy -top $unit; techmap; setundef -undriven -zero; opt_clean; write_verilog -noattr -noexpr $run/in/mutant.v" \
+  > /dev/null 2>&1 || { tail -5 "$run/lower.log"; echo "ERROR" > "$run/verdict.txt"; exit 2; }
+
+# Write the job: registers paired by name, or compared from reset on
+{
+  echo "input_paths:"
+  echo "  - ['in/original.v', 'in/original.v.boxes']"
+  echo "  - ['in/mutant.v', 'in/original.v.boxes']"
+  echo "verilog_design1_top: '$unit'"
+  echo "verilog_design2_top: '$unit'"
+  echo "liberty_files: ['$library']"
+  echo "coarse_cells: true"
+  echo "fine_cells: both"
+  echo "clock: [$(echo $clocks | sed 's/ /, /g')]"
+  if [ "$method" = combinational ]; then
+    echo "mode: strict"
+  else
+    echo "mode: reset"
+    echo "reset: {$reset: 0}"
+    echo "reset_cycles: 1"
+    echo "clock_gates: as_enables"
+  fi
+  if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+    echo "control_rule: off"
+  fi
+  echo "threads: ${PROVE_THREADS:-4}"
+  echo "budget_wall_s: $budget"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+} > "$run/job.yaml"
+
+# Run the checker
+say "$method proof, budget $budget s"
+start=$(date +%s)
+(cd "$run" && eqcheck --config job.yaml > eqcheck.txt 2>&1)
+status=$?
+seconds=$(( $(date +%s) - start ))
+grep -o 'Verdict: .*' "$run/eqcheck.txt" | sed 's/^/  /'
+
+# Only exit 0 of the checker is a proof
+case $status in
+  0) verdict=PROVED ;;
+  1) verdict=DIFFERS ;;
+  2) verdict=UNDECIDED ;;
+  *) verdict=ERROR ;;
+esac
+echo "$verdict $seconds" > "$run/verdict.txt"
+say "$verdict in $seconds s"
+case $verdict in
+  PROVED) exit 0 ;;
+  DIFFERS) exit 1 ;;
+  *) exit 2 ;;
+esac
