@@ -90,7 +90,7 @@ early-$(PARTITION): $(PARTITION_PNR)/5_place.def
 
 # Run the whole sign-off on the routed partition, or its timing items alone
 signoff-$(PARTITION): $(PARTITION_FINAL)/$(PARTITION).gds
-	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml $(SIGNOFF_ARGS) --out build/signoff/$(PARTITION)
 
 timing-$(PARTITION): $(PARTITION_FINAL)/$(PARTITION).gds
 	signoff run signoff/$(PARTITION).toml --only slack,electrical --out build/signoff_part_timing

@@ -95,7 +95,7 @@ early-top: $(TOP_PNR_DIR)/6_place.odb
 # takes over 30 GB: start it only while no other whole sign-off runs.
 signoff-top: $(TOP_FINAL)/tarazed_eoc.gds
 	@if pgrep -f "signoff run .*--out [^ ]*signoff/[a-z_]*$$" > /dev/null; then echo "signoff-top: another whole sign-off runs; wait for it"; exit 1; fi
-	signoff run signoff/tarazed_eoc.toml --out $(BUILD)/signoff/tarazed_eoc
+	signoff run signoff/tarazed_eoc.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tarazed_eoc
 
 timing-top: $(TOP_FINAL)/tarazed_eoc.gds
 	signoff run signoff/tarazed_eoc.toml --only slack,electrical --out $(BUILD)/signoff_top_timing
