@@ -20,12 +20,18 @@ BUILD := build
 all: tech synth route-eoc_partition views-eoc_partition finish-top
 
 # Full sign-off of both levels, then the project's own checks
-.PHONY: signoff
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from these runs.
+.PHONY: signoff release
 signoff: all
 	$(MAKE) signoff-eoc_partition
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing-top
 	$(MAKE) -k checks
+
+# Release bars of both levels, on the signed-off layouts as they stand
+release:
+	signoff run signoff/eoc_partition.toml --release --out $(BUILD)/release/eoc_partition
+	signoff run signoff/tarazed_eoc.toml --release --out $(BUILD)/release/tarazed_eoc
 
 # Remove the withdrawn SRAM from the installed kit
 tech:
