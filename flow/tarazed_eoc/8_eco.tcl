@@ -38,14 +38,18 @@ proc slow_arrival {pin} {
 # Delay the port registers that the routed tree clocks early
 # The tree stage balances the port registers on estimated wires, and the
 # routes moved frame_taken 0.39 ns before the port registers' mean, where it
-# ended alone on a branch of the ungated tree. A flop more than 0.15 ns early
-# gets delay cells beside its clock pin, until the added delay, timed here on
-# the same wires, brings it within that.
+# ended alone on a branch of the ungated tree. A flop more than 0.25 ns early,
+# within 0.05 ns of the check's limit, gets delay cells beside its clock pin
+# until the added delay, timed here on the same wires, brings it within
+# 0.15 ns. Flops nearer the mean are left alone: each delay takes hold margin
+# from the paths into the flop, and six frame data flops delayed by 0.1 ns
+# each missed hold on their scan inputs by up to 0.43 ns.
+set eco_limit 0.25
 set eco_target 0.15
 set inserted 0
 dict for {name entry} [clock_offsets $pnr_dir/8_route.def] {
   lassign $entry master offset
-  if {$master eq "eoc_partition" || $offset >= -$eco_target} {
+  if {$master eq "eoc_partition" || $offset >= -$eco_limit} {
     continue
   }
   set pin [get_pins $name/CLK]
