@@ -62,6 +62,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
+      "+test=overload +seed=1",
       "+test=idle",
       "+test=resets",
       "+test=config",

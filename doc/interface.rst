@@ -270,10 +270,15 @@ Read order and flow control
 Closed bins are read in time order, each bin's words in the order in which
 they were stored. A bin is read only when at least 3 cycles have passed
 since it closed, so that every hit accepted into it has been written.
-Empty closed bins are passed over, one a cycle. When the partition holds no
-stored hit at all, D moves at once to C as the read side sees it, 3 cycles
-late. This runs on the free clock, so an idle partition's D and `sort_done`
-follow `time_now`.
+Empty closed bins are passed over. When D leaves an empty bin or the last
+word of a bin, it moves in one step to the first later bin that holds words
+or is not yet closed, up to 63 bins on. That bin is found from the state 3
+cycles earlier, which is safe because a closed bin never gains a word. In
+the 8 cycles after a change of `cfg_window` or `cfg_bin_shift`, and in the
+3 cycles after D moved by more than one bin, D passes empty closed bins one
+a cycle. When the partition holds no stored hit at all, D moves at once to C
+as the read side sees it, 3 cycles late. This runs on the free clock, so an
+idle partition's D and `sort_done` follow `time_now`.
 
 Each word read needs a credit. The partition starts from reset with 16
 credits, and `sort_credit` high in a cycle returns one. A returned credit can
@@ -438,8 +443,10 @@ and before any hit at or after it. When the merge passes several boundaries
 at once, for example after a time-stamp reset, one marker is sent for each
 of them, in order, one a cycle, ahead of any later hit. The merge never
 steps through empty bins: it moves straight to the oldest time that any
-partition can still send. The first marker after a core reset is the first boundary passed
-after `time_now` became valid.
+partition can still send. That time follows each partition's `sort_done`,
+which passes a stretch of empty closed bins in one step (see "Read order
+and flow control"). The first marker after a core reset is the first
+boundary passed after `time_now` became valid.
 
 Packets are packed back to back into 64-bit frames, most significant bit
 first: four packets fill three frames. When no packet has come for 8 cycles

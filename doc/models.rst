@@ -91,10 +91,13 @@ and loads the write register with bank = bin parity and row
 {bin/2, slot}. The SRAM writes at the next edge.
 
 The read engine uses C_read, which is C delayed by 3 cycles. In each cycle
-it either moves D to C_read (nothing stored and W1 and W2 empty), or skips an
-empty bin at D, or issues a read when D is before C_read, the slot register
-is below the count and a credit is available. The read of the last slot
-clears the count and moves D in the same cycle. A credit counts as available
+it either moves D to C_read (nothing stored and W1 and W2 empty), or moves D
+past an empty bin at D, or issues a read when D is before C_read, the slot
+register is below the count and a credit is available. The read of the last
+slot clears the count and moves D in the same cycle. A move past an empty or
+fully read bin goes to the first later bin that holds words or is not
+before C_read, at most 3 bins on, or to any nearer bin. The nearer bins
+cover the RTL's look-ahead, whose target is 3 cycles old. A credit counts as available
 in the cycle after ``sort_credit``, so that the read address register loads
 at the edge after the credit is seen. The read passes R0, the SRAM sample,
 the data register and the output register. ``sort_done`` is loaded with the
@@ -133,6 +136,7 @@ sort_done moved backward                              ``sort_done`` decreases
 sort_done equals the bin of the word on the port      ``sort_done`` differs from ``sort_word``'s bin
 sort_done never past a word still to leave            ``sort_done`` passes a word in the pipeline or W2
 stored words lie in their own bin                     an SRAM row holds a bin outside D to D+3
+drain pointer never passes closing                    D passes C_read, or C_read passes C
 credits conserved                                     a credit is lost or made up
 deadlock                                              no edge changes the state after hits stop
 ====================================================  ==============================================
@@ -211,7 +215,7 @@ Neither model finds a counterexample in the protocol as specified.
 Model              States         Rules fired     Checker time
 =================  =============  ==============  ===============
 release_merge      10,181,528     70,064,348      176 to 190 s
-sorter_pipeline    3,571,360      20,412,880      75 to 80 s
+sorter_pipeline    3,675,200      58,744,240      146 s
 =================  =============  ==============  ===============
 
 Times are on 4 threads of a shared machine with 15 cores. The release and
@@ -241,6 +245,7 @@ sorter_pipeline     FAULT_DONE_AT_ISSUE       ``sort_done`` taken from D at read
 sorter_pipeline     FAULT_NO_CLOSE_DELAY      read side uses C without the 3-cycle delay   stored words lie in their own bin                 murphi_write_before_close_read.txt
 sorter_pipeline     FAULT_EARLY_PAST_RING     early limit one bin past the ring            bin count cleared and counted in one cycle        murphi_ring_reuse_at_drain.txt
 sorter_pipeline     FAULT_NO_EMPTY_SKIP       no skip of empty closed bins                 deadlock                                          murphi_empty_bin_skip.txt
+sorter_pipeline     FAULT_LEAP_PAST_STOP      D moves one bin past the first stop          drain pointer never passes closing                murphi_leap_past_stop.txt
 ==================  ========================  ===========================================  ================================================  ======================================
 
 The counterexamples are short:
@@ -273,3 +278,6 @@ The counterexamples are short:
   same cycle.
 - No empty-bin skip. Two hits are stored in bin 3 while bins 1 and 2 are
   empty, and D stays at 1.
+- Move one bin past the first stop. A hit is stored ahead of time while
+  bin 1 is closed and empty and C_read is 2. D leaves bin 1 for bin 3, past
+  C_read, so a hit for bin 2 would be dropped as late.

@@ -183,6 +183,50 @@ The receive FIFO holds 16 words and each partition starts with 16 credits,
 which leaves 4 cycles of margin, enough for one more stage each way if the
 floorplan needs it.
 
+Sustained overload
+~~~~~~~~~~~~~~~~~~
+
+While the sorters' backlog stays clear of the early rule, the top sends a
+packet in every cycle in which hits wait. When more than one hit a cycle is
+offered for long enough, the sorters fall behind `time_now` until new hits
+are dropped as early. Because the merge keeps the four drain pointers close
+together, the four partitions drop hits over the same stretch of bins, which
+then holds no word in any partition. Such a stretch was up to about 50 bins
+long in the top bench. The merge may send a hit of a later bin only once
+every partition's `sort_done` has passed the stretch.
+
+The sorter therefore passes a whole stretch of empty closed bins in one
+step. It looks ahead over the 63 ring entries after D for the first bin that
+holds words or is not yet closed, and D moves straight to that bin when it
+leaves an empty or fully read bin. The look-ahead takes three pipeline
+stages, so its target comes from the state three cycles earlier. That is
+safe because a closed bin never gains a word and D only moves forward. The
+sorter falls back to one bin a cycle while no target is ready, shortly after
+a change of `cfg_window` or `cfg_bin_shift` and after D moved by more than
+one bin (Tarazed-EOC interface, "Read order and flow control").
+
+With a sorter that passed one empty bin a cycle, the merge sent nothing for
+39 cycles in a workload run at 1.2 hits a cycle (seed 2) while partition 0
+passed 49 empty bins and the other receive FIFOs held 27 to 39 words of
+later bins. A deeper receive FIFO only shortened such waits (32 words gave
+114.54 Mhit/s at 1.25 hits a cycle, seed 1).
+
+The top bench's overload run offers 1.2 hits a cycle and measures the
+delivered rate over 5,543 cycles, in three rounds from a reset, each with
+its own seed. The run fails below 114.9 Mhit/s. Rates in Mhit/s:
+
+======  =================  ==========
+Seed    One bin a cycle    Look-ahead
+======  =================  ==========
+1       114.93             114.93
+2       114.08             114.93
+3       114.19             114.95
+======  =================  ==========
+
+With the look-ahead, the overload rounds at seeds 4 to 9 deliver
+114.95 Mhit/s, and the workload run delivers 114.93 to 114.95 Mhit/s at
+1.05, 1.2 (seed 2), 1.25 (seed 1) and 1.3 hits a cycle.
+
 Memories
 --------
 

@@ -39,6 +39,22 @@ module bin_sorter (
   logic [21:0] close_delay2;
   logic [21:0] close_read;
   logic [21:0] drain_bin;
+  logic [3:0]  change_delay;
+  logic [21:0] look_base;
+  logic [63:0] look_held;
+  logic [5:0]  look_ring;
+  logic [5:0]  look_closed;
+  logic        look_steps;
+  logic        look_valid;
+  logic [21:0] reach_base;
+  logic [5:0]  reach_ring;
+  logic [5:0]  reach_from;
+  logic        reach_turn;
+  logic [1:0]  reach_steps;
+  logic        reach_ready;
+  logic [21:0] reach_bin;
+  logic [6:0]  reach_left;
+  logic        reach_valid;
 
   // Gated region
   logic [63:0][4:0] bin_count;
@@ -81,9 +97,10 @@ module bin_sorter (
   logic        accept;
 
   logic [5:0]  drain_ring;
-  logic [4:0]  drain_count;
   logic [21:0] drain_from_close;
+  logic [4:0]  drain_count;
   logic        drain_closed;
+  logic [21:0] drain_filled;
   logic [21:0] drain_step;
   logic        store_empty;
   logic        credit_ready;
@@ -94,10 +111,31 @@ module bin_sorter (
   logic        last_slot;
   logic [21:0] drain_moved;
   logic [21:0] drain_base;
+  logic [21:0] drain_rest;
   logic [21:0] drain_next;
   logic        drain_load;
   logic [21:0] done_next;
   logic        done_load;
+
+  logic [63:0]  ring_held;
+  logic [21:0]  close_gap;
+  logic         close_far;
+  logic [5:0]   closed_bins;
+  logic [5:0]   look_end;
+  logic         look_wrap;
+  logic [63:0]  stop_ring;
+  logic [63:0]  stop_after;
+  logic         stop_turn;
+  logic [21:0]  field_mask;
+  logic [21:0]  turn_mask;
+  logic [21:0]  reach_same;
+  logic [21:0]  reach_filled;
+  logic [21:0]  reach_next;
+  logic [6:0]   reach_gap;
+  logic         drain_stepped;
+  logic         drain_leaped;
+  logic         reach_ahead;
+  logic [21:0]  drain_advance;
 
   // Configuration copies
   assign config_load = !upstream_busy && !busy;
@@ -229,7 +267,20 @@ module bin_sorter (
   assign drain_count = bin_count[drain_ring];
   assign drain_from_close = drain_bin - close_read;
   assign drain_closed = time_valid && drain_from_close[21];
-  assign drain_step = drain_bin + (22'd1 << shift_active);
+
+  // D is always a whole bin, so the next bin is an increment over its low
+  // bits set. Each carry is a wide AND, because synthesis builds a ripple
+  // chain from the sum.
+  assign drain_filled = drain_bin | ~bin_mask;
+
+  for (genvar i = 0; i < 22; i++) begin : g_step
+    if (i == 0) begin : g_first
+      assign drain_step[i] = !drain_filled[i];
+    end else begin : g_carry
+      assign drain_step[i] = drain_filled[i] ^ (&drain_filled[i-1:0]);
+    end
+  end
+
   assign store_empty = (held_count == 11'd0) && !w1_valid && (write_enable == 2'b00);
   assign credit_ready = (credit_count != 5'd0) || credit_in;
 
@@ -238,12 +289,147 @@ module bin_sorter (
   assign issue = drain_closed && !store_empty && ({1'b0, slot} < drain_count) && credit_ready;
   assign last_slot = issue && ({1'b0, slot} + 5'd1 == drain_count);
 
+  // Ring entries that hold words
+  for (genvar i = 0; i < 64; i++) begin : g_held
+    assign ring_held[i] = bin_count[i] != 5'd0;
+  end
+
+  // Count whole bins from D to close_read, at most 63
+  assign close_gap = close_read - drain_bin;
+  assign close_far = |(close_gap[20:6] & early_mask);
+  assign closed_bins = close_gap[21] ? 6'd0 : close_far ? 6'd63 : 6'(close_gap >> shift_active);
+
+  // Hold the look-ahead off until four cycles after a settings change,
+  // because close_read follows the old settings until then
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      change_delay <= '0;
+    end else begin
+      change_delay <= {change_delay[2:0], config_change};
+    end
+  end
+
+  // Track D from each snapshot. A single step is counted, any other move of
+  // D drops the targets in flight.
+  assign drain_stepped = (skip || last_slot) && !reach_ahead;
+  assign drain_leaped = time_start || jump || ((skip || last_slot) && reach_ahead);
+
+  // Look-ahead stage 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_base <= '0;
+      look_held <= '0;
+      look_ring <= '0;
+      look_closed <= '0;
+      look_steps <= 1'b0;
+      look_valid <= 1'b0;
+    end else begin
+      look_base <= drain_bin;
+      look_held <= ring_held;
+      look_ring <= drain_ring;
+      look_closed <= closed_bins;
+      look_steps <= drain_stepped;
+      look_valid <= time_valid && !config_change && (change_delay == 4'd0) && !drain_leaped;
+    end
+  end
+
+  // Find the first bin after D that holds words or is not closed, in ring
+  // order. The closed bins run from D's entry to look_end, across entry 63
+  // when look_wrap is set.
+  function automatic logic [2:0] first_of_eight(logic [7:0] bits);
+    first_of_eight = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        first_of_eight = 3'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [5:0] first_of_ring(logic [63:0] bits);
+    logic [7:0] groups;
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      groups[g] = |bits[8*g +: 8];
+    end
+    group = first_of_eight(groups);
+    first_of_ring = {group, first_of_eight(bits[8*group +: 8])};
+  endfunction
+
+  assign {look_wrap, look_end} = {1'b0, look_ring} + {1'b0, look_closed};
+
+  for (genvar i = 0; i < 64; i++) begin : g_stop
+    logic from_drain;
+    logic to_end;
+
+    assign from_drain = 6'(i) >= look_ring;
+    assign to_end = 6'(i) < look_end;
+    assign stop_ring[i] = (6'(i) != look_ring) && (look_held[i] || !(look_wrap ? from_drain || to_end : from_drain && to_end));
+    assign stop_after[i] = stop_ring[i] && (6'(i) > look_ring);
+  end
+
+  assign stop_turn = stop_after == 64'd0;
+
+  // Look-ahead stage 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reach_base <= '0;
+      reach_ring <= '0;
+      reach_from <= '0;
+      reach_turn <= 1'b0;
+      reach_steps <= '0;
+      reach_ready <= 1'b0;
+    end else begin
+      reach_base <= look_base;
+      reach_ring <= stop_turn ? first_of_ring(stop_ring) : first_of_ring(stop_after);
+      reach_from <= look_ring;
+      reach_turn <= stop_turn;
+      reach_steps <= {1'b0, look_steps} + {1'b0, drain_stepped};
+      reach_ready <= look_valid && !config_change && !drain_leaped;
+    end
+  end
+
+  // Look-ahead stage 3. The target takes D's time with the ring entry
+  // replaced, one turn of the ring later when the entry lies at or before D's.
+  assign reach_gap = {1'b0, reach_ring - reach_from} - {5'd0, reach_steps};
+  assign field_mask = 22'h3F << shift_active;
+  assign turn_mask = 22'h3FFFC0 << shift_active;
+  assign reach_same = (reach_base & ~field_mask) | (22'(reach_ring) << shift_active);
+  assign reach_filled = reach_same | ~turn_mask;
+
+  for (genvar i = 0; i < 22; i++) begin : g_turn
+    if (i == 0) begin : g_first
+      assign reach_next[i] = reach_turn ? !reach_filled[i] && turn_mask[i] : reach_same[i];
+    end else begin : g_carry
+      assign reach_next[i] = reach_turn && turn_mask[i] ? reach_filled[i] ^ (&reach_filled[i-1:0]) : reach_same[i];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reach_bin <= '0;
+      reach_left <= '0;
+      reach_valid <= 1'b0;
+    end else begin
+      reach_bin <= reach_next;
+      reach_left <= drain_stepped ? reach_gap - 7'd1 : reach_gap;
+      reach_valid <= reach_ready && !config_change && !drain_leaped;
+    end
+  end
+
+  // Pass every bin up to the target at once when it lies past the next bin.
+  // The target comes from the state three cycles back, which is safe
+  // because a bin before close_read gets no more words (a hit in W1 or W2
+  // lies at or after close_read) and D only moves forward, so the bins that
+  // D passes are still closed and empty.
+  assign reach_ahead = reach_valid && !reach_left[6] && (reach_left[5:1] != 5'd0);
+  assign drain_advance = reach_ahead ? reach_bin : drain_step;
+
   // Clear the low bits of a jump target, because close_read lags a change of k by four cycles
   always_comb begin
     if (jump) begin
       drain_moved = close_read & bin_mask;
     end else if (skip || last_slot) begin
-      drain_moved = drain_step;
+      drain_moved = drain_advance;
     end else begin
       drain_moved = drain_bin;
     end
@@ -252,7 +438,12 @@ module bin_sorter (
   // Start at C once time is valid, and round up to a whole bin when k grows
   assign drain_base = !time_valid ? (time_start ? close_next : 22'd0) : drain_moved;
   assign mask_next = 22'h3FFFFF << cfg_bin_shift;
-  assign drain_next = shift_change ? (drain_base + ~mask_next) & mask_next : drain_base;
+
+  // Round up the start, the jump target or D alone, because k changes only
+  // while the store is empty, when no bin is skipped or read. This keeps the
+  // rounding adder off the path of the drain decision.
+  assign drain_rest = !time_valid ? (time_start ? close_next : 22'd0) : jump ? close_read & bin_mask : drain_bin;
+  assign drain_next = shift_change ? (drain_rest + ~mask_next) & mask_next : drain_base;
 
   // Load D only on the terms that move it, because D stays 0 until the start
   assign drain_load = time_start || jump || skip || last_slot || shift_change;

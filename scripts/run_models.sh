@@ -40,6 +40,7 @@ faults=(
   "sorter_pipeline FAULT_NO_CLOSE_DELAY stored words lie in their own bin"
   "sorter_pipeline FAULT_EARLY_PAST_RING bin count cleared and counted in one cycle"
   "sorter_pipeline FAULT_NO_EMPTY_SKIP deadlock"
+  "sorter_pipeline FAULT_LEAP_PAST_STOP drain pointer never passes closing"
 )
 
 # Generate, compile and run one model; leaves the log in $build/$tag.log

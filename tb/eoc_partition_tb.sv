@@ -1177,6 +1177,7 @@ module eoc_partition_tb;
 
     case_done_after_last_word();
     case_empty_bin_skip();
+    case_empty_stretch();
     case_credit_while_gated();
     drain("credit cases");
   endtask
@@ -1774,6 +1775,129 @@ module eoc_partition_tb;
     case_end($sformatf("bin b+1 shown for %0d cycle, words of bin %0d at cycles %0d and %0d", dwell,
                        bin + 22'd2, word_cycles.size() > 0 ? word_cycles[0] : -1,
                        word_cycles.size() > 1 ? word_cycles[1] : -1));
+  endtask
+
+  // Park D on bin b+1 with no credits: 16 words in bin b take every credit
+  task automatic park_drain(time_t bin, int pixel);
+    hold_credits();
+    /* verilator unroll_disable */
+    for (int n = 0; n < COLUMNS; n++)
+      void'(add_hit(n, 8'(pixel + n), bin[13:0], bin[13:0] + 14'(n + 4), RULE_ACCEPT));
+    void'(add_hit(0, 8'(pixel + 16), bin[13:0] + 14'd1, bin[13:0] + 14'd9, RULE_ACCEPT));
+    void'(add_hit(1, 8'(pixel + 17), bin[13:0] + 14'd1, bin[13:0] + 14'd11, RULE_ACCEPT));
+    wait_until_quiet(200, case_name);
+  endtask
+
+  // Long stretches of empty closed bins behind a parked D
+  task automatic case_empty_stretch();
+    localparam int STRETCH = 40;
+    localparam int WRAP_STRETCH = 52;
+    time_t now;
+    time_t bin;
+    time_t last;
+    int between;
+    int last_word;
+    int next_word;
+    int stretch_gap;
+    int reads_before;
+    int id;
+    int start_cycle;
+    case_begin("empty_stretch", $sformatf("%0d empty closed bins passed at once, up to a stored bin and up to C",
+                                          STRETCH));
+
+    // Stretch up to a stored bin
+    case_settings(5'd1, 3'd0);
+    now = time_now;
+    bin = now - 22'd1;
+    park_drain(bin, 100);
+    hold_time(now + 22'(STRETCH));
+    step(30);
+    last = time_now - 22'd1;
+    void'(add_hit(2, 8'd140, last[13:0], last[13:0] + 14'd5, RULE_ACCEPT));
+    void'(add_hit(3, 8'd141, last[13:0], last[13:0] + 14'd7, RULE_ACCEPT));
+    wait_until_quiet(200, case_name);
+    hold_time(time_now + 22'd2);
+    step(8);
+    if (sort_done != bin + 22'd1) case_fail($sformatf("sort_done %0d with D parked, expected %0d", sort_done, bin + 22'd1));
+    reads_before = reads_total;
+    between = 0;
+    last_word = -1;
+    next_word = -1;
+    release_credits();
+    start_cycle = cycle;
+    while (reads_total < reads_before + 4 && cycle - start_cycle < 200) begin
+      step(1);
+      if (time_before(bin + 22'd1, sort_done) && time_before(sort_done, last)) between++;
+      if (sort_valid && sort_done == bin + 22'd1) last_word = cycle;
+      if (sort_valid && sort_done == last && next_word < 0) next_word = cycle;
+    end
+    if (reads_total != reads_before + 4) case_fail($sformatf("%0d of 4 words left", reads_total - reads_before));
+    else if (next_word - last_word > 2)
+      case_fail($sformatf("the words of bin %0d came %0d cycles after those of bin %0d", last,
+                          next_word - last_word, bin + 22'd1));
+    if (between > 1) case_fail($sformatf("sort_done stayed inside the stretch for %0d cycles", between));
+    stretch_gap = next_word - last_word;
+    drain(case_name);
+
+    // Stretch up to C, with a word stored in an open bin beyond it, once for
+    // each ring entry of C, so that the closed bins cross entry 63 for C's
+    // entries 0 to 50
+    /* verilator unroll_disable */
+    for (int entry = 0; entry < 64; entry++) begin
+      case_settings(5'd1, 3'd0);
+      now = time_now + 22'd64 - 22'((time_now - 22'd1 + 22'(WRAP_STRETCH)) & 22'd63) + 22'(entry);
+      hold_time(now);
+      start_cycle = cycle;
+      while (sort_done != now - 22'd1 && cycle - start_cycle < 50) step(1);
+      bin = now - 22'd1;
+      park_drain(bin, 150);
+      hold_time(now + 22'(WRAP_STRETCH));
+      step(30);
+      last = time_now - 22'd1;
+      if (int'(last & 22'd63) != entry) case_fail($sformatf("C %0d is not in ring entry %0d", last, entry));
+      void'(add_hit(4, 8'd190, last[13:0] + 14'd3, last[13:0] + 14'd9, RULE_ACCEPT));
+      wait_until_quiet(200, case_name);
+      reads_before = reads_total;
+      release_credits();
+      start_cycle = cycle;
+      while (reads_total < reads_before + 2 && cycle - start_cycle < 200) step(1);
+      step(8);
+      if (sort_done != last)
+        case_fail($sformatf("sort_done %0d after the stretch, expected C = %0d", sort_done, last));
+      id = add_hit(5, 8'd191, last[13:0], last[13:0] + 14'd6, RULE_ACCEPT);
+      wait_event(id);
+      drain(case_name);
+    end
+    // Two bins closed at once, then one a cycle after a varied pause, so
+    // that D steps twice right after a look-ahead snapshot. The words of
+    // bins b+2 and b+3 must still leave back to back.
+    /* verilator unroll_disable */
+    for (int pause = 1; pause <= 5; pause++) begin
+      case_settings(5'd1, 3'd0);
+      now = time_now;
+      bin = now - 22'd1;
+      void'(add_hit(6, 8'd200, bin[13:0] + 14'd2, bin[13:0] + 14'd8, RULE_ACCEPT));
+      void'(add_hit(7, 8'd201, bin[13:0] + 14'd3, bin[13:0] + 14'd9, RULE_ACCEPT));
+      wait_until_quiet(200, case_name);
+      reads_before = reads_total;
+      last_word = -1;
+      next_word = -1;
+      hold_time(now + 22'd2);
+      step(pause);
+      start_cycle = cycle;
+      while (reads_total < reads_before + 2 && cycle - start_cycle < 100) begin
+        if (cycle - start_cycle < 8) hold_time(time_now + 22'd1);
+        step(1);
+        if (sort_valid && sort_done == bin + 22'd2) last_word = cycle;
+        if (sort_valid && sort_done == bin + 22'd3) next_word = cycle;
+      end
+      if (last_word < 0 || next_word != last_word + 1)
+        case_fail($sformatf("pause %0d: the words of bins %0d and %0d left at cycles %0d and %0d, not back to back",
+                            pause, bin + 22'd2, bin + 22'd3, last_word, next_word));
+      drain(case_name);
+    end
+    case_end($sformatf("bin %0d's words %0d cycles after the parked bin's, %0d cycles inside the stretch, D stopped at C in every ring entry, steps after a snapshot back to back",
+                       STRETCH + 1, stretch_gap, between));
   endtask
 
   // Credits returned while the partition clock is gated

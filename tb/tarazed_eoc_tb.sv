@@ -21,6 +21,9 @@ module tarazed_eoc_tb;
   localparam int AXI_SYNC_EDGES = 2;
   localparam int FIFO_FRAMES = 512;
 
+  // Lowest delivered rate while hits wait, one packet a cycle less the markers
+  localparam real MIN_MHITS = 114.9;
+
   // Run options
   string test_name;
   int unsigned seed;
@@ -258,6 +261,9 @@ module tarazed_eoc_tb;
   logic [63:0] frame_held;
   longint window_start_cycle = -1;
   longint window_end_cycle = -1;
+  real window_start_ns;
+  real window_end_ns;
+  real window_rate;
   longint window_hits = 0;
   longint window_empty_cycles = 0;
   longint window_empty_bins = 0;
@@ -1572,47 +1578,83 @@ module tarazed_eoc_tb;
     return int'($urandom_range(1023));
   endfunction
 
-  // Sustained load at one packet a cycle
-  task automatic run_workload();
-    longint start_cycle;
-    real start_ns;
-    real end_ns;
-    real rate;
-    real offered_rate = 1.05;
-    int warm_up = 1500;
+  // Measure the delivered rate over a window of sustained load
+  task automatic measure_load(input string label, input real offered_rate, input int warm_up,
+                              output real mhits);
     logic [31:0] data;
-    void'($value$plusargs("workload_rate=%f", offered_rate));
-    void'($value$plusargs("warm_up=%d", warm_up));
     reset_all();
     drop_any = 1;
     latency_ticks = 40;
     deadline_checks = 0;
     traffic_ahead_max = 2;
     traffic_rate = offered_rate;
-    $display("workload: %0.2f hits a cycle offered on 64 columns, frame_ready high", offered_rate);
+    $display("%s: %0.2f hits a cycle offered on 64 columns, frame_ready high", label, offered_rate);
     wait_cycles(warm_up);
 
     window_start_cycle = cycle;
-    start_ns = $realtime;
+    window_end_cycle = -1;
+    window_hits = 0;
+    window_empty_cycles = 0;
+    window_empty_bins = 0;
+    window_start_ns = $realtime;
     for (int i = 0; i < 6; i++) begin
       wait_cycles(900);
       read_register(ADDR_FRAMES, data);
       read_register(ADDR_PACKETS, data);
       read_register(counter_address(i % 4), data);
-      $display("workload: cycle %0d, %0d hit packets in the window", cycle, window_hits);
+      $display("%s: cycle %0d, %0d hit packets in the window", label, cycle, window_hits);
     end
     window_end_cycle = cycle;
-    end_ns = $realtime;
-    rate = real'(window_hits) / real'(window_end_cycle - window_start_cycle);
-    $display("FIGURE mhits_per_s %0.2f", rate * 1000.0 / period_ns);
-    $display("FIGURE workload_packets_per_cycle %0.4f", rate);
-    $display("workload: frame_valid low in %0d of %0d cycles, %0d empty two-tick bins passed",
+    window_end_ns = $realtime;
+    window_rate = real'(window_hits) / real'(window_end_cycle - window_start_cycle);
+    mhits = window_rate * 1000.0 / period_ns;
+    $display("%s: frame_valid low in %0d of %0d cycles, %0d empty two-tick bins passed", label,
              window_empty_cycles, window_end_cycle - window_start_cycle, window_empty_bins);
-    $display("FIGURE workload_start_ns %0.1f", start_ns);
-    $display("FIGURE workload_end_ns %0.1f", end_ns);
+  endtask
+
+  // Sustained load at one packet a cycle
+  task automatic run_workload();
+    real offered_rate = 1.05;
+    int warm_up = 1500;
+    real mhits;
+    void'($value$plusargs("workload_rate=%f", offered_rate));
+    void'($value$plusargs("warm_up=%d", warm_up));
+    measure_load("workload", offered_rate, warm_up, mhits);
+    $display("FIGURE mhits_per_s %0.2f", mhits);
+    $display("FIGURE workload_packets_per_cycle %0.4f", window_rate);
+    $display("FIGURE workload_start_ns %0.1f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.1f", window_end_ns);
 
     drain();
     check_accounting("workload");
+  endtask
+
+  // Sustained overload, one round for each seed
+  // At 1.2 hits a cycle the sorters drop the excess as early, and the rate
+  // delivered meanwhile is held to the same floor as at full load. Each round
+  // starts from a reset with its own seed.
+  task automatic run_overload();
+    real offered_rate = 1.2;
+    int rounds = 3;
+    real mhits;
+    real lowest = 0.0;
+    void'($value$plusargs("overload_rate=%f", offered_rate));
+    void'($value$plusargs("overload_rounds=%d", rounds));
+    for (int r = 0; r < rounds; r++) begin
+      int unsigned round_seed = seed + r;
+      string label = $sformatf("overload seed %0d", round_seed);
+      void'($urandom(round_seed));
+      measure_load(label, offered_rate, 1500, mhits);
+      $display("FIGURE overload_seed%0d_mhits_per_s %0.2f", round_seed, mhits);
+      if (mhits < MIN_MHITS)
+        fail($sformatf("%s: %0.2f Mhit/s delivered at %0.2f hits a cycle offered, below %0.1f", label,
+                       mhits, offered_rate, MIN_MHITS));
+      if (r == 0 || mhits < lowest)
+        lowest = mhits;
+      drain();
+      check_accounting(label);
+    end
+    $display("FIGURE overload_mhits_per_s %0.2f", lowest);
   endtask
 
   // Clocks running, no hits
@@ -3168,6 +3210,7 @@ module tarazed_eoc_tb;
     $display("BENCH START test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
     case (test_name)
       "workload": run_workload();
+      "overload": run_overload();
       "idle":     run_idle();
       "resets":   run_resets();
       "config":   run_config();

@@ -15,6 +15,7 @@ const
   FAULT_NO_CLOSE_DELAY : false;
   FAULT_EARLY_PAST_RING : false;
   FAULT_NO_EMPTY_SKIP : false;
+  FAULT_LEAP_PAST_STOP : false;
 
 type
   Bin : 0..SPAN-1;
@@ -114,6 +115,31 @@ end;
 function stored() : boolean;
 begin
   return exists r : Ring do count[r] > 0 endexists;
+end;
+
+-- Bins from D to the first later bin that holds words or is not closed,
+-- at most one turn of the ring less one bin
+function reach(d : Bin) : Distance;
+begin
+  for j : 1..RING-1 do
+    if count[offset(d, j) % RING] > 0 | !before(offset(d, j), close_read()) then
+      return j;
+    endif;
+  endfor;
+  return RING - 1;
+end;
+
+-- D moves by leap bins, or up to the reach when that is nearer
+function advance(d : Bin; leap : Distance) : Bin;
+var n : Distance;
+begin
+  n := reach(d);
+  if leap < n then
+    n := leap;
+  elsif FAULT_LEAP_PAST_STOP then
+    n := n + 1;
+  endif;
+  return offset(d, n);
 end;
 
 function row_of(r : Ring; s : Slot) : Row;
@@ -217,8 +243,9 @@ end;
 
 -- One clock edge. A hit may come from the arbiter, one bin late, in the
 -- closing bin or one bin ahead of time, time may advance and the top may
--- return a credit.
-ruleset hit : 0..3; tick : boolean; credit : boolean do
+-- return a credit. A move of D past empty closed bins goes up to leap bins,
+-- which covers a look-ahead that is some cycles old.
+ruleset hit : 0..3; tick : boolean; credit : boolean; leap : 1..RING-1 do
   rule "edge"
     (hit = 0 | !quiet) & (!tick | diff(close, done) < LAG) & (!credit | outside > 0)
   ==>
@@ -300,7 +327,7 @@ ruleset hit : 0..3; tick : boolean; credit : boolean do
         next_drain := close_read();
       endif;
     elsif before(drain, close_read()) & count[r] = 0 & !FAULT_NO_EMPTY_SKIP then
-      next_drain := offset(drain, 1);
+      next_drain := advance(drain, leap);
     elsif before(drain, close_read()) & slot < count[r] & (credits > 0 | credit_in) then
       next_r0.bank := r % BANKS;
       next_r0.row := row_of(r, slot);
@@ -311,7 +338,7 @@ ruleset hit : 0..3; tick : boolean; credit : boolean do
         next_count[r] := 0;
         cleared := true;
         next_slot := 0;
-        next_drain := offset(drain, 1);
+        next_drain := advance(drain, leap);
       else
         next_slot := slot + 1;
       endif;
