@@ -280,3 +280,89 @@ the plan that the design had already avoided.
        cycles are not blocked, because the logic is not yet in reset.
      - Top bench: review (AXI4-Lite reset during a write), resets. Sign-off
        slack (recovery and removal) and crossings.
+
+Review of the landed design
+---------------------------
+
+A review of the first closed layouts raised five cases, numbered on from
+the second review's. Each was tried with a test or a run on the design as
+it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 18 32 7 28 22
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 19
+     - Empty closed bins hold back the merge under sustained overload
+     - 1.2 hits a cycle on all 64 columns. The four sorters drop hits as
+       early over the same stretch of bins. The partition furthest behind
+       reaches the stretch last and passes its empty bins one a cycle
+       (partition 0 passed 49 bins in 39 cycles, workload seed 2), while
+       the other receive FIFOs hold 27 to 39 words of later bins. The merge
+       sends nothing until that partition's `sort_done` passes the
+       stretch, and the delivered rate falls to 114.08 Mhit/s.
+     - medium
+     - The sorter finds the first later bin that holds words or is not yet
+       closed over the ring, in three registered stages, and D moves to it
+       in one step when it leaves an empty or fully read bin. The target
+       may be three cycles old because a closed bin never gains a word.
+       The look-ahead is off for 8 cycles after a settings change.
+       Overload then gives 114.93 to 114.95 Mhit/s at seeds 1 to 9.
+     - Top bench: overload (seeds 1 to 3), and the drain pace check at the
+       partitions' ports in every run. Partition bench: sparse (empty
+       stretch up to a stored bin, and up to C at each of the 64 ring
+       entries). Model: sorter pipeline (FAULT_LEAP_PAST_STOP).
+   * - 20
+     - Metal3 area markers at partition pins in the merged GDS
+     - The whole sign-off run of T11 drew three M3.d markers just under
+       partition pins, inside the partitions' outline, which its DRC did
+       not count.
+     - low
+     - On the rebuilt layout every Metal1 to Metal3 shape there belongs to
+       the partition, and the union on Metal3 passes the rule. The
+       partition's abstract blocks Metal1 to Metal4 over its outline. The
+       layout targets check now fails on any top shape on Metal1 to Metal3
+       inside a partition's outline beyond its pins, and was seen to fail
+       on a layout with one such shape.
+     - Layout targets check. Whole sign-off of the final top (Top closure
+       runs).
+   * - 21
+     - A port register of the top clocked 0.390 ns before the others
+     - The skew check read `frame_taken` 0.390 ns before the mean of the
+       `core_clk` port registers at the slow corner, against 0.300 ns.
+       The tree stage had balanced it on estimated wires.
+     - low
+     - A clock ECO stage on the routed layout puts delay cells beside the
+       clock pin of each port flop more than 0.15 ns early, by the skew
+       check's own figures. The check reads 0.132 ns at slow and
+       0.070 ns at fast.
+     - Skew check at slow and fast. Top closure runs.
+   * - 22
+     - Global routing at the reserve in the merge rows
+     - Every top run left 1 to 9 gcell edges at or over the reserve, and
+       the stop of global routing stood at 20 such edges.
+     - low
+     - Not fixed. The tightest area sits at x = 3,009 to 3,038 um in every
+       run, under a TopMetal1 pair whose stacks reach every rail of the
+       merge rows. Without those stacks both global routes ended clean,
+       but the grid change that did it moved the placement and the ECO's
+       hold repair then broke setup at the frame path's clock gates. The
+       stop stays at 20, and detailed routing routes the spot clean.
+     - Top closure runs (congestion trials).
+   * - 23
+     - Four top mutation survivors argued equivalent by reading only
+     - Mutants 22, 30, 91 and 95 of the top's mutation check survived
+       every bench run, and runs/index.rst argued each equivalent.
+     - low
+     - 22, 30 and 95 are proved equivalent by the equivalence checker (22
+       combinationally, 30 and 95 sequentially from reset). 91 is not:
+       at the sorter it differs after `time_now` moves by 2^21 twice during
+       a read, which the top's time base rules out, and the proof at the
+       top was undecided.
+     - Mutant proofs (tools/README.rst), listed under Runs.

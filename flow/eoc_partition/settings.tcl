@@ -11,6 +11,7 @@ file mkdir $pnr_dir
 # Floorplan
 set die_width 1580.0
 set target_utilization 0.52
+set frozen_rows 222
 # Repair buffers are expected to add this share to the cell area after the scan swap
 set repair_growth 0.03
 set core_margin_x 4.8
