@@ -3,7 +3,7 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb_top
+build=${TOP_BENCH_BUILD:-build/tb_top}
 mkdir -p "$build"
 : "${PDK_ROOT:=/opt/pdk}"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
