@@ -74,6 +74,13 @@ puts "eco: $inserted delay cells inserted"
 # Place and route the edits
 source_hook eco
 
+# Fill the rows again
+# The routing of the edits takes the fillers out to make room and leaves
+# the rows bare, which broke the wells' and implants' spacing rules (NW.b,
+# pSD.b) between cells all over the top.
+global_connect
+filler_placement $fill_cells
+
 # Check the cells and the wires
 check_placement
 set drc_report $pnr_dir/reports/8_eco_drc.rpt
