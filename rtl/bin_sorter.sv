@@ -315,6 +315,17 @@ module bin_sorter (
   assign drain_leaped = time_start || jump || ((skip || last_slot) && reach_ahead);
 
   // Look-ahead stage 1
+  // Run the look-ahead only while the store holds words, because only then
+  // can D skip or finish a bin, and its registers on the free clock would
+  // otherwise load every cycle of an idle readout.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_valid <= 1'b0;
+    end else begin
+      look_valid <= !store_empty && time_valid && !config_change && (change_delay == 4'd0) && !drain_leaped;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look_base <= '0;
@@ -322,14 +333,12 @@ module bin_sorter (
       look_ring <= '0;
       look_closed <= '0;
       look_steps <= 1'b0;
-      look_valid <= 1'b0;
-    end else begin
+    end else if (!store_empty) begin
       look_base <= drain_bin;
       look_held <= ring_held;
       look_ring <= drain_ring;
       look_closed <= closed_bins;
       look_steps <= drain_stepped;
-      look_valid <= time_valid && !config_change && (change_delay == 4'd0) && !drain_leaped;
     end
   end
 
@@ -372,19 +381,25 @@ module bin_sorter (
   // Look-ahead stage 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reach_ready <= 1'b0;
+    end else begin
+      reach_ready <= look_valid && !config_change && !drain_leaped;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       reach_base <= '0;
       reach_ring <= '0;
       reach_from <= '0;
       reach_turn <= 1'b0;
       reach_steps <= '0;
-      reach_ready <= 1'b0;
-    end else begin
+    end else if (look_valid) begin
       reach_base <= look_base;
       reach_ring <= stop_turn ? first_of_ring(stop_ring) : first_of_ring(stop_after);
       reach_from <= look_ring;
       reach_turn <= stop_turn;
       reach_steps <= {1'b0, look_steps} + {1'b0, drain_stepped};
-      reach_ready <= look_valid && !config_change && !drain_leaped;
     end
   end
 
@@ -406,13 +421,19 @@ module bin_sorter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reach_bin <= '0;
-      reach_left <= '0;
       reach_valid <= 1'b0;
     end else begin
+      reach_valid <= reach_ready && !config_change && !drain_leaped;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reach_bin <= '0;
+      reach_left <= '0;
+    end else if (reach_ready) begin
       reach_bin <= reach_next;
       reach_left <= drain_stepped ? reach_gap - 7'd1 : reach_gap;
-      reach_valid <= reach_ready && !config_change && !drain_leaped;
     end
   end
 

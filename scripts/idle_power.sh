@@ -93,6 +93,11 @@ for test in workload idle; do
   echo "power: dumping $window_cycles cycles of +test=$test"
   (cd "$work/$test" && "$simulate" "tarazed_eoc_tb power_window" files.f "+test=$test" "+period_ns=$period" > dump.log 2>&1)
   grep -q '^power: activity written' "$work/$test/dump.log" || fail "no activity written for +test=$test (see $work/$test/dump.log)"
+
+  # Give the activity plain identifier codes for the timer's reader
+  python3 scripts/vcd_plain_ids.py "$work/$test/activity.vcd" "$work/$test/activity_plain.vcd" | sed 's/^/power: /' \
+    || fail "no plain activity for +test=$test"
+  mv "$work/$test/activity_plain.vcd" "$work/$test/activity.vcd"
 done
 
 # Swap the activity files on request, to show that the check catches it
