@@ -365,4 +365,9 @@ it stood.
        at the sorter it differs after `time_now` moves by 2^21 twice during
        a read, which the top's time base rules out, and the proof at the
        top was undecided.
-     - Mutant proofs (tools/README.rst), listed under Runs.
+     - Mutant proofs (tools/README.rst), listed under Runs. With the
+       sorter's look-ahead the check draws three more survivors in it
+       (0, 28, 30), which change a single ring entry's stop term and slow a
+       drain by about 3 cycles at most; the partition bench catches them,
+       and the top's check passes at 26 of 30. The proofs ran on the RTL
+       before the look-ahead and were not run again on the final RTL.

@@ -185,12 +185,14 @@ carries.
 ================================  ================  ===============================
 Figure                            Value             Run
 ================================  ================  ===============================
-sorter read latency               3 cycles          partition bench `latency`, R5
-sorter capacity, each partition   1,024 hits        partition bench `capacity`, R5
-delivered rate, workload          114.93 Mhit/s     top bench `workload`, T11
-delivered rate, overload          placeholder, to   see Runs, section
-                                  be filled         "Functional runs"
+sorter read latency               3 cycles          partition bench `latency`, R7
+sorter capacity, each partition   1,024 hits        partition bench `capacity`, R7
+delivered rate, workload          114.93 Mhit/s     top bench `workload`, T13
+delivered rate, overload          114.93 Mhit/s     top bench `overload`, T13
 ================================  ================  ===============================
+
+The overload run offers 1.2 hits a cycle on all 64 columns from three seeds,
+and the table gives the lowest of the three.
 
 Scan
 ----
@@ -264,10 +266,10 @@ and its idle standard-cell power is at most 15% of the workload's.
 =====================================  ==============
 Figure                                 Value
 =====================================  ==============
-power at sustained workload            pending
-power at idle                          pending
-static IR drop, partition              0.11%, run R5
-static IR drop, top                    0.12%, run T10
+power at sustained workload            110.09 mW, run T13 (typical)
+idle standard-cell power               11.1% of the workload's, routed
+static IR drop, partition              0.112%, run R7
+static IR drop, top                    0.106%, run T13
 =====================================  ==============
 
 Withdrawn SRAM

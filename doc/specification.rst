@@ -382,7 +382,11 @@ margin, the 740 um partition, a 20 um channel, the 300 um top band and
 As built, the synthesized partition (14,794 cells at `EOC_DEPTH` 3, with
 scan flops 369,838 um2) plans its cells with 3% for repair and its SRAMs
 at 682,234 um2. At 52% of the 1,570.08 um core width that takes 222 rows of
-3.78 um, so the partition is 1,580 x 846.72 um. The top band grew to
+3.78 um, so the partition is 1,580 x 846.72 um. That outline was frozen with
+the RTL. The sorter's look-ahead (see "Sustained overload") came later and
+brought the partition to 16,265 cells and 392,765 um2 with scan flops, which
+at 52% would take 229 rows. The partition keeps the frozen 222 rows, and
+places at 54.4% instead of 52%. The top band grew to
 383.12 um, because the nets that pass beside the FIFO SRAMs need 16 rows
 under them and 24 over them: 1.34 + 16 x 3.78 + 4 + 219.77 + 4 + 2.45 +
 24 x 3.78 = 383.12 um.

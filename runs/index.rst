@@ -39,6 +39,15 @@ T10     tarazed_eoc      GDS, whole sign-off     +0.79       0         +0.08    
 T11     tarazed_eoc      GDS, whole sign-off     +0.618      0         +0.077    2 edges at         3      band 33.4%           tarazed_eoc_port_band.rst
                                                                                  the reserve
 R5      eoc_partition    GDS, whole sign-off     +0.948      0         +0.073    0                  0      55.4%                runs/signoff.csv
+R6      eoc_partition    GDS, whole sign-off     +1.093      0         +0.088    0                  0      54.4% placed         tarazed_eoc_closure.rst
+                         (SIGNOFF PASS)
+T12     tarazed_eoc      GDS with ECO, whole     +0.499      0         +0.026    0, then 1 edge     4,952  band 33.4%           tarazed_eoc_closure.rst
+                         sign-off, DRC failed                                    at the reserve     FEOL
+R7      eoc_partition    GDS, whole sign-off     +1.077      0         +0.065    0                  0      54.4% placed         tarazed_eoc_closure.rst
+                         (make signoff), PASS
+T13     tarazed_eoc      GDS with ECO, whole     +0.353      0         +0.088    0, then over       0      band 33.4%           tarazed_eoc_closure.rst
+                         sign-off (make                                          the reserve
+                         signoff), PASS                                          after repair
 ======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
 
 Functional runs
@@ -48,21 +57,27 @@ Functional runs
 Run                          Result                                                   Record
 ===========================  =======================================================  =========================
 Murphi, release and merge    clean, 10,181,528 states; nine broken variants caught     doc/models.rst
-Murphi, sorter pipeline      clean, 3,571,360 states                                  doc/models.rst
-Partition bench, 12 runs     pass; sort 114.94 Mhit/s, latency 3, capacity 1,024      sign-off R5
-Top bench, 11 runs           pass; 114.93 Mhit/s; the review run holds the second     sign-off T11
-                             review's cases
-Partition mutants            30 of 30 and 20 of 20 caught                             sign-off R5
-Top mutants                  28 of 30 and 18 of 20 caught, 2 proved equivalent;       this table
-                             survivors 22, 30, 91 and 95 (see below)
-Gate-level runs, top         22 of 22 pass on both netlists from three seeds and      sign-off T11
+Murphi, sorter pipeline      clean, 3,675,200 states with the look-ahead; ten         doc/models.rst
+                             broken variants caught
+Partition bench, 12 runs     pass; sort 115.0 Mhit/s, latency 3, capacity 1,024       sign-off R7
+Top bench, 12 runs           pass; workload 114.93 Mhit/s, overload 114.93 (seeds     sign-off T13
+                             1 to 3); the review run holds the second review's cases
+Partition mutants            30 of 30 and 20 of 20 caught                             sign-off R7
+Top mutants                  26 of 30 and 17 of 20 caught; survivors 0, 28 and 30     sign-off T13
+                             in the look-ahead, 23 proved equivalent
+Top mutant proofs            22 (now 23), 30 and 95 of the frozen RTL proved          tools/README.rst
+                             equivalent; 91 undecided after 625 s
+Gate-level runs, top         24 of 24 pass on both netlists from three seeds and      sign-off T13
                              all ones
 Idle power                   35.3% of the workload's, then 12.9% after exact          design_review.rst, 12
                              enables on free-clock registers; 13.1% synthesized,
-                             10.9% routed at T11
+                             10.9% routed at T11; 28.7% with the first look-ahead,
+                             12.4% synthesized and 11.1% routed at T13
 ===========================  =======================================================  =========================
 
-The four top survivors were argued equivalent by reading, and not proved:
+The four top survivors of the frozen RTL were first argued equivalent by
+reading; the equivalence checker has since proved three of them (see the
+design review, finding 23). The arguments were:
 22 forces bit 0 of the register index in the counter range's lower bound
 (16), which no index below 16 can reach with it set; 30 loads `sort_done`
 in every cycle, where the enable only skips loads of the value it already

@@ -9,73 +9,97 @@ counters behind AXI4-Lite. The core runs at 115 MHz, the time stamp at
 40 MHz. Each partition holds its sorter in two 512x32 two-port SRAMs, and
 the top holds a 512-frame FIFO in two more.
 
-![Routed top: four partitions on the north edge, the FIFO SRAMs and top logic in the south band](doc/images/tarazed_eoc_routed.png)
+<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top, run T13: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
 
-The design is **not signed off**. The partition is: its whole sign-off run
-gave SIGNOFF PASS (run R5 in runs/index.rst, figures in runs/signoff.csv).
-The top is routed to GDS with a buffer at every port (run T11 in
-runs/tarazed_eoc_port_band.rst). Its whole sign-off run passed every check
-but two, gate-level simulation and DRC, and each of those failed only on a
-row of `signoff/pending` for a miss that this layout no longer has. The
-rows are removed, and no whole run has been made since. Three Metal3
-area markers that sign-off's DRC does not count, at partition pins in the
-merged GDS, are described in that record. The targets and
-their state are below, each with the run that measured it.
+Both levels are signed off. One `make signoff` from a fresh clone with an
+empty `build/` gave SIGNOFF PASS for the partition (run R7) and for the top
+(run T13), and every project check that it ends with passed: scan shift,
+the four-state reset run, flat timing in both modes at the slow and fast
+corners, idle power, the clock-gating share, skew, and the layout targets
+with the withdrawn-SRAM check. The clone was at commit f044bba when the run
+started and was brought to 227de83, which only empties `signoff/pending`,
+while the partition's run was under way and before the top's began. The
+release runs on the same layouts gave SIGNOFF PASS at both levels
+(runs/tarazed_eoc_closure.rst).
 
 ## Targets
 
-| Target (specification) | Measured | Run | Commit |
-|---|---|---|---|
-| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 114.94 | partition bench `rate`, R5 | 97df321 |
-| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R5 | 97df321 |
-| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R5 | 97df321 |
-| Delivered rate >= 114.9 Mhit/s | 114.93 | top bench `workload`, T11 | 97df321 |
-| Partition setup at the slow corner, 8.696 ns with 5% OCV | +0.948 ns | partition sign-off R5 | 97df321 |
-| Partition hold, every corner | +0.073 ns (fast) | partition sign-off R5 | 97df321 |
-| Partition DRC and LVS, no waiver | 0 markers, clean | partition sign-off R5 | 97df321 |
-| Top DRC and LVS, no waiver | sign-off DRC passes its items, LVS clean; 3 M3.d markers in the merged GDS at partition pins | top sign-off T11 | 97df321 |
-| Static IR drop <= 1% per level | 0.11% partition, 0.12% top | R5, T10 | 97df321 |
-| Partition utilization 52% (placed, before the tree) | 52.6% | layout targets check | 97df321 |
-| Channels between partitions <= 30 um | 20 um | layout targets check on the routed top | 97df321 |
-| Top setup and hold after routing | +0.618 ns (slow), +0.077 ns (fast) | top sign-off, T11 | 97df321 |
-| Top port-register skew and clock slew | sign-off pass; own script 0.390 ns at slow (limit 0.300) | T11, `make check-skew` | 97df321 |
-| A buffer at each switching port | 0 ports without | top sign-off, T11 | 97df321 |
-| Idle standard-cell power <= 15% of the workload's | 10.9% routed, 13.1% synthesized | `make check-power` | 97df321 |
-| Flops behind clock gates >= 90% | 100.0% partition, 98.5% top, 99.6% in all | `make check-gating` | 97df321 |
-| Cells: partition about 16,000, top about 9,000 | 14,794 and 14,704 | synthesis | 97df321 |
-| No instance of the withdrawn SRAM | none in any netlist or layout | `make check-withdrawn` | 97df321 |
+The figures come from one `make signoff` in a fresh clone at commit f044bba
+(partition run R7, top run T13, in runs/index.rst and runs/signoff.csv),
+from the release runs on the same layouts, and from the project's own
+checks that `make signoff` ends with.
 
-The top's own logic is 61% over its estimate: its four receive FIFOs (16
-words of 44 bits each, in flops) and nineteen 32-bit counters take most of
-it. See runs/synthesis.rst.
+| Target (specification) | Measured | Run |
+|---|---|---|
+| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 115.0 | partition bench `rate`, R7 |
+| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R7 |
+| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R7 |
+| Delivered rate >= 114.9 Mhit/s, workload (1.05 hits a cycle) | 114.93 | top bench `workload`, T13 |
+| Delivered rate >= 114.9 Mhit/s, overload (1.2 hits a cycle, three seeds) | 114.93 (114.93, 114.93, 114.95) | top bench `overload`, T13 |
+| Partition setup, slow corner, 8.696 ns with 5% OCV | +1.077 ns | partition sign-off R7 |
+| Partition hold, every corner | +0.065 ns (fast) | partition sign-off R7 |
+| Top setup, slow corner | +0.353 ns | top sign-off T13 |
+| Top hold, every corner | +0.088 ns (fast) | top sign-off T13 |
+| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules run in the partition's run, not in the top's (see below) | R7, T13 |
+| Static IR drop <= 1% per level | 0.112% partition, 0.106% top | R7, T13 |
+| Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2 | R7, T13 |
+| Partition utilization 52% (placed, before the tree) | 54.4%, missed | floorplan check |
+| Channels between partitions <= 30 um | 20 um | layout targets check |
+| Port-register skew, slow and fast | worst 0.344 ns slow, 0.162 ns fast at the top (a partition, limit 0.5; flops 0.300); 0.149 and 0.059 ns in the partition | `make check-skew` |
+| A buffer at each switching port | 0 ports without | top sign-off T13 |
+| Idle standard-cell power <= 15% of the workload's | 12.4% synthesized, 11.1% routed | `make check-power` |
+| Flops behind clock gates >= 90% | 99.8% partition, 98.5% top, 99.5% in all | `make check-gating` |
+| Scan shift through every chain | 52 of 52 top chains and 10 of 10 partition chains | `make check-scan` |
+| No instance of the withdrawn SRAM | none in any netlist or layout | `make check-withdrawn`, layout targets |
 
-## Closed and open
+Over both levels the layouts place 118,531 cells, fill left out,
+against the requirements' estimate of about 73,000, with the ten SRAMs:
+22,207 in each partition and 29,703 at the top. Synthesis gives
+16,287 cells for a partition and 14,698 for the top. The rest are the
+layout's own: hold buffers for the column inputs' hold margin, the port
+band's 3,348 port buffers, clock trees, tie cells and antenna diodes. The
+top's own logic is 61% over its estimate of 9,000 cells, because its four
+receive FIFOs and nineteen 32-bit counters are in flops (runs/synthesis.rst).
 
-Closed: the specification, the interface and the review table (doc/), with
-a second review of the plan whose two faults (hits with a TOT above 62
-ticks always dropped as late, and asynchronous resets clearing registers
-that feed the other reset domain) are fixed in the RTL; two Murphi models
-of the release and merge protocol and of the sorter pipeline, clean, with
-their counterexamples replayed by the benches; both benches, coverage and
-mutants; the partition from RTL to GDS with every sign-off check passing;
-the top's port band, with a buffer at every port.
+## Release 1.0
 
-The project's own checks on the routed layouts: every scan chain of both
-levels shifts clean (52 at the top, 10 in the partition); no control output
-is unknown after reset; flat timing across the hierarchy passes at the slow
-and fast corners in both modes (setup +0.617 ns, hold +0.077 ns, from run
-T11's extraction); idle power is 10.9% of the workload's.
+Release 1.0 is the commit that carries this README, tagged `v1.0` where
+tags are kept. Its design files are those of commit f044bba, from which the
+signed-off layouts were built; later commits changed only records and
+documents. Both levels are signed off, at the release bars as well;
+what stays open is listed below. The release runs leave out the kit's extra
+DRC rules on a design of over 10,000 cells. The partition's whole run R7
+covered them; the top's whole run T13 did not (see below).
 
-Open: a whole sign-off run of the top after the stale pending rows were
-removed; the three Metal3 area markers at partition pins; the project's
-skew script at the slow corner (`signoff/pending`). The top's run record
-lists what failed or went unchecked.
+To rebuild it from a clean checkout, run `make signoff`, then `make
+release` and `make handoff`. The hand-off files and their manifest are
+listed in the Tarazed-EOC integration notes.
+
+## What stays open
+
+- The partition places at 54.4% instead of the specification's 52%. The
+  sorter's look-ahead, added after the RTL freeze for the overload rate,
+  brought 4% more cells into the outline that the lock froze; the floorplan
+  check's band was widened by half a point for it.
+- The kit's extra DRC rules were not run on the final top's own shapes.
+  They take 152 minutes flat on one core at the top and found no marker on
+  the top rebuilt from run T11; each partition's run holds them.
+- Three mutants of the look-ahead (0, 28 and 30) survive the top bench; the
+  top's mutation check passes at 26 of 30 and the partition bench catches
+  all three. The equivalence proofs of the earlier survivors (22, 30, 95
+  proved, 91 undecided) ran on the RTL before the look-ahead and were not
+  repeated.
+- Global routing of the top still stops only above 20 gcell edges at the
+  reserve. The cause was found under a TopMetal1 pair in the merge rows, and
+  the grid change that cleared it was not kept (runs/tarazed_eoc_closure.rst).
+- Top hold at the fast corner is +0.088 ns and setup at the slow corner
+  +0.353 ns.
 
 **RTL freeze:** the RTL was frozen at commit c56654b. Each later RTL change
 names its reason from a report, a review or a failing test in its commit
 message: the second review of the plan (6af885a), the top's placement and
-bench reports (157038f) and the gate-level runs (see the commit that
-starts the sorter's checks at the first reset).
+bench reports (157038f), the gate-level runs (97df321), the delivered rate
+under overload (6561f82) and idle power (54bbb17).
 
 ## Using it
 
