@@ -63,8 +63,7 @@ receive FIFOs and nineteen 32-bit counters are in flops (runs/synthesis.rst).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README, tagged `v1.0` where
-tags are kept. Its design files are those of commit f044bba, from which the
+Release 1.0 is commit 58a83c3, tagged `v1.0` where tags are kept. Its design files are those of commit f044bba, from which the
 signed-off layouts were built; later commits changed only records and
 documents. Both levels are signed off, at the release bars as well;
 what stays open is listed below. The release runs leave out the kit's extra
