@@ -214,8 +214,17 @@ module stream_rx #(
   assign sort_credit = credit[STAGES-1];
   assign busy = (|stage_valid) || head_valid;
 
+  // Checks start at the first reset
+  // Before it the registers are unknown in a four-state simulation, and the
+  // top's core reset reaches this unit only at its third clock edge.
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen = 1'b1;
+  end
+
   // Credits bound the fill
-  assert property (@(posedge clk) disable iff (!rst_n) !(slot_write && !head_from_slot && count == COUNT_WIDTH'(SLOTS)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(slot_write && !head_from_slot && count == COUNT_WIDTH'(SLOTS)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !head_valid));
 
 endmodule

@@ -29,17 +29,27 @@ work=build/checks/xprop/${level}_$stage${mode:+_no_reset}
 mkdir -p "$work"
 
 # Pick the partition netlist of the stage
+# The RTL stage runs the design's own sources, assertions included.
 case "$stage" in
+  rtl) partition_netlist="" ;;
   synth) partition_netlist=build/eoc_partition/synth/eoc_partition.v ;;
   placed) partition_netlist=build/eoc_partition/pnr/5_place.v ;;
   routed) partition_netlist=build/eoc_partition/final/eoc_partition.v ;;
-  *) fail "stage must be synth, placed or routed, not '$stage'" ;;
+  *) fail "stage must be rtl, synth, placed or routed, not '$stage'" ;;
 esac
-[ -r "$partition_netlist" ] || fail "cannot read $partition_netlist"
-netlists=("$partition_netlist")
+if [ "$stage" = rtl ]; then
+  mapfile -t netlists < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+  [ ${#netlists[@]} -gt 0 ] || fail "design.json lists no RTL files"
+  for source in "${netlists[@]}"; do
+    [ -r "$source" ] || fail "cannot read $source"
+  done
+else
+  [ -r "$partition_netlist" ] || fail "cannot read $partition_netlist"
+  netlists=("$partition_netlist")
+fi
 
 # Pick the top netlist of the stage, writing it from the layout where needed
-if [ "$level" = tarazed_eoc ]; then
+if [ "$level" = tarazed_eoc ] && [ "$stage" != rtl ]; then
   case "$stage" in
     synth) top_netlist=build/tarazed_eoc/synth/tarazed_eoc.v; top_def="" ;;
     placed) top_def=build/tarazed_eoc/pnr/6_place.def ;;
@@ -57,7 +67,7 @@ if [ "$level" = tarazed_eoc ]; then
   [ -r "$top_netlist" ] || fail "cannot read $top_netlist"
   netlists=("$top_netlist" "$partition_netlist")
 fi
-echo "xprop: $level $stage netlists ${netlists[*]}"
+echo "xprop: $level $stage from ${#netlists[@]} files"
 
 # List the sources
 files=$work/files.f
@@ -77,7 +87,7 @@ echo "xprop: simulating, log in $work/sim.log"
 status=$?
 grep '^xprop:' "$work/sim.log"
 if [ $status -ne 0 ] || ! grep -q '^xprop: PASS all' "$work/sim.log"; then
-  grep -m 10 -i 'error' "$work/sim.log" | grep -v '^xprop:'
+  grep -m 10 -i -A1 'error' "$work/sim.log" | grep -v '^xprop:'
   echo "xprop: FAIL $level $stage"
   exit 1
 fi
