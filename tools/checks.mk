@@ -19,10 +19,12 @@ check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%:
 	@bash scripts/scan_shift_sim.sh $* | grep -v 'scan: shifted'; exit $${PIPESTATUS[0]}
 
-# No unknown control output after reset, on the synthesized and placed netlists
+# No unknown control output and no failed assertion after reset, on the RTL,
+# and no unknown control output on the synthesized and placed netlists
 check-xprop: $(addprefix check-xprop-,$(CHECK_LEVELS))
 
 $(addprefix check-xprop-,$(CHECK_LEVELS)): check-xprop-%:
+	@bash scripts/xprop_sim.sh $* rtl
 	@bash scripts/xprop_sim.sh $* synth
 	@bash scripts/xprop_sim.sh $* placed
 
