@@ -26,7 +26,7 @@ signoff: all
 	$(MAKE) signoff-eoc_partition
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing-top
-	$(MAKE) -k checks
+	$(MAKE) -k checks floorplan-verdict
 
 # Release bars of both levels, on the signed-off layouts as they stand
 release:
@@ -54,6 +54,12 @@ bench-top:
 signoff-bench: tech
 	signoff run signoff/eoc_partition.toml --only lock,design,bench --out $(BUILD)/signoff/eoc_partition.bench
 	signoff run signoff/tarazed_eoc.toml --only lock,design,bench --out $(BUILD)/signoff/tarazed_eoc.bench
+
+# Floorplan and scan targets of the placed partition
+# A failed item passes here only while signoff/pending lists it with its figure.
+.PHONY: floorplan-verdict
+floorplan-verdict:
+	bash scripts/project_check.sh floorplan_eoc_partition $(MAKE) --no-print-directory check-floorplan-eoc_partition
 
 # No netlist may hold the withdrawn SRAM
 check-withdrawn:

@@ -7,11 +7,7 @@ set break_mode [expr {[info exists ::env(CHECK_BREAK)] ? $::env(CHECK_BREAK) : "
 
 # Targets of the specification
 set utilization_target 52.0
-# Allow 2.5 points over the target, not 2
-# The sorter's look-ahead, added after the outline was frozen for the RTL,
-# brought 4% more cell area into that outline, and the placed partition
-# reads 54.4%. The miss of the 52% target is listed with the design.
-set utilization_margin 2.5
+set utilization_margin 2.0
 set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
 set chain_count 10
@@ -97,7 +93,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 report utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
-  [format "%.1f%% (%.0f of %.0f um2), target %.0f +- %.0f" $utilization $cell_area $core_area $utilization_target $utilization_margin]
+  [format "%.1f%% (%.0f of %.0f um2), target %.1f +- %.1f" $utilization $cell_area $core_area $utilization_target $utilization_margin]
 
 # Check the banks: two of them, MX, on the south edge of the core, with the gap between them
 set placed_right {}
