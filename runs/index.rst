@@ -9,46 +9,46 @@ A dash means the stage did not reach that figure.
 Layout runs
 -----------
 
-======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
-Run     Level            Stage reached           WNS (ns)    TNS (ns)  Hold (ns) Overflow           DRC    Area, utilization    Record
-======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
-S1      both             synthesis (depth 2)     +0.20       0         --        --                 --     see record           synthesis.rst
-S2      eoc_partition    synthesis, depth 1-3    +0.12       0         --        --                 --     14,069 cells         synthesis.rst
-P1      eoc_partition    placement (depth 2)     +0.91       0         --        --                 --     52.5%                eoc_partition_place.rst
-P2      eoc_partition    placement (depth 3)     +0.52       0         --        --                 --     52.7%                eoc_partition_place.rst
-T1      tarazed_eoc      placement               +0.459      0         --        5,200 gcells       --     band 41.2%           tarazed_eoc_place.rst
-R1      eoc_partition    sign-off, port buffers  +1.006      0         +0.037    0                  0      54%                  eoc_partition_route.rst
-R2      eoc_partition    sign-off                +1.140      0         +0.031    0                  0      55%                  eoc_partition_route.rst
-R3      eoc_partition    sign-off, all but       +1.064      0         +0.039    0                  0      54.4%                eoc_partition_route.rst
-                         the figure record
-R4      eoc_partition    SIGNOFF PASS            +1.024      0         +0.043    0                  0      55.3%                eoc_partition_route.rst
-T2      tarazed_eoc      clock tree              +0.56       0         -0.10     1 gcell, 1 track   --     band 383 um          tarazed_eoc_route.rst
-T3      tarazed_eoc      GDS, whole sign-off     see record  0         -0.027    0                  --     band 383 um          tarazed_eoc_route.rst
-                         on a stale netlist
-T4      tarazed_eoc      GDS, timing sign-off    +0.433      0         +0.014    0                  --     band 383 um          tarazed_eoc_route.rst
-T5      tarazed_eoc      GDS, whole sign-off     +0.433      0         +0.014    0                  record band 383 um          tarazed_eoc_route.rst, run 6
-T6      tarazed_eoc      GDS, slack and          +0.454      0         +0.022    0                  --     band 383 um          tarazed_eoc_route.rst, run 7
-                         electrical only
-T7      tarazed_eoc      global route, stopped   -3.10       --        --        230 tracks         --     band 33.7%           tarazed_eoc_port_band.rst
-T8      tarazed_eoc      GDS, port band,         +0.488      0         +0.068    0                  0      band 33.4%           tarazed_eoc_port_band.rst
-                         slack and electrical
-T9      tarazed_eoc      GDS, sign-off subset    +0.45       0         +0.07     9 edges at         0      band 33.7%           tarazed_eoc_port_band.rst
-                                                                                 the reserve
-T10     tarazed_eoc      GDS, whole sign-off     +0.79       0         +0.08     2 edges at         0      band 33.4%           tarazed_eoc_port_band.rst
-                                                                                 the reserve
-T11     tarazed_eoc      GDS, whole sign-off     +0.618      0         +0.077    2 edges at         3      band 33.4%           tarazed_eoc_port_band.rst
-                                                                                 the reserve
-R5      eoc_partition    GDS, whole sign-off     +0.948      0         +0.073    0                  0      55.4%                runs/signoff.csv
-R6      eoc_partition    GDS, whole sign-off     +1.093      0         +0.088    0                  0      54.4% placed         tarazed_eoc_closure.rst
-                         (SIGNOFF PASS)
-T12     tarazed_eoc      GDS with ECO, whole     +0.499      0         +0.026    0, then 1 edge     4,952  band 33.4%           tarazed_eoc_closure.rst
-                         sign-off, DRC failed                                    at the reserve     FEOL
-R7      eoc_partition    GDS, whole sign-off     +1.077      0         +0.065    0                  0      54.4% placed         tarazed_eoc_closure.rst
-                         (make signoff), PASS
-T13     tarazed_eoc      GDS with ECO, whole     +0.353      0         +0.088    0, then over       0      band 33.4%           tarazed_eoc_closure.rst
-                         sign-off (make                                          the reserve
-                         signoff), PASS                                          after repair
-======  ===============  ======================  ==========  ========  ========  =================  =====  ===================  ===========================
+======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
+Run     Level            Stage reached           WNS (ns)    TNS (ns)  Hold (ns)  Overflow           DRC     Area, utilization    Record
+======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
+S1      both             synthesis (depth 2)     +0.20       0         --         --                 --      see record           synthesis.rst
+S2      eoc_partition    synthesis, depth 1-3    +0.12       0         --         --                 --      14,069 cells         synthesis.rst
+P1      eoc_partition    placement (depth 2)     +0.91       0         --         --                 --      52.5%                eoc_partition_place.rst
+P2      eoc_partition    placement (depth 3)     +0.52       0         --         --                 --      52.7%                eoc_partition_place.rst
+T1      tarazed_eoc      placement               +0.459      0         --         5,200 gcells       --      band 41.2%           tarazed_eoc_place.rst
+R1      eoc_partition    sign-off, port buffers  +1.006      0         +0.037     0                  0       54%                  eoc_partition_route.rst
+R2      eoc_partition    sign-off                +1.140      0         +0.031     0                  0       55%                  eoc_partition_route.rst
+R3      eoc_partition    sign-off, all but       +1.064      0         +0.039     0                  0       54.4%                eoc_partition_route.rst
+                         the figure record  
+R4      eoc_partition    SIGNOFF PASS            +1.024      0         +0.043     0                  0       55.3%                eoc_partition_route.rst
+T2      tarazed_eoc      clock tree              +0.56       0         -0.10      1 gcell, 1 track   --      band 383 um          tarazed_eoc_route.rst
+T3      tarazed_eoc      GDS, whole sign-off     see record  0         -0.027     0                  --      band 383 um          tarazed_eoc_route.rst
+                         on a stale netlist  
+T4      tarazed_eoc      GDS, timing sign-off    +0.433      0         +0.014     0                  --      band 383 um          tarazed_eoc_route.rst
+T5      tarazed_eoc      GDS, whole sign-off     +0.433      0         +0.014     0                  record  band 383 um          tarazed_eoc_route.rst, run 6
+T6      tarazed_eoc      GDS, slack and          +0.454      0         +0.022     0                  --      band 383 um          tarazed_eoc_route.rst, run 7
+                         electrical only  
+T7      tarazed_eoc      global route, stopped   -3.10       --        --         230 tracks         --      band 33.7%           tarazed_eoc_port_band.rst
+T8      tarazed_eoc      GDS, port band,         +0.488      0         +0.068     0                  0       band 33.4%           tarazed_eoc_port_band.rst
+                         slack and electrical  
+T9      tarazed_eoc      GDS, sign-off subset    +0.45       0         +0.07      9 edges at         0       band 33.7%           tarazed_eoc_port_band.rst
+                                                                                  the reserve 
+T10     tarazed_eoc      GDS, whole sign-off     +0.79       0         +0.08      2 edges at         0       band 33.4%           tarazed_eoc_port_band.rst
+                                                                                  the reserve 
+T11     tarazed_eoc      GDS, whole sign-off     +0.618      0         +0.077     2 edges at         3       band 33.4%           tarazed_eoc_port_band.rst
+                                                                                  the reserve 
+R5      eoc_partition    GDS, whole sign-off     +0.948      0         +0.073     0                  0       55.4%                runs/signoff.csv
+R6      eoc_partition    GDS, whole sign-off     +1.093      0         +0.088     0                  0       54.4% placed         tarazed_eoc_closure.rst
+                         (SIGNOFF PASS)  
+T12     tarazed_eoc      GDS with ECO, whole     +0.499      0         +0.026     0, then 1 edge     4,952   band 33.4%           tarazed_eoc_closure.rst
+                         sign-off, DRC failed                                     at the reserve     FEOL 
+R7      eoc_partition    GDS, whole sign-off     +1.077      0         +0.065     0                  0       54.4% placed         tarazed_eoc_closure.rst
+                         (make signoff), PASS  
+T13     tarazed_eoc      GDS with ECO, whole     +0.353      0         +0.088     0, then over       0       band 33.4%           tarazed_eoc_closure.rst
+                         sign-off (make                                           the reserve 
+                         signoff), PASS                                           after repair 
+======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Functional runs
 ---------------
