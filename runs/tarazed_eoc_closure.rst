@@ -85,20 +85,20 @@ run::
 Four changes were tried, each for one run from the same netlist, and none
 is kept:
 
-==============================================  ====================  =====================  ==================
-Trial                                           Edges at the reserve  Tightest area          Setup after route
+==============================================  =====================  =====================  ==================
+Trial                                           Edges at the reserve   Tightest area          Setup after route
                                                 (first, after repair)
-==============================================  ====================  =====================  ==================
-T11 as built                                    2, 1                  3009-3038, 118%        +0.79 ns (router)
-Merge cells padded by a site on each side       0, 1                  3009-3038, 115%        +0.36 ns (router)
-Padding, and strips beside the memories' outer  2, 3                  3009-3038, 114%        +0.89 ns (router)
+==============================================  =====================  =====================  ==================
+T11 as built                                    2, 1                   3009-3038, 118%        +0.79 ns (router)
+Merge cells padded by a site on each side       0, 1                   3009-3038, 115%        +0.36 ns (router)
+Padding, and strips beside the memories' outer  2, 3                   3009-3038, 114%        +0.89 ns (router)
 edges kept free down to their feet
-Stacks of the TopMetal1 pair at x = 3,036.8 um  0, 0                  3024-3052, 117%        +0.77 ns (router)
+Stacks of the TopMetal1 pair at x = 3,036.8 um  0, 0                   3024-3052, 117%        +0.77 ns (router)
 taken out of the merge rows before routing
-Stacks of every second TopMetal1 pair taken     0, 0                  3009-3038, 118%        +0.39 ns (router),
-out of the merge rows in the grid stage                                                      -0.41 ns after the
-                                                                                             ECO's hold repair
-==============================================  ====================  =====================  ==================
+Stacks of every second TopMetal1 pair taken     0, 0                   3009-3038, 118%        +0.39 ns (router),
+out of the merge rows in the grid stage                                                       -0.41 ns after the
+                                                                                              ECO's hold repair
+==============================================  =====================  =====================  ==================
 
 The padding cut the merge rows' local fill from 60-80% to 35-60% between
 x = 2,800 and 3,400 um, and the spot stayed where it was, so cell density

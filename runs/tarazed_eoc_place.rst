@@ -58,13 +58,13 @@ The top's own flops are 4,859 on ``core_clk``, 87 on ``axi_clk`` and 30 on
 ``ts_clk``. With at most 500 flops of one clock, they need 1 + 1 + 10 chains,
 which the 12 scan bits now hold. The first netlist had 8, which could not.
 
-=============================  ===========  ============================
-Chain                          Clock        Flops
-=============================  ===========  ============================
-``scan_in[0]``                 ``ts_clk``   30
-``scan_in[1]``                 ``axi_clk``  87
-``scan_in[2]`` to ``[11]``     ``core_clk`` 485 to 486, west to east
-=============================  ===========  ============================
+=============================  ============  ============================
+Chain                          Clock         Flops
+=============================  ============  ============================
+``scan_in[0]``                 ``ts_clk``    30
+``scan_in[1]``                 ``axi_clk``   87
+``scan_in[2]`` to ``[11]``     ``core_clk``  485 to 486, west to east
+=============================  ============  ============================
 
 Only 14 flops of headroom are left in each ``core_clk`` chain. The order of
 each chain is in ``build/tarazed_eoc/pnr/scan_chains.tsv``, no chain ends on a
