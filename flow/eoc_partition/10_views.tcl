@@ -1,6 +1,7 @@
 # Partition views of the routed layout
 
 source flow/eoc_partition/settings.tcl
+source flow/common/parasitics.tcl
 
 # Time one corner alone
 # With several corners loaded, a view takes the slow corner's clock-to-output
@@ -9,11 +10,14 @@ set corner [expr {[info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : "slow"}
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/eoc_partition/views"}]
 file mkdir $views_dir
 
-# Read the routed partition on extracted wires
+# Read the routed partition on this corner's parasitics
+# They are extracted and scaled as the hand-off SPEF of the same corner, so
+# that the view and the SPEF agree.
 read_kit_libraries $corner
 read_db $final_dir/$design.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $pnr_dir/views_$corner.spef
+write_corner_spef $spef $corner
+read_spef $spef
 
 # Read the constraints that leave input drivers to the top
 set clock_tree_built 1
