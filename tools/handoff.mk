@@ -79,14 +79,14 @@ $(HANDOFF_DIR)/tech_setup.tcl: scripts/tech_setup.tcl
 
 # Partition parasitics, one corner a session
 $(HANDOFF_DIR)/eoc_partition_%.spef: $(call handoff_input,$(BUILD)/eoc_partition/final/eoc_partition.odb) \
-  flow/eoc_partition/11_handoff.tcl flow/common/handoff.tcl
+  flow/eoc_partition/11_handoff.tcl flow/common/handoff.tcl flow/common/parasitics.tcl
 	$(call handoff_session,flow/eoc_partition/11_handoff.tcl,$(HANDOFF_PARTITION_LOGS)/handoff_$*.log,HANDOFF_CORNER=$*,$@)
 
 # Top parasitics and timing model, one corner a session
 # The top reads the partitions' views of the same corner.
 $(HANDOFF_DIR)/tarazed_eoc_%.spef $(HANDOFF_DIR)/tarazed_eoc_%.lib: \
   $(call handoff_input,$(BUILD)/tarazed_eoc/final/tarazed_eoc.odb) $(call handoff_input,$(HANDOFF_PARTITION_VIEWS))/eoc_partition_%.lib \
-  flow/tarazed_eoc/11_handoff.tcl flow/common/handoff.tcl $(wildcard constraints/tarazed_eoc/*.sdc)
+  flow/tarazed_eoc/11_handoff.tcl flow/common/handoff.tcl flow/common/parasitics.tcl $(wildcard constraints/tarazed_eoc/*.sdc)
 	$(call handoff_session,flow/tarazed_eoc/11_handoff.tcl,$(HANDOFF_TOP_LOGS)/handoff_$*.log,HANDOFF_CORNER=$*,$(addprefix $(HANDOFF_DIR)/tarazed_eoc_$*.,spef lib))
 
 # Constraints of each mode, as the routed layout resolves them

@@ -61,7 +61,8 @@ $(PARTITION_FINAL)/$(PARTITION).def: $(PARTITION_FINAL)/$(PARTITION).gds
 # each corner in a session of its own
 views-$(PARTITION): $(addprefix $(PARTITION_VIEWS)/$(PARTITION)_,$(addsuffix .lib,$(PARTITION_CORNERS)))
 
-$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_FINAL)/$(PARTITION).gds $(PARTITION_FLOW)/10_views.tcl constraints/$(PARTITION)/views.sdc
+$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_FINAL)/$(PARTITION).gds $(PARTITION_FLOW)/10_views.tcl \
+  flow/common/parasitics.tcl constraints/$(PARTITION)/views.sdc
 	@mkdir -p $(PARTITION_PNR)/logs
 	@echo "views: $* corner, log in $(PARTITION_PNR)/logs/views_$*.log"
 	@$(PARTITION_ENV) PNR_CORNER=$* VIEWS_DIR=$(PARTITION_VIEWS) laypnr -exit $(PARTITION_FLOW)/10_views.tcl \
