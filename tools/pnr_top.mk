@@ -24,7 +24,8 @@ TOP_THREADS ?= 4
 TOP_PNR_ENV := NUM_CORES=$(TOP_THREADS) PNR_DIR=$(TOP_PNR_DIR) FINAL_DIR=$(TOP_FINAL) TOP_NETLIST=$(TOP_NETLIST) \
   PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) PNR_HOOKS=tools/hooks/tarazed_eoc
 
-.PHONY: place-top picture-top early-top route-top finish-top routed-picture-top signoff-top timing-top flat-timing-top
+.PHONY: place-top picture-top early-top route-top finish-top routed-picture-top signoff-top timing-top flat-timing-top \
+  pin-timing-top
 
 place-top: $(TOP_PNR_DIR)/6_place.odb
 
@@ -108,3 +109,17 @@ flat-timing-top:
 	  FLAT_MODE=$$mode NUM_CORES=$(TOP_THREADS) laypnr -exit scripts/flat_timing.tcl > $(TOP_PNR_DIR)/logs/flat_$$mode.log 2>&1; \
 	  status=$$?; grep '^flat: ' $(TOP_PNR_DIR)/logs/flat_$$mode.log; [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Compare the slack at every partition pin with views and flat, at the slow and fast corners
+# The sign-off runs of both levels give the layouts, parasitics and constraints.
+# PINS_TOP_RUN, PINS_PARTITION_RUN and PINS_VIEWS name other runs and views.
+PINS_DIR ?= $(BUILD)/pin_slacks
+pin-timing-top:
+	@mkdir -p $(PINS_DIR)
+	@rm -f $(PINS_DIR)/*.tsv
+	@for corner in slow fast; do for model in views flat; do \
+	  PINS_MODEL=$$model PINS_CORNER=$$corner PINS_TABLE=$(PINS_DIR)/$${model}_$$corner.tsv NUM_CORES=$(TOP_THREADS) \
+	    laypnr -exit scripts/pin_slacks.tcl > $(PINS_DIR)/$${model}_$$corner.log 2>&1; \
+	  status=$$?; grep '^pins: ' $(PINS_DIR)/$${model}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done; done
+	@python3 scripts/compare_pin_slacks.py $(PINS_DIR) --label "$(PINS_LABEL)"
