@@ -70,8 +70,36 @@ clock-to-output delays do not, and no model holds clock uncertainty, so add
 the chip's own. The models leave out the exceptions that end at a pin
 inside the block or at an output (the false paths to `scan_out`, for
 example), so they can be tighter than the block itself. The partition's
-models, from which the top was built, take the extracted capacitance at
-every corner.
+models, from which the top is built, are written in the same way, each on
+its own corner's capacitance.
+
+The partition's models were compared with flat timing of the top at each
+partition pin. `make pin-timing-top` times the top at the slow and fast
+corners in the functional mode twice, with each partition as its Liberty
+model and flat (its own netlist and SPEF at each instance), and compares the
+slack of the worst setup and hold path through each of the 3,556 timed pins
+of the four instances. Both analyses read the netlist, SPEF and constraints
+of one sign-off run of each level, the constraints as that run resolved them
+on the models, so that the port budgets count from the same register. The
+largest differences, model minus flat, are listed below. A positive figure
+means that the model reads the pin better than flat timing does.
+
+=================  ===========================  ======================  ======  =====  ==========
+Partition models   Layouts timed                Pin                     Corner  Check  Difference
+=================  ===========================  ======================  ======  =====  ==========
+release 1.0        R7 and T13                   `u_part3/ts_drop[216]`  slow    setup  +0.186 ns
+this release       R7 and T13                   `u_part3/col_token[9]`  fast    setup  +0.061 ns
+this release       R7 and the top rebuilt on    `u_part2/col_token[9]`  fast    setup  +0.061 ns
+                   them from its clock tree
+=================  ===========================  ======================  ======  =====  ==========
+
+R7 and T13 are release 1.0's sign-off runs of the partition and the top.
+The rebuilt top was timed by a sign-off run of the slack, electrical and
+clock checks alone. With release 1.0's models, which took the extracted
+capacitance at every corner, the slow models read setup at the time-stamp
+drops up to 0.186 ns better than flat timing, and hold up to 0.142 ns
+worse. With each corner's capacitance, every compared pin lies within
+0.061 ns of flat timing at both corners, for setup and hold.
 
 Port budgets
 ------------
