@@ -65,10 +65,15 @@ read_def $def_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract the routed wires, or estimate them from placement before routing
+# The extraction reaches the timer only through a SPEF that is read back.
 if {[string match */final/* $def_file] || [info exists ::env(SKEW_DEF)]} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  puts "skew: wires extracted from the routes"
+  source flow/common/parasitics.tcl
+  set spef_dir [expr {[info exists ::env(SKEW_SPEF_DIR)] ? $::env(SKEW_SPEF_DIR) : "build/checks/skew"}]
+  file mkdir $spef_dir
+  set spef $spef_dir/${level}_$corner.spef
+  write_corner_spef $spef $corner
+  read_spef $spef
+  puts "skew: wires extracted from the routes, capacitance x $capacitance_scale($corner)"
 } else {
   estimate_parasitics -placement
   puts "skew: wires estimated from placement"

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # project's own check of the port budgets does, and lists every register's
 # distance from its clock's mean.
 proc clock_offsets {def_file} {
-  set status [catch {exec env SKEW_LEVEL=tarazed_eoc SKEW_CORNER=slow SKEW_DEF=$def_file SKEW_LIST=1 \
+  set status [catch {exec env SKEW_LEVEL=tarazed_eoc SKEW_CORNER=slow SKEW_DEF=$def_file SKEW_LIST=1 SKEW_SPEF_DIR=$::pnr_dir \
     openroad -exit -no_init scripts/clock_skew.tcl 2>@1} output]
   set offsets {}
   foreach line [split $output \n] {
