@@ -63,12 +63,16 @@ detailed_placement
 # insertion delay. The tree's wires keep the default rule: with double
 # spacing on half its levels they overflowed the merge rows and the rows
 # under the memories.
+# The tree is built without buf_1. With it, one trunk buffer drove 124 fF,
+# and a 27 ps change of the partition's insertion delay moved the tree's
+# latest register from 3.8 to 5.2 ns, and the port registers' mean with it.
 clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew \
   -apply_ndr none \
-  -no_inverters
+  -no_inverters \
+  -buf_list $clock_buffers
 report_cts
 
 # Hang the frame path's clock gate on the clock port

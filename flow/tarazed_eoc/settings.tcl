@@ -156,6 +156,7 @@ set timing_corners {slow fast}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Hold margin, which the memories' inputs need at sign-off
 set hold_margin 0.1
 
