@@ -30,6 +30,173 @@ package eoc_stream_model_pkg;
     endfunction
   endclass
 
+  // Time base inside the core, edge by edge
+  // Follows the synchronizers of ts_sync, its count register and time_now,
+  // then the partition's own time_now register and the closing pointer's
+  // source, from the count and ts_rst_n as the pins show them at each
+  // core_clk edge. The values held between two steps are the registers'
+  // values in the cycle that ends at the next edge.
+  class core_time_model;
+    logic [13:0] gray_first;
+    logic [13:0] gray_sync;
+    bit          run_first;
+    bit          run_sync;
+    logic [13:0] count;
+    bit          run_last;
+    logic [21:0] time_now;
+    bit          time_valid;
+    logic [21:0] partition_now;
+    logic [21:0] close_source;
+    bit          partition_valid;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      gray_first = '0;
+      gray_sync = '0;
+      run_first = 0;
+      run_sync = 0;
+      count = '0;
+      run_last = 0;
+      time_now = '0;
+      time_valid = 0;
+      partition_now = '0;
+      close_source = '0;
+      partition_valid = 0;
+    endfunction
+
+    // Apply one core_clk edge
+    function void step(bit in_reset, logic [13:0] gray_pins, bit ts_run);
+      bit hold;
+      if (in_reset) begin
+        clear();
+        return;
+      end
+
+      close_source = partition_now;
+      partition_valid = partition_valid || (partition_now != '0);
+      partition_now = time_now;
+
+      hold = !run_sync || !run_last;
+      if (!hold) begin
+        time_now = next_time_now(time_now, time_valid, count);
+        time_valid = 1;
+      end
+
+      count = gray_decode(gray_sync);
+      run_last = run_sync;
+      gray_sync = gray_first;
+      run_sync = run_first;
+      gray_first = gray_pins;
+      run_first = ts_run;
+    endfunction
+
+    // Closing pointer that the sorter's checks use in this cycle
+    function logic [21:0] closing(logic [4:0] window, logic [2:0] shift);
+      return closing_pointer(close_source, window, shift);
+    endfunction
+  endclass
+
+  // One partition's path from the column token to the sorter's checks
+  // Mirrors the EOC buffers and both levels of the arbiter. Hits are known
+  // by a number. Every register on the path runs whenever a hit is on it,
+  // because the partition's clock gate opens one stage ahead of each hit.
+  class partition_feed_model;
+    int         queue[16][$];
+    logic [3:0] slot_valid;
+    int         slot_hit[4];
+    logic [1:0] group_last[4];
+    logic [1:0] slot_last;
+    bit         out_valid;
+    int         out_hit;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (queue[i])
+        queue[i].delete();
+      slot_valid = '0;
+      foreach (slot_hit[g]) begin
+        slot_hit[g] = -1;
+        group_last[g] = 2'd3;
+      end
+      slot_last = 2'd3;
+      out_valid = 0;
+      out_hit = -1;
+    endfunction
+
+    // Round robin from the port after the last winner
+    static function int round_robin(logic [3:0] request, logic [1:0] last);
+      int winner = -1;
+      for (int offset = 4; offset >= 1; offset--)
+        if (request[(int'(last) + offset) % 4])
+          winner = (int'(last) + offset) % 4;
+      return winner;
+    endfunction
+
+    function bit busy();
+      bit result = slot_valid != '0 || out_valid;
+      foreach (queue[i])
+        if (queue[i].size() != 0)
+          result = 1;
+      return result;
+    endfunction
+
+    // Apply one edge with the tokens of this cycle (-1 for none)
+    // Returns the hit at the sorter's checks in this cycle, or -1.
+    function int step(int token_hit[16]);
+      int checked;
+      int taken;
+      bit pop[16];
+      logic [3:0] slot_next;
+      int hit_next[4];
+      checked = out_valid ? out_hit : -1;
+
+      // Second level, from the slots as they stand
+      taken = round_robin(slot_valid, slot_last);
+      out_valid = taken >= 0;
+      if (taken >= 0) begin
+        out_hit = slot_hit[taken];
+        slot_last = 2'(taken);
+      end
+
+      // First level, one slot per group of four
+      foreach (pop[i])
+        pop[i] = 0;
+      for (int g = 0; g < 4; g++) begin
+        logic [3:0] request;
+        bit open;
+        int grant;
+        for (int i = 0; i < 4; i++)
+          request[i] = queue[4 * g + i].size() != 0;
+        open = !slot_valid[g] || taken == g;
+        grant = round_robin(request, group_last[g]);
+        slot_next[g] = open ? grant >= 0 : slot_valid[g];
+        hit_next[g] = slot_hit[g];
+        if (open && grant >= 0) begin
+          pop[4 * g + grant] = 1;
+          hit_next[g] = queue[4 * g + grant][0];
+          group_last[g] = 2'(grant);
+        end
+      end
+      slot_valid = slot_next;
+      slot_hit = hit_next;
+
+      // Buffers
+      for (int i = 0; i < 16; i++) begin
+        if (pop[i])
+          void'(queue[i].pop_front());
+        if (token_hit[i] >= 0)
+          queue[i].push_back(token_hit[i]);
+      end
+      return checked;
+    endfunction
+  endclass
+
   // Packet fields
   typedef struct packed {
     logic [1:0]  kind;

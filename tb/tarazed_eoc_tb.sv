@@ -163,6 +163,9 @@ module tarazed_eoc_tb;
     longint deadline;
     longint stalls_before;
     int allowed;
+    int kept;
+    int judged;
+    bit late;
     int forced;
     int group;
     longint packet_number;
@@ -176,6 +179,15 @@ module tarazed_eoc_tb;
   hit_record hit_by_key[logic [35:0]];
   hit_record offered_hits[$];
   int deadline_head = 0;
+
+  // Hits on their way from the token to the sorter's checks
+  localparam int JUDGE_PENDING = 0;
+  localparam int JUDGE_EXACT   = 1;
+  localparam int JUDGE_LOOSE   = 2;
+  partition_feed_model feed[4];
+  hit_record feed_hits[int];
+  hit_record token_hits[64];
+  int feed_number = 0;
 
   function automatic logic [35:0] hit_key(int column, logic [7:0] pixel, logic [21:0] arrival);
     return {6'(column), pixel, arrival};
@@ -199,6 +211,7 @@ module tarazed_eoc_tb;
 
   // Time base and reset state
   time_base_model matrix_time = new();
+  core_time_model core_time = new();
   logic [21:0] now;
   longint core_release_cycle = 0;
   longint core_free_cycle = CORE_SYNC_EDGES;
@@ -313,6 +326,11 @@ module tarazed_eoc_tb;
     end
   endfunction
 
+  function automatic bit config_settled(int p);
+    return settled_ctrl[p] == config_regs.ctrl && window_min[p] == window_max[p]
+        && shift_min[p] == shift_max[p];
+  endfunction
+
   function automatic int window_low(int p);
     return window_min[p];
   endfunction
@@ -421,9 +439,13 @@ module tarazed_eoc_tb;
   endfunction
 
   // Sort a hit into the outcomes that the rules leave open
-  // The bounds allow for the synchronizer lag of time_now, the pipeline from
-  // token to the sorter's checks (latency_ticks) and both configurations
-  // while a partition has not yet taken a new one.
+  // Lateness is settled exactly once the hit reaches the sorter's checks
+  // (judge_late), and h.kept holds the outcomes of a hit that is not late.
+  // Early and full depend on the drain pointer and keep their bounds. The
+  // mask returned is the fallback for the phases that judge_late leaves
+  // open, and it allows for the synchronizer lag of time_now, the pipeline
+  // from token to the sorter's checks (latency_ticks) and both
+  // configurations while a partition has not yet taken a new one.
   function automatic int classify(hit_record h, int p);
     int age;
     int low;
@@ -462,6 +484,14 @@ module tarazed_eoc_tb;
     early_possible = early_any || ((-age) + high + (1 << shift_h) + 10 >= (64 << shift_l));
     full_possible = load > 16;
 
+    h.kept = 0;
+    if (!early_sure)
+      h.kept |= DELIVER;
+    if (early_sure || early_possible || drop_any)
+      h.kept |= EARLY;
+    if (!early_sure && (full_possible || drop_any))
+      h.kept |= FULL;
+
     mask = 0;
     if (!late_sure && !early_sure)
       mask |= DELIVER;
@@ -479,9 +509,70 @@ module tarazed_eoc_tb;
       mask = ANY;
     if ((ts_in_reset || cycle <= ts_release_cycle + 300) && !late_sure)
       mask |= DELIVER | LATE | EARLY;
-    if (h.forced != 0)
+    if (ts_in_reset || cycle <= ts_release_cycle + 300)
+      h.kept |= DELIVER | EARLY;
+    if (h.forced != 0) begin
       mask = h.forced;
+      h.kept = h.forced & ~LATE;
+    end
     return mask;
+  endfunction
+
+  // Settle lateness where the sorter checks the hit
+  // The closing pointer then comes from the exact time base. The drain
+  // pointer never lies past it with settled settings, so the late rule
+  // reduces to the bin before C. The prediction is left open while the
+  // partition may still hold another CTRL, because it takes a new one only
+  // when it holds no hit, and just after time_now became valid, where C and D
+  // start from the reset state.
+  function automatic void judge_late(hit_record h, int p);
+    logic [2:0] shift = settled_ctrl[p][10:8];
+    logic [21:0] closing = core_time.closing(settled_ctrl[p][4:0], shift);
+    h.late = !core_time.partition_valid || time_before(bin_time(h.arrival, shift), closing);
+    if (!config_settled(p) || h.token_cycle <= time_valid_cycle + 12) begin
+      h.judged = JUDGE_LOOSE;
+      if (h.allowed != DELIVER)
+        h.deadline = 0;
+      return;
+    end
+    h.judged = JUDGE_EXACT;
+    if (h.forced != 0 && (h.late ? (h.forced & LATE) == 0 : h.forced == LATE))
+      fail($sformatf("testbench: hit of column %0d at %0d set to outcomes %b, predicted %s (C = %0d)",
+                     h.column, h.arrival, h.forced, h.late ? "late" : "not late", closing));
+    h.allowed = h.late ? LATE : h.kept;
+    if (h.allowed != DELIVER)
+      h.deadline = 0;
+  endfunction
+
+  // Follow every hit from its token to the sorter's checks
+  // Called once a cycle after the tokens, and before the time base steps,
+  // so that the checks see the closing pointer of this cycle.
+  function automatic void track_feed();
+    bit in_reset = !core_pin_history[2] || !core_pin_history[3];
+    for (int p = 0; p < 4; p++) begin
+      int tokens[16];
+      int checked;
+      for (int i = 0; i < 16; i++) begin
+        tokens[i] = -1;
+        if (token_hits[16 * p + i] != null) begin
+          tokens[i] = feed_number;
+          feed_hits[feed_number++] = token_hits[16 * p + i];
+          token_hits[16 * p + i] = null;
+        end
+      end
+      if (in_reset) begin
+        feed[p].clear();
+        continue;
+      end
+      checked = feed[p].step(tokens);
+      if (checked >= 0) begin
+        judge_late(feed_hits[checked], p);
+        feed_hits.delete(checked);
+      end
+    end
+    if (in_reset)
+      feed_hits.delete();
+    core_time.step(in_reset, ts_drop[13:0], ts_rst_n);
   endfunction
 
   // Hits taken and not yet out, an upper bound on the packets ahead of a new one
@@ -499,9 +590,11 @@ module tarazed_eoc_tb;
     if (!h.stamped)
       fail($sformatf("testbench: column %0d word taken before time_now was valid", h.column));
     h.allowed = classify(h, p);
+    h.judged = JUDGE_PENDING;
+    token_hits[h.column] = h;
     h.deadline = 0;
     h.stalls_before = stall_cycles;
-    if (h.allowed == DELIVER && deadline_checks)
+    if (h.kept == DELIVER && deadline_checks)
       h.deadline = cycle + longint'((window_high(p) + (4 << shift_high(p)) + latency_ticks + 8)
                                     * cycles_per_tick) + 200 + backlog();
     offered_count[p]++;
@@ -700,8 +793,13 @@ module tarazed_eoc_tb;
     ts_held_time = now;
     foreach (offered_hits[i])
       if (offered_hits[i].token_cycle >= cycle - 40) begin
-        offered_hits[i].allowed |= DELIVER | LATE;
-        offered_hits[i].deadline = 0;
+        hit_record h = offered_hits[i];
+        h.kept |= DELIVER;
+        if (h.judged != JUDGE_EXACT)
+          h.allowed |= DELIVER | LATE;
+        else if (!h.late)
+          h.allowed |= DELIVER;
+        h.deadline = 0;
       end
   endfunction
 
@@ -1103,6 +1201,7 @@ module tarazed_eoc_tb;
       for (int n = 0; n < 64; n++)
         if (col_token[n])
           check_token(n);
+    track_feed();
 
     // Frame output
     axi_edge = s_axil_aclken;
@@ -1451,6 +1550,8 @@ module tarazed_eoc_tb;
       longint delivered = delivered_count[p] - base_delivered[p];
       int only[4];
       int may[4];
+      int predicted_late = 0;
+      int loose = 0;
       longint counts[4];
       for (int r = 0; r < 4; r++) begin
         only[r] = 0;
@@ -1459,7 +1560,16 @@ module tarazed_eoc_tb;
       end
       foreach (offered_hits[i]) begin
         hit_record h = offered_hits[i];
-        if (h.column / 16 != p || h.delivered)
+        if (h.column / 16 != p)
+          continue;
+        if (h.judged == JUDGE_PENDING)
+          fail($sformatf("%s: testbench: hit of column %0d at %0d, taken at cycle %0d, never reached the sorter's checks in the model",
+                         label, h.column, h.arrival, h.token_cycle));
+        else if (h.judged == JUDGE_LOOSE)
+          loose++;
+        else if (h.late)
+          predicted_late++;
+        if (h.delivered)
           continue;
         if (h.allowed == DELIVER)
           fail($sformatf("%s: hit of column %0d pixel %0d at %0d (TOT %0d) never delivered", label,
@@ -1473,6 +1583,8 @@ module tarazed_eoc_tb;
       end
       if (counts[0] != delivered)
         fail($sformatf("%s: ACCEPT%0d %0d, %0d hits delivered", label, p, counts[0], delivered));
+      if (loose == 0 && counts[1] != predicted_late)
+        fail($sformatf("%s: LATE%0d %0d, %0d hits predicted late", label, p, counts[1], predicted_late));
       if (counts[0] + counts[1] + counts[2] + counts[3] != offered)
         fail($sformatf("%s: partition %0d counters %0d+%0d+%0d+%0d, %0d hits offered", label, p,
                        counts[0], counts[1], counts[2], counts[3], offered));
@@ -1486,8 +1598,8 @@ module tarazed_eoc_tb;
                        offered_hits[i].column, offered_hits[i].pixel, offered_hits[i].arrival,
                        offered_hits[i].token_cycle, offered_hits[i].allowed);
         end
-      $display("  %s partition %0d: offered %0d accepted %0d late %0d early %0d full %0d", label, p,
-               offered, counts[0], counts[1], counts[2], counts[3]);
+      $display("  %s partition %0d: offered %0d accepted %0d late %0d (%0d predicted, %0d open) early %0d full %0d",
+               label, p, offered, counts[0], counts[1], predicted_late, loose, counts[2], counts[3]);
       total_offered += int'(offered);
       total_delivered += int'(delivered);
     end
@@ -3188,6 +3300,7 @@ module tarazed_eoc_tb;
       seed = 1;
     void'($urandom(seed));
     for (int p = 0; p < 4; p++) begin
+      feed[p] = new();
       settle_config(p, CTRL_RESET);
       last_token_part[p] = 0;
       last_packet_part[p] = 0;
