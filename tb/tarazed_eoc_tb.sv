@@ -2687,6 +2687,148 @@ module tarazed_eoc_tb;
     check_accounting("counters");
   endtask
 
+  // Hits that reach the sorter's checks as their bin closes
+  // At one-tick bins and a window of 4 the words are 3 to 5 ticks old when
+  // shown, so the cycle of each check decides between late and stored.
+  task automatic case_closing_edge();
+    localparam int HITS = 96;
+    hit_record edge_hits[$];
+    int late_count = 0;
+    case_begin("closing_edge", $sformatf("%0d hits 3 to 5 ticks old at k = 0 and W = 4, one every 1 to 3 cycles",
+                                         HITS));
+    case_settings(32'h0000_0004);
+    for (int i = 0; i < HITS; i++) begin
+      edge_hits.push_back(new_hit(i % 64, -(3 + i % 3), 20 + i % 50));
+      wait_cycles(1 + i % 3);
+    end
+    while (edge_hits[HITS - 1].judged == JUDGE_PENDING)
+      @(negedge core_clk);
+    wait_cycles(20);
+    foreach (edge_hits[i]) begin
+      if (edge_hits[i].judged != JUDGE_EXACT)
+        case_fail($sformatf("hit of column %0d at %0d not judged exactly", edge_hits[i].column,
+                            edge_hits[i].arrival));
+      if (edge_hits[i].late)
+        late_count++;
+    end
+    if (late_count == 0 || late_count == HITS)
+      case_fail($sformatf("%0d of %0d hits predicted late, expected both outcomes", late_count, HITS));
+    wait_cycles(400);
+    foreach (edge_hits[i])
+      if (!edge_hits[i].late && !edge_hits[i].delivered)
+        case_fail($sformatf("hit of column %0d at %0d, predicted stored, not delivered", edge_hits[i].column,
+                            edge_hits[i].arrival));
+    case_end($sformatf("%0d hits predicted late and %0d stored, each as predicted", late_count,
+                       HITS - late_count));
+  endtask
+
+  // Frame output idle cycles, recorded while a case watches
+  bit idle_watch = 0;
+  longint idle_cycles[$];
+
+  always @(negedge core_clk)
+    if (idle_watch && !frame_valid)
+      idle_cycles.push_back(cycle + 1);
+
+  // Longest run of idle cycles and their number from first to last
+  function automatic void idle_between(longint first, longint last, output int longest, output int total);
+    int run = 0;
+    longint previous = -10;
+    longest = 0;
+    total = 0;
+    foreach (idle_cycles[i]) begin
+      if (idle_cycles[i] <= first || idle_cycles[i] >= last)
+        continue;
+      run = (idle_cycles[i] == previous + 1) ? run + 1 : 1;
+      previous = idle_cycles[i];
+      total++;
+      if (run > longest)
+        longest = run;
+    end
+  endfunction
+
+  // One partition's drain parked before 40 empty bins
+  // The words go in with k = 1 and W = 31, and a ts_rst_n alone then holds
+  // time_now and moves it to the next wrap, which closes every stored bin at
+  // once. Partition p reads its words of bin b, passes the 40 empty closed
+  // bins after it and reads its word of bin b+41, while the other partitions
+  // hold words of bins b+41 to b+44 that the merge may send only once p's
+  // sort_done has passed the stretch. Bin b holds a single word, so that the
+  // pipeline behind the read hides no stop of the drain pointer, and it is
+  // placed at ring entry entry.
+  task automatic parked_drain_round(int p, int entry, int group, output int longest, output int total);
+    hit_record words[$];
+    logic [21:0] b;
+    longint first;
+    longint last;
+
+    // Wait until bin b, 16 bins below the bin of now, lies at the entry
+    do begin
+      @(negedge core_clk);
+      b = bin_time(now, 3'd1) - 22'd32;
+    end while (int'(bin_index(b, 3'd1)) != entry);
+    group_expected[group] = 2;
+    group_expected[group + 1] = 27;
+    words.push_back(new_hit(16 * p, ahead_of(b + 22'd1), 30, DELIVER, group));
+    words.push_back(new_hit(16 * p + 8, ahead_of(b + 22'd82), 40, DELIVER, group));
+    for (int q = 0; q < 4; q++)
+      if (q != p)
+        words.push_back(new_hit(16 * q + 15, ahead_of(b - 22'd2), 60, DELIVER, group + 1));
+    for (int q = 0; q < 4; q++)
+      if (q != p)
+        for (int i = 0; i < 8; i++)
+          words.push_back(new_hit(16 * q + i, ahead_of(b + 22'(82 + 2 * (i % 4))), 50 + i, DELIVER,
+                                  group + 1));
+    while (words[words.size() - 1].judged == JUDGE_PENDING || !words[0].offered)
+      @(negedge core_clk);
+    foreach (words[i])
+      if (!words[i].offered)
+        case_fail($sformatf("testbench: word of column %0d not taken before the ts_rst_n", words[i].column));
+
+    // Park with ts_rst_n, then close every bin at once
+    @(negedge core_clk);
+    ts_rst_n = 1'b0;
+    wait_cycles(20);
+    ts_rst_n = 1'b1;
+    idle_cycles.delete();
+    idle_watch = 1;
+    wait_delivered(words, 2000);
+    idle_watch = 0;
+
+    // Idle cycles from the first packet of bin b to the last word
+    first = words[0].packet_cycle;
+    last = first;
+    foreach (words[i]) begin
+      if (words[i].packet_cycle < first)
+        first = words[i].packet_cycle;
+      if (words[i].packet_cycle > last)
+        last = words[i].packet_cycle;
+    end
+    idle_between(first, last, longest, total);
+    if (longest > 1 || total > (last - first + 3) / 4 + 1)
+      case_fail($sformatf("partition %0d, bin b at entry %0d: frame_valid low %0d cycles, %0d in a row, between packets at cycles %0d and %0d",
+                          p, entry, total, longest, first, last));
+    $display("case %s: partition %0d, bin b at entry %0d: %0d packets from cycle %0d to %0d, frame_valid low %0d cycles, at most %0d in a row",
+             case_name, p, entry, words.size(), first, last, total, longest);
+  endtask
+
+  task automatic case_parked_drain();
+    int longest;
+    int total;
+    int worst = 0;
+    case_begin("parked_drain", "each partition's drain parked before 40 empty bins, the others holding later words");
+    case_settings(32'h0000_011F);
+    for (int p = 0; p < 4; p++)
+      for (int r = 0; r < 2; r++) begin
+        parked_drain_round(p, r == 0 ? 63 : 23, 20 + 4 * p + 2 * r, longest, total);
+        if (longest > worst)
+          worst = longest;
+        wait_cycles(300);
+      end
+    case_settings(CTRL_RESET);
+    case_end($sformatf("frame_valid low at most %0d cycles in a row while words waited", worst));
+  endtask
+
   task automatic run_cases();
     reset_all();
     latency_ticks = 6;
@@ -2695,6 +2837,8 @@ module tarazed_eoc_tb;
     case_idle_partition_done();
     case_merge_waits_for_sort_done();
     case_receive_fifo_depth();
+    case_closing_edge();
+    case_parked_drain();
     drain();
     check_accounting("cases");
   endtask
