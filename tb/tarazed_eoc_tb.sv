@@ -2754,8 +2754,10 @@ module tarazed_eoc_tb;
   // bins after it and reads its word of bin b+41, while the other partitions
   // hold words of bins b+41 to b+44 that the merge may send only once p's
   // sort_done has passed the stretch. Bin b holds a single word, so that the
-  // pipeline behind the read hides no stop of the drain pointer, and it is
-  // placed at ring entry entry.
+  // pipeline behind the read hides no stop of the drain pointer, and one word
+  // of bin b-1 on the next partition goes ahead of it, so that the word of
+  // bin b does not wait in the packer for the packet after the stretch. Bin b
+  // is placed at ring entry entry.
   task automatic parked_drain_round(int p, int entry, int group, output int longest, output int total);
     hit_record words[$];
     logic [21:0] b;
@@ -2768,12 +2770,10 @@ module tarazed_eoc_tb;
       b = bin_time(now, 3'd1) - 22'd32;
     end while (int'(bin_index(b, 3'd1)) != entry);
     group_expected[group] = 2;
-    group_expected[group + 1] = 27;
+    group_expected[group + 1] = 25;
     words.push_back(new_hit(16 * p, ahead_of(b + 22'd1), 30, DELIVER, group));
     words.push_back(new_hit(16 * p + 8, ahead_of(b + 22'd82), 40, DELIVER, group));
-    for (int q = 0; q < 4; q++)
-      if (q != p)
-        words.push_back(new_hit(16 * q + 15, ahead_of(b - 22'd2), 60, DELIVER, group + 1));
+    words.push_back(new_hit(16 * ((p + 1) % 4) + 15, ahead_of(b - 22'd2), 60, DELIVER, group + 1));
     for (int q = 0; q < 4; q++)
       if (q != p)
         for (int i = 0; i < 8; i++)
