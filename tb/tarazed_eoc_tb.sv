@@ -307,6 +307,8 @@ module tarazed_eoc_tb;
 
   function automatic void settle_config(int p, logic [31:0] ctrl);
     settled_ctrl[p] = ctrl;
+    taken_ctrl[p] = ctrl;
+    taken_known[p] = 1;
     window_min[p] = ctrl_ticks(ctrl);
     window_max[p] = ctrl_ticks(ctrl);
     shift_min[p] = int'(ctrl[10:8]);
@@ -326,10 +328,9 @@ module tarazed_eoc_tb;
     end
   endfunction
 
-  function automatic bit config_settled(int p);
-    return settled_ctrl[p] == config_regs.ctrl && window_min[p] == window_max[p]
-        && shift_min[p] == shift_max[p];
-  endfunction
+  // CTRL known to be in force in each partition, for the late prediction
+  logic [31:0] taken_ctrl[4];
+  bit taken_known[4];
 
   function automatic int window_low(int p);
     return window_min[p];
@@ -526,10 +527,10 @@ module tarazed_eoc_tb;
   // when it holds no hit, and just after time_now became valid, where C and D
   // start from the reset state.
   function automatic void judge_late(hit_record h, int p);
-    logic [2:0] shift = settled_ctrl[p][10:8];
-    logic [21:0] closing = core_time.closing(settled_ctrl[p][4:0], shift);
+    logic [2:0] shift = taken_ctrl[p][10:8];
+    logic [21:0] closing = core_time.closing(taken_ctrl[p][4:0], shift);
     h.late = !core_time.partition_valid || time_before(bin_time(h.arrival, shift), closing);
-    if (!config_settled(p) || h.token_cycle <= time_valid_cycle + 12) begin
+    if (!taken_known[p] || h.token_cycle <= time_valid_cycle + 12) begin
       h.judged = JUDGE_LOOSE;
       if (h.allowed != DELIVER)
         h.deadline = 0;
@@ -984,6 +985,8 @@ module tarazed_eoc_tb;
         enable_before = config_regs.col_enable;
         config_regs.write(word, data, strobe);
         widen_config(config_regs.ctrl);
+        if (word == ADDR_CTRL)
+          note_ctrl_write();
         for (int n = 0; n < 64; n++)
           if (config_regs.col_enable[n] != enable_before[n])
             enable_change[n] = cycle;
@@ -1240,8 +1243,48 @@ module tarazed_eoc_tb;
     check_progress();
   end
 
+  // Partitions that hold no hit at a CTRL write
+  // Such a partition takes the new value within a few cycles, unless a word
+  // reaches its columns meanwhile, so the late prediction takes it 8 cycles
+  // after the write when none did. Hits of it that are not delivered and not
+  // predicted late may still lie in its bins. The marker checks keep the
+  // wider bounds until the partition settles, because markers sent under the
+  // old window may still be on their way.
+  longint ctrl_write_cycle = -1;
+  bit ctrl_write_idle[4];
+
+  function automatic bit partition_empty(int p);
+    if (feed[p].busy() || cycle - valid_part_cycle[p] <= 8)
+      return 0;
+    foreach (offered_hits[i])
+      if (offered_hits[i].column / 16 == p && !offered_hits[i].delivered
+          && !(offered_hits[i].judged == JUDGE_EXACT && offered_hits[i].late))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void note_ctrl_write();
+    ctrl_write_cycle = cycle;
+    for (int p = 0; p < 4; p++) begin
+      ctrl_write_idle[p] = partition_empty(p);
+      if (config_regs.ctrl != taken_ctrl[p])
+        taken_known[p] = 0;
+    end
+  endfunction
+
+  function automatic void settle_idle_partitions();
+    if (ctrl_write_cycle < 0 || cycle != ctrl_write_cycle + 8)
+      return;
+    for (int p = 0; p < 4; p++)
+      if (ctrl_write_idle[p] && cycle - valid_part_cycle[p] > 16 && !feed[p].busy()) begin
+        taken_ctrl[p] = config_regs.ctrl;
+        taken_known[p] = 1;
+      end
+  endfunction
+
   // Deadlines, starved columns, markers and configuration take-over
   function automatic void check_progress();
+    settle_idle_partitions();
     while (deadline_head < offered_hits.size()
            && (offered_hits[deadline_head].delivered || offered_hits[deadline_head].deadline == 0))
       deadline_head++;
