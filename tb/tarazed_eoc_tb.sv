@@ -305,6 +305,10 @@ module tarazed_eoc_tb;
   int shift_min[4];
   int shift_max[4];
 
+  // CTRL known to be in force in each partition, for the late prediction
+  logic [31:0] taken_ctrl[4];
+  bit taken_known[4];
+
   function automatic void settle_config(int p, logic [31:0] ctrl);
     settled_ctrl[p] = ctrl;
     taken_ctrl[p] = ctrl;
@@ -327,10 +331,6 @@ module tarazed_eoc_tb;
         shift_max[p] = int'(ctrl[10:8]);
     end
   endfunction
-
-  // CTRL known to be in force in each partition, for the late prediction
-  logic [31:0] taken_ctrl[4];
-  bit taken_known[4];
 
   function automatic int window_low(int p);
     return window_min[p];
@@ -2793,7 +2793,7 @@ module tarazed_eoc_tb;
   // One partition's drain parked before 40 empty bins
   // The words go in with k = 1 and W = 31, and a ts_rst_n alone then holds
   // time_now and moves it to the next wrap, which closes every stored bin at
-  // once. Partition p reads its words of bin b, passes the 40 empty closed
+  // once. Partition p reads its word of bin b, passes the 40 empty closed
   // bins after it and reads its word of bin b+41, while the other partitions
   // hold words of bins b+41 to b+44 that the merge may send only once p's
   // sort_done has passed the stretch. Bin b holds a single word, so that the
