@@ -163,6 +163,9 @@ module tarazed_eoc_tb;
     longint deadline;
     longint stalls_before;
     int allowed;
+    int kept;
+    int judged;
+    bit late;
     int forced;
     int group;
     longint packet_number;
@@ -176,6 +179,15 @@ module tarazed_eoc_tb;
   hit_record hit_by_key[logic [35:0]];
   hit_record offered_hits[$];
   int deadline_head = 0;
+
+  // Hits on their way from the token to the sorter's checks
+  localparam int JUDGE_PENDING = 0;
+  localparam int JUDGE_EXACT   = 1;
+  localparam int JUDGE_LOOSE   = 2;
+  partition_feed_model feed[4];
+  hit_record feed_hits[int];
+  hit_record token_hits[64];
+  int feed_number = 0;
 
   function automatic logic [35:0] hit_key(int column, logic [7:0] pixel, logic [21:0] arrival);
     return {6'(column), pixel, arrival};
@@ -199,6 +211,7 @@ module tarazed_eoc_tb;
 
   // Time base and reset state
   time_base_model matrix_time = new();
+  core_time_model core_time = new();
   logic [21:0] now;
   longint core_release_cycle = 0;
   longint core_free_cycle = CORE_SYNC_EDGES;
@@ -292,8 +305,14 @@ module tarazed_eoc_tb;
   int shift_min[4];
   int shift_max[4];
 
+  // CTRL known to be in force in each partition, for the late prediction
+  logic [31:0] taken_ctrl[4];
+  bit taken_known[4];
+
   function automatic void settle_config(int p, logic [31:0] ctrl);
     settled_ctrl[p] = ctrl;
+    taken_ctrl[p] = ctrl;
+    taken_known[p] = 1;
     window_min[p] = ctrl_ticks(ctrl);
     window_max[p] = ctrl_ticks(ctrl);
     shift_min[p] = int'(ctrl[10:8]);
@@ -421,9 +440,13 @@ module tarazed_eoc_tb;
   endfunction
 
   // Sort a hit into the outcomes that the rules leave open
-  // The bounds allow for the synchronizer lag of time_now, the pipeline from
-  // token to the sorter's checks (latency_ticks) and both configurations
-  // while a partition has not yet taken a new one.
+  // Lateness is settled exactly once the hit reaches the sorter's checks
+  // (judge_late), and h.kept holds the outcomes of a hit that is not late.
+  // Early and full depend on the drain pointer and keep their bounds. The
+  // mask returned is the fallback for the phases that judge_late leaves
+  // open, and it allows for the synchronizer lag of time_now, the pipeline
+  // from token to the sorter's checks (latency_ticks) and both
+  // configurations while a partition has not yet taken a new one.
   function automatic int classify(hit_record h, int p);
     int age;
     int low;
@@ -462,6 +485,14 @@ module tarazed_eoc_tb;
     early_possible = early_any || ((-age) + high + (1 << shift_h) + 10 >= (64 << shift_l));
     full_possible = load > 16;
 
+    h.kept = 0;
+    if (!early_sure)
+      h.kept |= DELIVER;
+    if (early_sure || early_possible || drop_any)
+      h.kept |= EARLY;
+    if (!early_sure && (full_possible || drop_any))
+      h.kept |= FULL;
+
     mask = 0;
     if (!late_sure && !early_sure)
       mask |= DELIVER;
@@ -479,9 +510,70 @@ module tarazed_eoc_tb;
       mask = ANY;
     if ((ts_in_reset || cycle <= ts_release_cycle + 300) && !late_sure)
       mask |= DELIVER | LATE | EARLY;
-    if (h.forced != 0)
+    if (ts_in_reset || cycle <= ts_release_cycle + 300)
+      h.kept |= DELIVER | EARLY;
+    if (h.forced != 0) begin
       mask = h.forced;
+      h.kept = h.forced & ~LATE;
+    end
     return mask;
+  endfunction
+
+  // Settle lateness where the sorter checks the hit
+  // The closing pointer then comes from the exact time base. The drain
+  // pointer never lies past it with settled settings, so the late rule
+  // reduces to the bin before C. The prediction is left open while the
+  // partition may still hold another CTRL, because it takes a new one only
+  // when it holds no hit, and just after time_now became valid, where C and D
+  // start from the reset state.
+  function automatic void judge_late(hit_record h, int p);
+    logic [2:0] shift = taken_ctrl[p][10:8];
+    logic [21:0] closing = core_time.closing(taken_ctrl[p][4:0], shift);
+    h.late = !core_time.partition_valid || time_before(bin_time(h.arrival, shift), closing);
+    if (!taken_known[p] || h.token_cycle <= time_valid_cycle + 12) begin
+      h.judged = JUDGE_LOOSE;
+      if (h.allowed != DELIVER)
+        h.deadline = 0;
+      return;
+    end
+    h.judged = JUDGE_EXACT;
+    if (h.forced != 0 && (h.late ? (h.forced & LATE) == 0 : h.forced == LATE))
+      fail($sformatf("testbench: hit of column %0d at %0d set to outcomes %b, predicted %s (C = %0d)",
+                     h.column, h.arrival, h.forced, h.late ? "late" : "not late", closing));
+    h.allowed = h.late ? LATE : h.kept;
+    if (h.allowed != DELIVER)
+      h.deadline = 0;
+  endfunction
+
+  // Follow every hit from its token to the sorter's checks
+  // Called once a cycle after the tokens, and before the time base steps,
+  // so that the checks see the closing pointer of this cycle.
+  function automatic void track_feed();
+    bit in_reset = !core_pin_history[2] || !core_pin_history[3];
+    for (int p = 0; p < 4; p++) begin
+      int tokens[16];
+      int checked;
+      for (int i = 0; i < 16; i++) begin
+        tokens[i] = -1;
+        if (token_hits[16 * p + i] != null) begin
+          tokens[i] = feed_number;
+          feed_hits[feed_number++] = token_hits[16 * p + i];
+          token_hits[16 * p + i] = null;
+        end
+      end
+      if (in_reset) begin
+        feed[p].clear();
+        continue;
+      end
+      checked = feed[p].step(tokens);
+      if (checked >= 0) begin
+        judge_late(feed_hits[checked], p);
+        feed_hits.delete(checked);
+      end
+    end
+    if (in_reset)
+      feed_hits.delete();
+    core_time.step(in_reset, ts_drop[13:0], ts_rst_n);
   endfunction
 
   // Hits taken and not yet out, an upper bound on the packets ahead of a new one
@@ -499,9 +591,11 @@ module tarazed_eoc_tb;
     if (!h.stamped)
       fail($sformatf("testbench: column %0d word taken before time_now was valid", h.column));
     h.allowed = classify(h, p);
+    h.judged = JUDGE_PENDING;
+    token_hits[h.column] = h;
     h.deadline = 0;
     h.stalls_before = stall_cycles;
-    if (h.allowed == DELIVER && deadline_checks)
+    if (h.kept == DELIVER && deadline_checks)
       h.deadline = cycle + longint'((window_high(p) + (4 << shift_high(p)) + latency_ticks + 8)
                                     * cycles_per_tick) + 200 + backlog();
     offered_count[p]++;
@@ -700,8 +794,13 @@ module tarazed_eoc_tb;
     ts_held_time = now;
     foreach (offered_hits[i])
       if (offered_hits[i].token_cycle >= cycle - 40) begin
-        offered_hits[i].allowed |= DELIVER | LATE;
-        offered_hits[i].deadline = 0;
+        hit_record h = offered_hits[i];
+        h.kept |= DELIVER;
+        if (h.judged != JUDGE_EXACT)
+          h.allowed |= DELIVER | LATE;
+        else if (!h.late)
+          h.allowed |= DELIVER;
+        h.deadline = 0;
       end
   endfunction
 
@@ -886,6 +985,8 @@ module tarazed_eoc_tb;
         enable_before = config_regs.col_enable;
         config_regs.write(word, data, strobe);
         widen_config(config_regs.ctrl);
+        if (word == ADDR_CTRL)
+          note_ctrl_write();
         for (int n = 0; n < 64; n++)
           if (config_regs.col_enable[n] != enable_before[n])
             enable_change[n] = cycle;
@@ -1103,6 +1204,7 @@ module tarazed_eoc_tb;
       for (int n = 0; n < 64; n++)
         if (col_token[n])
           check_token(n);
+    track_feed();
 
     // Frame output
     axi_edge = s_axil_aclken;
@@ -1141,8 +1243,48 @@ module tarazed_eoc_tb;
     check_progress();
   end
 
+  // Partitions that hold no hit at a CTRL write
+  // Such a partition takes the new value within a few cycles, unless a word
+  // reaches its columns meanwhile, so the late prediction takes it 8 cycles
+  // after the write when none did. Hits of it that are not delivered and not
+  // predicted late may still lie in its bins. The marker checks keep the
+  // wider bounds until the partition settles, because markers sent under the
+  // old window may still be on their way.
+  longint ctrl_write_cycle = -1;
+  bit ctrl_write_idle[4];
+
+  function automatic bit partition_empty(int p);
+    if (feed[p].busy() || cycle - valid_part_cycle[p] <= 8)
+      return 0;
+    foreach (offered_hits[i])
+      if (offered_hits[i].column / 16 == p && !offered_hits[i].delivered
+          && !(offered_hits[i].judged == JUDGE_EXACT && offered_hits[i].late))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void note_ctrl_write();
+    ctrl_write_cycle = cycle;
+    for (int p = 0; p < 4; p++) begin
+      ctrl_write_idle[p] = partition_empty(p);
+      if (config_regs.ctrl != taken_ctrl[p])
+        taken_known[p] = 0;
+    end
+  endfunction
+
+  function automatic void settle_idle_partitions();
+    if (ctrl_write_cycle < 0 || cycle != ctrl_write_cycle + 8)
+      return;
+    for (int p = 0; p < 4; p++)
+      if (ctrl_write_idle[p] && cycle - valid_part_cycle[p] > 16 && !feed[p].busy()) begin
+        taken_ctrl[p] = config_regs.ctrl;
+        taken_known[p] = 1;
+      end
+  endfunction
+
   // Deadlines, starved columns, markers and configuration take-over
   function automatic void check_progress();
+    settle_idle_partitions();
     while (deadline_head < offered_hits.size()
            && (offered_hits[deadline_head].delivered || offered_hits[deadline_head].deadline == 0))
       deadline_head++;
@@ -1451,6 +1593,8 @@ module tarazed_eoc_tb;
       longint delivered = delivered_count[p] - base_delivered[p];
       int only[4];
       int may[4];
+      int predicted_late = 0;
+      int loose = 0;
       longint counts[4];
       for (int r = 0; r < 4; r++) begin
         only[r] = 0;
@@ -1459,7 +1603,16 @@ module tarazed_eoc_tb;
       end
       foreach (offered_hits[i]) begin
         hit_record h = offered_hits[i];
-        if (h.column / 16 != p || h.delivered)
+        if (h.column / 16 != p)
+          continue;
+        if (h.judged == JUDGE_PENDING)
+          fail($sformatf("%s: testbench: hit of column %0d at %0d, taken at cycle %0d, never reached the sorter's checks in the model",
+                         label, h.column, h.arrival, h.token_cycle));
+        else if (h.judged == JUDGE_LOOSE)
+          loose++;
+        else if (h.late)
+          predicted_late++;
+        if (h.delivered)
           continue;
         if (h.allowed == DELIVER)
           fail($sformatf("%s: hit of column %0d pixel %0d at %0d (TOT %0d) never delivered", label,
@@ -1473,6 +1626,8 @@ module tarazed_eoc_tb;
       end
       if (counts[0] != delivered)
         fail($sformatf("%s: ACCEPT%0d %0d, %0d hits delivered", label, p, counts[0], delivered));
+      if (loose == 0 && counts[1] != predicted_late)
+        fail($sformatf("%s: LATE%0d %0d, %0d hits predicted late", label, p, counts[1], predicted_late));
       if (counts[0] + counts[1] + counts[2] + counts[3] != offered)
         fail($sformatf("%s: partition %0d counters %0d+%0d+%0d+%0d, %0d hits offered", label, p,
                        counts[0], counts[1], counts[2], counts[3], offered));
@@ -1486,8 +1641,8 @@ module tarazed_eoc_tb;
                        offered_hits[i].column, offered_hits[i].pixel, offered_hits[i].arrival,
                        offered_hits[i].token_cycle, offered_hits[i].allowed);
         end
-      $display("  %s partition %0d: offered %0d accepted %0d late %0d early %0d full %0d", label, p,
-               offered, counts[0], counts[1], counts[2], counts[3]);
+      $display("  %s partition %0d: offered %0d accepted %0d late %0d (%0d predicted, %0d open) early %0d full %0d",
+               label, p, offered, counts[0], counts[1], predicted_late, loose, counts[2], counts[3]);
       total_offered += int'(offered);
       total_delivered += int'(delivered);
     end
@@ -2575,6 +2730,148 @@ module tarazed_eoc_tb;
     check_accounting("counters");
   endtask
 
+  // Hits that reach the sorter's checks as their bin closes
+  // At one-tick bins and a window of 4 the words are 3 to 5 ticks old when
+  // shown, so the cycle of each check decides between late and stored.
+  task automatic case_closing_edge();
+    localparam int HITS = 96;
+    hit_record edge_hits[$];
+    int late_count = 0;
+    case_begin("closing_edge", $sformatf("%0d hits 3 to 5 ticks old at k = 0 and W = 4, one every 1 to 3 cycles",
+                                         HITS));
+    case_settings(32'h0000_0004);
+    for (int i = 0; i < HITS; i++) begin
+      edge_hits.push_back(new_hit(i % 64, -(3 + i % 3), 20 + i % 50));
+      wait_cycles(1 + i % 3);
+    end
+    while (edge_hits[HITS - 1].judged == JUDGE_PENDING)
+      @(negedge core_clk);
+    wait_cycles(20);
+    foreach (edge_hits[i]) begin
+      if (edge_hits[i].judged != JUDGE_EXACT)
+        case_fail($sformatf("hit of column %0d at %0d not judged exactly", edge_hits[i].column,
+                            edge_hits[i].arrival));
+      if (edge_hits[i].late)
+        late_count++;
+    end
+    if (late_count == 0 || late_count == HITS)
+      case_fail($sformatf("%0d of %0d hits predicted late, expected both outcomes", late_count, HITS));
+    wait_cycles(400);
+    foreach (edge_hits[i])
+      if (!edge_hits[i].late && !edge_hits[i].delivered)
+        case_fail($sformatf("hit of column %0d at %0d, predicted stored, not delivered", edge_hits[i].column,
+                            edge_hits[i].arrival));
+    case_end($sformatf("%0d hits predicted late and %0d stored, each as predicted", late_count,
+                       HITS - late_count));
+  endtask
+
+  // Frame output idle cycles, recorded while a case watches
+  bit idle_watch = 0;
+  longint idle_cycles[$];
+
+  always @(negedge core_clk)
+    if (idle_watch && !frame_valid)
+      idle_cycles.push_back(cycle + 1);
+
+  // Longest run of idle cycles and their number from first to last
+  function automatic void idle_between(longint first, longint last, output int longest, output int total);
+    int run = 0;
+    longint previous = -10;
+    longest = 0;
+    total = 0;
+    foreach (idle_cycles[i]) begin
+      if (idle_cycles[i] <= first || idle_cycles[i] >= last)
+        continue;
+      run = (idle_cycles[i] == previous + 1) ? run + 1 : 1;
+      previous = idle_cycles[i];
+      total++;
+      if (run > longest)
+        longest = run;
+    end
+  endfunction
+
+  // One partition's drain parked before 40 empty bins
+  // The words go in with k = 1 and W = 31, and a ts_rst_n alone then holds
+  // time_now and moves it to the next wrap, which closes every stored bin at
+  // once. Partition p reads its word of bin b, passes the 40 empty closed
+  // bins after it and reads its word of bin b+41, while the other partitions
+  // hold words of bins b+41 to b+44 that the merge may send only once p's
+  // sort_done has passed the stretch. Bin b holds a single word, so that the
+  // pipeline behind the read hides no stop of the drain pointer, and one word
+  // of bin b-1 on the next partition goes ahead of it, so that the word of
+  // bin b does not wait in the packer for the packet after the stretch. Bin b
+  // is placed at ring entry entry.
+  task automatic parked_drain_round(int p, int entry, int group, output int longest, output int total);
+    hit_record words[$];
+    logic [21:0] b;
+    longint first;
+    longint last;
+
+    // Wait until bin b, 16 bins below the bin of now, lies at the entry
+    do begin
+      @(negedge core_clk);
+      b = bin_time(now, 3'd1) - 22'd32;
+    end while (int'(bin_index(b, 3'd1)) != entry);
+    group_expected[group] = 2;
+    group_expected[group + 1] = 25;
+    words.push_back(new_hit(16 * p, ahead_of(b + 22'd1), 30, DELIVER, group));
+    words.push_back(new_hit(16 * p + 8, ahead_of(b + 22'd82), 40, DELIVER, group));
+    words.push_back(new_hit(16 * ((p + 1) % 4) + 15, ahead_of(b - 22'd2), 60, DELIVER, group + 1));
+    for (int q = 0; q < 4; q++)
+      if (q != p)
+        for (int i = 0; i < 8; i++)
+          words.push_back(new_hit(16 * q + i, ahead_of(b + 22'(82 + 2 * (i % 4))), 50 + i, DELIVER,
+                                  group + 1));
+    while (words[words.size() - 1].judged == JUDGE_PENDING || !words[0].offered)
+      @(negedge core_clk);
+    foreach (words[i])
+      if (!words[i].offered)
+        case_fail($sformatf("testbench: word of column %0d not taken before the ts_rst_n", words[i].column));
+
+    // Park with ts_rst_n, then close every bin at once
+    @(negedge core_clk);
+    ts_rst_n = 1'b0;
+    wait_cycles(20);
+    ts_rst_n = 1'b1;
+    idle_cycles.delete();
+    idle_watch = 1;
+    wait_delivered(words, 2000);
+    idle_watch = 0;
+
+    // Idle cycles from the first packet of bin b to the last word
+    first = words[0].packet_cycle;
+    last = first;
+    foreach (words[i]) begin
+      if (words[i].packet_cycle < first)
+        first = words[i].packet_cycle;
+      if (words[i].packet_cycle > last)
+        last = words[i].packet_cycle;
+    end
+    idle_between(first, last, longest, total);
+    if (longest > 1 || total > (last - first + 3) / 4 + 1)
+      case_fail($sformatf("partition %0d, bin b at entry %0d: frame_valid low %0d cycles, %0d in a row, between packets at cycles %0d and %0d",
+                          p, entry, total, longest, first, last));
+    $display("case %s: partition %0d, bin b at entry %0d: %0d packets from cycle %0d to %0d, frame_valid low %0d cycles, at most %0d in a row",
+             case_name, p, entry, words.size(), first, last, total, longest);
+  endtask
+
+  task automatic case_parked_drain();
+    int longest;
+    int total;
+    int worst = 0;
+    case_begin("parked_drain", "each partition's drain parked before 40 empty bins, the others holding later words");
+    case_settings(32'h0000_011F);
+    for (int p = 0; p < 4; p++)
+      for (int r = 0; r < 2; r++) begin
+        parked_drain_round(p, r == 0 ? 63 : 23, 20 + 4 * p + 2 * r, longest, total);
+        if (longest > worst)
+          worst = longest;
+        wait_cycles(300);
+      end
+    case_settings(CTRL_RESET);
+    case_end($sformatf("frame_valid low at most %0d cycles in a row while words waited", worst));
+  endtask
+
   task automatic run_cases();
     reset_all();
     latency_ticks = 6;
@@ -2583,6 +2880,8 @@ module tarazed_eoc_tb;
     case_idle_partition_done();
     case_merge_waits_for_sort_done();
     case_receive_fifo_depth();
+    case_closing_edge();
+    case_parked_drain();
     drain();
     check_accounting("cases");
   endtask
@@ -3188,6 +3487,7 @@ module tarazed_eoc_tb;
       seed = 1;
     void'($urandom(seed));
     for (int p = 0; p < 4; p++) begin
+      feed[p] = new();
       settle_config(p, CTRL_RESET);
       last_token_part[p] = 0;
       last_packet_part[p] = 0;
