@@ -26,6 +26,7 @@ signoff: all
 	$(MAKE) signoff-eoc_partition
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing-top
+	$(MAKE) pin-timing-top
 	$(MAKE) -k checks floorplan-verdict
 
 # Release bars of both levels, on the signed-off layouts as they stand
