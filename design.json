@@ -64,13 +64,12 @@
       "+test=workload",
       "+test=overload +seed=1",
       "+test=idle",
-      "+test=resets",
+      "+test=resets,cases",
       "+test=config",
       "+test=backpressure",
       "+test=tot",
       "+test=bursts",
       "+test=regs",
-      "+test=cases",
       "+test=counters",
       "+test=review"
     ]

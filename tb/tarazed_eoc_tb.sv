@@ -25,6 +25,7 @@ module tarazed_eoc_tb;
   localparam real MIN_MHITS = 114.9;
 
   // Run options
+  typedef string string_queue_t[$];
   string test_name;
   int unsigned seed;
   real period_ns;
@@ -3170,6 +3171,40 @@ module tarazed_eoc_tb;
     check_accounting("review after the resets");
   endtask
 
+  // Tests named in +test, separated by commas
+  function automatic string_queue_t test_list(string text);
+    string_queue_t names;
+    int first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    return names;
+  endfunction
+
+  // Return the run knobs to their start values before each test of a list
+  function automatic void default_knobs();
+    traffic_rate = 0.0;
+    traffic_columns = '1;
+    traffic_ahead_min = 0;
+    traffic_ahead_max = 0;
+    latency_ticks = 4;
+    drop_any = 0;
+    early_any = 0;
+    deadline_checks = 1;
+    marker_timely = 0;
+    frame_ready_mode = 0;
+    frame_ready_percent = 100;
+    aclken_mode = 0;
+    late_columns = '0;
+    late_age = 1000;
+    steady_columns = '0;
+    steady_period = 0;
+    window_start_cycle = -1;
+    window_end_cycle = -1;
+  endfunction
+
   // Watchdog
   initial begin
     real limit_us = 2000.0;
@@ -3182,6 +3217,7 @@ module tarazed_eoc_tb;
 
   // Main sequence
   initial begin
+    string_queue_t tests;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "regs";
     if (!$value$plusargs("seed=%d", seed))
@@ -3208,21 +3244,26 @@ module tarazed_eoc_tb;
 
     wait (started);
     $display("BENCH START test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
-    case (test_name)
-      "workload": run_workload();
-      "overload": run_overload();
-      "idle":     run_idle();
-      "resets":   run_resets();
-      "config":   run_config();
-      "backpressure": run_backpressure();
-      "tot":      run_tot();
-      "bursts":   run_bursts();
-      "regs":     run_regs();
-      "cases":    run_cases();
-      "counters": run_counters();
-      "review":   run_review();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    tests = test_list(test_name);
+    foreach (tests[i]) begin
+      $display("BENCH TEST %s at cycle %0d", tests[i], cycle);
+      default_knobs();
+      case (tests[i])
+        "workload": run_workload();
+        "overload": run_overload();
+        "idle":     run_idle();
+        "resets":   run_resets();
+        "config":   run_config();
+        "backpressure": run_backpressure();
+        "tot":      run_tot();
+        "bursts":   run_bursts();
+        "regs":     run_regs();
+        "cases":    run_cases();
+        "counters": run_counters();
+        "review":   run_review();
+        default:    fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
 
     $display("ts_drop: restart checked after %0d of %0d ts_rst_n releases", ts_restarts_checked,
              ts_releases);
