@@ -71,7 +71,8 @@
       "+test=bursts",
       "+test=regs",
       "+test=counters",
-      "+test=review"
+      "+test=review",
+      "+test=stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3171,6 +3171,296 @@ module tarazed_eoc_tb;
     check_accounting("review after the resets");
   endtask
 
+  // Back-pressure accounting
+  // Every hit of this run has the one outcome that the drop rules leave it.
+  // Partitions 0 and 1 get no hit until the merge has stopped, so each reads
+  // its 16 start credits from bin P1 and then holds its drain pointer at P2,
+  // which holds words, until frame_ready returns. Partitions 2 and 3 fill the
+  // frame FIFO with ten hits a bin over 48 bins, which is never full or early.
+  localparam int STALL_SHIFT = 2;
+  localparam logic [31:0] STALL_CTRL = 32'h0000_0204;
+  localparam int STALL_FILL_BINS = 48;
+
+  hit_record stall_hits[$];
+  int stall_load[logic [23:0]];
+  string stall_phase[13] = '{"", "fill", "plug", "full bin", "overflow", "disabled then late",
+                             "disabled then back", "late", "63 bins on", "64 bins on",
+                             "release", "release late", "restored"};
+
+  function automatic int stall_cause(int outcome);
+    case (outcome)
+      DELIVER: return 0;
+      LATE:    return 1;
+      EARLY:   return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  // Create a hit with its outcome, and keep count of the words in its bin
+  function automatic hit_record stall_hit(int column, logic [21:0] arrival, int outcome, int phase);
+    logic [23:0] key = {2'(column / 16), bin_time(arrival, 3'(STALL_SHIFT))};
+    int load = stall_load.exists(key) ? stall_load[key] : 0;
+    hit_record h;
+    if (outcome == DELIVER && load >= BIN_SLOTS)
+      fail($sformatf("stall: testbench: a %0dth word for bin %0d of partition %0d", load + 1,
+                     key[21:0], column / 16));
+    if (outcome == FULL && load != BIN_SLOTS)
+      fail($sformatf("stall: testbench: overflow word for bin %0d, which holds %0d", key[21:0], load));
+    if (outcome == DELIVER)
+      stall_load[key] = load + 1;
+    h = new_hit(column, time_diff(arrival, now), $urandom_range(300), outcome, phase);
+    stall_hits.push_back(h);
+    return h;
+  endfunction
+
+  task automatic stall_wait_taken(hit_record group[$], int limit, string label);
+    longint start = cycle;
+    forever begin
+      int waiting = 0;
+      foreach (group[i])
+        if (!group[i].offered)
+          waiting++;
+      if (waiting == 0)
+        return;
+      if (cycle - start >= limit) begin
+        fail($sformatf("stall: %0d %s words not taken in %0d cycles", waiting, label, limit));
+        return;
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic stall_wait_until(logic [21:0] target, string label);
+    if (time_diff(target, now) <= 0) begin
+      fail($sformatf("stall: testbench: time %0d passed before %s, now %0d", target, label, now));
+      return;
+    end
+    wait_count(target[13:0]);
+  endtask
+
+  // Compare the rate counters with the outcomes of the words taken so far
+  task automatic stall_counters(string label);
+    string names[4] = '{"ACCEPT", "LATE", "EARLY", "FULL"};
+    longint expected[4][4];
+    logic [31:0] value[4][4];
+    while (cycle - last_token_cycle < 60)
+      @(negedge core_clk);
+    foreach (expected[p, r])
+      expected[p][r] = 0;
+    foreach (stall_hits[i])
+      if (stall_hits[i].offered)
+        expected[stall_hits[i].column / 16][stall_cause(stall_hits[i].forced)]++;
+    for (int r = 0; r < 4; r++)
+      for (int p = 0; p < 4; p++)
+        read_register(counter_address(4 * r + p), value[p][r]);
+    for (int p = 0; p < 4; p++) begin
+      for (int r = 0; r < 4; r++)
+        if (longint'(value[p][r]) != expected[p][r])
+          fail($sformatf("stall: %s: %s%0d reads %0d, the rules give %0d", label, names[r], p,
+                         value[p][r], expected[p][r]));
+      $display("stall: %s: partition %0d ACCEPT %0d LATE %0d EARLY %0d FULL %0d, bench %0d %0d %0d %0d",
+               label, p, value[p][0], value[p][1], value[p][2], value[p][3], expected[p][0],
+               expected[p][1], expected[p][2], expected[p][3]);
+    end
+  endtask
+
+  task automatic run_stall();
+    logic [31:0] status;
+    logic [21:0] plug_bin;
+    logic [21:0] anchor_bin;
+    logic [21:0] edge_bin;
+    logic [21:0] full_bin;
+    hit_record group[$];
+    hit_record waiting[$];
+    hit_record returning[$];
+    int next_column[4] = '{0, 0, 0, 0};
+    int tally[13][5];
+    int delivered = 0;
+    int dropped = 0;
+    longint start;
+    longint release_cycle;
+    reset_all();
+    deadline_checks = 0;
+    stall_hits.delete();
+    stall_load.delete();
+    write_register(ADDR_CTRL, STALL_CTRL);
+    wait_cycles(200);
+
+    // Fill the frame FIFO from partitions 2 and 3
+    $display("stall: frame_ready low at cycle %0d, 10 hits a bin on partitions 2 and 3 for %0d bins",
+             cycle, STALL_FILL_BINS);
+    frame_ready_mode = 2;
+    stall_wait_until(bin_time(now, 3'(STALL_SHIFT)) + 22'd8, "the fill");
+    for (int tick = 0; tick < STALL_FILL_BINS * 4; tick++) begin
+      for (int p = 2; p < 4; p++)
+        for (int i = 0; i < 3 - tick % 2; i++) begin
+          void'(stall_hit(16 * p + next_column[p] % 16, now, DELIVER, 1));
+          next_column[p]++;
+        end
+      wait_count(now[13:0] + 14'd1);
+    end
+    start = cycle;
+    do begin
+      wait_cycles(40);
+      read_register(ADDR_STATUS, status);
+    end while (!status[2] && cycle - start < 3000);
+    if (!status[2])
+      fail("stall: the frame FIFO never filled");
+    expect_register(ADDR_FIFO_LEVEL, FIFO_FRAMES);
+    $display("stall: frame FIFO full by cycle %0d, time %0d", cycle, now);
+
+    // Hold the drain pointers of partitions 0 and 1 at a known bin
+    plug_bin = bin_time(now, 3'(STALL_SHIFT)) + 22'd8;
+    anchor_bin = plug_bin + 22'(1 << STALL_SHIFT);
+    edge_bin = anchor_bin + 22'(BIN_COUNT << STALL_SHIFT);
+    group.delete();
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 16; c++)
+        group.push_back(stall_hit(16 * p + c, plug_bin + 22'(c % 4), DELIVER, 2));
+      for (int c = 0; c < 2; c++)
+        group.push_back(stall_hit(16 * p + c, anchor_bin + 22'(c), DELIVER, 2));
+    end
+    stall_wait_taken(group, 200, "plug");
+    stall_wait_until(plug_bin + 22'd40, "the plug bin was read");
+    $display("stall: drain pointers of partitions 0 and 1 held at bin %0d, early from bin %0d", anchor_bin,
+             edge_bin);
+
+    // Fill one bin of partition 1, then overflow it
+    full_bin = bin_time(now, 3'(STALL_SHIFT)) + 22'd24;
+    group.delete();
+    for (int c = 0; c < 16; c++)
+      group.push_back(stall_hit(16 + c, full_bin + 22'(c % 4), DELIVER, 3));
+    stall_wait_taken(group, 200, "full bin");
+    wait_cycles(40);
+    group.delete();
+    for (int c = 0; c < 4; c++)
+      group.push_back(stall_hit(16 + c, full_bin + 22'(c), FULL, 4));
+    stall_wait_taken(group, 200, "overflow");
+    if (time_diff(now, full_bin) > 8)
+      fail($sformatf("stall: testbench: bin %0d may close before its overflow words are checked", full_bin));
+
+    // Disable columns 12 to 15 and 28 to 31 with words waiting
+    write_register(ADDR_COL_ENABLE_LO, 32'h0FFF_0FFF);
+    waiting.delete();
+    returning.delete();
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 12; c < 14; c++)
+        waiting.push_back(stall_hit(16 * p + c, now + 22'd10, LATE, 5));
+      for (int c = 14; c < 16; c++)
+        returning.push_back(stall_hit(16 * p + c, now + 22'd40, DELIVER, 6));
+    end
+    wait_cycles(80);
+    foreach (waiting[i])
+      if (waiting[i].offered)
+        fail($sformatf("stall: column %0d took a word while disabled", waiting[i].column));
+    foreach (returning[i])
+      if (returning[i].offered)
+        fail($sformatf("stall: column %0d took a word while disabled", returning[i].column));
+    write_register(ADDR_COL_ENABLE_LO, 32'hCFFF_CFFF);
+    stall_wait_taken(returning, 100, "re-enabled");
+    foreach (returning[i])
+      if (time_diff(returning[i].arrival, now) < -8)
+        fail("stall: testbench: a re-enabled word was taken too late to be sure of its bin");
+
+    // Words behind the closing pointer on every partition
+    group.delete();
+    for (int p = 0; p < 4; p++)
+      for (int c = 4; c < 8; c++)
+        group.push_back(stall_hit(16 * p + c, now - 22'd40, LATE, 7));
+    stall_wait_taken(group, 200, "late");
+    stall_counters("held");
+
+    // Words 63 and 64 bins after the held drain pointer
+    stall_wait_until(edge_bin - 22'd40, "the words at the ring's end");
+    group.delete();
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 4; c < 8; c++)
+        group.push_back(stall_hit(16 * p + c, edge_bin - 22'(1 << STALL_SHIFT) + 22'(c % 4), DELIVER, 8));
+      for (int c = 8; c < 12; c++)
+        group.push_back(stall_hit(16 * p + c, edge_bin + 22'(c % 4), EARLY, 9));
+      for (int c = 0; c < 4; c++)
+        group.push_back(stall_hit(16 * p + c, edge_bin + 22'(4 + c), EARLY, 9));
+    end
+    stall_wait_taken(group, 100, "ring end");
+
+    // Release, with words of open bins and late words around it
+    stall_wait_until(edge_bin - 22'd20, "the release");
+    release_cycle = cycle;
+    $display("stall: frame_ready random at cycle %0d, time %0d", cycle, now);
+    frame_ready_mode = 1;
+    frame_ready_percent = 50;
+    foreach (group[i])
+      if (group[i].token_cycle > release_cycle - 20)
+        fail("stall: testbench: a word at the ring's end was taken too close to the release");
+    stall_wait_until(edge_bin - 22'd16, "the words after the release");
+    group.delete();
+    for (int p = 0; p < 2; p++)
+      for (int c = 4; c < 12; c++)
+        group.push_back(stall_hit(16 * p + c, edge_bin - 22'd8 + 22'(c % 4), DELIVER, 10));
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 4; c++)
+        group.push_back(stall_hit(16 * p + c, now - 22'd40, LATE, 11));
+    stall_wait_taken(group, 100, "release");
+    stall_wait_until(edge_bin - 22'd8, "the second words after the release");
+    group.delete();
+    for (int p = 0; p < 2; p++)
+      for (int c = 4; c < 8; c++)
+        group.push_back(stall_hit(16 * p + c, edge_bin - 22'(1 << STALL_SHIFT) + 22'(c % 4), DELIVER, 10));
+    stall_wait_taken(group, 100, "release");
+
+    // Enable the waiting words, whose bins have closed
+    wait_cycles(100);
+    write_register(ADDR_COL_ENABLE_LO, 32'hFFFF_FFFF);
+    stall_wait_taken(waiting, 100, "waiting");
+    foreach (waiting[i])
+      if (time_diff(now, waiting[i].arrival) < 30)
+        fail("stall: testbench: a waiting word was enabled before its bin had surely closed");
+    wait_cycles(800);
+    drain();
+
+    // One word on every column once the flow is back
+    group.delete();
+    for (int n = 0; n < 64; n++)
+      group.push_back(stall_hit(n, now - 22'(4 * (n % 2)), DELIVER, 12));
+    stall_wait_taken(group, 200, "restored");
+    drain();
+
+    // Outcome of every word
+    foreach (tally[i, j])
+      tally[i][j] = 0;
+    foreach (stall_hits[i]) begin
+      hit_record h = stall_hits[i];
+      int cause;
+      if (!h.offered) begin
+        fail($sformatf("stall: word of column %0d at %0d (%s) never taken", h.column, h.arrival,
+                       stall_phase[h.group]));
+        continue;
+      end
+      tally[h.group][0]++;
+      if (h.forced == DELIVER && !h.delivered)
+        fail($sformatf("stall: accepted hit of column %0d pixel %0d at %0d (%s) never delivered", h.column,
+                       h.pixel, h.arrival, stall_phase[h.group]));
+      if (h.delivered)
+        delivered++;
+      else
+        dropped++;
+      cause = 1 + stall_cause(h.forced);
+      if (h.forced != DELIVER || h.delivered)
+        tally[h.group][cause]++;
+    end
+    for (int g = 1; g < 13; g++)
+      $display("stall: %s: %0d words, %0d delivered, %0d late, %0d early, %0d full", stall_phase[g],
+               tally[g][0], tally[g][1], tally[g][2], tally[g][3], tally[g][4]);
+    if (hit_packets_seen != delivered)
+      fail($sformatf("stall: %0d hit packets for %0d delivered words", hit_packets_seen, delivered));
+    stall_counters("end");
+    $display("stall: %0d words, %0d delivered once each, %0d dropped and counted by cause",
+             stall_hits.size(), delivered, dropped);
+    $display("FIGURE stall_dropped_hits %0d", dropped);
+    $display("FIGURE stall_delivered_hits %0d", delivered);
+    check_accounting("stall");
+  endtask
+
   // Tests named in +test, separated by commas
   function automatic string_queue_t test_list(string text);
     string_queue_t names;
@@ -3261,6 +3551,7 @@ module tarazed_eoc_tb;
         "cases":    run_cases();
         "counters": run_counters();
         "review":   run_review();
+        "stall":    run_stall();
         default:    fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
