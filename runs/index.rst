@@ -62,6 +62,9 @@ Murphi, sorter pipeline      clean, 3,675,200 states with the look-ahead; ten   
 Partition bench, 12 runs     pass; sort 115.0 Mhit/s, latency 3, capacity 1,024       sign-off R7
 Top bench, 12 runs           pass; workload 114.93 Mhit/s, overload 114.93 (seeds     sign-off T13
                              1 to 3); the review run holds the second review's cases
+Top bench, stall run         pass on the released RTL; 1,168 words, each delivered    tarazed_eoc_bench_accounting.rst
+                             once or dropped and counted by cause; three broken
+                             sorter copies caught
 Partition mutants            30 of 30 and 20 of 20 caught                             sign-off R7
 Top mutants                  26 of 30 and 17 of 20 caught; survivors 0, 28 and 30     sign-off T13
                              in the look-ahead, 23 proved equivalent
