@@ -12,10 +12,12 @@ Reconstruction of the probe
 
 The probe was rebuilt on a scratch copy of the top bench at the reset
 configuration (window 4 bins, bins of 2 ticks). Random traffic of 0.6 hits
-a cycle ran with `frame_ready` low from cycle 629 until FIFO_LEVEL read 512.
-Then 192 hits were offered at the current time, three on each column: 64
-while held, 64 at the release (`frame_ready` random, 50%) and 64 some cycles
-later. The bench's own accounting judged every hit, as the other runs do.
+a cycle ran for 600 cycles, and for 1,500 more with `frame_ready` low from
+cycle 629. FIFO_LEVEL read 512 at cycle 3,136. Then 192 hits were offered
+at the current time, three on each column: 64 at once, 64 at the release
+300 cycles later (`frame_ready` random, 50%, from cycle 3,436) and 64 some
+cycles after it. The bench's own accounting judged every hit, as the other
+runs do.
 
 The design delivered every accepted hit exactly once and counted every
 other one. In every variant ACCEPTp equalled the packets delivered from
