@@ -42,7 +42,9 @@ MUTANT_CONTROLS := $(sort $(wildcard tools/mutants/control/*.job))
 
 # Prove every survivor, then list the verdicts and fail on any that is not proved
 prove-mutants:
-	@failed=0; for job in $(MUTANT_JOBS); do bash tools/mutants/prove.sh $$job || failed=1; done; \
+	@test -n "$(MUTANT_JOBS)" || { echo "prove-mutants: no jobs in tools/mutants"; exit 1; }
+	@failed=0; for job in $(MUTANT_JOBS); do rm -f build/mutants/$$(basename $$job .job)/verdict.txt; \
+	  bash tools/mutants/prove.sh $$job || failed=1; done; \
 	  echo "prove-mutants: verdicts and seconds"; \
 	  for job in $(MUTANT_JOBS); do name=$$(basename $$job .job); \
 	    printf '  %-22s %s\n' $$name "$$(cat build/mutants/$$name/verdict.txt 2>/dev/null || echo MISSING)"; done; \
@@ -50,6 +52,7 @@ prove-mutants:
 
 # Each control is a change that does show, so the proof of each must fail with a difference
 prove-mutants-controls:
+	@test -n "$(MUTANT_CONTROLS)" || { echo "prove-mutants: no controls in tools/mutants/control"; exit 1; }
 	@failed=0; for job in $(MUTANT_CONTROLS); do bash tools/mutants/prove.sh $$job; status=$$?; \
 	  if [ $$status = 1 ]; then echo "prove-mutants: $$(basename $$job .job): refused, as it must be"; \
 	  else echo "prove-mutants: $$(basename $$job .job): not refused (exit $$status)"; failed=1; fi; done; \

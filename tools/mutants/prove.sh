@@ -38,6 +38,23 @@ if [ "$method" != combinational ] && [ "$method" != sequential ]; then
   exit 2
 fi
 
+# Refuse a job whose change could miss the unit
+if [ -z "$unit" ] || [ -z "$clocks" ]; then
+  say "the job names no unit or no clock"
+  echo "ERROR" > "$run/verdict.txt"
+  exit 2
+fi
+if [ "$method" = sequential ] && [ -z "$reset" ]; then
+  say "a sequential proof needs a reset"
+  echo "ERROR" > "$run/verdict.txt"
+  exit 2
+fi
+if [ "$(printf '%s\n' $sources | grep -cxF -- "$edited")" != 1 ]; then
+  say "$edited is not one of the unit's sources"
+  echo "ERROR" > "$run/verdict.txt"
+  exit 2
+fi
+
 # See that the text the change rests on is still there
 while read -r text; do
   if [ "$(grep -cF -- "$text" "$edited")" != 1 ]; then
@@ -69,6 +86,14 @@ gatesyn ref --top "$unit" --lib "$library" --ignore-assertions --findings "$run/
 gatesyn ref --top "$unit" --lib "$library" --ignore-assertions \
   -o "$run/mutant_ref.v" $mutant_sources > "$run/ref_mutant.log" 2>&1 \
   || { tail -5 "$run/ref_mutant.log"; echo "ERROR" > "$run/verdict.txt"; exit 2; }
+
+# Stop if the change left the unit's reference as it was, since the proof
+# would then compare the original with itself
+if cmp -s "$run/in/original.v" "$run/mutant_ref.v"; then
+  say "the change does not reach $unit"
+  echo "ERROR" > "$run/verdict.txt"
+  exit 2
+fi
 
 # Lower the mutant to single-bit cells, since the checker takes word cells in the golden alone
 # Its x bits are tied to 0, because the checker refuses x in the candidate, and the
@@ -112,7 +137,17 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 grep -o 'Verdict: .*' "$run/eqcheck.txt" | sed 's/^/  /'
 
-# Only exit 0 of the checker is a proof
+# Only exit 0 of the checker, with its report saying so, is a proof
+# A control needs exit 1 with a report of a difference.
+report_verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "$run/report.json" 2>/dev/null)
+if [ "$status" = 0 ] && [ "$report_verdict" != EQUIVALENT ]; then
+  say "exit 0, but the report says '$report_verdict'"
+  status=5
+fi
+if [ "$status" = 1 ] && [ "$report_verdict" != NOT-EQUIVALENT ]; then
+  say "exit 1, but the report says '$report_verdict'"
+  status=5
+fi
 case $status in
   0) verdict=PROVED ;;
   1) verdict=DIFFERS ;;
