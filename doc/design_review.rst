@@ -371,3 +371,121 @@ it stood.
        drain by about 3 cycles at most; the partition bench catches them,
        and the top's check passes at 26 of 30. The proofs ran on the RTL
        before the look-ahead and were not run again on the final RTL.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as a chip integrator reads a hand-off, from its
+records and the log of one clean `make signoff`. Findings 24 to 29 came
+from that reading. Findings 30 and 31 came up while the top was rebuilt on
+the partition's corrected models (finding 29). Release 1.0.1 holds the
+fixes, and its records are in the Release 1.0.1 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 18 32 7 28 22
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 24
+     - The floorplan check's bar was moved to meet the design
+     - The utilization band of the partition's floorplan check was widened
+       from 2 to 2.5 points above the 52% target, so that the partition's
+       54.4% passed, while the message still printed the bar as 52 +- 2.
+     - medium
+     - The band is the specification's 2 points again, and the message
+       prints it to one decimal. The check fails on the partition as built.
+       The miss stands in signoff/pending under
+       `floorplan_eoc_partition/utilization` with its figure and cause, and
+       CI and `make signoff` pass the check only while that row lists
+       exactly the items that fail.
+     - Floorplan check in CI and `make signoff`. The row check fails on an
+       unlisted miss and on a listed item that passes.
+   * - 25
+     - Hits reported never delivered under back-pressure
+     - With `frame_ready` held low until the frame FIFO filled, a probe of
+       the top bench reported 164 of 192 offered hits as never delivered.
+     - medium
+     - The design drops these hits as early and counts them: the drain
+       pointers wait while no credits return, and 64 bins later every new
+       hit is early. The bench expected them delivered. A new run offers
+       hits whose outcome the drop rules fix, follows each hit to exactly
+       one delivery or one counted drop, and compares all 16 partition
+       counters with its own counts by cause, with the pointers held and at
+       the end.
+     - Top bench: stall (tests/cases, "Hit accounting behind a full frame
+       FIFO"). Run record: Top bench accounting behind a full frame FIFO.
+   * - 26
+     - Mutants of the sorter's look-ahead survive the top bench
+     - Mutants 0, 28 and 30 (one ring entry's stop term) and 102 (one
+       partition's look-ahead off) passed every top run. The scoreboard
+       allowed a late drop around the closing pointer, and no run parked a
+       drain before a stretch of empty bins.
+     - medium
+     - The top bench predicts which hits close late from a model of the
+       time base, the EOC buffers and the arbiter, and fails on any
+       difference. The cases run parks each partition's drain before 40
+       empty bins, then holds the frame output to a packet every cycle
+       while hits wait, and offers hits that reach the checks as their bin
+       closes. 28, 30 and 102 are caught. 0 survives (see Runs).
+     - Top bench: cases (parked_drain, closing_edge). Top mutation check.
+   * - 27
+     - Mutant proofs ran on an earlier RTL, and one was undecided
+     - The equivalence proofs of survivors 22/23, 30 and 95 ran on the RTL
+       before the look-ahead. The proof of 91 was undecided, and the make
+       target could pass a job whose change missed its unit.
+     - low
+     - The proofs were run again on the current RTL: 23, 95 and the
+       always-loaded `sort_done` are proved. 91 is proved on a sorter whose
+       time base moves as the top's does and whose clock gate opens as the
+       partition's does, but the proof stays undecided after 687 s. The
+       target now refuses a job whose change misses its unit, and fails on
+       any undecided proof.
+     - Mutant proofs and their controls (tools/README.rst). 91 stays open
+       in signoff/pending.
+   * - 28
+     - Assertions fire before the first reset
+     - In a four-state simulation the receive FIFOs' assertions fired in
+       the first three cycles, before the top's core reset reached them.
+     - low
+     - The assertions start at the first reset, as the sorter's do. The
+       four-state check gains an RTL stage with the assertions in, which
+       failed with eight assertion failures on release 1.0's RTL.
+     - Four-state check (RTL stage) in CI and `make signoff`.
+   * - 29
+     - Partition timing models on nominal capacitance at every corner
+     - The partition's slow and fast Liberty models were written on the
+       nominal extraction, while its hand-off SPEF and the top's models
+       take 1.12 and 0.88 of it. With them the top read a time-stamp drop's
+       setup 0.186 ns better at the slow corner than flat timing did.
+     - medium
+     - Each corner's model is written on that corner's parasitics, from the
+       same extraction as the hand-off SPEF. The top is built on the new
+       models (findings 30 and 31).
+     - `make pin-timing-top`, recorded in the Tarazed-EOC integration
+       notes. Whole sign-off of both levels.
+   * - 30
+     - The skew check timed the routed layout with no wires
+     - The skew check extracted the routed layout but never gave the timer
+       the result. On the top rebuilt on the new models, the clock ECO,
+       which reads its offsets from this check, took `frame_taken` for
+       0.92 ns early when it was 0.91 ns late and delayed it further. On
+       release 1.0's own top the corrected check reads the AXI port
+       registers 0.357 ns from their mean, against 0.348 ns.
+     - medium
+     - The check writes the corner's SPEF with the corner's capacitance and
+       reads it back. Release 1.0's pass of this check did not hold.
+     - Skew check, slow and fast, both levels. Clock ECO stage.
+   * - 31
+     - The top's clock tree swung with its inputs
+     - With buf_1 among its cells the tree builder put one in the trunk
+       driving 124 fF. On the new models (27 ps more insertion delay in a
+       partition) the tree's latest register moved from 3.8 to 5.2 ns, and
+       the top missed setup, hold and the port skew limit.
+     - medium
+     - The tree is built from buf_2 to buf_16.
+     - Release 1.0.1 runs (T14 to T17). Whole sign-off of the top.
