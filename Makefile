@@ -27,7 +27,8 @@ signoff: all
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing-top
 	$(MAKE) pin-timing-top
-	$(MAKE) -k checks floorplan-verdict
+	$(MAKE) -k check-scan check-xprop check-gating check-power check-skew check-layout-tarazed_eoc \
+	  layout-verdict floorplan-verdict
 
 # Release bars of both levels, on the signed-off layouts as they stand
 release:
@@ -56,11 +57,15 @@ signoff-bench: tech
 	signoff run signoff/eoc_partition.toml --only lock,design,bench --out $(BUILD)/signoff/eoc_partition.bench
 	signoff run signoff/tarazed_eoc.toml --only lock,design,bench --out $(BUILD)/signoff/tarazed_eoc.bench
 
-# Floorplan and scan targets of the placed partition
+# Floorplan and scan targets of the placed partition, and the partition's
+# layout targets, which run the floorplan check again
 # A failed item passes here only while signoff/pending lists it with its figure.
-.PHONY: floorplan-verdict
+.PHONY: floorplan-verdict layout-verdict
 floorplan-verdict:
 	bash scripts/project_check.sh floorplan_eoc_partition $(MAKE) --no-print-directory check-floorplan-eoc_partition
+
+layout-verdict:
+	bash scripts/project_check.sh layout_eoc_partition $(MAKE) --no-print-directory check-layout-eoc_partition
 
 # No netlist may hold the withdrawn SRAM
 check-withdrawn:

@@ -30,7 +30,8 @@ status=${PIPESTATUS[0]}
 mapfile -t rows < <(awk -v key="$key" 'index($1, key "/") == 1 {print $1}' "$pending")
 
 # Items that failed, from lines such as 'check: FAIL utilization: ...'
-mapfile -t failed < <(sed -n -E 's/^[a-z-]+: FAIL ([^:]+):.*/\1/p' "$log" | sort -u)
+# An item's spaces become underscores in its row's key.
+mapfile -t failed < <(sed -n -E 's/^[a-z-]+: FAIL ([^:]+):.*/\1/p' "$log" | tr ' ' '_' | sort -u)
 
 # Hold the result to the rows
 faults=0
