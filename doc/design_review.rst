@@ -488,4 +488,4 @@ fixes, and its records are in the Release 1.0.1 runs.
        the top missed setup, hold and the port skew limit.
      - medium
      - The tree is built from buf_2 to buf_16.
-     - Release 1.0.1 runs (T14 to T17). Whole sign-off of the top.
+     - Release 1.0.1 runs (T14 to T18). Whole sign-off of the top.

@@ -88,18 +88,23 @@ means that the model reads the pin better than flat timing does.
 Partition models   Layouts timed                Pin                     Corner  Check  Difference
 =================  ===========================  ======================  ======  =====  ==========
 release 1.0        R7 and T13                   `u_part3/ts_drop[216]`  slow    setup  +0.186 ns
-this release       R7 and T13                   `u_part3/col_token[9]`  fast    setup  +0.061 ns
-this release       R7 and the top rebuilt on    `u_part2/col_token[9]`  fast    setup  +0.061 ns
-                   them from its clock tree
+release 1.0.1      R7 and T13                   `u_part3/col_token[9]`  fast    setup  +0.061 ns
+release 1.0.1      R9 and T20                   `u_part1/col_token[9]`  fast    setup  +0.061 ns
 =================  ===========================  ======================  ======  =====  ==========
 
-R7 and T13 are release 1.0's sign-off runs of the partition and the top.
-The rebuilt top was timed by a sign-off run of the slack, electrical and
-clock checks alone. With release 1.0's models, which took the extracted
-capacitance at every corner, the slow models read setup at the time-stamp
-drops up to 0.186 ns better than flat timing, and hold up to 0.142 ns
-worse. With each corner's capacitance, every compared pin lies within
-0.061 ns of flat timing at both corners, for setup and hold.
+R7 and T13 are release 1.0's sign-off runs of the partition and the top,
+and R9 and T20 are release 1.0.1's, from its `make signoff`. With release
+1.0's models, which took the extracted capacitance at every corner, the
+slow models read setup at the time-stamp drops up to 0.186 ns better than
+flat timing, and hold up to 0.142 ns worse. With each corner's
+capacitance, every compared pin of R9 and T20 lies within 0.061 ns of flat
+timing at both corners, for setup and hold (largest hold difference
+-0.055 ns, at `u_part1/col_token[9]`, fast).
+
+The models and the hand-off SPEF take the platform's via resistance, 2 ohm
+for Via1 to Via4, where sign-off's extraction takes the kit's 20 ohm. In a
+trial with sign-off's values the column pins' differences vanished, and the
+largest difference was 0.070 ns, at the time-stamp drops.
 
 Port budgets
 ------------
@@ -213,10 +218,10 @@ carries.
 ================================  ================  ===============================
 Figure                            Value             Run
 ================================  ================  ===============================
-sorter read latency               3 cycles          partition bench `latency`, R7
-sorter capacity, each partition   1,024 hits        partition bench `capacity`, R7
-delivered rate, workload          114.93 Mhit/s     top bench `workload`, T13
-delivered rate, overload          114.93 Mhit/s     top bench `overload`, T13
+sorter read latency               3 cycles          partition bench `latency`, R9
+sorter capacity, each partition   1,024 hits        partition bench `capacity`, R9
+delivered rate, workload          114.93 Mhit/s     top bench `workload`, T20
+delivered rate, overload          114.93 Mhit/s     top bench `overload`, T20
 ================================  ================  ===============================
 
 The overload run offers 1.2 hits a cycle on all 64 columns from three seeds,
@@ -294,10 +299,10 @@ and its idle standard-cell power is at most 15% of the workload's.
 =====================================  ==============
 Figure                                 Value
 =====================================  ==============
-power at sustained workload            110.09 mW, run T13 (typical)
-idle standard-cell power               11.1% of the workload's, routed
-static IR drop, partition              0.112%, run R7
-static IR drop, top                    0.106%, run T13
+power at sustained workload            110.65 mW, run T20 (typical)
+idle standard-cell power               11.4% of the workload's, routed
+static IR drop, partition              0.112%, run R9
+static IR drop, top                    0.122%, run T20
 =====================================  ==============
 
 Withdrawn SRAM

@@ -48,6 +48,27 @@ R7      eoc_partition    GDS, whole sign-off     +1.077      0         +0.065   
 T13     tarazed_eoc      GDS with ECO, whole     +0.353      0         +0.088     0, then over       0       band 33.4%           tarazed_eoc_closure.rst
                          sign-off (make                                           the reserve 
                          signoff), PASS                                           after repair 
+T14     tarazed_eoc      GDS on the new models,  -0.033      --        -0.116     --                 --      band 33.4%           release_1_0_1.rst
+                         timing items, failed
+T15     tarazed_eoc      T14 with the skew       -0.033      -0.105    +0.088     --                 --      band 33.4%           release_1_0_1.rst
+                         check on wires, failed
+T16     tarazed_eoc      tree built again,       -0.738      -39.54    +0.045     --                 --      band 33.4%           release_1_0_1.rst
+                         timing items, failed
+T17     tarazed_eoc      tree without timing,    +0.136      0         +0.096     --                 --      band 33.4%           release_1_0_1.rst
+                         one pin over 300 fF
+T18     tarazed_eoc      tree without buf_1,     +0.305      0         +0.077     --                 --      band 33.4%           release_1_0_1.rst
+                         timing items pass
+R8      eoc_partition    GDS, whole sign-off     +1.077      0         +0.065     0                  0       54.4% placed         release_1_0_1.rst
+                         (make signoff), PASS
+T19     tarazed_eoc      GDS with ECO, whole     +0.305      0         +0.077     0                  0       band 33.4%           release_1_0_1.rst
+                         sign-off, PASS; make
+                         signoff stopped at a
+                         project check
+R9      eoc_partition    GDS, whole sign-off     +1.077      0         +0.065     0                  0       54.4% placed         release_1_0_1.rst
+                         (make signoff), PASS
+T20     tarazed_eoc      GDS with ECO, whole     +0.305      0         +0.077     0                  0       band 33.4%           release_1_0_1.rst
+                         sign-off (make
+                         signoff), PASS
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Functional runs
@@ -59,23 +80,27 @@ Run                          Result                                             
 Murphi, release and merge    clean, 10,181,528 states; nine broken variants caught     doc/models.rst
 Murphi, sorter pipeline      clean, 3,675,200 states with the look-ahead; ten         doc/models.rst
                              broken variants caught
-Partition bench, 12 runs     pass; sort 115.0 Mhit/s, latency 3, capacity 1,024       sign-off R7
-Top bench, 12 runs           pass; workload 114.93 Mhit/s, overload 114.93 (seeds     sign-off T13
-                             1 to 3); the review run holds the second review's cases
+Partition bench, 12 runs     pass; sort 115.0 Mhit/s, latency 3, capacity 1,024       sign-off R9
+Top bench, 12 runs           pass; workload 114.93 Mhit/s, overload 114.93 (seeds     sign-off T20
+                             1 to 3); late hits predicted exactly; the review run
+                             holds the second review's cases
 Top bench, stall run         pass on the released RTL; 1,168 words, each delivered    tarazed_eoc_bench_accounting.rst
                              once or dropped and counted by cause; three broken
                              sorter copies caught
-Partition mutants            30 of 30 and 20 of 20 caught                             sign-off R7
-Top mutants                  26 of 30 and 17 of 20 caught; survivors 0, 28 and 30     sign-off T13
-                             in the look-ahead, 23 proved equivalent
-Top mutant proofs            22 (now 23), 30 and 95 of the frozen RTL proved          tools/README.rst
-                             equivalent; 91 undecided after 625 s
-Gate-level runs, top         24 of 24 pass on both netlists from three seeds and      sign-off T13
+Partition mutants            30 of 30 and 20 of 20 caught                             sign-off R9
+Top mutants                  28 of 30 and 18 of 20 caught; survivors 0 (see           sign-off T20
+                             release_1_0_1.rst), 23 and 95 proved equivalent, 91
+                             undecided
+Top mutant proofs            23, 95 and the always-loaded sort_done proved on the     tools/README.rst
+                             current RTL; 91 undecided after 687 s on a sorter
+                             driven as the top drives it
+Gate-level runs, top         24 of 24 pass on both netlists from three seeds and      sign-off T20
                              all ones
 Idle power                   35.3% of the workload's, then 12.9% after exact          design_review.rst, 12
                              enables on free-clock registers; 13.1% synthesized,
                              10.9% routed at T11; 28.7% with the first look-ahead,
-                             12.4% synthesized and 11.1% routed at T13
+                             12.4% synthesized and 11.1% routed at T13; 12.4% and
+                             11.4% at T20
 ===========================  =======================================================  =========================
 
 The four top survivors of the frozen RTL were first argued equivalent by

@@ -29,19 +29,21 @@ tarazed_eoc,bench_overload_mhits_per_s,114.93
 tarazed_eoc,bench_overload_seed1_mhits_per_s,114.93
 tarazed_eoc,bench_overload_seed2_mhits_per_s,114.93
 tarazed_eoc,bench_overload_seed3_mhits_per_s,114.95
+tarazed_eoc,bench_stall_delivered_hits,1112
+tarazed_eoc,bench_stall_dropped_hits,56
 tarazed_eoc,bench_workload_end_ns,61532.9
 tarazed_eoc,bench_workload_packets_per_cycle,0.9995
 tarazed_eoc,bench_workload_start_ns,13331
-tarazed_eoc,cell_area_um2,555078
+tarazed_eoc,cell_area_um2,561584
 tarazed_eoc,core_area_um2,8.1027e+06
 tarazed_eoc,die_area_um2,8.26509e+06
 tarazed_eoc,excepted_endpoints,170
 tarazed_eoc,exceptions,13
-tarazed_eoc,hold_slack_ns,0.087586
+tarazed_eoc,hold_slack_ns,0.076982
 tarazed_eoc,max_delays_ns,13.0455
 tarazed_eoc,period_ns,8.6955
-tarazed_eoc,power_mw,110.091
-tarazed_eoc,setup_slack_ns,0.352719
+tarazed_eoc,power_mw,110.651
+tarazed_eoc,setup_slack_ns,0.304529
 tarazed_eoc,synth_cells,14698
 tarazed_eoc,timed_endpoints,31037
-tarazed_eoc,wire_length_um,2.71904e+06
+tarazed_eoc,wire_length_um,2.72173e+06

@@ -121,5 +121,7 @@ Not checked
 
 Partitions 2 and 3 get only late words while held, because where their
 drain pointers stop depends on how far the merge got before the FIFO filled.
-The other runs still predict a range of outcomes for each hit, and the
-backpressure run allows early drops throughout.
+The other runs predict late drops exactly (Release 1.0.1 runs), but early
+and full drops still within a range for each hit, because they depend on
+where the drain pointers stand, and the backpressure run allows early drops
+throughout.
