@@ -563,7 +563,8 @@ bench checks every packet against the reference model, and its workload run
 measures the delivered rate and gives the activity for the power figures.
 It follows each hit from its token to the sorter's checks on a model of the
 time base, the EOC buffers and the arbiter, so that it knows exactly which
-hits close late. Its stall run holds the frame output until the frame FIFO
+hits close late, except while a partition may still hold an older `CTRL`
+and just after a core reset. Its stall run holds the frame output until the frame FIFO
 is full and accounts for every offered hit, by delivery or by the counter
 of its drop cause.
 

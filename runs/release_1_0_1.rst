@@ -72,7 +72,14 @@ Bench and mutants
 
 The top bench predicts late hits exactly and has a run of its own for hit
 accounting behind a full frame FIFO (Top bench accounting behind a full
-frame FIFO). The cases run parks each partition's drain before 40 empty
+frame FIFO). It still allows a late drop or a delivery where a partition
+may hold an older `CTRL`, which it takes only once it holds no hit (about
+1,860 of 2,550 hits of the config run and 1,400 of the review run), and
+within 12 cycles after `time_now` becomes valid after a core reset (one hit
+of the resets run). The workload, overload, cases, tot, bursts,
+backpressure, counters, idle and regs runs leave no hit open. Early and
+full drops are still judged within bounds, since they depend on the drain
+pointer. The cases run parks each partition's drain before 40 empty
 bins and offers hits that reach the sorter's checks as their bin closes.
 The mutation check on the new bench caught 28, 30 and 102 of release 1.0's
 survivors. Survivor 0 changes the stop term of ring entry 25 in partition

@@ -73,7 +73,9 @@ netlists are the same as before. The partition's layout is release 1.0's.
   again. Release 1.0 had widened its band to 2.5 points, so that 54.4%
   passed.
 - The top bench predicts exactly which hits close late, from a model of
-  the time base, the EOC buffers and the arbiter. Its new `stall` run
+  the time base, the EOC buffers and the arbiter. It allows either outcome
+  only while a partition may still hold an older `CTRL` and for 12 cycles
+  after a core reset, where the ports cannot tell the sorter's state. Its new `stall` run
   holds the frame output until the frame FIFO is full and accounts for
   every hit. The 164 of 192 hits that a release 1.0 probe reported never
   delivered were dropped as early and counted, as the specification
