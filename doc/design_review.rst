@@ -489,3 +489,16 @@ fixes, and its records are in the Release 1.0.1 runs.
      - medium
      - The tree is built from buf_2 to buf_16.
      - Release 1.0.1 runs (T14 to T18). Whole sign-off of the top.
+
+After these fixes, four mutants of the top's mutation check survive the top
+bench. 23 (an address bit of the counter range's lower bound) and 95 (a
+receive FIFO's count kept negated) are proved equivalent, so nothing shows
+at the ports. 91 (the in-flight term of a sorter's `sort_done` load)
+differs only when the time base moves by 2^21 twice within a read, which
+the top's time base never does, so no test at the top's ports can show it;
+its proof stays undecided. 0 (the stop term of ring entry 25 in partition
+0) can step a drain one bin past the open bin at the closing pointer, so
+that a hit for that bin, reaching the sorter's checks in the next cycles,
+is dropped as late. That needs the look-ahead's end at entry 25 with the
+drain at least 26 bins behind, which no top run sets up. The partition
+bench, which steps that end over all 64 entries, catches it.
