@@ -34,7 +34,7 @@ where it becomes `time_now`, a 22-bit binary count of ticks.
    them (modulo 16,384) advances `time_now` by one, carrying into bits
    [21:14] at the wrap.
 4. Any other count starts the next wrap: `time_now` becomes
-   {`time_now`[21:14] + 1, count}. This is what follows a `ts_rst_n` alone,
+   {`time_now[21:14]` + 1, count}. This is what follows a `ts_rst_n` alone,
    so `time_now` never runs backward.
 
 `time_now` itself wraps at 2^22 ticks (104.9 ms). Every comparison of times
@@ -101,7 +101,7 @@ Arrival time extension
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The EOC decodes the 14-bit Gray arrival to binary a, and extends it against
-`time_now` to a 22-bit arrival time A. With d = (a - `time_now`[13:0]) mod
+`time_now` to a 22-bit arrival time A. With d = (a - `time_now[13:0]`) mod
 16,384:
 
 - d < 64: the hit is d ticks ahead, and A = `time_now` + d;
