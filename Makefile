@@ -35,6 +35,11 @@ release:
 	signoff run signoff/eoc_partition.toml --release --out $(BUILD)/release/eoc_partition
 	signoff run signoff/tarazed_eoc.toml --release --out $(BUILD)/release/tarazed_eoc
 
+# The kit's extra DRC rules on the top as built, which its whole run leaves out
+.PHONY: drc-extra-top
+drc-extra-top:
+	signoff run signoff/tarazed_eoc_extra_rules.toml --only drc -j 4 --out $(BUILD)/drc_extra_rules
+
 # Remove the withdrawn SRAM from the installed kit
 tech:
 	tclsh scripts/tech_setup.tcl

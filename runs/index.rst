@@ -69,6 +69,9 @@ R9      eoc_partition    GDS, whole sign-off     +1.077      0         +0.065   
 T20     tarazed_eoc      GDS with ECO, whole     +0.305      0         +0.077     0                  0       band 33.4%           release_1_0_1.rst
                          sign-off (make
                          signoff), PASS
+T21     tarazed_eoc      DRC alone on T20's      --          --        --         --                 0       band 33.4%           release_1_0_1.rst
+                         GDS, the kit's extra
+                         rules on, PASS
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Functional runs

@@ -161,5 +161,29 @@ The release runs (`make release`) on the layouts of R8 and T19, which R9
 and T20 rebuilt exactly, gave SIGNOFF PASS at both levels (30 and 31
 checks passed).
 
-Not run: the kit's extra DRC rules on the top's own shapes (as in release
-1.0), and a decided proof of mutant 91.
+Not run in that `make signoff`: the kit's extra DRC rules on the top's own
+shapes, which the top's whole run leaves out (as in release 1.0).
+
+Extra DRC rules on the top
+--------------------------
+
+The top's whole run sets `extra_rules = false`, which sign-off allows above
+10,000 cells, so the kit's extra rules had never run on the final top's own
+shapes. T21 ran sign-off's drc check alone on T20's GDS, with a
+configuration that differs from the top's only in leaving the extra rules
+on (signoff/tarazed_eoc_extra_rules.toml, `make drc-extra-top`, four
+cores). It took 2,842 s, 47 minutes, and drew no marker::
+
+    PASS  drc          3 of 3 items passed, 2842 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in build/drc_extra_rules/drc
+            note: black boxes, not checked inside: eoc_partition (passed in build/signoff/eoc_partition/report.json)
+    figures: drc_violations=0
+
+The 862 rules are the partition's count, where the top's whole run without
+the extra rules runs 590. The partition and the SRAMs stay black boxes
+here, as in the whole run. The partition's own whole run (R9) holds the
+extra rules.
+
+Not run: a decided proof of mutant 91.

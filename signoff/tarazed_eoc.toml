@@ -81,9 +81,8 @@ modes = ["func"]
 reason = "scan data, read only in shift; the functional mode holds scan_en at 0"
 
 # Leave the kit's extra rules out of the top's whole run
-# They run flat on one core and took 152 minutes at the top. Each
-# partition's own whole run holds them, and they found no marker on the top
-# as rebuilt from run T11 (the top closure runs). The top's own shapes of
-# the final layout are not checked against them.
+# They run flat and took 152 minutes at the top. Each partition's own whole
+# run holds them, and `make drc-extra-top` runs them on the top as built
+# (signoff/tarazed_eoc_extra_rules.toml, run T21 of release 1.0.1).
 [decks]
 extra_rules = false

@@ -1,0 +1,84 @@
+# Tarazed-EOC top level: DRC with the kit's extra rules
+# The same configuration as signoff/tarazed_eoc.toml without its [decks]
+# table, for a run of drc alone (make drc-extra-top).
+name = "tarazed_eoc"
+include = "signoff/tarazed_eoc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/tarazed_eoc/synth/tarazed_eoc.v"
+def = "build/tarazed_eoc/final/tarazed_eoc.def"
+gds = "build/tarazed_eoc/final/tarazed_eoc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tarazed_eoc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tarazed_eoc/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Hardened partition, four copies
+[[macro]]
+name = "eoc_partition"
+lef = "build/eoc_partition/views/eoc_partition.lef"
+gds = "build/eoc_partition/final/eoc_partition.gds"
+lib = { slow = "build/eoc_partition/views/eoc_partition_slow.lib", typical = "build/eoc_partition/views/eoc_partition_typ.lib", fast = "build/eoc_partition/views/eoc_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL ties the top's own scan outputs low"
+
+# Asynchronous inputs named by the specification
+[[crossing]]
+scheme = "reset"
+from = ["ts_rst_n"]
+modes = ["func"]
+reason = "the time-stamp reset clears the ts_clk count at once and is released by a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "the core and AXI4-Lite resets are synchronized to core_clk in both edges, because each domain's registers feed the other's"
+
+# Scan shift budgets at the tester's pins
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Time stamp into the core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ts_counter.ts_gray"]
+reason = "Gray count, one bit changes a tick"
+
+# The AXI4-Lite registers are 32-bit words, and the interface ignores the
+# byte offset of each address.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "byte offset of word-aligned register addresses, ignored by the interface"
+
+# Scan data reaches the partitions' chains only while scan_en shifts, which
+# the functional mode holds at 0 by case analysis.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan data, read only in shift; the functional mode holds scan_en at 0"

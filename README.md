@@ -40,7 +40,7 @@ that it ends with.
 | Top setup, slow corner | +0.305 ns | top sign-off T20 |
 | Top hold, every corner | +0.077 ns (fast) | top sign-off T20 |
 | Setup and hold across the hierarchy, flat | +0.304 ns and +0.027 ns | `make flat-timing-top`, R9 and T20 |
-| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules run in the partition's run, not in the top's (see below) | R9, T20 |
+| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules: 0 markers at the partition (R9) and on the top's GDS in a run of their own (T21) | R9, T20, T21 |
 | Static IR drop <= 1% per level | 0.112% partition, 0.122% top | R9, T20 |
 | Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2 | R9, T20 |
 | Partition utilization 52% +- 2 (placed, before the tree) | 54.4%, missed: the floorplan check fails | `make floorplan-verdict` |
@@ -96,6 +96,10 @@ netlists are the same as before. The partition's layout is release 1.0's.
 - The top is built again on the new models from its clock tree, with a
   tree of buf_2 to buf_16. With buf_1 in it the tree moved by over 1 ns
   on the new models and the top missed timing.
+- The kit's extra DRC rules ran on the released top's GDS in a run of
+  drc alone (`make drc-extra-top`, run T21, 47 minutes on four cores) and
+  drew no marker. The top's whole run leaves them out, as sign-off allows
+  above 10,000 cells.
 
 Its design files are those of commit 16d3ac6, from which the release's
 layouts were built; the commit that holds this README changed only records
@@ -129,9 +133,6 @@ listed in the Tarazed-EOC integration notes.
     does, so no test at the top's ports can show it. Its proof on a sorter
     driven as the top drives it is undecided after 687 s, so `make
     prove-mutants` fails and the row stands in `signoff/pending`.
-- The kit's extra DRC rules were not run on the final top's own shapes.
-  They take 152 minutes flat on one core at the top and found no marker on
-  the top rebuilt from run T11; each partition's run holds them.
 - Global routing of the top still stops only above 20 gcell edges at the
   reserve (runs/tarazed_eoc_closure.rst).
 - The partition's models and the hand-off SPEF take the platform's via
