@@ -40,6 +40,11 @@ release:
 drc-extra-top:
 	signoff run signoff/tarazed_eoc_extra_rules.toml --only drc -j 4 --out $(BUILD)/drc_extra_rules
 
+# Documents parse as reStructuredText
+.PHONY: check-docs
+check-docs:
+	python3 scripts/check_docs.py
+
 # Remove the withdrawn SRAM from the installed kit
 tech:
 	tclsh scripts/tech_setup.tcl

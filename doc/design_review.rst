@@ -376,9 +376,9 @@ Review of release 1.0
 ---------------------
 
 Release 1.0 was read as a chip integrator reads a hand-off, from its
-records and the log of one clean `make signoff`. Findings 24 to 29 came
-from that reading. Findings 30 and 31 came up while the top was rebuilt on
-the partition's corrected models (finding 29). Release 1.0.1 holds the
+records and the log of one clean `make signoff`. Findings 24 to 29, 32
+and 33 came from that reading. Findings 30 and 31 came up while the top was
+rebuilt on the partition's corrected models (finding 29). Release 1.0.1 holds the
 fixes, and its records are in the Release 1.0.1 runs.
 
 .. list-table::
@@ -489,6 +489,27 @@ fixes, and its records are in the Release 1.0.1 runs.
      - medium
      - The tree is built from buf_2 to buf_16.
      - Release 1.0.1 runs (T14 to T18). Whole sign-off of the top.
+   * - 32
+     - The kit's extra DRC rules never ran on the final top
+     - The top's whole run leaves the extra rules out, as sign-off allows
+       above 10,000 cells, and they had run only on a top rebuilt from run
+       T11.
+     - low
+     - A configuration that differs from the top's only in leaving the
+       extra rules on runs sign-off's drc check alone on the released GDS.
+       It ran 862 rules in 47 minutes and drew no marker.
+     - `make drc-extra-top`, run T21 (Release 1.0.1 runs).
+   * - 33
+     - Documents that did not parse
+     - A table of the runs index had a header cell one character too wide,
+       so the parser rejected the table, and two inline literals of the
+       interface document had no end.
+     - low
+     - Both are mended. A check parses every document of doc/ and runs/
+       and the tools' README, and fails on any warning or error. It fails
+       on release 1.0's runs index and on the interface document before
+       the fix.
+     - `make check-docs` in CI.
 
 After these fixes, four mutants of the top's mutation check survive the top
 bench. 23 (an address bit of the counter range's lower bound) and 95 (a

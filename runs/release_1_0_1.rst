@@ -2,7 +2,7 @@ Release 1.0.1 runs
 ==================
 
 Release 1.0.1 fixes the findings of the review of release 1.0 (design
-review, 24 to 31). The RTL is release 1.0's but for the receive FIFOs'
+review, 24 to 33). The RTL is release 1.0's but for the receive FIFOs'
 assertions, which synthesis leaves out: both synthesized netlists are the
 same as release 1.0's, byte for byte. The partition's layout is release
 1.0's. Its timing models are new, and the top is built again on them from

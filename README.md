@@ -65,7 +65,7 @@ receive FIFOs and nineteen 32-bit counters are in flops (runs/synthesis.rst).
 ## Release 1.0.1
 
 Release 1.0.1 fixes the findings of the review of release 1.0 (the design
-review, 24 to 31, and runs/release_1_0_1.rst). The RTL differs from
+review, 24 to 33, and runs/release_1_0_1.rst). The RTL differs from
 release 1.0's only in the receive FIFOs' assertions, and both synthesized
 netlists are the same as before. The partition's layout is release 1.0's.
 
@@ -166,12 +166,14 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test: what CI runs (benches, coverage, mutants, partition placement and its checks, equivalence, early sign-off of both levels) |
+| `bash .ci/run` | the test: what CI runs (benches, coverage, mutants, partition placement and its checks, equivalence, early sign-off of both levels, the documents' markup) |
 | `make` | both levels from RTL to GDS, after removing the withdrawn SRAM from the kit |
 | `make signoff` | rebuild, then the full sign-off of both levels, flat and pin timing, and the project's own checks |
 | `make release` | the release bars of both levels on the signed-off layouts |
 | `make floorplan-verdict` | the partition's floorplan and scan targets, judged against `signoff/pending` |
 | `make prove-mutants` | equivalence proofs of the top's mutation survivors |
+| `make drc-extra-top` | the kit's extra DRC rules on the top as built, which its whole sign-off run leaves out (47 minutes) |
+| `make check-docs` | the documents parse as reStructuredText |
 | `make handoff` | the views of both levels from their final layouts, with a manifest, into build/handoff (listed in the integration notes) |
 | `make model` | the Murphi models (outside CI) |
 | `make bench` | both testbenches in the simulator |
