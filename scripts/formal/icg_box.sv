@@ -1,0 +1,9 @@
+// Clock gate cell, as a box for the miter
+(* blackbox *)
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+endmodule
