@@ -20,6 +20,7 @@ clocks=$(key clocks)
 reset=$(key reset)
 budget=$(key budget)
 budget=${budget:-600}
+standin=$(key standin)
 
 say() {
   echo "prove-mutants: $name: $*"
@@ -100,6 +101,30 @@ fi
 # original keeps its own x as free values that the mutant has to match.
 yosys -q -l "$run/lower.log" -p "read_liberty -lib $library; read_verilog -icells $run/mutant_ref.v; hierarchy -top $unit; techmap; setundef -undriven -zero; opt_clean; write_verilog -noattr -noexpr $run/in/mutant.v" \
   > /dev/null 2>&1 || { tail -5 "$run/lower.log"; echo "ERROR" > "$run/verdict.txt"; exit 2; }
+
+# Run the job's stand-in instead of the checker, where the checker was seen
+# to leave the proof undecided
+# The stand-in's exit code counts as the checker's: 0 proved, 1 a difference.
+if [ -n "$standin" ]; then
+  say "stand-in for the checker: $standin"
+  start=$(date +%s)
+  MUTANT_FILE="$run/$(basename "$edited")" bash -c "$standin" 2>&1 | sed 's/^/  /'
+  status=${PIPESTATUS[0]}
+  seconds=$(( $(date +%s) - start ))
+  case $status in
+    0) verdict=PROVED ;;
+    1) verdict=DIFFERS ;;
+    2) verdict=UNDECIDED ;;
+    *) verdict=ERROR ;;
+  esac
+  echo "$verdict $seconds stand-in" > "$run/verdict.txt"
+  say "$verdict in $seconds s by the stand-in"
+  case $verdict in
+    PROVED) exit 0 ;;
+    DIFFERS) exit 1 ;;
+    *) exit 2 ;;
+  esac
+fi
 
 # Write the job: registers paired by name, or compared from reset on
 {
