@@ -440,13 +440,16 @@ fixes, and its records are in the Release 1.0.1 runs.
        target could pass a job whose change missed its unit.
      - low
      - The proofs were run again on the current RTL: 23, 95 and the
-       always-loaded `sort_done` are proved. 91 is proved on a sorter whose
+       always-loaded `sort_done` are proved. 91 is tried on a sorter whose
        time base moves as the top's does and whose clock gate opens as the
-       partition's does, but the proof stays undecided after 687 s. The
+       partition's does. The equivalence checker stays undecided on it, so
+       an induction over 12 cycles proves that in each cycle where the
+       mutant's load differs, the value to be loaded equals the value held.
+       On a time base that may move by any step it fails at cycle 11. The
        target now refuses a job whose change misses its unit, and fails on
        any undecided proof.
-     - Mutant proofs and their controls (tools/README.rst). 91 stays open
-       in signoff/pending.
+     - Mutant proofs and their controls (tools/README.rst), `make
+       prove-mutants`.
    * - 28
      - Assertions fire before the first reset
      - In a four-state simulation the receive FIFOs' assertions fired in
@@ -517,7 +520,7 @@ receive FIFO's count kept negated) are proved equivalent, so nothing shows
 at the ports. 91 (the in-flight term of a sorter's `sort_done` load)
 differs only when the time base moves by 2^21 twice within a read, which
 the top's time base never does, so no test at the top's ports can show it;
-its proof stays undecided. 0 (the stop term of ring entry 25 in partition
+it is proved equivalent on a sorter driven as the top drives it. 0 (the stop term of ring entry 25 in partition
 0) can step a drain one bin past the open bin at the closing pointer, so
 that a hit for that bin, reaching the sorter's checks in the next cycles,
 is dropped as late. That needs the look-ahead's end at entry 25 with the

@@ -92,11 +92,11 @@ Top bench, stall run         pass on the released RTL; 1,168 words, each deliver
                              sorter copies caught
 Partition mutants            30 of 30 and 20 of 20 caught                             sign-off R9
 Top mutants                  28 of 30 and 18 of 20 caught; survivors 0 (see           sign-off T20
-                             release_1_0_1.rst), 23 and 95 proved equivalent, 91
-                             undecided
+                             release_1_0_1.rst), 23, 91 and 95 proved equivalent
 Top mutant proofs            23, 95 and the always-loaded sort_done proved on the     tools/README.rst
-                             current RTL; 91 undecided after 687 s on a sorter
-                             driven as the top drives it
+                             current RTL; 91 undecided in the equivalence checker
+                             (687 s, then 1,943 s), proved by induction in 345 s;
+                             its control on a free time base refused
 Gate-level runs, top         24 of 24 pass on both netlists from three seeds and      sign-off T20
                              all ones
 Idle power                   35.3% of the workload's, then 12.9% after exact          design_review.rst, 12

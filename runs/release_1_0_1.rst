@@ -186,4 +186,25 @@ the extra rules runs 590. The partition and the SRAMs stay black boxes
 here, as in the whole run. The partition's own whole run (R9) holds the
 extra rules.
 
-Not run: a decided proof of mutant 91.
+Proof of survivor 91
+--------------------
+
+Mutant 91 inverts the in-flight term of `sort_done`'s load in a sorter. The
+equivalence checker left its proof on `sorter_timed`, the sorter on the
+partition's bounded time base and gate register, undecided after 687 s, and
+again after 1,943 s with the unset registers chosen after reset. The mutant
+loads `sort_done` exactly where the RTL does not, and only in cycles with
+no read enable, no move of the drain pointer and `sort_done` equal to that
+pointer. An induction over 12 cycles on the original sorter proves that in
+every such reachable cycle the value to be loaded equals the value held, so
+the two copies never part::
+
+    in-flight: bounded: induction, depth 12, budget 3600 s
+        successful proof by k-induction.
+    in-flight: bounded: PROVED in 344 s
+
+On a time base that may move by any step, the property fails with a trace
+at cycle 11, as the mutant then differs, and `make prove-mutants-controls`
+takes that as the stand-in's control. `make prove-mutants` now passes, and
+the row of 91 is gone from `signoff/pending`. These runs came after the
+release's `make signoff`, which does not run the proofs.

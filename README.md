@@ -130,9 +130,10 @@ listed in the Tarazed-EOC integration notes.
     are proved equivalent (`make prove-mutants`).
   - 91 (the in-flight term of `sort_done`'s load) differs only when the
     time base moves by 2^21 twice within a read, which the top's never
-    does, so no test at the top's ports can show it. Its proof on a sorter
-    driven as the top drives it is undecided after 687 s, so `make
-    prove-mutants` fails and the row stands in `signoff/pending`.
+    does, so no test at the top's ports can show it. The equivalence
+    checker leaves its proof undecided. An induction over 12 cycles proves
+    it on a sorter driven as the top drives it, and fails on a time base
+    that may move by any step (`make prove-mutants`, which now passes).
 - Global routing of the top still stops only above 20 gcell edges at the
   reserve (runs/tarazed_eoc_closure.rst).
 - The partition's models and the hand-off SPEF take the platform's via
