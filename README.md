@@ -102,8 +102,9 @@ netlists are the same as before. The partition's layout is release 1.0's.
   above 10,000 cells.
 
 Its design files are those of commit 16d3ac6, from which the release's
-layouts were built; the commit that holds this README changed only records
-and documents. The release runs (`make release`) passed at both levels on
+layouts were built. The commits after it change records, documents, CI, the
+top's extra DRC run and the mutant proofs, and no design file, constraint or
+layout script. The release runs (`make release`) passed at both levels on
 the same layouts, and `make handoff` wrote the 27 hand-off files from them.
 To rebuild it from a clean checkout, run `make signoff`, then `make
 release` and `make handoff`. The hand-off files and their manifest are
