@@ -37,7 +37,9 @@ foreach parameter $parameters {
 read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 
 # Gate enabled registers with the kit's test-enable gate
-set_clock_gating -cells sg13g2_slgcp_1
+# Each gate takes up to 8 registers of one enable, the Liberty's fanout
+# limit; left to cost and drive, gates held 5.6 registers on average.
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
 
 # Synthesize, keeping the stages that guide the equivalence check
 synthesize -stages $out/hints
