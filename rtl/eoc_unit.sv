@@ -74,28 +74,51 @@ module eoc_unit #(
   end
 
   // Decode Gray codes
-  for (genvar i = 0; i < 14; i++) begin : g_arrival_bit
-    assign arrival_decoded[i] = ^in_data[23:10+i];
-  end
+  // Both codes are decoded in the token cycle, ahead of the time extension
+  // and the TOT difference. The arrival's XORs run as a parallel prefix in
+  // four levels, each level doubling the span that a bit covers, and the
+  // kept levels stop synthesis from turning them back into a chain of one
+  // XOR a bit.
+  (* keep *) logic [13:0] arrival_span [5];
 
-  for (genvar i = 0; i < 10; i++) begin : g_end_bit
-    assign end_decoded[i] = ^in_data[9:i];
-  end
+  assign arrival_span[0] = in_data[23:10];
 
-  // Stage 1 register, valid exactly when the token is out
-  assign s1_valid = col_token;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1_pixel <= '0;
-      s1_arrival <= '0;
-      s1_end <= '0;
-    end else if (accept) begin
-      s1_pixel <= in_data[31:24];
-      s1_arrival <= arrival_decoded;
-      s1_end <= arrival_decoded[10] ? ~end_decoded : end_decoded;
+  for (genvar level = 0; level < 4; level++) begin : g_arrival_level
+    for (genvar i = 0; i < 14; i++) begin : g_arrival_bit
+      if (i + (1 << level) < 14) begin : g_join
+        assign arrival_span[level+1][i] = arrival_span[level][i] ^ arrival_span[level][i+(1<<level)];
+      end else begin : g_pass
+        assign arrival_span[level+1][i] = arrival_span[level][i];
+      end
     end
   end
+
+  assign arrival_decoded = arrival_span[4];
+
+  // The discharge end is decoded in two halves of five bits, and the low
+  // half takes the high half's parity at the end. The kept halves stop
+  // synthesis from joining them into one chain of nine XORs.
+  (* keep *) logic [9:5] end_high;
+  (* keep *) logic [4:0] end_low;
+
+  for (genvar i = 5; i < 10; i++) begin : g_end_high_bit
+    assign end_high[i] = ^in_data[9:i];
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_end_low_bit
+    assign end_low[i] = ^in_data[4:i];
+  end
+
+  assign end_decoded = {end_high, end_low ^ {5{end_high[5]}}};
+
+  // Stage 1, valid exactly when the token is out
+  // The column holds an accepted word at the pins until it has seen its
+  // token, so in the token cycle the input register still holds the
+  // accepted word, and stage 1 decodes it from there.
+  assign s1_valid = col_token;
+  assign s1_pixel = in_data[31:24];
+  assign s1_arrival = arrival_decoded;
+  assign s1_end = arrival_decoded[10] ? ~end_decoded : end_decoded;
 
   // Extend arrival against time_now
   assign offset = {1'b0, s1_arrival} - {1'b0, time_now[13:0]};
