@@ -177,6 +177,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# Remove synthesis's buffers inside the logic
+# Synthesis chose them before the cells had places; repair after placement
+# buffers the nets that need it. Buffers on port nets stay, since the time
+# stamp passes through the partition on them.
+set inner_buffers {}
+foreach inst [$block getInsts] {
+  if {![[sta::find_liberty_cell [[$inst getMaster] getName]] is_buffer]} continue
+  set on_port 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+      set on_port 1
+    }
+  }
+  if {!$on_port} {
+    lappend inner_buffers [$inst getName]
+  }
+}
+remove_buffers [get_cells $inner_buffers]
+
 # Place for timing with the chains in
 # Buffers that placement adds would join no fence and be pushed out of
 # the column units, so this pass only weights nets, and repair follows
