@@ -41,11 +41,10 @@ set planned_area [expr {$cell_area * (1 + $repair_growth) + $macro_area}]
 set rows [expr {int(ceil($planned_area / $target_utilization / $core_width / $row_height))}]
 
 # Hold the outline frozen with the RTL
-# The sorter's look-ahead, added after the freeze, brought 4% more cell area
-# and would have asked for 229 rows. The frozen 222 rows hold it at 53.6%
-# planned and 54.4% placed, which keeps the top's outline as it was and
-# misses the 52% target by 2.4 points.
-if {$rows > $frozen_rows} {
+# The rows that the cells ask for are only reported: the partition keeps the
+# frozen 222 rows either way, so that its outline and the top's stay as
+# they were.
+if {$rows != $frozen_rows} {
   puts [format "floorplan: %d rows for %.0f%% held to the frozen %d" $rows [expr {100 * $target_utilization}] $frozen_rows]
   set rows $frozen_rows
 }
