@@ -77,6 +77,23 @@ floorplan-verdict:
 layout-verdict:
 	bash scripts/project_check.sh layout_eoc_partition $(MAKE) --no-print-directory check-layout-eoc_partition
 
+# End-of-column unit against release 1.0.1, by induction
+.PHONY: prove-eoc-stage prove-eoc-stage-control
+prove-eoc-stage:
+	bash scripts/prove_eoc_stage.sh proof
+
+# Without the column handshake the same comparison must show a difference
+prove-eoc-stage-control:
+	bash scripts/prove_eoc_stage.sh control
+
+# Area of the placed partition by unit and cell class
+.PHONY: area-eoc_partition
+area-eoc_partition: $(BUILD)/eoc_partition/pnr/5_place.def scripts/area_breakdown.tcl
+	@mkdir -p $(BUILD)/eoc_partition/pnr/logs $(BUILD)/eoc_partition/reports
+	@AREA_DEF=$< AREA_OUT=$(BUILD)/eoc_partition/reports/area.txt \
+	  openroad -exit -no_splash scripts/area_breakdown.tcl > $(BUILD)/eoc_partition/pnr/logs/area.log 2>&1; \
+	  status=$$?; grep '^area:' $(BUILD)/eoc_partition/pnr/logs/area.log; exit $$status
+
 # No netlist may hold the withdrawn SRAM
 check-withdrawn:
 	tclsh scripts/check_withdrawn.tcl $(wildcard $(BUILD)/*/synth/*.v $(BUILD)/*/pnr/*.def)
