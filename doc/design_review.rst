@@ -513,6 +513,43 @@ fixes, and its records are in the Release 1.0.1 runs.
        on release 1.0's runs index and on the interface document before
        the fix.
      - `make check-docs` in CI.
+   * - 34
+     - The EOC's new stage 1 reads the input register in the token cycle
+     - Release 1.1 drops the stage-1 register and decodes the accepted word
+       from `in_data` in the token cycle. A column that changes its word in
+       the cycle after the accept, which the interface forbids, gets the
+       new word's pixel address and time stamps stored under the old
+       word's token, where release 1.0.1 stored the accepted word. Under
+       the handshake the outputs are equal.
+     - low
+     - The interface document now states that the EOC decodes the word
+       from its input register in the token cycle and what a changed word
+       does. No RTL change.
+     - `make prove-eoc-stage`: equal outputs by induction under the
+       handshake, and a difference without it. Both benches.
+   * - 35
+     - Shared tie cells mixed the banks' control pins
+     - A trial that shared one tie cell among up to 8 neighbouring tied
+       pins of a bank joined `B_WEN`, `B_BIST_EN`, `B_BIST_CLK` and
+       address bits of both ports on one net, and `*_DLY` with write-mask
+       bits. One defect on such a net would enable the BIST port during a
+       read. The router's repair also split the groups again at the tree
+       stage.
+     - medium
+     - Ties stay one a pin, beside the pin. The trial's 2,750 um2 are not
+       taken.
+     - Runs R10 and R11 (Partition area recovery).
+   * - 36
+     - The end decode lengthens the token cycle's path
+     - The discharge end is decoded in two kept halves of five bits, so
+       the path from `in_data` to an entry carries a chain of four XORs and
+       then the TOT difference: synthesis's estimate shows -0.44 ns to
+       -0.85 ns with the arrival decoded there too.
+     - low
+     - The placed and routed partition times the path with margin: +0.26
+       ns at placement and over +1 ns after the router's repair and at
+       sign-off.
+     - Runs R13 and R14, and the partition's sign-off.
 
 After these fixes, four mutants of the top's mutation check survive the top
 bench. 23 (an address bit of the counter range's lower bound) and 95 (a
@@ -526,3 +563,9 @@ that a hit for that bin, reaching the sorter's checks in the next cycles,
 is dropped as late. That needs the look-ahead's end at entry 25 with the
 drain at least 26 bins behind, which no top run sets up. The partition
 bench, which steps that end over all 64 entries, catches it.
+
+Findings 34 to 36 come from the review of release 1.1's area recovery,
+which read the specification and the change to the EOC unit, the clock
+gate groups and the placement, and worked the EOC's reset, clock gate and
+handshake cases through it cycle by cycle. It found the gate groups, the
+four-state behaviour, scan and the removal of synthesis's buffers sound.

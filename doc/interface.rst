@@ -87,10 +87,13 @@ gate must open first. While the core reset holds a partition its gate is
 closed: a word that waits at the pins through a reset gets its token two
 cycles after the first cycle in which the partition's `rst_n` is high. A column therefore
 delivers at most one word every 3 cycles. After an accept
-the EOC ignores its input register for two cycles, because the register
-still holds the accepted word then. A word shown in the same cycle as
-`col_token` is the word being accepted, never the next one. The column must
-not change or withdraw a word before it has seen its token. A column whose
+the EOC takes no new word from its input register for two cycles, because
+the register still holds the accepted word then, and it decodes the
+accepted word from that register in the token cycle. A word shown in the
+same cycle as `col_token` is the word being accepted, never the next one.
+The column must not change or withdraw a word before it has seen its
+token: a word changed in the cycle after its accept would be stored with
+the new word's pixel address and time stamps. A column whose
 enable is clear gets no token and its words wait. Clearing an enable does not
 affect a word already accepted.
 

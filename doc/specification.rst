@@ -385,8 +385,14 @@ at 682,234 um2. At 52% of the 1,570.08 um core width that takes 222 rows of
 3.78 um, so the partition is 1,580 x 846.72 um. That outline was frozen with
 the RTL. The sorter's look-ahead (see "Sustained overload") came later and
 brought the partition to 16,265 cells and 392,765 um2 with scan flops, which
-at 52% would take 229 rows. The partition keeps the frozen 222 rows, and
-places at 54.4% instead of 52%. The top band grew to
+at 52% would take 229 rows, and release 1.0 placed at 54.4% in the frozen
+222 rows. Release 1.1 recovered the area in the same outline. The EOC
+decodes an accepted word from its input register in the token cycle
+instead of keeping a decoded copy (512 flops fewer), synthesis puts up to
+8 registers behind each clock gate, and placement rebuilds synthesis's
+buffers inside the logic. The partition now synthesizes to 16,173 cells
+and 362,198 um2 with scan flops, and places at 51.8%. The 222 rows stay,
+whatever the cells would ask for. The top band grew to
 383.12 um, because the nets that pass beside the FIFO SRAMs need 16 rows
 under them and 24 over them: 1.34 + 16 x 3.78 + 4 + 219.77 + 4 + 2.45 +
 24 x 3.78 = 383.12 um.

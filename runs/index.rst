@@ -72,6 +72,18 @@ T20     tarazed_eoc      GDS with ECO, whole     +0.305      0         +0.077   
 T21     tarazed_eoc      DRC alone on T20's      --          --        --         --                 0       band 33.4%           release_1_0_1.rst
                          GDS, the kit's extra
                          rules on, PASS
+S3      eoc_partition    synthesis trials of     -0.85       -138      --         --                 --      16,173 cells         eoc_partition_area.rst
+                         the EOC stage 1
+R10     eoc_partition    GDS, ties shared,       +1.19       0         --         0                  --      52.2% placed         eoc_partition_area.rst
+                         undone by the tree
+R11     eoc_partition    placement, ties one     +1.08       0         --         --                 --      52.4% placed         eoc_partition_area.rst
+                         a pin
+R12     eoc_partition    GDS, sign-off slack     +1.056      0         +0.043     0                  --      51.7% placed         eoc_partition_area.rst
+                         and electrical, failed                                                               on 219 rows
+R13     eoc_partition    GDS, sign-off slack     +1.113      0         +0.037     0                  --      51.8% placed         eoc_partition_area.rst
+                         and electrical, PASS                                                                 on 219 rows
+R14     eoc_partition    GDS on 222 rows,        +1.08       0         +0.06      0                  --      51.8% placed         eoc_partition_area.rst
+                         router's timing
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Functional runs
