@@ -99,6 +99,137 @@ define_pdn_grid -name partition -macro -cells eoc_partition -voltage_domains COR
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Take the via stacks of one TopMetal1 pair out of the merge rows
+# The head buses of both sides meet the merge's comparison in these rows,
+# and each stack down to a rail there blocks some five Metal2 and Metal4
+# tracks. Global routing was tightest beside the pair that crosses the
+# comparison, and taking that pair's stacks out cleared it. Taken out at
+# every second pair, the stacks moved the whole placement. The rails under
+# the pair are fed from the pairs 80 um to each side.
+set block [ord::get_db_block]
+set merge_fence "NULL"
+foreach inst [$block getInsts] {
+  if {[string match u_merge.* [$inst getName]] && [$inst getRegion] ne "NULL"} {
+    set merge_fence [$inst getRegion]
+    break
+  }
+}
+if {$merge_fence eq "NULL"} {
+  error "pdn: no fence holds the merge's cells"
+}
+set merge_rows [lindex [$merge_fence getBoundaries] 0]
+
+# Find the TopMetal1 pairs that cross the merge rows
+set stripe_layer [[[ord::get_db] getTech] findLayer TopMetal1]
+set centres {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $stripe_layer &&
+          [$shape xMin] >= [$merge_rows xMin] && [$shape xMax] <= [$merge_rows xMax] &&
+          [$shape yMin] < [$merge_rows yMax] && [$shape yMax] > [$merge_rows yMin]} {
+        lappend centres [$shape xCenter]
+      }
+    }
+  }
+}
+set pairs {}
+foreach x [lsort -integer $centres] {
+  if {[llength $pairs] > 0 && $x - [lindex $pairs end end] < [ord::microns_to_dbu 10.0]} {
+    lset pairs end end+1 $x
+  } else {
+    lappend pairs [list $x]
+  }
+}
+if {[llength $pairs] == 0} {
+  error "pdn: no TopMetal1 pair crosses the merge rows"
+}
+
+# Find the pair that most of the merge's nets cross
+# No cell is placed yet, so the cells are placed once here as the scan
+# stage places them first, and go back to where they were after the count.
+set movable {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED PLACED}} {
+    lappend movable [list $inst [$inst getPlacementStatus] {*}[$inst getLocation]]
+  }
+}
+global_placement -density $placement_density
+set spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set in_fence 0
+  set xs {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$inst getRegion] eq $merge_fence} {
+      set in_fence 1
+    }
+    lappend xs [[$inst getBBox] xCenter]
+  }
+  if {$in_fence && [llength $xs] > 1} {
+    lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+  }
+}
+set best_count -1
+foreach pair $pairs {
+  set middle [expr {([lindex $pair 0] + [lindex $pair end]) / 2}]
+  set count 0
+  foreach span $spans {
+    if {[lindex $span 0] < $middle && [lindex $span 1] > $middle} {
+      incr count
+    }
+  }
+  if {$count > $best_count} {
+    set best_count $count
+    set best_pair $pair
+  }
+}
+foreach item $movable {
+  lassign $item inst status x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+
+# Remove the grid's shapes below TopMetal1 under the pair in the merge rows
+set stripe_level [$stripe_layer getRoutingLevel]
+set reach [ord::microns_to_dbu 1.1]
+set freed 0
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape yMin] < [$merge_rows yMin] || [$shape yMax] > [$merge_rows yMax]} {
+        continue
+      }
+      set under 0
+      foreach x $best_pair {
+        if {[$shape xMin] >= $x - $reach && [$shape xMax] <= $x + $reach} {
+          set under 1
+        }
+      }
+      if {!$under} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set upper [expr {$via eq "NULL" ? [[$shape getBlockVia] getTopLayer] : [$via getTopLayer]}]
+        set below [expr {[$upper getRoutingLevel] <= $stripe_level}]
+      } else {
+        set below [expr {[[$shape getTechLayer] getRoutingLevel] < $stripe_level}]
+      }
+      if {$below} {
+        odb::dbSBox_destroy $shape
+        incr freed
+      }
+    }
+  }
+}
+puts [format "pdn: %d stack shapes taken out of the merge rows under the TopMetal1 pair at x = %s um, which %d of the merge's nets cross" \
+  $freed [join [lmap x $best_pair {format %.1f [ord::dbu_to_microns $x]}] " and "] $best_count]
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
