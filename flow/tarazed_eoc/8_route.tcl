@@ -25,10 +25,6 @@ proc add_diode {net x y {prefix antenna_partition}} {
   }
 }
 
-proc overflows {report} {
-  return [expr {[file exists $report] && [file size $report] > 0}]
-}
-
 # Count the gcell edges that the congestion report lists
 proc overflow_edges {report} {
   if {![file exists $report]} {
@@ -199,16 +195,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Stop on overflow, which detailed routing would turn into violations
-# A few edges at or one track over the reserve, at the memories' corners,
-# are let through: the adjustments keep a fifth of Metal3 and more of Metal2
-# off global routing, and a scratch route of such a run with 3 tracks over
-# finished with no violation. Detailed routing's own check decides.
+# Stop on any gcell edge at or over the reserve
 set congested_edges [overflow_edges $congestion_report]
-if {$congested_edges > 20} {
+puts "route: $congested_edges gcell edges at or over the reserve after global routing"
+if {$congested_edges > 0} {
   error "route: global routing overflows on $congested_edges edges, see $congestion_report"
-} elseif {$congested_edges > 0} {
-  puts "route: $congested_edges gcell edges at or over the reserve, see $congestion_report"
 }
 
 # Repair timing on the global routes
@@ -239,13 +230,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_antennas
 
-# Let detailed routing judge what the repairs left over the reserve
-# The global route of the tree must fit the reserve of every layer. After
-# the repairs one cell beside a memory's upper corner has exceeded it by a
-# track in some runs, with the real tracks free, so detailed routing goes on
-# and its own check below decides.
-if {[overflows $congestion_report]} {
-  puts "route: the repairs' global route exceeds the reserve, see $congestion_report"
+# Stop on any edge that the repairs' global routes put at or over the reserve
+set congested_edges [overflow_edges $congestion_report]
+puts "route: $congested_edges gcell edges at or over the reserve after the repairs"
+if {$congested_edges > 0} {
+  error "route: the repairs' global routes overflow on $congested_edges edges, see $congestion_report"
 }
 
 # Fill the rows ahead of detailed routing
