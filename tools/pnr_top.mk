@@ -39,7 +39,7 @@ $(TOP_PNR_DIR)/6_place.odb: $(TOP_PNR_DIR)/5_scan_chains.odb $(wildcard tools/ho
 
 $(TOP_PNR_DIR)/7_cts.odb: $(TOP_PNR_DIR)/6_place.odb $(wildcard tools/hooks/tarazed_eoc/cts.tcl tools/hooks/tarazed_eoc/reset_trees.tcl) $(TOP_VIEWS_IN)
 $(TOP_PNR_DIR)/8_route.odb: $(TOP_PNR_DIR)/7_cts.odb $(wildcard tools/hooks/tarazed_eoc/route.tcl tools/hooks/tarazed_eoc/reset_trees.tcl) $(TOP_VIEWS_IN)
-$(TOP_PNR_DIR)/8_eco.odb: $(TOP_PNR_DIR)/8_route.odb scripts/clock_skew.tcl $(wildcard tools/hooks/tarazed_eoc/eco.tcl) $(TOP_VIEWS_IN)
+$(TOP_PNR_DIR)/8_eco.odb: $(TOP_PNR_DIR)/8_route.odb scripts/clock_skew.tcl flow/common/parasitics.tcl $(wildcard tools/hooks/tarazed_eoc/eco.tcl) $(TOP_VIEWS_IN)
 
 # Copy the partition's abstract only where it changed
 # The partition's flow writes its abstract anew with its timing views. The
