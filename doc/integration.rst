@@ -84,13 +84,14 @@ on the models, so that the port budgets count from the same register. The
 largest differences, model minus flat, are listed below. A positive figure
 means that the model reads the pin better than flat timing does.
 
-=================  ===========================  ======================  ======  =====  ==========
-Partition models   Layouts timed                Pin                     Corner  Check  Difference
-=================  ===========================  ======================  ======  =====  ==========
-release 1.0        R7 and T13                   `u_part3/ts_drop[216]`  slow    setup  +0.186 ns
-release 1.0.1      R7 and T13                   `u_part3/col_token[9]`  fast    setup  +0.061 ns
-release 1.0.1      R9 and T20                   `u_part1/col_token[9]`  fast    setup  +0.061 ns
-=================  ===========================  ======================  ======  =====  ==========
+==================  ===========================  ======================  ======  =====  ==========
+Partition models    Layouts timed                Pin                     Corner  Check  Difference
+==================  ===========================  ======================  ======  =====  ==========
+release 1.0         R7 and T13                   `u_part3/ts_drop[216]`  slow    setup  +0.186 ns
+release 1.0.1       R7 and T13                   `u_part3/col_token[9]`  fast    setup  +0.061 ns
+release 1.0.1       R9 and T20                   `u_part1/col_token[9]`  fast    setup  +0.061 ns
+kit via resistance  R9 and T20                   `u_part3/ts_drop[212]`  slow    setup  -0.109 ns
+==================  ===========================  ======================  ======  =====  ==========
 
 R7 and T13 are release 1.0's sign-off runs of the partition and the top,
 and R9 and T20 are release 1.0.1's, from its `make signoff`. With release
@@ -101,10 +102,16 @@ capacitance, every compared pin of R9 and T20 lies within 0.061 ns of flat
 timing at both corners, for setup and hold (largest hold difference
 -0.055 ns, at `u_part1/col_token[9]`, fast).
 
-The models and the hand-off SPEF take the platform's via resistance, 2 ohm
-for Via1 to Via4, where sign-off's extraction takes the kit's 20 ohm. In a
-trial with sign-off's values the column pins' differences vanished, and the
-largest difference was 0.070 ns, at the time-stamp drops.
+The models and the hand-off SPEF are extracted with the via resistance of
+the kit's technology LEF (20 ohm for Via1 to Via4), as sign-off's
+extraction is. Release 1.0.1 took the platform's 2 ohm. With the kit's
+values, the column pins lie within 0.023 ns of flat timing. The models read
+the paths from the `ts_gray` inputs to the time-stamp drops up to 0.109 ns
+worse than flat timing for setup at the slow corner (`u_part3/ts_drop[212]`)
+and up to 0.096 ns better for hold (`u_part3/ts_drop[198]`). Of the setup difference, 0.096 ns lies in the two
+top buffers that drive `ts_gray` into the partitions: a model gives each
+input one pin capacitance, while flat timing sees the resistance of the wires
+behind the pin, which shields the driver from part of their capacitance.
 
 Port budgets
 ------------

@@ -135,12 +135,12 @@ listed in the Tarazed-EOC integration notes.
     checker leaves its proof undecided. An induction over 12 cycles proves
     it on a sorter driven as the top drives it, and fails on a time base
     that may move by any step (`make prove-mutants`, which now passes).
-- Global routing of the top still stops only above 20 gcell edges at the
-  reserve (runs/tarazed_eoc_closure.rst).
-- The partition's models and the hand-off SPEF take the platform's via
-  resistance, 2 ohm for Via1 to Via4, while sign-off takes the kit's 20 ohm.
-  With sign-off's values the largest difference at a partition pin was
-  0.070 ns, at the time-stamp drops.
+- The release's layouts were built with the platform's via resistance in
+  the partition's models, and with the top's global routing let through up
+  to 20 gcell edges at the reserve. The flow now takes the kit's via
+  resistance and stops on a single edge, and no whole sign-off run has been
+  made with it yet. On the kit's values the models read the time-stamp
+  paths up to 0.109 ns worse than flat timing (the integration notes).
 - Top hold at the fast corner is +0.077 ns, and +0.027 ns flat at a
   column token port.
 
