@@ -84,6 +84,13 @@ R13     eoc_partition    GDS, sign-off slack     +1.113      0         +0.037   
                          and electrical, PASS                                                                 on 219 rows
 R14     eoc_partition    GDS on 222 rows,        +1.08       0         +0.06      0                  --      51.8% placed         eoc_partition_area.rst
                          router's timing
+T22     tarazed_eoc      GDS on R14's models,    +0.051      0         +0.029     let through        --      band 33.4%           release_1_1.rst
+                         slack and electrical
+T23     tarazed_eoc      GDS with the grid       +0.225      0         +0.095     0                  --      band 33.4%           release_1_1.rst
+                         rule, the stop at 0
+                         and the kit's via
+                         resistance; slack,
+                         electrical, IR, clocks
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Functional runs
