@@ -4,7 +4,21 @@ source flow/tarazed_eoc/settings.tcl
 
 # Read the technology, cells and blocks
 read_kit_lefs
-read_lef $partition_views/eoc_partition.lef
+
+# Read the partition's abstract with its gate areas on every layer
+# The abstract gives each pin's gate area on the layer through which the
+# partition reaches its gates, and the router then takes a long top wire on
+# a lower layer as harmless. Sign-off's antenna check counts the gate on
+# every layer, so the router reads a copy that does too.
+set abstract [open $partition_views/eoc_partition.lef]
+set text [read $abstract]
+close $abstract
+regsub -all -line {^(\s*ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+} $text {\1} text
+set antenna_abstract $pnr_dir/eoc_partition_antenna.lef
+set abstract [open $antenna_abstract w]
+puts -nonewline $abstract $text
+close $abstract
+read_lef $antenna_abstract
 read_top_libraries
 read_verilog $netlist
 link_design $design
