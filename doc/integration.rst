@@ -91,6 +91,7 @@ release 1.0         R7 and T13                   `u_part3/ts_drop[216]`  slow   
 release 1.0.1       R7 and T13                   `u_part3/col_token[9]`  fast    setup  +0.061 ns
 release 1.0.1       R9 and T20                   `u_part1/col_token[9]`  fast    setup  +0.061 ns
 kit via resistance  R9 and T20                   `u_part3/ts_drop[212]`  slow    setup  -0.109 ns
+release 1.1         R16 and T25                  `u_part3/ts_drop[159]`  slow    setup  -0.100 ns
 ==================  ===========================  ======================  ======  =====  ==========
 
 R7 and T13 are release 1.0's sign-off runs of the partition and the top,

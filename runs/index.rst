@@ -91,6 +91,15 @@ T23     tarazed_eoc      GDS with the grid       +0.225      0         +0.095   
                          and the kit's via
                          resistance; slack,
                          electrical, IR, clocks
+R15     eoc_partition    GDS, whole sign-off     +1.067      0         +0.022     0                  0       51.8% placed         release_1_1.rst
+                         with --record, PASS
+T24     tarazed_eoc      GDS with the antenna    +0.225      0         +0.095     0                  --      band 33.4%           release_1_1.rst
+                         fix, figure checks
+                         with --record
+R16     eoc_partition    GDS, whole sign-off     +1.067      0         +0.022     0                  0       51.8% placed         release_1_1.rst
+                         (make signoff), PASS
+T25     tarazed_eoc      GDS, whole sign-off     +0.225      0         +0.095     0                  0       band 33.4%           release_1_1.rst
+                         (make signoff), PASS
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Functional runs

@@ -94,3 +94,58 @@ files. The tree stage, run from T20's placement at one, two and four
 threads, built the same tree. Writing the models repeats exactly, so
 nothing was changed. What differed between T15 and T16 was not found, since
 their files are gone.
+
+Antenna at a partition input
+----------------------------
+
+The first whole sign-off of the top on this layout failed its antenna
+check on one net::
+
+    nets: 1 nets break an antenna rule: net42703 on Metal2 at
+    u_part2/cfg_window[0] (ratio 290.35, at most 200.00)
+
+A 260 um Metal2 wire ran into the partition input, and its diode in the
+band's top row, 44 um to the side, joined the net on Metal3. The
+partition's abstract gives that pin's gate area on Metal3, the layer
+through which the partition reaches its gate, so the router's check took
+the Metal2 wire as harmless and found no violation. Sign-off counts the
+gate on every layer. The top now reads a copy of the abstract whose gate
+areas carry no layer, and the router's repair bridges that wire on Metal3
+beside the pin. The routed top differs from T23 in two nets, and the
+antenna check passes. T24 renewed the top's recorded figures (size,
+placement, routing, power, slack, constrained and exceptions, with
+`--record`) on this layout, and R15 renewed the partition's in a whole run
+with `--record`, which passed.
+
+Release runs
+------------
+
+`make signoff` ran once from a fresh clone at commit b1ac4bf with an empty
+`build/`, and the commit did not move during the run. It ended with exit 0
+after 62 minutes:
+
+==============================  ===================================================
+Step                            Result
+==============================  ===================================================
+partition, run R16              SIGNOFF PASS, 30 checks, record within 2% of R15
+top, run T25                    SIGNOFF PASS, 31 checks, record within 2% of T24
+flat timing, both modes         setup +0.231 ns (slow), hold +0.022 ns (fast)
+pin timing, models against      largest difference -0.100 ns at
+flat                            `u_part3/ts_drop[159]`, slow setup
+scan, four states, gating,      all pass (check-scan, check-xprop, check-gating,
+idle power, skew, layout        check-power, check-skew, layout targets)
+floorplan and layout verdicts   pass, with nothing in `signoff/pending`
+==============================  ===================================================
+
+A few lines of the two reports::
+
+    SIGNOFF PASS eoc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    mutants: 100 % (at least 85), 30 of 30 caught (3 others proved equivalent)
+    drc: ran 862 KLayout rules
+    SIGNOFF PASS tarazed_eoc: 31 passed; not applicable: frozen, rebuilt, faults
+    mutants: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    antenna: 0 nets break an antenna rule
+    routing: 0 violations, 0 shorts, 0 of 32815 signal nets open
+
+The top's whole run leaves the kit's extra DRC rules out, as sign-off
+allows above 10,000 cells. The partition's run includes them.
