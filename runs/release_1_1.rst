@@ -149,3 +149,8 @@ A few lines of the two reports::
 
 The top's whole run leaves the kit's extra DRC rules out, as sign-off
 allows above 10,000 cells. The partition's run includes them.
+
+On the same layouts `make release` gave SIGNOFF PASS at both levels (30
+and 31 checks, 35 minutes), and `make handoff` wrote the 27 hand-off files,
+603.4 MB, with a manifest that names commit b1ac4bf as clean and both
+sign-off runs as passed on the same DEF and GDS files.

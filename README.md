@@ -9,147 +9,183 @@ counters behind AXI4-Lite. The core runs at 115 MHz, the time stamp at
 40 MHz. Each partition holds its sorter in two 512x32 two-port SRAMs, and
 the top holds a 512-frame FIFO in two more.
 
-<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top, run T20: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
+<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top, run T25: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
 
-This is release 1.0.1. One `make signoff` from a fresh clone at commit
-16d3ac6 with an empty `build/` gave SIGNOFF PASS for the partition (run R9)
-and for the top (run T20), and ended with exit 0. Every project check that
-it ends with passed but for one miss: the partition places at 54.4%
-against the specification's 52% +- 2, so the floorplan check fails, and so
-does the partition's layout targets check, which runs it. The miss stands
-in `signoff/pending` with its figure, and the design is not signed off
-against that target. Everything else that the specification sets is met,
-as the table shows.
+This is release 1.1. One `make signoff` from a fresh clone at commit
+b1ac4bf with an empty `build/` gave SIGNOFF PASS for the partition (run
+R16) and for the top (run T25), and ended with exit 0 after 62 minutes.
+Every project check that it ends with passed, and `signoff/pending` lists
+nothing. The partition now places at 51.8% in its frozen outline, against
+the specification's 52% +- 2, which release 1.0.1 missed at 54.4%.
 
 ## Targets
 
-The figures come from that `make signoff` (runs R9 and T20, in
+The figures come from that `make signoff` (runs R16 and T25, in
 runs/index.rst and runs/signoff.csv) and from the project's own checks
 that it ends with.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 115.0 | partition bench `rate`, R9 |
-| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R9 |
-| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R9 |
-| Delivered rate >= 114.9 Mhit/s, workload (1.05 hits a cycle) | 114.93 | top bench `workload`, T20 |
-| Delivered rate >= 114.9 Mhit/s, overload (1.2 hits a cycle, three seeds) | 114.93 (114.93, 114.93, 114.95) | top bench `overload`, T20 |
-| No accepted hit lost, every dropped hit counted | 1,168 of 1,168 words delivered once or counted by cause | top bench `stall`, T20 |
-| Partition setup, slow corner, 8.696 ns with 5% OCV | +1.077 ns | partition sign-off R9 |
-| Partition hold, every corner | +0.065 ns (fast) | partition sign-off R9 |
-| Top setup, slow corner | +0.305 ns | top sign-off T20 |
-| Top hold, every corner | +0.077 ns (fast) | top sign-off T20 |
-| Setup and hold across the hierarchy, flat | +0.304 ns and +0.027 ns | `make flat-timing-top`, R9 and T20 |
-| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules: 0 markers at the partition (R9) and on the top's GDS in a run of their own (T21) | R9, T20, T21 |
-| Static IR drop <= 1% per level | 0.112% partition, 0.122% top | R9, T20 |
-| Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2 | R9, T20 |
-| Partition utilization 52% +- 2 (placed, before the tree) | 54.4%, missed: the floorplan check fails | `make floorplan-verdict` |
+| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 115.0 | partition bench `rate`, R16 |
+| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R16 |
+| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R16 |
+| Delivered rate >= 114.9 Mhit/s, workload (1.05 hits a cycle) | 114.93 | top bench `workload`, T25 |
+| Delivered rate >= 114.9 Mhit/s, overload (1.2 hits a cycle, three seeds) | 114.93 (114.93, 114.93, 114.95) | top bench `overload`, T25 |
+| No accepted hit lost, every dropped hit counted | 1,168 of 1,168 words delivered once or counted by cause | top bench `stall`, T25 |
+| Partition setup, slow corner, 8.696 ns with 5% OCV | +1.067 ns | partition sign-off R16 |
+| Partition hold, every corner | +0.022 ns (fast) | partition sign-off R16 |
+| Top setup, slow corner | +0.225 ns | top sign-off T25 |
+| Top hold, every corner | +0.095 ns (fast) | top sign-off T25 |
+| Setup and hold across the hierarchy, flat | +0.231 ns and +0.022 ns | `make flat-timing-top`, R16 and T25 |
+| DRC and LVS, no waiver | 0 markers and clean at both levels; the partition's run includes the kit's extra rules | R16, T25 |
+| Static IR drop <= 1% per level | 0.089% partition, 0.104% top | R16, T25 |
+| Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2, as frozen | R16, T25 |
+| Partition utilization 52% +- 2 (placed, before the tree) | 51.8% | `make floorplan-verdict` |
 | Channels between partitions <= 30 um | 20 um | layout targets check |
-| Port-register skew, slow and fast | top: 0.300 ns (axi_clk, limit 0.348) and 0.251 ns (core_clk with the partitions, limit 0.5) slow, 0.082 and 0.259 ns fast; partition: 0.089 and 0.030 ns | `make check-skew` |
-| A buffer at each switching port | 0 ports without | top sign-off T20 |
-| Idle standard-cell power <= 15% of the workload's | 12.4% synthesized, 11.4% routed | `make check-power` |
-| Flops behind clock gates >= 90% | 99.8% partition, 98.5% top, 99.5% in all | `make check-gating` |
+| Port-register skew, slow and fast | top: 0.229 ns (axi_clk, limit 0.348) and 0.244 ns (core_clk with the partitions, limit 0.3) slow, 0.091 and 0.079 ns fast; partition: 0.069 and 0.042 ns | `make check-skew` |
+| A buffer at each switching port | 0 ports without | top sign-off T25 |
+| Idle standard-cell power <= 15% of the workload's | 12.0% synthesized, 12.0% routed | `make check-power` |
+| Flops behind clock gates >= 90% | 99.8% partition, 98.5% top, 99.4% in all | `make check-gating` |
 | Scan shift through every chain | 52 of 52 top chains and 10 of 10 partition chains | `make check-scan` |
 | No unknown control output after reset, four states | pass at both levels on the RTL (with its assertions), synthesized and placed | `make check-xprop` |
 | No instance of the withdrawn SRAM | none in any netlist or layout | `make check-withdrawn`, layout targets |
 
-Over both levels the layouts place 118,433 cells, fill left out,
-against the requirements' estimate of about 73,000, with the ten SRAMs:
-22,207 in each partition and 29,605 at the top. Synthesis gives
-16,287 cells for a partition and 14,698 for the top. The rest are the
-layout's own: hold buffers for the column inputs' hold margin, the port
-band's 3,348 port buffers, clock trees, tie cells and antenna diodes. The
-top's own logic is 61% over its estimate of 9,000 cells, because its four
-receive FIFOs and nineteen 32-bit counters are in flops (runs/synthesis.rst).
+Sign-off's own utilization figure for the partition, 54.4%, counts the
+routed layout with its clock tree, hold buffers and port buffers. The
+specification's target is taken on the placed partition before the tree,
+as the floorplan check takes it.
 
-## Release 1.0.1
+### Partition area, release 1.0.1 and 1.1
 
-Release 1.0.1 fixes the findings of the review of release 1.0 (the design
-review, 24 to 33, and runs/release_1_0_1.rst). The RTL differs from
-release 1.0's only in the receive FIFOs' assertions, and both synthesized
-netlists are the same as before. The partition's layout is release 1.0's.
+Standard-cell area of the placed partition by class, from `make
+area-eoc_partition` on release 1.0.1's layout (R9) and on this one
+(R16, the same layout as R14 in runs/eoc_partition_area.rst):
 
-- The floorplan check holds the partition to the specification's 52% +- 2
-  again. Release 1.0 had widened its band to 2.5 points, so that 54.4%
-  passed.
-- The top bench predicts exactly which hits close late, from a model of
-  the time base, the EOC buffers and the arbiter. It allows either outcome
-  only while a partition may still hold an older `CTRL` and for 12 cycles
-  after a core reset, where the ports cannot tell the sorter's state. Its new `stall` run
-  holds the frame output until the frame FIFO is full and accounts for
-  every hit. The 164 of 192 hits that a release 1.0 probe reported never
-  delivered were dropped as early and counted, as the specification
-  says. The probe's expectation was wrong, not the design
-  (runs/tarazed_eoc_bench_accounting.rst).
-- The top bench's cases run parks each partition's drain before 40 empty
-  bins and offers hits at the closing pointer. The top's mutation check
-  now catches 28 of 30 and 18 of 20, where it caught 26 and 17.
-- The receive FIFOs' assertions start at the first reset, and the
-  four-state check runs the RTL with its assertions.
-- The partition's timing models are written on each corner's parasitics.
-  At a partition pin the top then times within 0.061 ns of flat timing,
-  where release 1.0's models were off by up to 0.186 ns (Tarazed-EOC
-  integration notes).
-- The skew check timed the routed layouts with no wire capacitance. On
-  release 1.0's top the corrected check fails the AXI port registers by
-  9 ps, so release 1.0's skew figures did not hold.
-- The top is built again on the new models from its clock tree, with a
-  tree of buf_2 to buf_16. With buf_1 in it the tree moved by over 1 ns
-  on the new models and the top missed timing.
-- The kit's extra DRC rules ran on the released top's GDS in a run of
-  drc alone (`make drc-extra-top`, run T21, 47 minutes on four cores) and
-  drew no marker. The top's whole run leaves them out, as sign-off allows
-  above 10,000 cells.
+| Class | Release 1.0.1, um2 (cells) | Release 1.1, um2 (cells) |
+|---|---|---|
+| Scan flops | 266,289 (4,193) | 233,773 (3,681) |
+| Clock gates | 22,856 (741) | 14,806 (480) |
+| Logic | 98,691 (10,720) | 107,599 (11,272) |
+| Synthesis buffers | 5,207 (621) | 1,626 (224) |
+| Repair buffers | 18,901 (2,231) | 20,160 (2,393) |
+| Tie cells | 3,796 (523) | 3,796 (523) |
+| Standard cells | 415,739 | 381,759 |
+| Cells and SRAMs | 717,039 (54.4%) | 683,059 (51.8%) |
 
-Its design files are those of commit 16d3ac6, from which the release's
-layouts were built. The commits after it change records, documents, CI, the
-top's extra DRC run and the mutant proofs, and no design file, constraint or
-layout script. The release runs (`make release`) passed at both levels on
-the same layouts, and `make handoff` wrote the 27 hand-off files from them.
-To rebuild it from a clean checkout, run `make signoff`, then `make
+Over both levels the layouts place 116,349 cells, fill left out, against
+the requirements' estimate of about 73,000, with the ten SRAMs: 21,618 in
+each partition and 29,877 at the top. Synthesis gives 16,171 cells for a
+partition and 14,760 for the top. The rest are the layout's own: hold
+buffers for the column inputs' hold margin, the port band's 3,348 port
+buffers, clock trees, tie cells and antenna diodes. The top's own logic is
+64% over its estimate of 9,000 cells, because its four receive FIFOs and
+nineteen 32-bit counters are in flops (runs/synthesis.rst).
+
+## Release 1.1
+
+Release 1.1 brings the partition back to the specification's 52% +- 2 in
+the outline that was frozen with the RTL, 1,580 x 846.72 um, with no
+function cut and every other target kept (runs/eoc_partition_area.rst and
+runs/release_1_1.rst).
+
+- The EOC unit decodes an accepted word from its input register in the
+  token cycle, where release 1.0.1 kept a decoded copy in a stage-1
+  register: 32 flops a unit, 512 in a partition. The column holds an
+  accepted word at the pins until it has seen its token, so the input
+  register still holds it then. `make prove-eoc-stage` proves the new unit's
+  outputs equal to release 1.0.1's in every reachable cycle under that
+  handshake, by induction, and its control shows a difference without it.
+- Synthesis puts up to 8 registers of one enable behind each clock gate,
+  the Liberty's fanout limit: 480 gates in a partition instead of 741, with
+  the same 99.8% of flops gated.
+- Placement removes synthesis's buffers inside the logic before
+  timing-driven placement and lets repair buffer the placed nets.
+- The floorplan holds the frozen 222 rows whatever the cells ask for; with
+  the area recovered they asked for 219.
+- The top's grid stage takes the via stacks of the TopMetal1 pair that the
+  most merge nets cross out of the merge rows, found by query, and global
+  routing stops the stage on a single gcell edge at or over the reserve.
+  Both global routes of the release end with none.
+- The partition's models and the hand-off SPEF are extracted with the
+  kit's via resistance, as sign-off's extraction is.
+- The top's router reads the partition's gate areas on every layer, as
+  sign-off's antenna check counts them. Without it one top wire into a
+  partition input failed that check at ratio 290.
+
+Tie cells shared by neighbouring SRAM pins were tried and left out: the
+review found that the groups joined the banks' control and BIST pins, and
+the router's repair split them again at the tree stage (design review, 35).
+Writing the partition's models twice from one layout gives the same files
+byte for byte, so the tree difference of run T16 did not come from them.
+
+Release 1.1 is commit b1ac4bf, tagged `v1.1` where tags are kept, from
+which the release's layouts were built. The release runs (`make release`)
+passed at both levels on the same layouts (30 and 31 checks), and `make
+handoff` wrote the 27 hand-off files from them, with a manifest that names
+the commit. The commits after it change the README and the run records
+only. To rebuild it from a clean checkout, run `make signoff`, then `make
 release` and `make handoff`. The hand-off files and their manifest are
 listed in the Tarazed-EOC integration notes.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit 16d3ac6, tagged `v1.0.1` where tags are kept, and
+still builds from there with `make signoff`, `make release` and `make
+handoff`. It fixed the findings of the review of release 1.0 (the design
+review, 24 to 33, and runs/release_1_0_1.rst): the floorplan check's band
+back at 52% +- 2, the top bench's exact prediction of late hits and its
+`stall` run, the receive FIFOs' assertions from the first reset, the
+partition's models on each corner's parasitics, the skew check reading the
+routed wires, and a top clock tree of buf_2 to buf_16. Both levels gave
+SIGNOFF PASS (runs R9 and T20); its partition placed at 54.4% and missed
+the floorplan target.
+
 ## What stays open
 
-- The partition places at 54.4% instead of the specification's 52% +- 2.
-  The sorter's look-ahead, added after the RTL freeze for the overload
-  rate, brought 4% more cells into the outline that the lock froze. The
-  floorplan check fails, and so does the partition's layout targets check,
-  which runs it. Both stand in `signoff/pending`, and `make signoff` and CI
-  pass them only while those rows list exactly the items that fail.
 - Mutation survivors of the top bench, each with its effect at the top's
-  ports:
+  ports (the top's check catches 28 of 30 and 18 of 20):
   - 0 (the stop term of ring entry 25 in partition 0) can step a drain one
     bin past the open bin at the closing pointer, and a hit for that bin
     that reaches the sorter's checks in the next cycles is then dropped as
     late. It needs the look-ahead's end at entry 25 with the drain at least
     26 bins behind, which no top run sets up. The partition bench catches
     it.
-  - 23 (an address bit of the counter range's lower bound) and 95 (a
-    receive FIFO's count kept negated) change nothing at the ports: both
-    are proved equivalent (`make prove-mutants`).
+  - 24 (an address bit of the counter range's lower bound, 23 in release
+    1.0.1's draw) and 95 (a receive FIFO's count kept negated) change
+    nothing at the ports: both are proved equivalent (`make
+    prove-mutants`).
   - 91 (the in-flight term of `sort_done`'s load) differs only when the
     time base moves by 2^21 twice within a read, which the top's never
     does, so no test at the top's ports can show it. The equivalence
     checker leaves its proof undecided. An induction over 12 cycles proves
     it on a sorter driven as the top drives it, and fails on a time base
-    that may move by any step (`make prove-mutants`, which now passes).
-- The release's layouts were built with the platform's via resistance in
-  the partition's models, and with the top's global routing let through up
-  to 20 gcell edges at the reserve. The flow now takes the kit's via
-  resistance and stops on a single edge, and no whole sign-off run has been
-  made with it yet. On the kit's values the models read the time-stamp
-  paths up to 0.109 ns worse than flat timing (the integration notes).
-- Top hold at the fast corner is +0.077 ns, and +0.027 ns flat at a
-  column token port.
+    that may move by any step (`make prove-mutants`).
+- The top bench allows either outcome while a partition may still hold an
+  older `CTRL`, and for 12 cycles after a core reset.
+- The partition's models read the time-stamp drops up to 0.100 ns worse
+  than flat timing for setup, and up to 0.089 ns better for hold, at
+  `u_part3/ts_drop[159]` (the integration notes). Flat timing passes.
+- The router's own stages still time with the platform's via resistance,
+  2 ohm for Via1 to Via4, where sign-off, the models and the hand-off SPEF
+  take the kit's 20 ohm: sign-off read 0.19 to 0.55 ns less setup than the
+  router reported on the top.
+- Partition hold at the fast corner is +0.022 ns, and +0.022 ns flat, at a
+  sorter write-data input of a bank.
+- The top's whole sign-off leaves the kit's extra DRC rules out, as
+  sign-off allows above 10,000 cells; `make drc-extra-top` runs them on the
+  top's GDS alone.
+- The EOC unit decodes an accepted word from its input register in the
+  token cycle, so a column that breaks the handshake by changing its word
+  right after the accept gets the new word stored (the interface states
+  it; the design review, 34).
 
 **RTL freeze:** the RTL was frozen at commit c56654b. Each later RTL change
 names its reason from a report, a review or a failing test in its commit
 message: the second review of the plan (6af885a), the top's placement and
 bench reports (157038f), the gate-level runs (97df321), the delivered rate
 under overload (6561f82), idle power (54bbb17) and the four-state run of
-the RTL (c99819b).
+the RTL (c99819b). Release 1.1 changed the EOC unit's stage 1 for the
+floorplan check's failure (0e4edea).
 
 ## Release 1.0
 
@@ -174,6 +210,8 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make release` | the release bars of both levels on the signed-off layouts |
 | `make floorplan-verdict` | the partition's floorplan and scan targets, judged against `signoff/pending` |
 | `make prove-mutants` | equivalence proofs of the top's mutation survivors |
+| `make prove-eoc-stage` | the EOC unit against release 1.0.1's under the column handshake, by induction (`prove-eoc-stage-control`: the same without the handshake, which must fail) |
+| `make area-eoc_partition` | the placed partition's area by unit and cell class |
 | `make drc-extra-top` | the kit's extra DRC rules on the top as built, which its whole sign-off run leaves out (47 minutes) |
 | `make check-docs` | the documents parse as reStructuredText |
 | `make handoff` | the views of both levels from their final layouts, with a manifest, into build/handoff (listed in the integration notes) |
