@@ -100,6 +100,9 @@ R16     eoc_partition    GDS, whole sign-off     +1.067      0         +0.022   
                          (make signoff), PASS
 T25     tarazed_eoc      GDS, whole sign-off     +0.225      0         +0.095     0                  0       band 33.4%           release_1_1.rst
                          (make signoff), PASS
+T26     tarazed_eoc      DRC alone on T25's      --          --        --         --                 0       band 33.4%           release_1_1.rst
+                         GDS, the kit's extra
+                         rules on, PASS
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Functional runs

@@ -154,3 +154,7 @@ On the same layouts `make release` gave SIGNOFF PASS at both levels (30
 and 31 checks, 35 minutes), and `make handoff` wrote the 27 hand-off files,
 603.4 MB, with a manifest that names commit b1ac4bf as clean and both
 sign-off runs as passed on the same DEF and GDS files.
+
+T26 ran the kit's extra DRC rules on the release's top GDS, in a run of
+sign-off's drc check alone (`make drc-extra-top`, after the release runs):
+862 rules, 0 markers, 3,099 s on four cores.

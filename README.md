@@ -37,7 +37,7 @@ that it ends with.
 | Top setup, slow corner | +0.225 ns | top sign-off T25 |
 | Top hold, every corner | +0.095 ns (fast) | top sign-off T25 |
 | Setup and hold across the hierarchy, flat | +0.231 ns and +0.022 ns | `make flat-timing-top`, R16 and T25 |
-| DRC and LVS, no waiver | 0 markers and clean at both levels; the partition's run includes the kit's extra rules | R16, T25 |
+| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules: 0 markers at the partition (R16) and on the top's GDS in a run of their own (T26) | R16, T25, T26 |
 | Static IR drop <= 1% per level | 0.089% partition, 0.104% top | R16, T25 |
 | Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2, as frozen | R16, T25 |
 | Partition utilization 52% +- 2 (placed, before the tree) | 51.8% | `make floorplan-verdict` |
@@ -172,8 +172,8 @@ the floorplan target.
 - Partition hold at the fast corner is +0.022 ns, and +0.022 ns flat, at a
   sorter write-data input of a bank.
 - The top's whole sign-off leaves the kit's extra DRC rules out, as
-  sign-off allows above 10,000 cells; `make drc-extra-top` runs them on the
-  top's GDS alone.
+  sign-off allows above 10,000 cells. `make drc-extra-top` ran them on the
+  release's top GDS alone (run T26, 862 rules, 0 markers, 52 minutes).
 - The EOC unit decodes an accepted word from its input register in the
   token cycle, so a column that breaks the handshake by changing its word
   right after the accept gets the new word stored (the interface states
