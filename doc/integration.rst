@@ -19,7 +19,7 @@ stage. If a final layout or one of the partition's views is missing, it
 stops with that file's name, and if a written view is missing or lacks what
 its kind must hold (a LEF without supply pins, for example), it stops with
 no manifest. You can name the layout run with `HANDOFF_RUN` (for example
-`make handoff HANDOFF_RUN=T12`), and it is recorded in the manifest.
+`make handoff HANDOFF_RUN=T25`), and it is recorded in the manifest.
 
 =========================  ======================================================  ===========================
 File                       Contents                                                Corners or modes
@@ -43,8 +43,26 @@ the top level's views to integrate the block.
 
 The database has a newer schema than OpenROAD 26Q2 reads, so give other
 tools the DEF with the LEF views. OpenROAD 26Q2 reads the DEF, SPEF, SDC,
-LEF and Liberty files, and on the layouts of this release it timed both
-levels within 0.03 ns of the flow's own figures.
+LEF and Liberty files. It was run on release 1.1's hand-off files in the
+functional mode, each level and corner in a session of its own, with the
+derates of the corner table added and the top on the partition's Liberty
+models. The worst slacks it read are compared below with sign-off's runs
+on the same layouts.
+
+=========  ============  ===============  ===========  ===
+Level      Check         Hand-off files   Sign-off     Run
+=========  ============  ===============  ===========  ===
+partition  setup, slow   +0.977 ns        +1.067 ns    R16
+partition  hold, fast    +0.022 ns        +0.022 ns    R16
+top        setup, slow   +0.148 ns        +0.225 ns    T25
+top        hold, fast    +0.092 ns        +0.095 ns    T25
+=========  ============  ===============  ===========  ===
+
+The setup difference lies in the hand-off SPEF, whose extraction holds
+about 3% more wire capacitance than sign-off's own. With sign-off's SPEF
+in its place, the same sessions read all four slacks to within 1 ps of
+sign-off's. Timed on the hand-off SPEF, the block therefore shows up to
+0.09 ns less setup slack than sign-off found.
 
 The top's SPEF holds the top's own nets, with each partition as a macro.
 For flat timing, read the partition's SPEF once for each instance
@@ -79,40 +97,44 @@ corners in the functional mode twice, with each partition as its Liberty
 model and flat (its own netlist and SPEF at each instance), and compares the
 slack of the worst setup and hold path through each of the 3,556 timed pins
 of the four instances. Both analyses read the netlist, SPEF and constraints
-of one sign-off run of each level, the constraints as that run resolved them
-on the models, so that the port budgets count from the same register. The
-largest differences, model minus flat, are listed below. A positive figure
+of the sign-off runs R16 and T25, the constraints as T25 resolved them on
+the models, so that the port budgets count from the same register. The
+differences, model minus flat, span the ranges below. A positive figure
 means that the model reads the pin better than flat timing does.
 
-==================  ===========================  ======================  ======  =====  ==========
-Partition models    Layouts timed                Pin                     Corner  Check  Difference
-==================  ===========================  ======================  ======  =====  ==========
-release 1.0         R7 and T13                   `u_part3/ts_drop[216]`  slow    setup  +0.186 ns
-release 1.0.1       R7 and T13                   `u_part3/col_token[9]`  fast    setup  +0.061 ns
-release 1.0.1       R9 and T20                   `u_part1/col_token[9]`  fast    setup  +0.061 ns
-kit via resistance  R9 and T20                   `u_part3/ts_drop[212]`  slow    setup  -0.109 ns
-release 1.1         R16 and T25                  `u_part3/ts_drop[159]`  slow    setup  -0.100 ns
-==================  ===========================  ======================  ======  =====  ==========
+======  =====  ==================================  ==================================
+Corner  Check  Lowest difference                   Highest difference
+======  =====  ==================================  ==================================
+slow    setup  -0.100 ns, `u_part3/ts_drop[159]`   +0.049 ns, `u_part0/time_now[0]`
+slow    hold   -0.036 ns, `u_part2/time_now[5]`    +0.089 ns, `u_part3/ts_drop[159]`
+fast    setup  -0.070 ns, `u_part3/ts_drop[215]`   +0.015 ns, `u_part0/time_now[0]`
+fast    hold   -0.012 ns, `u_part2/time_now[5]`    +0.059 ns, `u_part3/ts_drop[215]`
+======  =====  ==================================  ==================================
 
-R7 and T13 are release 1.0's sign-off runs of the partition and the top,
-and R9 and T20 are release 1.0.1's, from its `make signoff`. With release
-1.0's models, which took the extracted capacitance at every corner, the
-slow models read setup at the time-stamp drops up to 0.186 ns better than
-flat timing, and hold up to 0.142 ns worse. With each corner's
-capacitance, every compared pin of R9 and T20 lies within 0.061 ns of flat
-timing at both corners, for setup and hold (largest hold difference
--0.055 ns, at `u_part1/col_token[9]`, fast).
+The 2,176 column pins lie within 0.022 ns of flat timing. The largest
+differences are on the paths from the `ts_gray` inputs to the time-stamp
+drops, which the models read worse than flat timing for setup and better for
+hold. Most of it is already present at the inputs (-0.095 ns for setup at
+`u_part3/ts_gray[5]`, slow). A model gives each input one pin capacitance,
+while flat timing sees the resistance of the wires behind the pin, which
+shields the top buffers that drive `ts_gray` from part of their load.
 
 The models and the hand-off SPEF are extracted with the via resistance of
 the kit's technology LEF (20 ohm for Via1 to Via4), as sign-off's
-extraction is. Release 1.0.1 took the platform's 2 ohm. With the kit's
-values, the column pins lie within 0.023 ns of flat timing. The models read
-the paths from the `ts_gray` inputs to the time-stamp drops up to 0.109 ns
-worse than flat timing for setup at the slow corner (`u_part3/ts_drop[212]`)
-and up to 0.096 ns better for hold (`u_part3/ts_drop[198]`). Of the setup difference, 0.096 ns lies in the two
-top buffers that drive `ts_gray` into the partitions: a model gives each
-input one pin capacitance, while flat timing sees the resistance of the wires
-behind the pin, which shields the driver from part of their capacitance.
+extraction is. The largest difference of each earlier set of models is
+given below for comparison.
+
+==================  ==========  ======================  ======  =====  ==========
+Partition models    Layouts     Pin                     Corner  Check  Difference
+==================  ==========  ======================  ======  =====  ==========
+release 1.0         R7 and T13  `u_part3/ts_drop[216]`  slow    setup  +0.186 ns
+release 1.0.1       R9 and T20  `u_part1/col_token[9]`  fast    setup  +0.061 ns
+kit via resistance  R9 and T20  `u_part3/ts_drop[212]`  slow    setup  -0.109 ns
+==================  ==========  ======================  ======  =====  ==========
+
+Release 1.0's models took the extracted capacitance at every corner, and
+release 1.0.1's took each corner's own with the platform's 2 ohm vias. The
+last row is release 1.0.1's layouts on models with the kit's values.
 
 Port budgets
 ------------
@@ -145,11 +167,12 @@ between drop bits up to a fraction of the 25 ns tick does no harm. The reset
 pins are asynchronous. Inside the block each path from a reset pin to its
 synchronizer is held to 4.35 ns, and none has a hold check.
 
-The column inputs keep 0.25 ns of hold margin inside each partition. The
-top clocks the partitions up to 0.16 ns after its own registers at the fast
-corner, while the column budget allows an arrival at 0 ns, so the margin
-covers that lag with 0.09 ns to spare. The chip needs no margin of its own
-for it.
+The column inputs keep 0.25 ns of hold margin inside each partition,
+because the top clocks the partitions later than its own registers while
+the column budget allows an arrival at 0 ns. In flat timing of R16 and T25
+at the fast corner, every path from a column input into a partition holds
+by at least 0.267 ns (`u_part2/col_data[261]`). The chip needs no margin of
+its own for it.
 
 Clocks
 ------
@@ -226,10 +249,10 @@ carries.
 ================================  ================  ===============================
 Figure                            Value             Run
 ================================  ================  ===============================
-sorter read latency               3 cycles          partition bench `latency`, R9
-sorter capacity, each partition   1,024 hits        partition bench `capacity`, R9
-delivered rate, workload          114.93 Mhit/s     top bench `workload`, T20
-delivered rate, overload          114.93 Mhit/s     top bench `overload`, T20
+sorter read latency               3 cycles          partition bench `latency`, R16
+sorter capacity, each partition   1,024 hits        partition bench `capacity`, R16
+delivered rate, workload          114.93 Mhit/s     top bench `workload`, T25
+delivered rate, overload          114.93 Mhit/s     top bench `overload`, T25
 ================================  ================  ===============================
 
 The overload run offers 1.2 hits a cycle on all 64 columns from three seeds,
@@ -240,8 +263,9 @@ Scan
 
 The block has 52 chains, with ports `scan_in[51:0]` and `scan_out[51:0]`.
 Chain 12 + 10p + c of the block is chain c of partition p. The lengths below
-are those of this release's layout, and the netlist gives the order of the
-flops in each chain.
+are those of the layouts of R16 and T25, as the scan shift test of the
+routed netlists counted them, and the netlist gives the order of the flops
+in each chain.
 
 =================  ===============  ==========  ======================
 Chains             Logic            Clock       Flops in each chain
@@ -250,9 +274,9 @@ Chains             Logic            Clock       Flops in each chain
 1                  top              `axi_clk`   87
 2 to 11            top              `core_clk`  486, or 487 in chains 6
                                                 and 11
-12 + 10p to        partition p      `core_clk`  403
+12 + 10p to        partition p      `core_clk`  369
 20 + 10p
-21 + 10p           partition p      `core_clk`  395
+21 + 10p           partition p      `core_clk`  360
 =================  ===============  ==========  ======================
 
 =============  ==================================================
@@ -298,20 +322,66 @@ top        Metal1 rails, TopMetal1 stripes (2.2 um, 80 um pitch),     TopMetal2
            Metal5 straps over the SRAMs (2.2 um, 20 um)
 =========  =========================================================  ===========
 
-Static IR drop is at most 2% per rail inside the block, shared as 1% in a
-partition and 1% at the top, measured from the block's supply pins. The
-drop of the chip's own grid up to those pins adds to it. The block's power
-at the sustained workload and at idle is measured by the project's runs,
-and its idle standard-cell power is at most 15% of the workload's.
+Sign-off computes the power of each level at the typical corner (1.20 V,
+25 C) in the functional mode, with extracted parasitics and the loads and
+drivers of the SDC. The activity comes from one bench run on the level's
+final netlist, simulated without cell delays, so glitch power is left out.
+It is averaged over the whole run, set-up and drain included. The SRAMs
+count by their Liberty models. At the top, each of the four partitions
+counts with the total of the partition's own sign-off run, not with the
+activity of the top's run. The figures of release 1.1 are these:
 
-=====================================  ==============
-Figure                                 Value
-=====================================  ==============
-power at sustained workload            110.65 mW, run T20 (typical)
-idle standard-cell power               11.4% of the workload's, routed
-static IR drop, partition              0.112%, run R9
-static IR drop, top                    0.122%, run T20
-=====================================  ==============
+==============================  =========  =================================  ===
+Part                            Power      Activity                           Run
+==============================  =========  =================================  ===
+partition, standard cells       14.33 mW   partition bench `rate`, 27.4 us    R16
+partition, its two SRAMs        4.41 mW    partition bench `rate`, 27.4 us    R16
+partition, total                18.74 mW   partition bench `rate`, 27.4 us    R16
+top, its own standard cells     16.90 mW   top bench `workload`, 67.9 us      T25
+top, its two SRAMs              8.93 mW    top bench `workload`, 67.9 us      T25
+four partitions at 18.74 mW     74.98 mW   partition bench `rate`             T25
+block total                     100.80 mW  both of the above                  T25
+==============================  =========  =================================  ===
+
+The `rate` run keeps the partition sorting one hit per cycle for 2,000 of
+its 3,151 cycles, while the top's `workload` run delivers about one hit per
+cycle from all four partitions together. Under sustained traffic, the block
+total therefore counts each partition at about four times its share of the
+workload's hits.
+
+The project's idle-power check (`make check-power`) compares the block's
+standard-cell power at idle with that at the workload, and the idle figure
+must be at most 15% of the workload's. It simulates the whole block flat, the top's and the
+partitions' netlists together, on the top bench's `workload` and `idle`
+runs. It takes 3,000 cycles from the middle of each run's measuring window
+and sums the standard cells at the typical corner without wire
+capacitance, the SRAMs left out. Release 1.1's `make signoff` ran it on
+the synthesized netlists and on the routed ones of R16 and T25:
+
+=============================  ===============  =========  ======
+Netlists                       Workload         Idle       Share
+=============================  ===============  =========  ======
+synthesized                    25.68 mW         3.09 mW    12.0%
+routed                         37.87 mW         4.55 mW    12.0%
+=============================  ===============  =========  ======
+
+Static IR drop is at most 2% per rail inside the block, shared as 1% in a
+partition, measured from the partition's supply pins, and 1% at the top,
+measured from the block's. Sign-off computes it at the power of its power
+check, with ideal supplies on the level's own pins. At the top, each
+partition draws its 18.74 mW at its own pins, so the top's figure covers
+the top grid up to those pins, and the partition's adds to it for the cells
+inside. The drop of the chip's own grid up to the block's pins adds to
+both.
+
+=========  ===  ======================  ==================  =====
+Level      Net  Pins fed                Worst drop          Run
+=========  ===  ======================  ==================  =====
+partition  VDD  21 stripes, TopMetal1   0.089% (1.07 mV)    R16
+partition  VSS  21 stripes, TopMetal1   0.083% (0.99 mV)    R16
+top        VDD  22 stripes, TopMetal2   0.091% (1.09 mV)    T25
+top        VSS  22 stripes, TopMetal2   0.104% (1.25 mV)    T25
+=========  ===  ======================  ==================  =====
 
 Withdrawn SRAM
 --------------
