@@ -470,6 +470,150 @@ levels add, the limit is shared as 1% in a partition and 1% at the top
 Utilization is standard-cell area plus macro area over core area, measured
 on the placed design before the clock tree.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 must take a change of function in metal alone, so both levels
+carry groups of spare cells that such a change can wire up without moving a
+cell. Every group holds the same cells, chosen from those that the logic
+uses most in release 1.1's placed layouts:
+
+====================  =====  ==========  ======================================
+Cell                  Count  Area (um2)  Instances in release 1.1 (partition +
+                                         top)
+====================  =====  ==========  ======================================
+`sg13g2_sdfrbpq_1`    2      127.0       3,673 + 4,630, every register
+`sg13g2_a22oi_1`      1      10.8        2,642 + 2,332
+`sg13g2_inv_1`        2      10.9        2,243 + 1,066
+`sg13g2_nand2_1`      2      14.5        923 + 752
+`sg13g2_nor2_1`       2      14.5        531 + 549
+`sg13g2_o21ai_1`      1      9.1         813 + 457
+`sg13g2_xor2_1`       1      14.5        1,059 + 235
+`sg13g2_mux2_1`       1      18.1        0 + 8
+`sg13g2_buf_2`        1      9.1         952 + 4,495
+`sg13g2_tielo`        4      29.0        ties for the group's 31 inputs
+total                 17     257.6
+====================  =====  ==========  ======================================
+
+Synthesis builds selections from `a22oi` and `o21ai` pairs, and the mux is
+there because a changed selection is the most common change of function and
+a mux makes it in one cell. An XOR and an inverter give an XNOR, and the
+buffer drives a longer wire than the 1x cells.
+
+Every input is tied low by a tie cell of the same group, which holds at most
+8 pins (Liberty's fanout limit). Every output is left open. With all inputs
+low the flops are held in reset, and none of them is on a scan chain,
+because the groups are added after the chains are stitched.
+
+The spares are named so that a query finds them. A cell is
+`spare_<group>_<cell>_<n>`, where `<cell>` is the master without the library
+prefix and the drive strength (`spare_eoc3_nand2_1`,
+`spare_sorter0_sdfrbpq_0`). The ties are `spare_<group>_tielo_<n>` and their
+nets `spare_<group>_tielo_<n>_net`. The placement stage lists every spare
+with its group, master, place, fence and clock net in `spares.tsv` beside
+the placed layout.
+
+Spacing
+^^^^^^^
+
+A change puts a spare into an existing path, which then runs from its
+driver out to the group and back, over two wires of length d. At the slow
+corner the path gains about
+
+    t = t_spare + (R_driver + R_spare) x c x d + r x c x d^2
+
+===========  ==========  =====================================================
+Quantity     Value       Source
+===========  ==========  =====================================================
+r            1.6 ohm/um  Metal2 2.54, Metal3 1.54, Metal4 0.63 ohm/um in the
+                         platform's RC settings, half of a route on Metal3
+c            0.2 fF/um   Metal2 to Metal4 0.166 to 0.183 fF/um, 12% more at
+                         the slow corner
+R_driver     4.4 kohm    delay against load of `nand2_1` and `inv_1` in the
+                         slow Liberty
+R_spare      9.1 kohm    the same for the weakest spares, `nor2_1`, `a22oi_1`
+                         and `xor2_1`
+t_spare      0.3 ns      `a22oi_1` or `xor2_1` behind a slow input slew
+===========  ==========  =====================================================
+
+This gives t = 0.3 ns + 2.7 ps/um x d. The r x c x d^2 term stays under
+0.02 ns up to 240 um and is dropped. A change may spend half of the setup
+slack that the 10th percentile of a unit's endpoints keeps in release 1.1's
+sign-off at the slow corner, which leaves the other half for its own logic
+and for the difference between estimate and extraction. Its reach is then
+d = (slack / 2 - 0.3 ns) / 2.7 ps/um.
+
+A group at the middle of a region w wide and h high reaches all of it if
+w / 2 + h / 2 is at most the reach. A unit that is wider is cut west to east
+into bands of equal cell count, with a group for each band. The extents are
+those of the unit's registers (5th to 95th percentile) in the placed
+layouts.
+
+=========================  ===========  ============  =================  ======
+Unit                       Slack (ns)   Reach (um)    Extent (um)        Groups
+=========================  ===========  ============  =================  ======
+EOC unit                   1.93         240           100 x 250          16
+arbiter                    4.37         700           1,100 x 50         1
+sorter pipeline            1.96         250           540 x 260          3
+banks' control             1.96         250           350 x 110          1
+receiver                   6.13 - 6.48  1,000         700 x 310          4
+merge                      0.49         none          440 x 80           1
+packer                     3.51         540           700 x 80           1
+frame FIFO control         3.53         540           1,080 x 60         2
+registers and counters     4.27         680           360 x 360          1
+=========================  ===========  ============  =================  ======
+
+The banks' control is the read and write address, enable and data registers
+and the read pipeline (`u_sorter.read_*`, `write_*`, `r1_*`, `r2_*`), and the
+sorter pipeline is the rest of the sorter's logic except the `DOUT`
+registers at the banks' pins, which hold no logic. The EOC groups, 150 um
+north of the arbiter's first level, reach it as well. The merge's nearest
+paths keep too little slack for any detour, so a change on them must resize
+or restructure in place. The merge's group serves its other paths, whose
+median slack is 5.95 ns.
+
+This gives 21 groups in a partition (5,410 um2, 1.4% of its 381,759 um2 of
+standard cells) and 9 at the top (2,318 um2). The top is limited by wire
+length, not area, and its count follows from the units and the reach.
+
+Placement and clocks
+^^^^^^^^^^^^^^^^^^^^
+
+The groups are placed after the last global placement of a level, once
+repair has buffered the logic. The stage finds each unit's cells by instance
+name, takes the fence that holds most of them, and sets the group at the
+median place (x and y) of those cells, where detailed placement legalizes
+it. The median keeps a receiver's far pipeline stages from pulling its
+group away from its FIFO. A group in a fence joins that fence.
+
+Spare flops sit on the clock tree, on the gated clock of their unit:
+
+==========================  =====================================
+Groups                      Clock gate
+==========================  =====================================
+every group of a partition  `u_root_gate`
+receiver n                  `u_rx<n>.u_rx_gate`
+merge, packer, frame FIFO   `u_path_gate`
+registers and counters      `u_axi_gate` (`axi_clk`)
+==========================  =====================================
+
+A flop that a change takes then needs only its data, enable and reset
+rewired. Its clock is already a balanced leaf of the tree, which in metal
+alone would otherwise be a long branch that nobody balanced. Each of these
+gates but `u_axi_gate` closes at idle, so the spare flops add no idle clock
+power there. `axi_clk` runs at half rate at idle, and its two spare flops
+add one clock pin each. Since every spare flop is behind a gate, the gating
+share does not drop. Unclocked flops would also fail the flow's endpoint
+check and sign-off's check of constrained endpoints.
+
+The tree builder refuses a sink that carries dont_touch, so the spare flops
+carry none. No timing path reaches them, and repair leaves them alone. Every
+other spare and every tie carries dont_touch, so that repair neither sizes
+nor removes them. `make check-spares` checks the final layouts of both
+levels: every spare is there with its own master and placed, every input is
+on a tie of its own group with at most 8 pins a tie, every output is open
+and every flop is clocked.
+
 Timing budgets at the slow corner
 ---------------------------------
 
