@@ -28,7 +28,7 @@ signoff: all
 	$(MAKE) flat-timing-top
 	$(MAKE) pin-timing-top
 	$(MAKE) -k check-scan check-xprop check-gating check-power check-skew check-layout-tarazed_eoc \
-	  layout-verdict floorplan-verdict
+	  check-spares layout-verdict floorplan-verdict
 
 # Release bars of both levels, on the signed-off layouts as they stand
 release:
@@ -93,6 +93,16 @@ area-eoc_partition: $(BUILD)/eoc_partition/pnr/5_place.def scripts/area_breakdow
 	@AREA_DEF=$< AREA_OUT=$(BUILD)/eoc_partition/reports/area.txt \
 	  openroad -exit -no_splash scripts/area_breakdown.tcl > $(BUILD)/eoc_partition/pnr/logs/area.log 2>&1; \
 	  status=$$?; grep '^area:' $(BUILD)/eoc_partition/pnr/logs/area.log; exit $$status
+
+# Spare cells of the final layouts: all there, unresized and tied
+.PHONY: check-spares
+check-spares:
+	@mkdir -p $(BUILD)/checks/spares
+	@status=0; for level in $(LEVELS); do \
+	  SPARES_LEVEL=$$level openroad -exit -no_init scripts/check_spares.tcl > $(BUILD)/checks/spares/$$level.log 2>&1 \
+	    || status=1; \
+	  grep '^spares:' $(BUILD)/checks/spares/$$level.log; \
+	done; exit $$status
 
 # No netlist may hold the withdrawn SRAM
 check-withdrawn:

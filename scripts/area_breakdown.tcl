@@ -44,7 +44,7 @@ set units {}
 for {set column 0} {$column < 16} {incr column} {
   lappend units "g_eoc\[$column\]"
 }
-lappend units u_arbiter u_sorter partition ports banks shared other ties repair
+lappend units u_arbiter u_sorter partition ports banks shared other ties repair spares
 array set unit_label {
   partition "partition logic"
   ports "port logic"
@@ -53,8 +53,9 @@ array set unit_label {
   other "unattributed logic"
   ties "ties"
   repair "repair buffers"
+  spares "spare groups"
 }
-set classes {scan plain gate logic synth repair tie}
+set classes {scan plain gate logic synth repair tie spare}
 array set class_label {
   scan "scan flops"
   plain "plain flops"
@@ -63,11 +64,14 @@ array set class_label {
   synth "synth bufs"
   repair "repair bufs"
   tie "ties"
+  spare "spares"
 }
 
 # Sort every cell into a class
 # Tie cells are named after the cell that they hold in some layouts, so ties
-# and buffers are told apart by their masters before any name is read.
+# and buffers are told apart by their masters before any name is read. Spare
+# groups, with their own ties and flops, are a class of their own by name.
+set spares 0
 set sram_area 0.0
 set srams 0
 set fill_cells 0
@@ -90,7 +94,10 @@ foreach inst [$block getInsts] {
     incr fill_cells
     continue
   }
-  if {[string match sg13g2_tie* $master_name]} {
+  if {[string match spare_* $name]} {
+    set class spare
+    incr spares
+  } elseif {[string match sg13g2_tie* $master_name]} {
     set class tie
   } elseif {[string match sg13g2_sdf* $master_name]} {
     set class scan
@@ -133,12 +140,15 @@ dict for {inst class} $cell_class {
     repair {
       dict set cell_unit $inst repair
     }
+    spare {
+      dict set cell_unit $inst spares
+    }
   }
 }
 if {$flops == 0} {
   fail "$def_file holds no flop"
 }
-puts "area: $flops flops, $srams SRAM banks"
+puts "area: $flops flops, $srams SRAM banks, $spares spare cells"
 
 # Follow a gated clock through buffers to the registers it drives
 proc clock_loads {net} {
@@ -375,6 +385,9 @@ write_table $out "Cell count" $count_of %11d
 
 puts $out "Totals"
 puts $out [format "%-28s %12.1f um2 in %d cells" "standard cells" $cell_area [dict size $cell_class]]
+set spare_area [expr {[dict exists $area_of spares] ? [dict get $area_of spares spare] : 0.0}]
+puts $out [format "%-28s %12.1f um2 in %d cells, %.2f%% of the standard cells" "spare groups" $spare_area $spares \
+  [expr {100.0 * $spare_area / $cell_area}]]
 puts $out [format "%-28s %12.1f um2 in %d banks" "SRAM banks" $sram_area $srams]
 puts $out [format "%-28s %12.1f um2" "cells and SRAM" $total_area]
 puts $out [format "%-28s %12.1f um2 (%.2f x %.2f um)" "core" $core_area [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]

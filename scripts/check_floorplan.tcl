@@ -301,12 +301,20 @@ proc clock_source {term} {
 }
 
 # Check the scan chains: count, length, one clock, and their ends
+# Spare flops (spare_*) are left out by name. They are scan flops held in
+# reset with every input tied, kept off the chains so that a metal change can
+# take one without cutting a chain, and scan_en never reaches them.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    dict set scan_flops $inst 0
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
   }
+  dict set scan_flops $inst 0
 }
+puts "check: $spare_flops spare flops left out of the scan checks"
 set chains 0
 set chained 0
 set chain_faults {}

@@ -222,6 +222,13 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $scan_controls
 
+# Add the spare groups where the placed logic has settled
+# They come after the chains, which they stay off, after the removal of
+# synthesis's buffers, which would take the spare buffers too, and after
+# repair, which would size them.
+source flow/common/spares.tcl
+insert_spares $spare_groups $pnr_dir/spares.tsv
+
 # Legalize
 detailed_placement
 improve_placement

@@ -29,6 +29,21 @@ set south_pin_layers {Metal2 Metal4}
 set scan_chains 10
 set scan_chain_limit 500
 
+# Spare cells
+# Each group: its name, the cells that it serves, how many groups share
+# them west to east, and the clock gate of its flops. The sorter's pipeline
+# and the banks' control are told apart by their registers' names.
+set spare_groups {}
+for {set column 0} {$column < 16} {incr column} {
+  lappend spare_groups eoc$column [list "g_eoc\\\[$column\\\].*"] 1 u_root_gate.u_cell
+}
+lappend spare_groups \
+  arbiter {u_arbiter.*} 1 u_root_gate.u_cell \
+  sorter {u_sorter.w1_* u_sorter.sort_* u_sorter.look_* u_sorter.reach_* u_sorter.close_* u_sorter.bin_count*
+    u_sorter.held_count* u_sorter.drain_* u_sorter.credit_count* u_sorter.window_active* u_sorter.shift_active*
+    u_sorter.change_delay* u_sorter.evt_* u_sorter.time_valid* u_sorter.slot*} 3 u_root_gate.u_cell \
+  banks {u_sorter.write_* u_sorter.read_* u_sorter.r1_* u_sorter.r2_*} 1 u_root_gate.u_cell
+
 # Clock tree
 set timing_corners {slow fast}
 # Liberty's fanout limit of 8 holds on clock nets too.

@@ -1,0 +1,148 @@
+# Spare cell check
+
+source flow/common/kit.tcl
+source flow/common/spares.tcl
+
+proc fail {message} {
+  puts "spares: FAIL $message"
+  exit 1
+}
+
+# Read the level's settings and layout
+if {![info exists ::env(SPARES_LEVEL)] || $::env(SPARES_LEVEL) ni {eoc_partition tarazed_eoc}} {
+  fail "SPARES_LEVEL must be eoc_partition or tarazed_eoc"
+}
+set level $::env(SPARES_LEVEL)
+source flow/$level/settings.tcl
+set def_file [expr {[info exists ::env(SPARES_DEF)] ? $::env(SPARES_DEF) : "build/$level/final/$level.def"}]
+if {![file readable $def_file]} {
+  fail "no readable DEF at $def_file"
+}
+read_kit_lefs
+if {$level eq "tarazed_eoc"} {
+  set abstract $partition_views/eoc_partition.lef
+  if {![file readable $abstract]} {
+    fail "no partition abstract at $abstract"
+  }
+  read_lef $abstract
+}
+if {[catch {read_def $def_file} message]} {
+  fail "cannot read $def_file: $message"
+}
+set block [ord::get_db_block]
+puts "spares: $def_file"
+
+set failures 0
+proc fault {message} {
+  global failures
+  incr failures
+  if {$failures <= 20} {
+    puts "spares: FAIL $message"
+  }
+}
+
+# List the spares that the settings ask for
+set tied_pins 0
+foreach {master_name count} $spare_cells {
+  set master [[ord::get_db] findMaster $master_name]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND CLOCK} && [$mterm getName] ne "CLK"} {
+      incr tied_pins $count
+    }
+  }
+}
+set ties_per_group [expr {($tied_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+set expected {}
+set groups {}
+foreach {name patterns count gate} $spare_groups {
+  for {set band 0} {$band < $count} {incr band} {
+    set group [expr {$count > 1 ? "$name$band" : $name}]
+    lappend groups $group
+    foreach {master_name number} $spare_cells {
+      for {set index 0} {$index < $number} {incr index} {
+        dict set expected spare_${group}_[spare_kind $master_name]_$index $master_name
+      }
+    }
+    for {set index 0} {$index < $ties_per_group} {incr index} {
+      dict set expected spare_${group}_[spare_kind $spare_tie_cell]_$index $spare_tie_cell
+    }
+  }
+}
+
+# Every spare is there, placed and of its own master
+dict for {name master_name} $expected {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fault "$name is missing"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    fault "$name is [[$inst getMaster] getName], not $master_name"
+  }
+  if {![$inst isPlaced]} {
+    fault "$name is not placed"
+  }
+}
+set extra 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![dict exists $expected [$inst getName]]} {
+    fault "[$inst getName] is not in the settings"
+    incr extra
+  }
+}
+
+# Inputs sit on their group's ties, outputs are open and flops are clocked
+set tie_loads {}
+dict for {name master_name} $expected {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $master_name eq $spare_tie_cell} continue
+  regexp {^spare_(.+)_[a-z0-9]+_[0-9]+$} $name -> group
+  foreach term [$inst getITerms] {
+    set mterm [$term getMTerm]
+    set pin [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$term getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        fault "$name/$pin drives [$net getName]"
+      }
+      continue
+    }
+    if {$pin eq "CLK"} {
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && [llength [$net getITerms]] < 2} {
+        fault "$name/$pin is not on a clock net"
+      }
+      continue
+    }
+    set driver ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $spare_tie_cell || ![string match spare_${group}_* [$driver getName]]} {
+      fault "$name/$pin is not tied by a tie of spare group $group"
+      continue
+    }
+    dict incr tie_loads [$driver getName]
+  }
+}
+
+# Each tie holds at most the fanout limit
+set busiest 0
+dict for {tie loads} $tie_loads {
+  set busiest [expr {max($busiest, $loads)}]
+  if {$loads > $spare_tie_fanout} {
+    fault "$tie drives $loads pins, over $spare_tie_fanout"
+  }
+}
+
+if {$failures > 20} {
+  puts "spares: [expr {$failures - 20}] more faults"
+}
+set verdict [expr {$failures ? "FAIL" : "PASS"}]
+puts [format "spares: %s %d spares in %d groups, %d ties driving at most %d pins, %d faults" \
+  $verdict [dict size $expected] [llength $groups] [dict size $tie_loads] $busiest $failures]
+exit [expr {$failures ? 1 : 0}]
