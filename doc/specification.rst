@@ -557,8 +557,7 @@ arbiter                    4.37         700           1,100 x 50         1
 sorter pipeline            1.96         250           540 x 260          3
 banks' control             1.96         250           350 x 110          1
 receiver                   6.13 - 6.48  1,000         700 x 310          4
-merge                      0.49         none          440 x 80           1
-packer                     3.51         540           700 x 80           1
+merge and packer           0.49, 3.51   none, 540     700 x 80           1
 frame FIFO control         3.53         540           1,080 x 60         2
 registers and counters     4.27         680           360 x 360          1
 =========================  ===========  ============  =================  ======
@@ -570,10 +569,12 @@ registers at the banks' pins, which hold no logic. The EOC groups, 150 um
 north of the arbiter's first level, reach it as well. The merge's nearest
 paths keep too little slack for any detour, so a change on them must resize
 or restructure in place. The merge's group serves its other paths, whose
-median slack is 5.95 ns.
+median slack is 5.95 ns. The merge and the packer share one group, which
+reaches the packer. A group for each filled the crowded rows over the frame
+FIFO's memories until global routing met its reserve there.
 
 This gives 21 groups in a partition (5,410 um2, 1.4% of its 381,759 um2 of
-standard cells) and 9 at the top (2,318 um2). The top is limited by wire
+standard cells) and 8 at the top (2,061 um2). The top is limited by wire
 length, not area, and its count follows from the units and the reach.
 
 Placement and clocks

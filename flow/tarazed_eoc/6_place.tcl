@@ -136,6 +136,12 @@ global_placement -timing_driven -skip_initial_place -density $placement_density 
 # Repair slew, capacitance and fanout, scan_en's tree among them
 estimate_parasitics -placement
 repair_design
+
+# Add the spare groups where the placed logic has settled
+# The chains were stitched before this stage, and repair has buffered the
+# logic, so the spares stay off both.
+source flow/common/spares.tcl
+insert_spares $spare_groups $pnr_dir/spares.tsv
 detailed_placement
 
 # Repair setup on placed wires, ahead of the clock tree

@@ -150,6 +150,22 @@ set placement_density 0.6
 # Scan
 set scan_chain_limit 500
 
+# Spare cells
+# Each group: its name, the cells that it serves, how many groups share
+# them west to east, and the clock gate of its flops. The frame FIFO's
+# control is its pointers, counts and flags, without the read path's words.
+# The merge and the packer share one group, since a group for each filled
+# the crowded rows over the memories until global routing met the reserve.
+set spare_groups {}
+foreach receiver {0 1 2 3} {
+  lappend spare_groups rx$receiver [list u_rx$receiver.*] 1 u_rx$receiver.u_rx_gate.u_cell
+}
+lappend spare_groups \
+  merge {u_merge.* u_packer.*} 1 u_path_gate.u_cell \
+  fifo {u_frame_fifo.*ptr* u_frame_fifo.level* u_frame_fifo.stored* u_frame_fifo.in_flight* u_frame_fifo.buffer_count*
+    u_frame_fifo.read_pending* u_frame_fifo.*valid*} 2 u_path_gate.u_cell \
+  regs {u_regs.* u_counters.*} 1 u_axi_gate.u_cell
+
 # Clock tree
 set timing_corners {slow fast}
 # Liberty's fanout limit of 8 holds on clock nets too.
