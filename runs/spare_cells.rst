@@ -1,0 +1,139 @@
+Spare cells in both levels
+==========================
+
+Release 1.2 places groups of spare cells in both levels, as planned in the
+specification ("Floorplan", "Spare cells"), so that a change of function can
+be made in metal alone. The runs below built both levels to GDS with the
+groups in, judged them with sign-off's logic and layout groups and its
+timing items, and ran the project's own checks. Run names are given by the
+run index.
+
+Plan and placement
+------------------
+
+Each group holds two `sg13g2_sdfrbpq_1`, two each of `nand2_1`, `nor2_1` and
+`inv_1`, one each of `mux2_1`, `xor2_1`, `a22oi_1`, `o21ai_1` and `buf_2`,
+and four `sg13g2_tielo` for its 31 inputs (257.6 um2). The groups go in after
+repair at the last placement of each level, at the median of the cells that
+their unit's names match.
+
+===============  ======  =====  =========  =============================
+Level            Groups  Cells  Area       Share of the standard cells
+===============  ======  =====  =========  =============================
+eoc_partition    21      357    5,410 um2  1.42% of release 1.1's 381,759
+tarazed_eoc      8       136    2,061 um2  0.42% of the band's 493,114
+===============  ======  =====  =========  =============================
+
+The partition's groups are `eoc0` to `eoc15` (at x = 51 to 1,535 um, y = 678
+to 715 um, one under each column), `arbiter` (727, 523), `sorter0` to
+`sorter2` (632, 369), (852, 318) and (1,019, 374), and `banks` (686, 265).
+The top's are `rx0` to `rx3` (2,023, 256), (2,298, 156), (4,113, 171) and
+(4,427, 236), `merge` (3,341, 335, fence merge_packer), `fifo0` and `fifo1`
+(3,093, 36) and (3,549, 53, fence frame_fifo), and `regs` (1,111, 197, fence
+registers). Each placement stage writes the full list to `spares.tsv` beside
+its layout.
+
+Area and utilization
+--------------------
+
+`make area-eoc_partition`, release 1.1 against release 1.2 (um2):
+
+====================  ===========  ===========
+Row                   Release 1.1  Release 1.2
+====================  ===========  ===========
+EOC units (16)        232,662      232,662
+arbiter               21,691       21,691
+sorter                97,597       97,597
+other logic           5,853        5,853
+ties                  3,796        3,796
+repair buffers        20,160       20,160
+spare groups          0            5,411
+standard cells        381,759      387,169
+utilization           51.8%        52.3%
+====================  ===========  ===========
+
+The partition's logic placed exactly as in release 1.1 up to the spares,
+which come last. It stays inside 52 +- 2% and under the 53% aimed at. The
+top band's cells went from 493,114 to 497,229 um2 (33.2% to 33.4% of the
+band), the spares and a little more repair after legalizing them.
+
+Timing and power
+----------------
+
+===================================  ===========  ===========
+Figure (sign-off)                    Release 1.1  Release 1.2
+===================================  ===========  ===========
+partition setup slack, slow (ns)     +1.067       +1.055
+partition hold slack, fast (ns)      +0.022       +0.004
+partition workload power (mW)        18.74        19.79
+partition clock power (mW)           5.52         6.34
+===================================  ===========  ===========
+
+The spares themselves draw 0.20 mW in the workload. The rest of the rise is
+the clock tree, whose wire grew from 92,307 to 99,073 um and whose latency
+rose by about 100 ps: the 42 spare flops hang on the root gate's net at 21
+places, beside the units' own gates. At idle the root gate is closed.
+
+What sign-off printed
+---------------------
+
+On the partition, `--only logic,layout` passed size, placement, structure,
+grid, antenna, macros, crossings, equiv, rtl, power, routing and ir. The
+structure check took the open outputs and tied inputs without any
+`[[allow]]`, and the equivalence and RTL checks took the unmatched spare
+flops without a setting. `--only timing` passed every item, with
+"PASS constrained" for the clocked spare flops. The flow's own endpoint
+check gave "flow-check: every endpoint is clocked and constrained".
+
+The frozen check was tried in configurations under `build/`, with
+`keep = ["base_layers", "pins", "pin_order", "outline", "ports"]` and the
+partition's layers Metal1 to TopMetal1:
+
+- started from a copy of the final layout, it refused to run:
+  "error run: frozen.start is the final layout itself",
+- started from release 1.1's routed layout, it failed, as it must for a new
+  placement: "fail base_layers: 111696 changes" with cells_added=1763,
+- started from a copy in which one spare (`spare_eoc3_inv_0`) had its input
+  moved from its tie to a live net, it passed all 16 items with 0 changes.
+
+The check compares shapes, so a change that takes a spare leaves base_layers
+whole and shows only on the metal layers of its new wires. It needs no
+exception for spares, and no 'tool:' row is needed.
+
+Exclusions
+----------
+
+The floorplan check's scan items counted the spare flops, which are scan
+flops off every chain:
+
+    check: FAIL scan chains: 10 chains of 3681 flops, 46 scan flops outside them
+    check: FAIL scan enable: 3681 of 3727 scan flops on scan_en
+
+`scripts/check_floorplan.tcl` now leaves out flops named `spare_*`, with the
+reason in the script, and passes. No other check needed an exclusion. The
+gating share counts the spare flops as gated (partition 3,714 of 3,723 flops
+placed, 99.8%; top 4,925 of 5,001, 98.5%), and the scan shift simulation
+passes every chain of both levels, the spares being on none.
+
+Failed run
+----------
+
+The first top run gave the merge and the packer a group each, both in the
+merge_packer fence over the frame FIFO's memories. Global routing stopped:
+
+    route: global routing overflows on 1 edges
+
+One horizontal gcell edge at (3,103, 403) um met its reserve (capacity 31,
+usage 31), among the merge's nets and a leaf of the path clock. With one
+group for both units the top routed with no edge at the reserve.
+
+Open points
+-----------
+
+- The frame FIFO's `level` registers (x = 2,531 um) are 560 um from `fifo0`,
+  20 um beyond the 540 um reach, because the bands are cut by cell count.
+- The clock power rise above could be avoided by clocking each spare flop
+  from its unit's nearest inferred gate, which would tie a change to that
+  gate's enable.
+- DRC and LVS, and the whole sign-off of either level, were not run on these
+  layouts.
