@@ -67,12 +67,16 @@ partition setup slack, slow (ns)     +1.067       +1.055
 partition hold slack, fast (ns)      +0.022       +0.004
 partition workload power (mW)        18.74        19.79
 partition clock power (mW)           5.52         6.34
+top setup slack, slow (ns)           +0.225       +0.729
+top hold slack, fast (ns)            +0.095       +0.091
 ===================================  ===========  ===========
 
 The spares themselves draw 0.20 mW in the workload. The rest of the rise is
 the clock tree, whose wire grew from 92,307 to 99,073 um and whose latency
 rose by about 100 ps: the 42 spare flops hang on the root gate's net at 21
-places, beside the units' own gates. At idle the root gate is closed.
+places, beside the units' own gates. At idle the root gate is closed, and
+`make check-power` gives idle standard-cell power of 11.3% of the
+workload's on the routed netlists (limit 15%).
 
 What sign-off printed
 ---------------------
@@ -83,7 +87,11 @@ structure check took the open outputs and tied inputs without any
 `[[allow]]`, and the equivalence and RTL checks took the unmatched spare
 flops without a setting. `--only timing` passed every item, with
 "PASS constrained" for the clocked spare flops. The flow's own endpoint
-check gave "flow-check: every endpoint is clocked and constrained".
+check gave "flow-check: every endpoint is clocked and constrained", and the
+equivalence check of the placed partition against the RTL ended
+"Verdict: EQUIVALENT". On the top, `--only logic,layout` passed size,
+structure, placement, grid, crossings, equiv, antenna, macros and rtl, and
+`--only slack,electrical` passed both.
 
 The frozen check was tried in configurations under `build/`, with
 `keep = ["base_layers", "pins", "pin_order", "outline", "ports"]` and the
@@ -136,4 +144,5 @@ Open points
   from its unit's nearest inferred gate, which would tie a change to that
   gate's enable.
 - DRC and LVS, and the whole sign-off of either level, were not run on these
-  layouts.
+  layouts. The top's power and ir items had not finished when this was
+  written.
