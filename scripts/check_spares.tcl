@@ -32,6 +32,33 @@ if {[catch {read_def $def_file} message]} {
 set block [ord::get_db_block]
 puts "spares: $def_file"
 
+# Spoil the loaded layout on request, to see the check fail
+set break_mode [expr {[info exists ::env(SPARES_BREAK)] ? $::env(SPARES_BREAK) : ""}]
+set victim ""
+foreach inst [$block getInsts] {
+  if {[string match spare_*_nand2_0 [$inst getName]]} {
+    set victim $inst
+    break
+  }
+}
+switch -- $break_mode {
+  "" {}
+  resize - untie - remove {
+    if {$victim eq ""} {
+      fail "no spare to spoil"
+    }
+    switch -- $break_mode {
+      resize { $victim swapMaster [[ord::get_db] findMaster sg13g2_nand2_2] }
+      untie { [$victim findITerm A] disconnect }
+      remove { odb::dbInst_destroy $victim }
+    }
+    puts "spares: one spare spoiled on purpose ($break_mode)"
+  }
+  default {
+    fail "unknown break $break_mode (resize, untie or remove)"
+  }
+}
+
 set failures 0
 proc fault {message} {
   global failures
