@@ -27,7 +27,7 @@ $(PARTITION_PNR)/1_floorplan.def: $(PARTITION_NETLIST) $(PARTITION_SDC)
 $(PARTITION_PNR)/2_scan_swap.def: $(PARTITION_PNR)/1_floorplan.def
 $(PARTITION_PNR)/3_macros_pins.def: $(PARTITION_PNR)/2_scan_swap.def
 $(PARTITION_PNR)/4_pdn.def: $(PARTITION_PNR)/3_macros_pins.def
-$(PARTITION_PNR)/5_place.def: $(PARTITION_PNR)/4_pdn.def $(wildcard tools/hooks/$(PARTITION)/place.tcl)
+$(PARTITION_PNR)/5_place.def: $(PARTITION_PNR)/4_pdn.def $(wildcard tools/hooks/$(PARTITION)/place.tcl) flow/common/spares.tcl
 $(PARTITION_PNR)/7_cts.def: $(PARTITION_PNR)/6_check.passed $(wildcard tools/hooks/$(PARTITION)/cts.tcl)
 $(PARTITION_PNR)/8_route.def: $(PARTITION_PNR)/7_cts.def $(wildcard tools/hooks/$(PARTITION)/route.tcl)
 $(addprefix $(PARTITION_PNR)/,$(addsuffix .def,$(PARTITION_STAGES))): $(PARTITION_PNR)/%.def: $(PARTITION_FLOW)/%.tcl $(PARTITION_SETTINGS)

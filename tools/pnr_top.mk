@@ -35,7 +35,7 @@ $(TOP_PNR_DIR)/2_scan_swap.odb: $(TOP_PNR_DIR)/1_floorplan.odb
 $(TOP_PNR_DIR)/3_macros_pins.odb: $(TOP_PNR_DIR)/2_scan_swap.odb
 $(TOP_PNR_DIR)/4_pdn.odb: $(TOP_PNR_DIR)/3_macros_pins.odb
 $(TOP_PNR_DIR)/5_scan_chains.odb: $(TOP_PNR_DIR)/4_pdn.odb
-$(TOP_PNR_DIR)/6_place.odb: $(TOP_PNR_DIR)/5_scan_chains.odb $(wildcard tools/hooks/tarazed_eoc/place.tcl)
+$(TOP_PNR_DIR)/6_place.odb: $(TOP_PNR_DIR)/5_scan_chains.odb $(wildcard tools/hooks/tarazed_eoc/place.tcl) flow/common/spares.tcl
 
 $(TOP_PNR_DIR)/7_cts.odb: $(TOP_PNR_DIR)/6_place.odb $(wildcard tools/hooks/tarazed_eoc/cts.tcl tools/hooks/tarazed_eoc/reset_trees.tcl) $(TOP_VIEWS_IN)
 $(TOP_PNR_DIR)/8_route.odb: $(TOP_PNR_DIR)/7_cts.odb $(wildcard tools/hooks/tarazed_eoc/route.tcl tools/hooks/tarazed_eoc/reset_trees.tcl) $(TOP_VIEWS_IN)
