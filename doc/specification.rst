@@ -604,7 +604,11 @@ alone would otherwise be a long branch that nobody balanced. Each of these
 gates but `u_axi_gate` closes at idle, so the spare flops add no idle clock
 power there. `axi_clk` runs at half rate at idle, and its two spare flops
 add one clock pin each. Since every spare flop is behind a gate, the gating
-share does not drop. Unclocked flops would also fail the flow's endpoint
+share does not drop. The cost is in the workload: at the root gate's net
+the partition's spare flops add branches that the tree would not otherwise
+need, and its clock power was 0.5 mW higher than with each spare flop on
+its nearest inferred gate, which would have tied a change to that gate's
+enable. Unclocked flops would also fail the flow's endpoint
 check and sign-off's check of constrained endpoints.
 
 The tree builder refuses a sink that carries dont_touch, so the spare flops
