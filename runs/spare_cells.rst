@@ -74,7 +74,10 @@ top hold slack, fast (ns)            +0.095       +0.091
 The spares themselves draw 0.20 mW in the workload. The rest of the rise is
 the clock tree, whose wire grew from 92,307 to 99,073 um and whose latency
 rose by about 100 ps: the 42 spare flops hang on the root gate's net at 21
-places, beside the units' own gates. At idle the root gate is closed, and
+places, beside the units' own gates. A trial with each spare flop on the
+net of its nearest inferred gate instead gave 19.12 mW, 5.85 mW of it in the
+clock, and 94,688 um of tree wire. The root gate was kept (see the
+specification), at 0.5 mW. At idle the root gate is closed, and
 `make check-power` gives idle standard-cell power of 11.3% of the
 workload's on the routed netlists (limit 15%).
 
@@ -90,8 +93,12 @@ flops without a setting. `--only timing` passed every item, with
 check gave "flow-check: every endpoint is clocked and constrained", and the
 equivalence check of the placed partition against the RTL ended
 "Verdict: EQUIVALENT". On the top, `--only logic,layout` passed size,
-structure, placement, grid, crossings, equiv, antenna, macros and rtl, and
-`--only slack,electrical` passed both.
+structure, placement, grid, crossings, equiv, antenna, macros, rtl,
+routing, power and ir, and `--only slack,electrical` passed both. The top's
+own cells drew as much as in release 1.1 (clock 7.01 against 7.18 mW,
+internal 19.67 against 19.65 mW). Its power figure, 25.68 mW against
+100.8 mW, leaves out the partitions' own power, since no whole partition run
+lay beside it.
 
 The frozen check was tried in configurations under `build/`, with
 `keep = ["base_layers", "pins", "pin_order", "outline", "ports"]` and the
@@ -123,8 +130,15 @@ gating share counts the spare flops as gated (partition 3,714 of 3,723 flops
 placed, 99.8%; top 4,925 of 5,001, 98.5%), and the scan shift simulation
 passes every chain of both levels, the spares being on none.
 
-Failed run
-----------
+The other project checks passed as they stand: the idle power share above,
+`make check-layout`, `check-skew` and `check-xprop` (placed netlists
+included). `make check-spares` passed on both final layouts (357 spares in
+21 groups and 136 in 8, each tie driving at most 8 pins), and fails, as the
+fault run now requires, on a copy with one spare untied, resized or
+removed.
+
+Failed runs
+-----------
 
 The first top run gave the merge and the packer a group each, both in the
 merge_packer fence over the frame FIFO's memories. Global routing stopped:
@@ -135,14 +149,21 @@ One horizontal gcell edge at (3,103, 403) um met its reserve (capacity 31,
 usage 31), among the merge's nets and a leaf of the path clock. With one
 group for both units the top routed with no edge at the reserve.
 
+A later run cut wide units into bands of equal width rather than equal
+count, which moved `fifo0` to the `level` registers at x = 2,575 um. The
+top stopped after the repairs:
+
+    route: the repairs' global routes overflow on 1 edges
+
+The edge, at (2,491, 295) um by the memories' west corner, met its reserve
+(capacity 27, usage 27). The bands of equal count were restored, and the
+layouts rebuilt to the same figures as before.
+
 Open points
 -----------
 
 - The frame FIFO's `level` registers (x = 2,531 um) are 560 um from `fifo0`,
   20 um beyond the 540 um reach, because the bands are cut by cell count.
-- The clock power rise above could be avoided by clocking each spare flop
-  from its unit's nearest inferred gate, which would tie a change to that
-  gate's enable.
+  Bands of equal width reach them but stopped the top's routing.
 - DRC and LVS, and the whole sign-off of either level, were not run on these
-  layouts. The top's power and ir items had not finished when this was
-  written.
+  layouts.

@@ -212,6 +212,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make prove-mutants` | equivalence proofs of the top's mutation survivors |
 | `make prove-eoc-stage` | the EOC unit against release 1.0.1's under the column handshake, by induction (`prove-eoc-stage-control`: the same without the handshake, which must fail) |
 | `make area-eoc_partition` | the placed partition's area by unit and cell class |
+| `make check-spares` | every spare cell of both final layouts still there, of its own master, tied and with open outputs (see the specification, "Spare cells") |
 | `make drc-extra-top` | the kit's extra DRC rules on the top as built, which its whole sign-off run leaves out (47 minutes) |
 | `make check-docs` | the documents parse as reStructuredText |
 | `make handoff` | the views of both levels from their final layouts, with a manifest, into build/handoff (listed in the integration notes) |
