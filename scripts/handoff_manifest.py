@@ -61,6 +61,14 @@ def problems_of(path):
             found.append(f"has no SPEF header of {level}")
         elif "*D_NET" not in head(path, 1 << 24):
             found.append("holds no net")
+    elif kind == ".tsv":
+        lines = path.read_text(errors="replace").splitlines()
+        if not lines or lines[0] != "instance\tcell\tx_um\ty_um\torient\tstate":
+            found.append("has no spare-cell table header")
+        elif len(lines) < 2:
+            found.append("lists no spare cell")
+        elif any(len(line.split("\t")) != 6 or not line.startswith("spare_") for line in lines[1:]):
+            found.append("has a row that is not a spare cell")
     elif kind == ".sdc":
         text = head(path)
         if f"current_design {level}" not in text or "create_clock" not in text:
