@@ -30,7 +30,7 @@ HANDOFF_INPUTS := $(HANDOFF_LAYOUTS) $(HANDOFF_VIEWS)
 HANDOFF_FILES := tech_setup.tcl $(foreach level,$(HANDOFF_LEVELS), \
   $(addprefix $(level).,odb def gds v lef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef $(level)_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc) $(level)_spares.tsv)
 
 .PHONY: handoff handoff-files
 
@@ -102,3 +102,12 @@ $(HANDOFF_DIR)/tarazed_eoc_%.sdc: $(HANDOFF_DIR)/tarazed_eoc_slow.spef $(call ha
 $(HANDOFF_DIR)/tarazed_eoc.lef: $(call handoff_input,$(BUILD)/tarazed_eoc/final/tarazed_eoc.odb) \
   flow/tarazed_eoc/13_abstract.tcl flow/common/handoff.tcl
 	$(call handoff_session,flow/tarazed_eoc/13_abstract.tcl,$(HANDOFF_TOP_LOGS)/handoff_abstract.log,,$@)
+
+# Spare cells of each level, with their places and whether each is free
+$(HANDOFF_DIR)/eoc_partition_spares.tsv: $(call handoff_input,$(BUILD)/eoc_partition/final/eoc_partition.def) \
+  flow/common/spares_list.tcl
+	$(call handoff_session,flow/common/spares_list.tcl,$(HANDOFF_PARTITION_LOGS)/handoff_spares.log,HANDOFF_LEVEL=eoc_partition HANDOFF_DEF=$<,$@)
+
+$(HANDOFF_DIR)/tarazed_eoc_spares.tsv: $(call handoff_input,$(BUILD)/tarazed_eoc/final/tarazed_eoc.def) \
+  flow/common/spares_list.tcl
+	$(call handoff_session,flow/common/spares_list.tcl,$(HANDOFF_TOP_LOGS)/handoff_spares.log,HANDOFF_LEVEL=tarazed_eoc HANDOFF_DEF=$<,$@)
