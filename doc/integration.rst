@@ -33,7 +33,7 @@ File                       Contents                                             
 `<level>_<corner>.spef`    extracted parasitics                                    `slow`, `typ`, `fast`
 `<level>_<mode>.sdc`       clocks, port budgets and exceptions                     `func`, `shift`
 `<level>_spares.tsv`       spare cells: instance, cell, place, orientation and
-                           whether each is free, tied or used
+                           whether each is free or used, and their tie cells
 `tech_setup.tcl`           removes the withdrawn SRAM from the installed PDK
 `manifest.tsv`             name, size and SHA-256 of every file, the commit
                            (and whether the tree was clean), the run, and the
