@@ -21,6 +21,33 @@ set sram_corner_name(slow) slow_1p08V_125C
 set sram_corner_name(typ) typ_1p20V_25C
 set sram_corner_name(fast) fast_1p32V_m55C
 
+# Hold uncertainty at the SRAMs' clock pins in repair
+# Their fast Liberty is characterized at -55 C, the cells' at -40 C, so the
+# hold they ask for at -40 C can be larger than the Liberty's. The largest
+# rise of any input's hold from the fast to the typical Liberty (0.297 ns at
+# the address pins, over 80 C) scaled to those 15 C gives 0.056 ns, which
+# is taken as 0.06 ns on top of the clocks' 0.05 ns. A pin's uncertainty
+# replaces its clock's, so the sum is set.
+set sram_hold_uncertainty 0.11
+
+proc sram_clock_pins {} {
+  get_pins -of_objects [get_cells -filter "ref_name == $::sram_master" *] -filter is_clock
+}
+
+# Time the SRAMs' inputs with their hold margin, for repair only
+proc set_sram_hold_margin {} {
+  set pins [sram_clock_pins]
+  if {[llength $pins] == 0} {
+    error "kit: no SRAM clock pin found"
+  }
+  set_clock_uncertainty -hold $::sram_hold_uncertainty $pins
+  puts "kit: hold uncertainty $::sram_hold_uncertainty ns at [llength $pins] SRAM clock pins"
+}
+
+proc unset_sram_hold_margin {} {
+  unset_clock_uncertainty -hold [sram_clock_pins]
+}
+
 proc read_kit_lefs {} {
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef

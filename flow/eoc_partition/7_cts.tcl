@@ -46,7 +46,9 @@ report_tns
 # Repair hold with the scan enable free, so that shift paths are padded too
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
+set_sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+unset_sram_hold_margin
 set_case_analysis 0 $scan_enable
 
 # Legalize
