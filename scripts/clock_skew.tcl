@@ -62,12 +62,12 @@ if {$level eq "tarazed_eoc"} {
   read_liberty build/eoc_partition/views/eoc_partition_$corner.lib
 }
 read_def $def_file
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/parasitics.tcl
+set_session_rc $corner
 
 # Extract the routed wires, or estimate them from placement before routing
 # The extraction reaches the timer only through a SPEF that is read back.
 if {[string match */final/* $def_file] || [info exists ::env(SKEW_DEF)]} {
-  source flow/common/parasitics.tcl
   set spef_dir [expr {[info exists ::env(SKEW_SPEF_DIR)] ? $::env(SKEW_SPEF_DIR) : "build/checks/skew"}]
   file mkdir $spef_dir
   set spef $spef_dir/${level}_$corner.spef

@@ -7,7 +7,7 @@ read_kit_libraries slow
 read_verilog $netlist
 link_design $design
 read_sdc $sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_session_rc slow
 
 # Sum cell area as it will stand after the scan swap
 set db [ord::get_db]

@@ -7,7 +7,7 @@ set ::flow_check_failures 0
 # Load the placed partition
 read_kit_libraries slow
 read_db $::pnr_dir/5_place.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_session_rc slow
 
 # Spoil the loaded design on request, to see each check fail
 set break_kind [expr {[info exists ::env(FLOW_CHECK_BREAK)] ? $::env(FLOW_CHECK_BREAK) : ""}]

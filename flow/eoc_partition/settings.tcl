@@ -1,6 +1,7 @@
 # Partition layout settings
 
 source flow/common/kit.tcl
+source flow/common/parasitics.tcl
 
 set design eoc_partition
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/eoc_partition/pnr"}]
@@ -50,7 +51,7 @@ set timing_corners {slow fast}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.1
-# Hold margin for the SRAM inputs, whose hold reads tighter at sign-off
+# Hold margin of repair on estimated wires, since no repair follows routing
 set hold_margin 0.1
 
 # Global routing
@@ -69,7 +70,7 @@ proc load_stage {stage {corner slow}} {
   read_kit_libraries $corner
   read_db $::pnr_dir/$stage.odb
   read_sdc $::sdc_file
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_session_rc $corner
 }
 
 # Read a stage's database at the slow and fast corners together
@@ -81,7 +82,7 @@ proc load_stage_corners {stage} {
   }
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
   read_db $::pnr_dir/$stage.odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc $::timing_corners
   read_constraints
 }
 

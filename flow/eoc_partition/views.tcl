@@ -14,7 +14,7 @@ file mkdir $views_dir
 read_kit_libraries $corner
 read_db $pnr_dir/$views_stage.odb
 read_sdc constraints/eoc_partition/views.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_session_rc $corner
 estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib

@@ -23,7 +23,7 @@ read_top_libraries
 read_verilog $netlist
 link_design $design
 read_sdc $sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_session_rc slow
 
 # Remove the buffers of synthesis, which was blind to places
 remove_buffers

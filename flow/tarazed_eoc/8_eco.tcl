@@ -91,11 +91,12 @@ if {[file size $drc_report] > 0} {
 check_antennas -report_file $pnr_dir/reports/8_eco_antennas.rpt
 save_stage 8_eco
 
-# Report timing on extracted wires, and the port registers again
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Report timing on sign-off's extraction, each corner on its own, and the port registers again
+read_signoff_parasitics $pnr_dir/8_eco.def $pnr_dir/spef_8_eco $timing_corners $partition_views/eoc_partition.lef
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_corner_slacks $timing_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 clock_offsets $pnr_dir/8_eco.def

@@ -214,7 +214,9 @@ unset_case_analysis $scan_enable
 # The exceptions come back with the constraints' next reading.
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+set_sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+unset_sram_hold_margin
 set_case_analysis 0 $scan_enable
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -286,15 +288,16 @@ if {[file size $drc_report] > 0} {
   error "route: detailed routing left violations, see $drc_report"
 }
 
-# Save before extraction, which drops the router's patches
+# Save the routed layout, which sign-off's extraction reads
 save_stage 8_route
 
-# Report timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Report timing on sign-off's extraction, each corner on its own
+read_signoff_parasitics $pnr_dir/8_route.def $pnr_dir/spef_8_route $timing_corners $partition_views/eoc_partition.lef
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_corner_slacks $timing_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded

@@ -1,6 +1,7 @@
 # Top layout settings
 
 source flow/common/kit.tcl
+source flow/common/parasitics.tcl
 
 set design tarazed_eoc
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/tarazed_eoc/pnr"}]
@@ -75,7 +76,7 @@ proc load_stage {stage} {
   read_top_libraries
   read_db $::pnr_dir/$stage.odb
   read_sdc $::sdc_file
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_session_rc slow
   set_routing_layers -signal $::signal_layers
 }
 
@@ -89,7 +90,7 @@ proc load_stage_corners {stage} {
   }
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
   read_db $::pnr_dir/$stage.odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc $::timing_corners
   set_routing_layers -signal $::signal_layers
   read_constraints
 }
@@ -173,7 +174,7 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# Hold margin, which the memories' inputs need at sign-off
+# Hold margin of repair on estimated wires
 set hold_margin 0.1
 
 # Global routing
