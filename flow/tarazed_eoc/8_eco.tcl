@@ -47,7 +47,8 @@ proc slow_arrival {pin} {
 set eco_limit 0.25
 set eco_target 0.15
 set inserted 0
-dict for {name entry} [clock_offsets $pnr_dir/8_route.def] {
+set offsets [clock_offsets $pnr_dir/8_route.def]
+dict for {name entry} $offsets {
   lassign $entry master offset
   if {$master eq "eoc_partition" || $offset >= -$eco_limit} {
     continue
@@ -70,6 +71,67 @@ dict for {name entry} [clock_offsets $pnr_dir/8_route.def] {
     [expr {[slow_arrival $pin] - $start}]]
 }
 puts "eco: $inserted delay cells inserted"
+
+# Hang the port registers that the routed tree clocks late higher up their branch
+# The tree stage delays early branches only. On the fitted wire values it
+# left frame_taken alone at the foot of 16 buffers of the ungated tree,
+# 0.62 ns after the mean. A flop later than the check's limit has its clock
+# pin tried on the input net of each buffer above it, up to the first cell
+# that is not a buffer, and keeps the net whose arrival here, its own new
+# wire included, lies nearest the check's mean. Flops that pass stay: moving
+# four frame data flops at +0.27 ns off their branch made the three left on
+# it 0.48 ns late.
+set late_limit 0.3
+set moved 0
+dict for {name entry} $offsets {
+  lassign $entry master offset
+  if {$master eq "eoc_partition" || $offset <= $late_limit} {
+    continue
+  }
+  set pin [get_pins $name/CLK]
+  set term [[$block findInst $name] findITerm CLK]
+  set start [slow_arrival $pin]
+  set target [expr {$start - $offset}]
+  set original [$term getNet]
+  set net $original
+  set best $original
+  set best_error [expr {abs($offset)}]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    $term disconnect
+    $term connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([slow_arrival $pin] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $term disconnect
+  $term connect $best
+  estimate_parasitics -placement
+  incr moved
+
+  # Take the wires off both nets, so that routing the edits wires them anew
+  # The old net's wire still ends on the clock pin and shuts out the new one.
+  foreach changed [lsort -unique [list $original $best]] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  puts [format "eco: %s %+.3f ns from the mean, clock pin moved to %s, %+.3f ns" $name $offset [$best getName] \
+    [expr {[slow_arrival $pin] - $start}]]
+}
+puts "eco: $moved late clock pins moved"
 
 # Place and route the edits
 source_hook eco
