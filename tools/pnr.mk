@@ -7,7 +7,8 @@ PARTITION_FLOW := flow/$(PARTITION)
 PARTITION_STAGES := 1_floorplan 2_scan_swap 3_macros_pins 4_pdn 5_place 7_cts 8_route
 PARTITION_FINAL := build/$(PARTITION)/final
 PARTITION_CORNERS := slow typ fast
-PARTITION_SETTINGS := $(PARTITION_FLOW)/settings.tcl flow/common/kit.tcl
+PARTITION_SETTINGS := $(PARTITION_FLOW)/settings.tcl flow/common/kit.tcl flow/common/parasitics.tcl flow/common/wire_rc.tcl \
+  flow/common/extract_corners.tcl
 PARTITION_NETLIST := build/$(PARTITION)/synth/$(PARTITION).v
 PARTITION_SDC := constraints/$(PARTITION)/func.sdc
 
@@ -34,7 +35,7 @@ $(addprefix $(PARTITION_PNR)/,$(addsuffix .def,$(PARTITION_STAGES))): $(PARTITIO
 	@mkdir -p $(PARTITION_PNR)/logs
 	@echo "pnr: $*, log in $(PARTITION_PNR)/logs/$*.log"
 	@$(PARTITION_ENV) laypnr -exit $< > $(PARTITION_PNR)/logs/$*.log 2>&1 || { tail -20 $(PARTITION_PNR)/logs/$*.log; exit 1; }
-	@grep -E '^(floorplan|scan|macros|pins|regions|Design area|worst slack|tns|\[INFO CTS-0901\])' $(PARTITION_PNR)/logs/$*.log \
+	@grep -E '^(floorplan|scan|macros|pins|regions|Design area|worst slack|tns|corner slack|\[INFO CTS-0901\])' $(PARTITION_PNR)/logs/$*.log \
 	  | grep -vE 'holds [0-9]+ (flops|cells)' | sed 's/^/pnr: /' || true
 
 # Fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a loose supply pin
@@ -95,3 +96,26 @@ signoff-$(PARTITION): $(PARTITION_FINAL)/$(PARTITION).gds
 
 timing-$(PARTITION): $(PARTITION_FINAL)/$(PARTITION).gds
 	signoff run signoff/$(PARTITION).toml --only slack,electrical --out build/signoff_part_timing
+
+# Fit the estimates' wire values to sign-off's extraction of both routed levels
+# The layout tool measures the lengths that its estimates take on each routed
+# database, and OpenROAD extracts the final DEF as sign-off does and fits.
+# FIT_BUILD names another build folder, and FIT_LABELS the layouts' names in
+# the generated file's header.
+FIT_BUILD ?= $(BUILD)
+FIT_LABELS ?= eoc_partition tarazed_eoc
+FIT_DIR := $(BUILD)/fit_wire_rc
+FIT_LAYERS := Metal2 Metal3 Metal4 Metal5 TopMetal1
+.PHONY: fit-wire-rc
+fit-wire-rc:
+	@mkdir -p $(FIT_DIR)
+	@LENGTHS_ODB=$(FIT_BUILD)/eoc_partition/pnr/8_route.odb LENGTHS_DIR=$(FIT_DIR)/eoc_partition_lengths \
+	  LENGTHS_LAYERS="$(FIT_LAYERS)" NUM_CORES=$(PARTITION_THREADS) \
+	  laypnr -exit flow/common/estimate_lengths.tcl > $(FIT_DIR)/eoc_partition_lengths.log 2>&1
+	@LENGTHS_ODB=$(FIT_BUILD)/tarazed_eoc/pnr/8_eco.odb LENGTHS_DIR=$(FIT_DIR)/tarazed_eoc_lengths \
+	  LENGTHS_LIBS=$(FIT_BUILD)/eoc_partition/views/eoc_partition_slow.lib LENGTHS_LAYERS="$(FIT_LAYERS)" \
+	  NUM_CORES=$(PARTITION_THREADS) laypnr -exit flow/common/estimate_lengths.tcl > $(FIT_DIR)/tarazed_eoc_lengths.log 2>&1
+	@set -o pipefail; FIT_WORK=$(FIT_DIR) openroad -python -exit flow/common/fit_wire_rc.py -- flow/common/wire_rc.tcl \
+	  $(word 1,$(FIT_LABELS)):$(FIT_BUILD)/eoc_partition/final/eoc_partition.def:$(FIT_DIR)/eoc_partition_lengths \
+	  $(word 2,$(FIT_LABELS)):$(FIT_BUILD)/tarazed_eoc/final/tarazed_eoc.def:$(FIT_DIR)/tarazed_eoc_lengths:$(FIT_BUILD)/eoc_partition/views/eoc_partition.lef \
+	  2>&1 | tee $(FIT_DIR)/fit.log | grep '^fit:'

@@ -49,11 +49,12 @@ $(TOP_PNR_DIR)/eoc_partition.lef: $(TOP_ABSTRACT_IN)
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || { cp -p $< $@; echo "pnr-top: the partition's abstract changed"; }
 
-$(TOP_PNR_DIR)/%.odb: flow/tarazed_eoc/%.tcl flow/tarazed_eoc/settings.tcl flow/common/kit.tcl
+$(TOP_PNR_DIR)/%.odb: flow/tarazed_eoc/%.tcl flow/tarazed_eoc/settings.tcl flow/common/kit.tcl flow/common/parasitics.tcl \
+  flow/common/wire_rc.tcl flow/common/extract_corners.tcl
 	@mkdir -p $(TOP_PNR_DIR)/logs
 	@echo "pnr-top: $*, log in $(TOP_PNR_DIR)/logs/$*.log"
 	@$(TOP_PNR_ENV) laypnr -exit $< > $(TOP_PNR_DIR)/logs/$*.log 2>&1 || { tail -20 $(TOP_PNR_DIR)/logs/$*.log; exit 1; }
-	@grep -E '^(floorplan|scan|macros|pins|place|cts|route): |^worst slack|^tns' $(TOP_PNR_DIR)/logs/$*.log || true
+	@grep -E '^(floorplan|scan|macros|pins|place|cts|route): |^worst slack|^tns|^corner slack' $(TOP_PNR_DIR)/logs/$*.log || true
 
 # Route the top and write its final files and GDS
 # The GDS takes in the routed partition's own, which is reused as it stands.
