@@ -8,7 +8,8 @@ to 115 Mhit/s.
 
 Start with the specification for the design as a whole. The interface
 document holds what you need to verify the ports and registers, and the
-integration notes what you need to place the block on a chip.
+integration notes what you need to place the block on a chip. The layout
+parasitics tell how the layout stages time their wires.
 
 .. toctree::
    :maxdepth: 2
@@ -18,3 +19,4 @@ integration notes what you need to place the block on a chip.
    models
    design_review
    integration
+   parasitics
