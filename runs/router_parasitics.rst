@@ -106,6 +106,8 @@ Top hold, every corner                  +0.095 ns       +0.059 ns
 Partition utilization, placed           51.8%           51.8%
 Port-register skew, `make check-skew`   pass            pass (top
                                                         0.278 ns of 0.3)
+Setup and hold, flat, functional mode   +0.231 and      +0.010 and
+                                        +0.022 ns       +0.058 ns
 Partition and top area, routed          717,380 and     723,078 and
                                         6,208,096 um2   6,222,479 um2
 ======================================  ==============  ===============
@@ -163,8 +165,9 @@ The partition's least hold is now +0.088 ns at a column input
 Not checked
 -----------
 
-Only sign-off's slack check ran on the rebuild. The whole sign-off, the
-flat timing across the hierarchy (`make flat-timing-top`) and the pin
-comparison did not run. The partition's views and hand-off SPEF are still
-extracted by the router, which reads about 3% more capacitance than
-sign-off.
+Only sign-off's slack check ran on the rebuild, with the flat timing across
+the hierarchy on those two runs (`make flat-timing-top`): setup +0.010 ns
+and hold +0.058 ns in the functional mode, +4.538 ns and +0.058 ns in
+shift. The whole sign-off and the pin comparison did not run. The
+partition's views and hand-off SPEF are still extracted by the router,
+which reads about 3% more capacitance than sign-off.
