@@ -100,13 +100,15 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# Take the via stacks of one TopMetal1 pair out of the merge rows
+# Take the via stacks of two TopMetal1 pairs out of the merge rows
 # The head buses of both sides meet the merge's comparison in these rows,
 # and each stack down to a rail there blocks some five Metal2 and Metal4
-# tracks. Global routing was tightest beside the pair that crosses the
-# comparison, and taking that pair's stacks out cleared it. Taken out at
-# every second pair, the stacks moved the whole placement. The rails under
-# the pair are fed from the pairs 80 um to each side.
+# tracks. Global routing was tightest beside the pairs that cross the
+# comparison. With one pair freed, the count chose between two neighbours
+# that nearly as many nets cross, and global routing then filled the other
+# one to its reserve. Taken out at every second pair, the stacks moved the
+# whole placement. The rails under the pairs are fed from the pairs 80 um
+# to each side.
 set block [ord::get_db_block]
 set merge_fence "NULL"
 foreach inst [$block getInsts] {
@@ -146,7 +148,7 @@ if {[llength $pairs] == 0} {
   error "pdn: no TopMetal1 pair crosses the merge rows"
 }
 
-# Find the pair that most of the merge's nets cross
+# Find the two pairs that most of the merge's nets cross
 # No cell is placed yet, so the cells are placed once here as the scan
 # stage places them first, and go back to where they were after the count.
 set movable {}
@@ -174,7 +176,7 @@ foreach net [$block getNets] {
     lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
   }
 }
-set best_count -1
+set counted {}
 foreach pair $pairs {
   set middle [expr {([lindex $pair 0] + [lindex $pair end]) / 2}]
   set count 0
@@ -183,18 +185,16 @@ foreach pair $pairs {
       incr count
     }
   }
-  if {$count > $best_count} {
-    set best_count $count
-    set best_pair $pair
-  }
+  lappend counted [list $count $pair]
 }
+set busiest [lrange [lsort -integer -decreasing -index 0 $counted] 0 1]
 foreach item $movable {
   lassign $item inst status x y
   $inst setLocation $x $y
   $inst setPlacementStatus $status
 }
 
-# Remove the grid's shapes below TopMetal1 under the pair in the merge rows
+# Remove the grid's shapes below TopMetal1 under the pairs in the merge rows
 set stripe_level [$stripe_layer getRoutingLevel]
 set reach [ord::microns_to_dbu 1.1]
 set freed 0
@@ -205,7 +205,7 @@ foreach net {VDD VSS} {
         continue
       }
       set under 0
-      foreach x $best_pair {
+      foreach x [concat {*}[lmap item $busiest {lindex $item 1}]] {
         if {[$shape xMin] >= $x - $reach && [$shape xMax] <= $x + $reach} {
           set under 1
         }
@@ -227,8 +227,12 @@ foreach net {VDD VSS} {
     }
   }
 }
-puts [format "pdn: %d stack shapes taken out of the merge rows under the TopMetal1 pair at x = %s um, which %d of the merge's nets cross" \
-  $freed [join [lmap x $best_pair {format %.1f [ord::dbu_to_microns $x]}] " and "] $best_count]
+puts "pdn: $freed stack shapes taken out of the merge rows"
+foreach item $busiest {
+  lassign $item count pair
+  puts [format "pdn:   under the TopMetal1 pair at x = %s um, which %d of the merge's nets cross" \
+    [join [lmap x $pair {format %.1f [ord::dbu_to_microns $x]}] " and "] $count]
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS
