@@ -13,6 +13,7 @@ BUILD := build
 -include tools/equiv.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/eco.mk
 
 .PHONY: all tech model bench bench-partition bench-top signoff-bench early check-withdrawn ci clean
 
@@ -118,3 +119,18 @@ clean:
 .PHONY: early-tarazed_eoc-synth
 early-tarazed_eoc-synth: build/tarazed_eoc/synth/tarazed_eoc.v
 	signoff run signoff/tarazed_eoc.toml --early $< --out build/early_tarazed_eoc_synth
+
+# Metal-only ECO trials on the routed layouts
+# Each change in eco/LEVEL/ goes through the ECO stage into
+# build/LEVEL/eco/CHANGE/; `make eco-stops-LEVEL` runs the changes that the
+# stage must refuse.
+.PHONY: eco-trials eco-stops signoff-eco-eoc_partition
+ECO_TRIALS := $(BUILD)/eoc_partition/eco/hold_buffer/eoc_partition.gds
+
+eco-trials: $(ECO_TRIALS)
+
+eco-stops: eco-stops-eoc_partition
+
+# Sign off each trial whole
+signoff-eco-eoc_partition: $(BUILD)/eoc_partition/eco/hold_buffer/eoc_partition.gds
+	signoff run signoff/eoc_partition_eco.toml --out $(BUILD)/signoff/eoc_partition_eco

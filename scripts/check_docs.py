@@ -29,7 +29,7 @@ directives.register_directive("toctree", TableOfContents)
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("files", nargs="*", type=Path)
 arguments = parser.parse_args()
-files = arguments.files or sorted([*Path("doc").glob("*.rst"), *Path("runs").glob("*.rst"), Path("tools/README.rst")])
+files = arguments.files or sorted([*Path("doc").glob("*.rst"), *Path("runs").glob("*.rst"), Path("tools/README.rst"), Path("eco/README.rst")])
 if not files:
     print("docs: FAIL, no documents found")
     sys.exit(1)

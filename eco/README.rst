@@ -1,0 +1,119 @@
+Metal-only changes
+==================
+
+A metal-only change rewires the spare cells of a routed level and leaves
+every cell, every fill cell and the layers below Metal1 where they are. The
+ECO stage reads the level's routed database (``build/<level>/final/<level>.odb``
+by default), makes the connections that a change file asks for, reroutes only
+the nets that it touched and writes the database, DEF, netlist and GDS into
+``build/<level>/eco/<change>/``. A change file for a level lies in
+``eco/<level>/<change>.eco``.
+
+To run a change, make its GDS::
+
+    make build/eoc_partition/eco/hold_buffer/eoc_partition.gds
+
+The rule first times the start layout at the fast corner, then runs the
+stage, then times the result at the fast and slow corners. You can set
+``ECO_START_<level>`` to start from another routed database, such as the
+result of an earlier change.
+
+Change files
+------------
+
+A change file holds one command a line. Words are separated by blanks, and
+``#`` starts a comment. Names are written as sign-off prints them, without
+escapes. A pin is ``INSTANCE/PIN``, where the instance may be a name that a
+``use`` line gave, or a pin alias.
+
+===========================================  ====================================================
+Command                                      Effect
+===========================================  ====================================================
+``use spare CELL-TYPE as NAME``              takes the nearest free spare of that cell type as
+                                             the gate ``NAME``
+``use SPARE-INSTANCE as NAME``               takes that spare, which must be free
+``connect PIN NET``                          puts the pin on the net, and creates a net of a new
+                                             name
+``disconnect PIN``                           takes the pin off its net
+``find pin ALIAS least-hold CORNER``         names the instance pin with the least hold slack at
+                                             the corner, in the start layout's timing
+``find net ALIAS on PIN``                    names the net on a pin of the start layout
+===========================================  ====================================================
+
+The nearest spare is the one whose distance, summed over the nets that the
+gate joins, to the box round each net's other pins is least. Spares are the
+instances named ``spare_*`` other than tie cells. A spare is in use once an
+output drives a net, or an input other than its clock has left its spare
+tie net.
+
+The stage applies every ``disconnect`` before any ``connect``, whatever
+their order in the file. A spare's input that is connected leaves its tie
+net. An input that the change leaves open is tied to the nearest spare tie
+net that drives fewer than 8 pins, the Liberty's fanout limit. A spare tie
+net left without a load is removed, and its tie cell's output stays open.
+
+The ``least-hold`` query reads the timing table that the make rule writes
+for the start layout (``timing_start_fast.tsv``), so the change finds its
+target on any layout. Sign-off's frozen check lists every net that the
+change may touch by name, so a change that finds a different net must have
+that list updated in its sign-off configuration.
+
+Stops
+-----
+
+The stage stops before it routes or writes anything, with exit code 2 and a
+line that starts with ``eco: stop:``, when the change
+
+- names a command that would add, remove, resize or move a cell (``add``,
+  ``remove``, ``resize``, ``swap``, ``move``, ``place``), or an unknown one,
+- asks for a cell type of which no spare is free, since that would add a
+  cell,
+- names a spare that is in use, or an instance that is no spare,
+- connects a pin that is on another net without disconnecting it first,
+- leaves a net with no driver or several, or a new net with no load,
+- would change the placement of any instance in any other way.
+
+``make eco-stops-<level>`` runs each ``stop_*.eco`` of the level and fails
+unless every one of them stops. The partition's three are:
+
+=========================  ==================================================
+Change                     Refused because
+=========================  ==================================================
+``stop_resize.eco``        it resizes a placed flop
+``stop_add.eco``           no spare is an ``sg13g2_buf_8``, so it would add a
+                           cell
+``stop_spare_in_use.eco``  its second gate names the spare that the first
+                           has taken
+=========================  ==================================================
+
+What the stage writes
+---------------------
+
+==========================  ==================================================
+File                        Content
+==========================  ==================================================
+``<level>.odb``, ``.def``,  the changed layout
+``.v``, ``.gds``
+``start.def``               the start layout, as the stage read it
+``eco.tsv``                 the spares used and the nets touched
+``rerouted.txt``            the nets whose wires differ from the start's
+``drc.rpt``,                the router's and the antenna check's reports
+``antennas.rpt``
+``timing_*.tsv``            the worst endpoints of the start and the result,
+                            and the slack at the pins that the queries found
+==========================  ==================================================
+
+After routing the stage fails on any routing violation, antenna violation
+or wiring fault, and when the cells, the supply nets or the pins of its DEF
+differ from the start's.
+
+Sign-off
+--------
+
+Each trial has its own sign-off configuration, with the level's settings,
+the change's layout as its files, and a frozen table whose start is the
+level's released routed DEF. The table keeps the base layers, pins, pin
+order, outline and ports, freezes every metal and via layer of the level,
+and lists the nets that the change touches as exceptions.
+``signoff/eoc_partition_eco.toml`` holds the partition's ``hold_buffer``
+change, and ``make signoff-eco-eoc_partition`` runs it whole.
