@@ -124,13 +124,22 @@ early-tarazed_eoc-synth: build/tarazed_eoc/synth/tarazed_eoc.v
 # Each change in eco/LEVEL/ goes through the ECO stage into
 # build/LEVEL/eco/CHANGE/; `make eco-stops-LEVEL` runs the changes that the
 # stage must refuse.
-.PHONY: eco-trials eco-stops signoff-eco-eoc_partition
-ECO_TRIALS := $(BUILD)/eoc_partition/eco/hold_buffer/eoc_partition.gds
+.PHONY: eco-trials eco-stops signoff-eco-eoc_partition signoff-eco-top signoff-eco-top-id
+ECO_TRIALS := $(BUILD)/eoc_partition/eco/hold_buffer/eoc_partition.gds $(BUILD)/tarazed_eoc/eco/hold_buffer/tarazed_eoc.gds \
+  $(BUILD)/tarazed_eoc/eco/id_change/tarazed_eoc.gds
 
 eco-trials: $(ECO_TRIALS)
 
-eco-stops: eco-stops-eoc_partition
+eco-stops: eco-stops-eoc_partition eco-stops-tarazed_eoc
 
-# Sign off each trial whole
+# Sign off each trial: both hold-buffer changes whole, the ID change without
+# the bench, which reads the released ID
 signoff-eco-eoc_partition: $(BUILD)/eoc_partition/eco/hold_buffer/eoc_partition.gds
 	signoff run signoff/eoc_partition_eco.toml --out $(BUILD)/signoff/eoc_partition_eco
+
+signoff-eco-top: $(BUILD)/tarazed_eoc/eco/hold_buffer/tarazed_eoc.gds
+	@if pgrep -f "signoff run .*--out [^ ]*signoff/[a-z_]*$$" > /dev/null; then echo "signoff-eco-top: another whole sign-off runs; wait for it"; exit 1; fi
+	signoff run signoff/tarazed_eoc_eco.toml --out $(BUILD)/signoff/tarazed_eoc_eco
+
+signoff-eco-top-id: $(BUILD)/tarazed_eoc/eco/id_change/tarazed_eoc.gds $(BUILD)/tarazed_eoc/eco/id_change/synth/tarazed_eoc.v
+	signoff run signoff/tarazed_eoc_eco_id.toml --only equiv,frozen,timing,layout,decks --out $(BUILD)/signoff/tarazed_eoc_eco_id

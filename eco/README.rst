@@ -86,6 +86,8 @@ Change                     Refused because
                            has taken
 =========================  ==================================================
 
+The top's ``stop_add.eco`` is the partition's.
+
 What the stage writes
 ---------------------
 
@@ -115,5 +117,19 @@ the change's layout as its files, and a frozen table whose start is the
 level's released routed DEF. The table keeps the base layers, pins, pin
 order, outline and ports, freezes every metal and via layer of the level,
 and lists the nets that the change touches as exceptions.
-``signoff/eoc_partition_eco.toml`` holds the partition's ``hold_buffer``
-change, and ``make signoff-eco-eoc_partition`` runs it whole.
+
+===================================  ===========================================
+Configuration                        Layout
+===================================  ===========================================
+``signoff/eoc_partition_eco.toml``   the partition's ``hold_buffer`` change
+``signoff/tarazed_eoc_eco.toml``     the top's ``hold_buffer`` change
+``signoff/tarazed_eoc_eco_id.toml``  the top's ``id_change``, against the
+                                     netlist synthesized from the changed RTL
+===================================  ===========================================
+
+``make signoff-eco-eoc_partition`` and ``make signoff-eco-top`` run the
+first two whole. ``make signoff-eco-top-id`` runs the groups equiv, frozen,
+timing, layout and decks of the third, after ``make synth-id_change`` has
+applied ``eco/id_change.patch`` to a copy of ``rtl/`` under
+``build/tarazed_eoc/eco/id_change/source/`` and synthesized it into
+``build/tarazed_eoc/eco/id_change/synth/``.

@@ -540,10 +540,15 @@ foreach name $removed {
   puts $record "net\t$name\tremoved"
 }
 close $record
-set pins [open $eco_dir/pins.txt w]
-foreach pin $query_pins {
-  puts $pins $pin
+set timed_pins $query_pins
+foreach entry $connects {
+  set pin [resolve [lindex $entry 1]]
+  if {![dict exists $uses [lindex [split_pin [lindex $entry 0] $pin] 0]] && $pin ni $timed_pins} {
+    lappend timed_pins $pin
+  }
 }
+set pins [open $eco_dir/pins.txt w]
+puts $pins [join $timed_pins \n]
 close $pins
 
 # Write the database, the DEF, the netlist and the GDS
