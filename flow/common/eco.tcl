@@ -8,6 +8,10 @@ set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/$leve
 set start_db [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$final_dir/$design.odb"}]
 set tie_masters {sg13g2_tielo sg13g2_tiehi}
 set tie_fanout 8
+# Window round the touched nets' pins whose other wires are held, and the
+# reach round a joined pin's cell within which wires stay free, in um
+set hold_margin 50.0
+set hold_reach 1.0
 file mkdir $eco_dir
 
 # Refuse the change, before anything is routed or written
@@ -103,6 +107,101 @@ proc box_distance {point points} {
   set dx [expr {max([tcl::mathfunc::min {*}$xs] - $x, 0, $x - [tcl::mathfunc::max {*}$xs])}]
   set dy [expr {max([tcl::mathfunc::min {*}$ys] - $y, 0, $y - [tcl::mathfunc::max {*}$ys])}]
   expr {$dx + $dy}
+}
+
+# Hold the wires of untouched nets as fixed shapes
+# The router moves the wires of neighbouring nets to make way for new ones,
+# dont_touch or not: at the top 9 neighbours of a hold buffer moved. Each net with wire in the window
+# round the touched nets is made special for the routing, with its shapes
+# copied into special wires and its own wire detached, so that the router
+# takes them as fixed metal. Nets with wire on Metal1 or Metal2, or a via up
+# from them, within reach of a cell that the change joins stay free, since
+# the way into its pins may lie under them.
+proc hold_wires {touched joined margin reach} {
+  set xs {}
+  set ys {}
+  dict for {name net} $touched {
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      lassign [location $term] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  set margin [ord::microns_to_dbu $margin]
+  set reach [ord::microns_to_dbu $reach]
+  set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  set access [lmap inst [lsort -unique $joined] {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+  }]
+  set held {}
+  set free 0
+  set shape [odb::dbShape]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {[dict exists $touched [plain_name $net]] || [$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set box [$wire getBBox]
+    if {$box eq "NULL" || ![overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $window]} {
+      continue
+    }
+    set shapes {}
+    set near 0
+    set shape_iterator [odb::dbWireShapeItr]
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set level [[$via getBottomLayer] getRoutingLevel]
+        lappend shapes [list $via {*}[$shape getViaXY]]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+        lappend shapes [list [$shape getTechLayer] {*}$rect]
+      }
+      if {$level <= 2} {
+        foreach area $access {
+          if {[overlaps $rect $area]} {
+            set near 1
+          }
+        }
+      }
+    }
+    if {$near} {
+      incr free
+      continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+      odb::dbSBox_create $special {*}$item NONE
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $special]
+  }
+  puts "eco: [llength $held] nets held as fixed metal, $free left free beside the joined pins"
+  return $held
+}
+
+# Give the held nets their own wires back
+proc release_wires {held} {
+  foreach item $held {
+    lassign $item net wire special
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax2 >= $bx1 && $ax1 <= $bx2 && $ay2 >= $by1 && $ay1 <= $by2}
 }
 
 # Read the routed level
@@ -397,6 +496,7 @@ foreach net [$block getNets] {
 
 # Rewire: disconnect, connect, then tie the inputs left open
 set touched {}
+set joined {}
 set new_nets {}
 set freed {}
 foreach entry $disconnects {
@@ -434,6 +534,7 @@ foreach entry $connects {
   }
   $term connect $net
   dict set touched $net_name $net
+  lappend joined [$term getInst]
   dict unset freed [$term getId]
 }
 
@@ -463,6 +564,7 @@ dict for {id term} $freed {
   }
   $term connect $best
   dict set touched [plain_name $best] $best
+  lappend joined [$term getInst]
   puts "eco: [plain_name [$term getInst]]/[[$term getMTerm] getName] tied to [plain_name $best]"
 }
 
@@ -516,7 +618,9 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+set held_wires [hold_wires $touched $joined $hold_margin $hold_reach]
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
+release_wires $held_wires
 
 # Check the wires
 set drc_report $eco_dir/check_drc.rpt
