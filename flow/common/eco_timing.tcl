@@ -16,9 +16,10 @@ if {$level eq "tarazed_eoc"} {
 }
 read_db $db_file
 
-# Time it on its own extracted wires, as the views are timed
+# Time it on its own wires, extracted from its DEF as sign-off extracts them
 set spef [file rootname $table_file].spef
-write_corner_spef $spef $corner
+set extra_lefs [expr {$level eq "tarazed_eoc" ? "$partition_views/eoc_partition.lef" : ""}]
+write_signoff_spef [file rootname $db_file].def $spef $corner $extra_lefs
 read_spef $spef
 set clock_tree_built 1
 read_sdc $sdc_file

@@ -83,6 +83,18 @@ proc write_corner_spef {spef corner} {
   file delete $spef.raw
 }
 
+# Write one corner's SPEF of a routed DEF, extracted as sign-off extracts it
+# The views and the hand-off files take it, so that they hold the wires
+# that sign-off times.
+proc write_signoff_spef {def_file spef corner {extra_lefs {}}} {
+  set dir [file rootname $spef]_extraction
+  exec env EXTRACT_DEF=$def_file EXTRACT_DIR=$dir EXTRACT_CORNERS=$corner EXTRACT_LEFS=$extra_lefs \
+    openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/common/extract_corners.tcl >& $dir.log
+  file rename -force $dir/$corner.spef $spef
+  file delete -force $dir $dir.log
+  puts "parasitics: $spef, sign-off's extraction of $def_file at the $corner corner"
+}
+
 # Time each loaded corner on sign-off's extraction of a routed DEF
 # The layout tool's own extraction reads more capacitance than sign-off's on
 # the same wires, so OpenROAD extracts the saved DEF in a session of its own,

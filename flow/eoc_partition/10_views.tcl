@@ -11,12 +11,12 @@ set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build
 file mkdir $views_dir
 
 # Read the routed partition on this corner's parasitics
-# They are extracted and scaled as the hand-off SPEF of the same corner, so
-# that the view and the SPEF agree.
+# They are extracted and scaled as sign-off and the hand-off SPEF of the
+# same corner take them, so that the view and the SPEF agree.
 read_kit_libraries $corner
 read_db $final_dir/$design.odb
 set spef $pnr_dir/views_$corner.spef
-write_corner_spef $spef $corner
+write_signoff_spef $final_dir/$design.def $spef $corner
 read_spef $spef
 
 # Read the constraints that leave input drivers to the top

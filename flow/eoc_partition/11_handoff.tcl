@@ -7,4 +7,4 @@ source flow/common/handoff.tcl
 read_kit_libraries $handoff_corner
 read_db $final_dir/$design.odb
 
-write_corner_spef $handoff_dir/${design}_$handoff_corner.spef $handoff_corner
+write_signoff_spef $final_dir/$design.def $handoff_dir/${design}_$handoff_corner.spef $handoff_corner

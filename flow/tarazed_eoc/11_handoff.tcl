@@ -10,7 +10,7 @@ read_db $final_dir/$design.odb
 
 # Extract the top's own wires, then time on the written file
 set spef $handoff_dir/${design}_$handoff_corner.spef
-write_corner_spef $spef $handoff_corner
+write_signoff_spef $final_dir/$design.def $spef $handoff_corner $partition_views/eoc_partition.lef
 read_spef $spef
 
 # Read the functional constraints, leaving out their input drivers
