@@ -105,6 +105,14 @@ File                        Content
                             and the slack at the pins that the queries found
 ==========================  ==================================================
 
+While the router works, the stage holds the wires of every other net that
+reaches within 50 um of the touched nets' pins as fixed metal, so that the
+router cannot move them to make way. Only nets with wire on Metal1 or
+Metal2 within 1 um of a cell that the change joins stay free, since the way
+into that cell's pins may lie under them; they are rerouted only where the
+router needs their tracks. ``rerouted.txt`` lists every net that differs,
+and a trial's sign-off configuration must name them all.
+
 After routing the stage fails on any routing violation, antenna violation
 or wiring fault, and when the cells, the supply nets or the pins of its DEF
 differ from the start's.

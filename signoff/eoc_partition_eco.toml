@@ -19,7 +19,7 @@ gds = "build/eoc_partition/eco/hold_buffer/eoc_partition.gds"
 start = "build/eoc_partition/final/eoc_partition.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["net20787", "hold_buffer_out", "spare_eoc1_tielo_3_net"]
+except = ["net27922", "hold_buffer_out", "spare_banks_tielo_3_net"]
 reason = "a metal-only change rewires spare cells of the released layout, whose masks below Metal1 are already made"
 
 [[mode]]

@@ -14,14 +14,13 @@ gds = "build/tarazed_eoc/eco/hold_buffer/tarazed_eoc.gds"
 # The released routed layout is the start. Cells, fill, the base layers, the
 # pins and every metal and via layer stay as they are, but for the nets that
 # the change touches, as the stage lists them in eco.tsv (the buffer's input
-# net, its new output net and the spare tie net that its input leaves), and
-# the two neighbours that the router moved to reach the spare's
-# pins, as rerouted.txt lists them.
+# net, its new output net and the spare tie net that its input leaves), as
+# rerouted.txt lists them. No neighbour moved on the release's layout.
 [frozen]
 start = "build/tarazed_eoc/final/tarazed_eoc.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_merge.last_block[9]", "hold_buffer_out", "spare_merge_tielo_3_net", "_06962_", "u_merge.packet[34]"]
+except = ["u_rx3.count[1]", "hold_buffer_out", "spare_rx2_tielo_3_net"]
 reason = "a metal-only change rewires spare cells of the released layout, whose masks below Metal1 are already made"
 
 [[mode]]

@@ -21,7 +21,7 @@ gds = "build/tarazed_eoc/eco/id_change/tarazed_eoc.gds"
 start = "build/tarazed_eoc/final/tarazed_eoc.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["net41274", "_03741_", "_03717_", "id_data8_inverted", "id_bit8", "id_bit9_inverted", "id_bit9",
+except = ["_03724_", "_03741_", "_03717_", "id_data8_inverted", "id_bit8", "id_bit9_inverted", "id_bit9",
   "spare_regs_tielo_1_net", "spare_regs_tielo_2_net"]
 reason = "a metal-only change rewires spare cells of the released layout, whose masks below Metal1 are already made"
 
