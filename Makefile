@@ -41,6 +41,19 @@ release:
 drc-extra-top:
 	signoff run signoff/tarazed_eoc_extra_rules.toml --only drc -j 4 --out $(BUILD)/drc_extra_rules
 
+# The hand-off files timed in OpenROAD as an integrator reads them, each
+# level and corner in a session of its own (the integration notes)
+.PHONY: handoff-timing
+HANDOFF_TIMING := $(BUILD)/handoff_timing
+handoff-timing:
+	@mkdir -p $(HANDOFF_TIMING)
+	@status=0; for level in $(LEVELS); do for corner in slow fast; do \
+	  HANDOFF_DIR=$(BUILD)/handoff LEVEL=$$level CORNER=$$corner openroad -exit scripts/handoff_timing.tcl \
+	    > $(HANDOFF_TIMING)/$${level}_$$corner.log 2>&1 || status=1; \
+	  grep '^handoff-timing:' $(HANDOFF_TIMING)/$${level}_$$corner.log \
+	    || { echo "handoff-timing: FAIL $$level $$corner wrote no result, see $(HANDOFF_TIMING)/$${level}_$$corner.log"; status=1; }; \
+	done; done; exit $$status
+
 # Documents parse as reStructuredText
 .PHONY: check-docs
 check-docs:
