@@ -20,6 +20,9 @@ lef_files = [
     f"{views}/eoc_partition.lef",
 ]
 config.lef_files = lef_files
+# Read only these LEF files: the DEF's folder also holds the layout stages'
+# copy of the partition's abstract, which names the same macro again
+config.read_lef_with_def = False
 config.instance_property_name = "name"
 config.produce_routing = False
 config.produce_special_routing = False
