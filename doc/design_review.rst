@@ -550,6 +550,66 @@ fixes, and its records are in the Release 1.0.1 runs.
        ns at placement and over +1 ns after the router's repair and at
        sign-off.
      - Runs R13 and R14, and the partition's sign-off.
+   * - 37
+     - The router's timing disagreed with sign-off's
+     - On release 1.1's top the router's last stage read +0.52 ns of setup
+       where sign-off read +0.225 ns, and the partition's fast hold read
+       +0.057 ns against +0.022 ns. The layout stages timed every corner
+       on one set of wire values with 2 ohm vias, and the routed stages
+       extracted at nominal capacitance with the router's own extraction,
+       2.9% heavier than sign-off's.
+     - high
+     - Estimates take per-corner wire values fitted to sign-off's
+       extraction, each routed stage ends on sign-off's extraction of its
+       DEF, one SPEF a corner, and the routed repair works on each
+       corner's rules (the layout parasitics document).
+     - Runs R17 and T27 (the router against sign-off), and the release's
+       runs R22 and T31: every corner within 0.005 ns in the partition and
+       0.003 ns at the top, but for the top's fast setup, which the router
+       reads 0.042 ns worse than sign-off because its timer derates the
+       AXI clock's capture path below the clock gate as early and
+       sign-off's as late (runs/router_parasitics.rst).
+   * - 38
+     - Hold at an SRAM bank's inputs was thin
+     - The partition's fast hold was +0.022 ns at
+       `u_bank0.u_macro/A_DIN[13]`, and the banks' fast Liberty is
+       characterized at -55 C where the cells' is at -40 C. Taking the
+       whole change of hold between the banks' typical and fast views as
+       temperature bounds the difference over those 15 C at 0.056 ns.
+     - high
+     - Hold repair gives the SRAMs' clock pins 0.06 ns more hold
+       uncertainty at both levels.
+     - Least hold at an SRAM input, fast corner: +0.180 ns in the
+       partition (`u_bank0.u_macro/B_ADDR[3]`, R22) and +0.145 ns at
+       the top (`u_frame_fifo.u_fifo_hi.u_macro/A_DIN[19]`, T31).
+   * - 39
+     - The integration notes carried release 1.0.1's figures
+     - The power and IR table named T20 and R9 (110.65 mW, 11.4% idle,
+       0.112% and 0.122%) while release 1.1's runs were R16 and T25, and
+       runs/signoff.csv held 100.8 mW for the top. Both are sign-off's
+       figure for the whole top with each partition counted at its own
+       run's power; the difference is the smaller partition and the
+       rebuilt top.
+     - medium
+     - Every figure in the notes names its run and says what it counts
+       (corner, workload, whole block or own cells, SRAMs).
+     - The integration notes, on release 1.2's runs R22 and T31.
+   * - 40
+     - No spare cells, and an ECO stage for timing only
+     - After tape-out any change of function would need new base layers,
+       because neither level had a free gate, and the top's ECO stage
+       could only add delay cells for its clock.
+     - high
+     - 21 groups of 17 spare cells in a partition and 8 at the top, placed
+       by query near the logic a change is likely to touch, inputs tied,
+       outputs open, flops on their units' gated clocks and off the scan
+       chains (the specification, "Spare cells"). A metal-only ECO stage
+       maps new gates onto the nearest free spare and reroutes only the
+       touched nets, and stops on a change that would place, move or
+       resize a cell.
+     - `make check-spares`; runs R18 and T28 (sign-off's logic and layout
+       groups with spares); the ECO trials R23, T32 and T33
+       (runs/eco_trials.rst).
 
 After these fixes, four mutants of the top's mutation check survive the top
 bench. 23 (an address bit of the counter range's lower bound) and 95 (a
@@ -569,3 +629,11 @@ which read the specification and the change to the EOC unit, the clock
 gate groups and the placement, and worked the EOC's reset, clock gate and
 handshake cases through it cycle by cycle. It found the gate groups, the
 four-state behaviour, scan and the removal of synthesis's buffers sound.
+
+Findings 37 to 40 come from the reading of release 1.1 as an integrator
+reads it: the README, the release's run record, the partition's area
+record, findings 34 to 36, the integration notes, the pending list, the
+EOC unit's change and both layout pictures. No flow was run for that
+reading. It found the area recovery sound: the partition placed at 51.8%,
+the function unchanged under the column handshake (proved), and no bar
+moved.

@@ -19,7 +19,7 @@ stage. If a final layout or one of the partition's views is missing, it
 stops with that file's name, and if a written view is missing or lacks what
 its kind must hold (a LEF without supply pins, for example), it stops with
 no manifest. You can name the layout run with `HANDOFF_RUN` (for example
-`make handoff HANDOFF_RUN=T25`), and it is recorded in the manifest.
+`make handoff HANDOFF_RUN=T31`), and it is recorded in the manifest.
 
 =========================  ======================================================  ===========================
 File                       Contents                                                Corners or modes
@@ -45,26 +45,32 @@ the top level's views to integrate the block.
 
 The database has a newer schema than OpenROAD 26Q2 reads, so give other
 tools the DEF with the LEF views. OpenROAD 26Q2 reads the DEF, SPEF, SDC,
-LEF and Liberty files. It was run on release 1.1's hand-off files in the
-functional mode, each level and corner in a session of its own, with the
-derates of the corner table added and the top on the partition's Liberty
-models. The worst slacks it read are compared below with sign-off's runs
-on the same layouts.
+LEF and Liberty files. `make handoff-timing` runs it on the hand-off files
+in the functional mode, each level and corner in a session of its own,
+with the derates of the corner table added and the top on the partition's
+Liberty models; it fails if the SPEF leaves out any net that has a load.
+The worst slacks that it read on release 1.2's hand-off files are compared
+below with sign-off's runs on the same layouts.
 
 =========  ============  ===============  ===========  ===
 Level      Check         Hand-off files   Sign-off     Run
 =========  ============  ===============  ===========  ===
-partition  setup, slow   +0.977 ns        +1.067 ns    R16
-partition  hold, fast    +0.022 ns        +0.022 ns    R16
-top        setup, slow   +0.148 ns        +0.225 ns    T25
-top        hold, fast    +0.092 ns        +0.095 ns    T25
+partition  setup, slow   +1.070 ns        +1.071 ns    R22
+partition  hold, fast    +0.071 ns        +0.077 ns    R22
+top        setup, slow   +0.460 ns        +0.460 ns    T31
+top        hold, fast    +0.088 ns        +0.088 ns    T31
 =========  ============  ===============  ===========  ===
 
-The setup difference lies in the hand-off SPEF, whose extraction holds
-about 3% more wire capacitance than sign-off's own. With sign-off's SPEF
-in its place, the same sessions read all four slacks to within 1 ps of
-sign-off's. Timed on the hand-off SPEF, the block therefore shows up to
-0.09 ns less setup slack than sign-off found.
+Since release 1.2 the hand-off SPEF and the partition's models come from
+sign-off's own extraction of the routed DEF, so the wires agree. The
+partition's hold differs by 0.006 ns on the path from the input
+`sort_credit` to `u_sorter.credit_in`: the hand-off SDC counts that input's
+budget from the clock pin of a register that it names
+(`g_eoc[11].u_eoc.entry[1][22]`), while sign-off picks its own register
+near the clock's mean (`g_eoc[14].u_eoc.entry[0][7]`), whose clock arrives
+a few picoseconds apart. Release 1.1's hand-off SPEF held about 3% more
+wire capacitance than sign-off's extraction and read up to 0.09 ns less
+setup slack.
 
 The top's SPEF holds the top's own nets, with each partition as a macro.
 For flat timing, read the partition's SPEF once for each instance
@@ -99,7 +105,7 @@ corners in the functional mode twice, with each partition as its Liberty
 model and flat (its own netlist and SPEF at each instance), and compares the
 slack of the worst setup and hold path through each of the 3,556 timed pins
 of the four instances. Both analyses read the netlist, SPEF and constraints
-of the sign-off runs R16 and T25, the constraints as T25 resolved them on
+of the sign-off runs R22 and T31, the constraints as T31 resolved them on
 the models, so that the port budgets count from the same register. The
 differences, model minus flat, span the ranges below. A positive figure
 means that the model reads the pin better than flat timing does.
@@ -107,32 +113,32 @@ means that the model reads the pin better than flat timing does.
 ======  =====  ==================================  ==================================
 Corner  Check  Lowest difference                   Highest difference
 ======  =====  ==================================  ==================================
-slow    setup  -0.100 ns, `u_part3/ts_drop[159]`   +0.049 ns, `u_part0/time_now[0]`
-slow    hold   -0.036 ns, `u_part2/time_now[5]`    +0.089 ns, `u_part3/ts_drop[159]`
-fast    setup  -0.070 ns, `u_part3/ts_drop[215]`   +0.015 ns, `u_part0/time_now[0]`
-fast    hold   -0.012 ns, `u_part2/time_now[5]`    +0.059 ns, `u_part3/ts_drop[215]`
+slow    setup  -0.095 ns, `u_part0/ts_drop[44]`    +0.002 ns, `u_part1/time_now[0]`
+slow    hold   -0.002 ns, `u_part1/time_now[19]`   +0.086 ns, `u_part0/ts_drop[184]`
+fast    setup  -0.086 ns, `u_part0/ts_drop[30]`    +0.001 ns, `u_part3/rst_n`
+fast    hold   -0.004 ns, `u_part1/ts_drop[90]`    +0.076 ns, `u_part0/ts_drop[184]`
 ======  =====  ==================================  ==================================
 
-The 2,176 column pins lie within 0.022 ns of flat timing. The largest
+The 2,176 column pins lie within 0.003 ns of flat timing. The largest
 differences are on the paths from the `ts_gray` inputs to the time-stamp
 drops, which the models read worse than flat timing for setup and better for
-hold. Most of it is already present at the inputs (-0.095 ns for setup at
-`u_part3/ts_gray[5]`, slow). A model gives each input one pin capacitance,
+hold. Most of it is already present at the inputs (-0.094 ns for setup at
+`u_part0/ts_gray[2]`, slow). A model gives each input one pin capacitance,
 while flat timing sees the resistance of the wires behind the pin, which
 shields the top buffers that drive `ts_gray` from part of their load.
 
-The models and the hand-off SPEF are extracted with the via resistance of
-the kit's technology LEF (20 ohm for Via1 to Via4), as sign-off's
-extraction is. The largest difference of each earlier set of models is
-given below for comparison.
+The models and the hand-off SPEF are sign-off's extraction of the routed
+DEF, with the kit's via resistance (20 ohm for Via1 to Via4). The largest
+difference of each earlier set of models is given below for comparison.
 
-==================  ==========  ======================  ======  =====  ==========
-Partition models    Layouts     Pin                     Corner  Check  Difference
-==================  ==========  ======================  ======  =====  ==========
-release 1.0         R7 and T13  `u_part3/ts_drop[216]`  slow    setup  +0.186 ns
-release 1.0.1       R9 and T20  `u_part1/col_token[9]`  fast    setup  +0.061 ns
-kit via resistance  R9 and T20  `u_part3/ts_drop[212]`  slow    setup  -0.109 ns
-==================  ==========  ======================  ======  =====  ==========
+==================  ===========  ======================  ======  =====  ==========
+Partition models    Layouts      Pin                     Corner  Check  Difference
+==================  ===========  ======================  ======  =====  ==========
+release 1.0         R7 and T13   `u_part3/ts_drop[216]`  slow    setup  +0.186 ns
+release 1.0.1       R9 and T20   `u_part1/col_token[9]`  fast    setup  +0.061 ns
+kit via resistance  R9 and T20   `u_part3/ts_drop[212]`  slow    setup  -0.109 ns
+release 1.1         R16 and T25  `u_part3/ts_drop[159]`  slow    setup  -0.100 ns
+==================  ===========  ======================  ======  =====  ==========
 
 Release 1.0's models took the extracted capacitance at every corner, and
 release 1.0.1's took each corner's own with the platform's 2 ohm vias. The
@@ -171,9 +177,9 @@ synchronizer is held to 4.35 ns, and none has a hold check.
 
 The column inputs keep 0.25 ns of hold margin inside each partition,
 because the top clocks the partitions later than its own registers while
-the column budget allows an arrival at 0 ns. In flat timing of R16 and T25
+the column budget allows an arrival at 0 ns. In flat timing of R22 and T31
 at the fast corner, every path from a column input into a partition holds
-by at least 0.267 ns (`u_part2/col_data[261]`). The chip needs no margin of
+by at least 0.237 ns (`u_part3/col_valid[3]`). The chip needs no margin of
 its own for it.
 
 Clocks
@@ -251,10 +257,10 @@ carries.
 ================================  ================  ===============================
 Figure                            Value             Run
 ================================  ================  ===============================
-sorter read latency               3 cycles          partition bench `latency`, R16
-sorter capacity, each partition   1,024 hits        partition bench `capacity`, R16
-delivered rate, workload          114.93 Mhit/s     top bench `workload`, T25
-delivered rate, overload          114.93 Mhit/s     top bench `overload`, T25
+sorter read latency               3 cycles          partition bench `latency`, R22
+sorter capacity, each partition   1,024 hits        partition bench `capacity`, R22
+delivered rate, workload          114.93 Mhit/s     top bench `workload`, T31
+delivered rate, overload          114.93 Mhit/s     top bench `overload`, T31
 ================================  ================  ===============================
 
 The overload run offers 1.2 hits a cycle on all 64 columns from three seeds,
@@ -265,7 +271,7 @@ Scan
 
 The block has 52 chains, with ports `scan_in[51:0]` and `scan_out[51:0]`.
 Chain 12 + 10p + c of the block is chain c of partition p. The lengths below
-are those of the layouts of R16 and T25, as the scan shift test of the
+are those of the layouts of R22 and T31, as the scan shift test of the
 routed netlists counted them, and the netlist gives the order of the flops
 in each chain.
 
@@ -331,25 +337,34 @@ final netlist, simulated without cell delays, so glitch power is left out.
 It is averaged over the whole run, set-up and drain included. The SRAMs
 count by their Liberty models. At the top, each of the four partitions
 counts with the total of the partition's own sign-off run, not with the
-activity of the top's run. The figures of release 1.1 are these:
+activity of the top's run. The figures of release 1.2, from the sign-off
+runs R22 and T31 (each figure is the run's power check: its total, and its
+macro share for the SRAMs and partitions):
 
 ==============================  =========  =================================  ===
-Part                            Power      Activity                           Run
+Part                            Power      What it counts                     Run
 ==============================  =========  =================================  ===
-partition, standard cells       14.33 mW   partition bench `rate`, 27.4 us    R16
-partition, its two SRAMs        4.41 mW    partition bench `rate`, 27.4 us    R16
-partition, total                18.74 mW   partition bench `rate`, 27.4 us    R16
-top, its own standard cells     16.90 mW   top bench `workload`, 67.9 us      T25
-top, its two SRAMs              8.93 mW    top bench `workload`, 67.9 us      T25
-four partitions at 18.74 mW     74.98 mW   partition bench `rate`             T25
-block total                     100.80 mW  both of the above                  T25
+partition, standard cells       15.21 mW   the partition's cells, spares      R22
+                                           and clock tree, bench `rate`,
+                                           27.4 us
+partition, its two SRAMs        4.41 mW    the two banks' Liberty power,      R22
+                                           bench `rate`
+partition, total                19.62 mW   both of the above                  R22
+top, its own standard cells     17.10 mW   the top's cells, spares and clock  T31
+                                           tree, bench `workload`, 67.9 us
+top, its two SRAMs              8.93 mW    the frame FIFO's Liberty power,    T31
+                                           bench `workload`
+four partitions at 19.62 mW     78.48 mW   four times the partition's total   T31
+                                           of R22
+block total                     104.51 mW  all of the above                   T31
 ==============================  =========  =================================  ===
 
 The `rate` run keeps the partition sorting one hit per cycle for 2,000 of
 its 3,151 cycles, while the top's `workload` run delivers about one hit per
 cycle from all four partitions together. Under sustained traffic, the block
 total therefore counts each partition at about four times its share of the
-workload's hits.
+workload's hits. The partition's total rose from release 1.1's 18.74 mW,
+mostly in its clock tree, which now also reaches the spare flops.
 
 The project's idle-power check (`make check-power`) compares the block's
 standard-cell power at idle with that at the workload, and the idle figure
@@ -357,21 +372,21 @@ must be at most 15% of the workload's. It simulates the whole block flat, the to
 partitions' netlists together, on the top bench's `workload` and `idle`
 runs. It takes 3,000 cycles from the middle of each run's measuring window
 and sums the standard cells at the typical corner without wire
-capacitance, the SRAMs left out. Release 1.1's `make signoff` ran it on
-the synthesized netlists and on the routed ones of R16 and T25:
+capacitance, the SRAMs left out. Release 1.2's `make signoff` ran it on
+the synthesized netlists and on the routed ones of R22 and T31:
 
 =============================  ===============  =========  ======
 Netlists                       Workload         Idle       Share
 =============================  ===============  =========  ======
 synthesized                    25.68 mW         3.09 mW    12.0%
-routed                         37.87 mW         4.55 mW    12.0%
+routed                         40.63 mW         4.60 mW    11.3%
 =============================  ===============  =========  ======
 
 Static IR drop is at most 2% per rail inside the block, shared as 1% in a
 partition, measured from the partition's supply pins, and 1% at the top,
 measured from the block's. Sign-off computes it at the power of its power
 check, with ideal supplies on the level's own pins. At the top, each
-partition draws its 18.74 mW at its own pins, so the top's figure covers
+partition draws its 19.62 mW at its own pins, so the top's figure covers
 the top grid up to those pins, and the partition's adds to it for the cells
 inside. The drop of the chip's own grid up to the block's pins adds to
 both.
@@ -379,10 +394,10 @@ both.
 =========  ===  ======================  ==================  =====
 Level      Net  Pins fed                Worst drop          Run
 =========  ===  ======================  ==================  =====
-partition  VDD  21 stripes, TopMetal1   0.089% (1.07 mV)    R16
-partition  VSS  21 stripes, TopMetal1   0.083% (0.99 mV)    R16
-top        VDD  22 stripes, TopMetal2   0.091% (1.09 mV)    T25
-top        VSS  22 stripes, TopMetal2   0.104% (1.25 mV)    T25
+partition  VDD  21 stripes, TopMetal1   0.081% (0.97 mV)    R22
+partition  VSS  21 stripes, TopMetal1   0.085% (1.02 mV)    R22
+top        VDD  22 stripes, TopMetal2   0.114% (1.37 mV)    T31
+top        VSS  22 stripes, TopMetal2   0.133% (1.60 mV)    T31
 =========  ===  ======================  ==================  =====
 
 Withdrawn SRAM
@@ -418,7 +433,9 @@ Known limits
 - After a `ts_rst_n`, `time_now` continues from the next wrap, and the
   arrival times of later hits are not continuous with earlier ones.
 - At the fast corner, the SRAM timing model is characterized at -55 C and
-  the cell library at -40 C.
+  the cell library at -40 C. Hold repair keeps 0.06 ns more hold at the
+  SRAMs' inputs for the difference; the least is +0.180 ns in a partition
+  (R22) and +0.145 ns at the top (T31).
 - `s_axil_awready` and `s_axil_wready` are one net inside the block, which
   the LEF abstract cannot state. An antenna check on the abstract alone can
   therefore miss a fault on that net.

@@ -5,8 +5,8 @@ On release 1.1 the top's router read +0.52 ns of setup after its last stage
 where sign-off read +0.225 ns. This record follows the change that makes
 every layout stage time on sign-off's parasitics, and the SRAM hold margin
 that came with it. Both levels were rebuilt from synthesis and timed by
-sign-off's slack check alone (`run <partition sign-off slack>` and `run <top
-sign-off slack>`).
+sign-off's slack check alone (runs R17 and T27). Release 1.2's layouts, with
+the spare cells, are in the last section.
 
 Cause
 -----
@@ -171,3 +171,72 @@ and hold +0.058 ns in the functional mode, +4.538 ns and +0.058 ns in
 shift. The whole sign-off and the pin comparison did not run. The
 partition's views and hand-off SPEF are still extracted by the router,
 which reads about 3% more capacitance than sign-off.
+
+Release 1.2's layouts
+---------------------
+
+Release 1.2 adds the spare groups and writes the partition's views and
+hand-off SPEF from sign-off's extraction of the routed DEF (OpenROAD's, as
+sign-off runs it), so that the top is built on models that agree with the
+partition's sign-off. The router's last stage prints its slack at each
+corner on that extraction ("corner slack" in the route stage's log, and in
+the top's clock ECO stage). Sign-off's figures are the worst of its
+functional mode at each corner in the release's runs R22 and T31, from its
+timing tables. Slack in ns; "before" is release 1.1, as in the tables above.
+
+Partition:
+
+==============  ===========  ==========  ========  ===========  ==========  ========
+Check           Router,      Sign-off,   Diff.     Router,      Sign-off,   Diff.
+                before       R16                   R22's        R22
+                                                   layout
+==============  ===========  ==========  ========  ===========  ==========  ========
+slow setup      +1.076       +1.067      +0.009    +1.065       +1.071      -0.005
+slow hold       +0.166       +0.209      -0.043    +0.244       +0.244      0.000
+fast setup      +2.958       +2.963      -0.005    +2.937       +2.937      0.000
+fast hold       +0.057       +0.022      +0.035    +0.077       +0.077      0.000
+==============  ===========  ==========  ========  ===========  ==========  ========
+
+Top:
+
+==============  ===========  ==========  ========  ===========  ==========  ========
+Check           Router,      Sign-off,   Diff.     Router,      Sign-off,   Diff.
+                before       T25                   T31's        T31
+                                                   layout
+==============  ===========  ==========  ========  ===========  ==========  ========
+slow setup      +0.519       +0.225      +0.295    +0.458       +0.460      -0.002
+slow hold       +0.176       +0.173      +0.003    +0.226       +0.226      0.000
+fast setup      +1.571       +1.591      -0.020    +1.631       +1.673      -0.042
+fast hold       +0.067       +0.095      -0.028    +0.088       +0.088      0.000
+==============  ===========  ==========  ========  ===========  ==========  ========
+
+Every corner but one lies within 0.005 ns. The router reads the top's fast
+setup 0.042 ns worse than sign-off, at the output `s_axil_awready`, which
+is timed against `axi_clk`. The wires are not the cause: timing the
+release's hand-off files (`make handoff-timing`) in the router's timer
+gives +1.631 ns there, and in OpenROAD 26Q2, which sign-off runs, +1.671
+ns. The two timers take the same launch path and the same capture clock up
+to the AXI clock gate `u_axi_gate.u_cell`, but below it, on the generated
+clock's own buffers and the write registers' gate, the router's timer
+applies the early derate (0.95) to the capture clock and OpenROAD 26Q2 the
+late one (1.05): 0.053 against 0.059 ns for the first buffer, 0.039 ns in
+all. The router is the more pessimistic of the two there, so repair does
+not stop short of sign-off's need.
+
+The partition's slow setup differs by 0.005 ns at
+`u_sorter.bank0_data[9]`, also with the same SPEF read by both timers.
+
+Least hold slack at an SRAM input, fast corner, from the same runs:
++0.180 ns in the partition (`u_bank0.u_macro/B_ADDR[3]`, R22) and
++0.145 ns at the top (`u_frame_fifo.u_fifo_hi.u_macro/A_DIN[19]`, T31). The least hold of each level lies
+elsewhere: +0.077 ns at `u_sorter.credit_in` in the partition and +0.088 ns
+at a receiver's scan input at the top.
+
+The top's slow setup fell from +0.713 ns (T29, on the partition's views of
+the router's own extraction, which reads 2.9% more capacitance) to
++0.460 ns (T30) once the views came from sign-off's extraction. The top is
+built from its floorplan on those views, and its placement and tree came
+out different. Its worst path now runs from the configuration register
+`u_regs.cfg_bin_shift[1]` to the enable of the clock gate `clockgate$_24`,
+through 13 cells, two of them repair's inverters driving 0.30 and
+0.53 pF.
