@@ -564,7 +564,7 @@ fixes, and its records are in the Release 1.0.1 runs.
        DEF, one SPEF a corner, and the routed repair works on each
        corner's rules (the layout parasitics document).
      - Runs R17 and T27 (the router against sign-off), and the release's
-       runs R22 and T31: every corner within 0.005 ns in the partition and
+       runs R24 and T34: every corner within 0.005 ns in the partition and
        0.003 ns at the top, but for the top's fast setup, which the router
        reads 0.042 ns worse than sign-off because its timer derates the
        AXI clock's capture path below the clock gate as early and
@@ -580,8 +580,8 @@ fixes, and its records are in the Release 1.0.1 runs.
      - Hold repair gives the SRAMs' clock pins 0.06 ns more hold
        uncertainty at both levels.
      - Least hold at an SRAM input, fast corner: +0.180 ns in the
-       partition (`u_bank0.u_macro/B_ADDR[3]`, R22) and +0.145 ns at
-       the top (`u_frame_fifo.u_fifo_hi.u_macro/A_DIN[19]`, T31).
+       partition (`u_bank0.u_macro/B_ADDR[3]`, R24) and +0.145 ns at
+       the top (`u_frame_fifo.u_fifo_hi.u_macro/A_DIN[19]`, T34).
    * - 39
      - The integration notes carried release 1.0.1's figures
      - The power and IR table named T20 and R9 (110.65 mW, 11.4% idle,
@@ -593,7 +593,7 @@ fixes, and its records are in the Release 1.0.1 runs.
      - medium
      - Every figure in the notes names its run and says what it counts
        (corner, workload, whole block or own cells, SRAMs).
-     - The integration notes, on release 1.2's runs R22 and T31.
+     - The integration notes, on release 1.2's runs R24 and T34.
    * - 40
      - No spare cells, and an ECO stage for timing only
      - After tape-out any change of function would need new base layers,

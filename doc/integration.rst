@@ -19,7 +19,7 @@ stage. If a final layout or one of the partition's views is missing, it
 stops with that file's name, and if a written view is missing or lacks what
 its kind must hold (a LEF without supply pins, for example), it stops with
 no manifest. You can name the layout run with `HANDOFF_RUN` (for example
-`make handoff HANDOFF_RUN=T31`), and it is recorded in the manifest.
+`make handoff HANDOFF_RUN=T34`), and it is recorded in the manifest.
 
 =========================  ======================================================  ===========================
 File                       Contents                                                Corners or modes
@@ -55,10 +55,10 @@ below with sign-off's runs on the same layouts.
 =========  ============  ===============  ===========  ===
 Level      Check         Hand-off files   Sign-off     Run
 =========  ============  ===============  ===========  ===
-partition  setup, slow   +1.070 ns        +1.071 ns    R22
-partition  hold, fast    +0.071 ns        +0.077 ns    R22
-top        setup, slow   +0.460 ns        +0.460 ns    T31
-top        hold, fast    +0.088 ns        +0.088 ns    T31
+partition  setup, slow   +1.070 ns        +1.071 ns    R24
+partition  hold, fast    +0.071 ns        +0.077 ns    R24
+top        setup, slow   +0.460 ns        +0.460 ns    T34
+top        hold, fast    +0.088 ns        +0.088 ns    T34
 =========  ============  ===============  ===========  ===
 
 Since release 1.2 the hand-off SPEF and the partition's models come from
@@ -105,7 +105,7 @@ corners in the functional mode twice, with each partition as its Liberty
 model and flat (its own netlist and SPEF at each instance), and compares the
 slack of the worst setup and hold path through each of the 3,556 timed pins
 of the four instances. Both analyses read the netlist, SPEF and constraints
-of the sign-off runs R22 and T31, the constraints as T31 resolved them on
+of the sign-off runs R24 and T34, the constraints as T34 resolved them on
 the models, so that the port budgets count from the same register. The
 differences, model minus flat, span the ranges below. A positive figure
 means that the model reads the pin better than flat timing does.
@@ -177,7 +177,7 @@ synchronizer is held to 4.35 ns, and none has a hold check.
 
 The column inputs keep 0.25 ns of hold margin inside each partition,
 because the top clocks the partitions later than its own registers while
-the column budget allows an arrival at 0 ns. In flat timing of R22 and T31
+the column budget allows an arrival at 0 ns. In flat timing of R24 and T34
 at the fast corner, every path from a column input into a partition holds
 by at least 0.237 ns (`u_part3/col_valid[3]`). The chip needs no margin of
 its own for it.
@@ -257,10 +257,10 @@ carries.
 ================================  ================  ===============================
 Figure                            Value             Run
 ================================  ================  ===============================
-sorter read latency               3 cycles          partition bench `latency`, R22
-sorter capacity, each partition   1,024 hits        partition bench `capacity`, R22
-delivered rate, workload          114.93 Mhit/s     top bench `workload`, T31
-delivered rate, overload          114.93 Mhit/s     top bench `overload`, T31
+sorter read latency               3 cycles          partition bench `latency`, R24
+sorter capacity, each partition   1,024 hits        partition bench `capacity`, R24
+delivered rate, workload          114.93 Mhit/s     top bench `workload`, T34
+delivered rate, overload          114.93 Mhit/s     top bench `overload`, T34
 ================================  ================  ===============================
 
 The overload run offers 1.2 hits a cycle on all 64 columns from three seeds,
@@ -271,7 +271,7 @@ Scan
 
 The block has 52 chains, with ports `scan_in[51:0]` and `scan_out[51:0]`.
 Chain 12 + 10p + c of the block is chain c of partition p. The lengths below
-are those of the layouts of R22 and T31, as the scan shift test of the
+are those of the layouts of R24 and T34, as the scan shift test of the
 routed netlists counted them, and the netlist gives the order of the flops
 in each chain.
 
@@ -338,25 +338,25 @@ It is averaged over the whole run, set-up and drain included. The SRAMs
 count by their Liberty models. At the top, each of the four partitions
 counts with the total of the partition's own sign-off run, not with the
 activity of the top's run. The figures of release 1.2, from the sign-off
-runs R22 and T31 (each figure is the run's power check: its total, and its
+runs R24 and T34 (each figure is the run's power check: its total, and its
 macro share for the SRAMs and partitions):
 
 ==============================  =========  =================================  ===
 Part                            Power      What it counts                     Run
 ==============================  =========  =================================  ===
-partition, standard cells       15.21 mW   the partition's cells, spares      R22
+partition, standard cells       15.21 mW   the partition's cells, spares      R24
                                            and clock tree, bench `rate`,
                                            27.4 us
-partition, its two SRAMs        4.41 mW    the two banks' Liberty power,      R22
+partition, its two SRAMs        4.41 mW    the two banks' Liberty power,      R24
                                            bench `rate`
-partition, total                19.62 mW   both of the above                  R22
-top, its own standard cells     17.10 mW   the top's cells, spares and clock  T31
+partition, total                19.62 mW   both of the above                  R24
+top, its own standard cells     17.10 mW   the top's cells, spares and clock  T34
                                            tree, bench `workload`, 67.9 us
-top, its two SRAMs              8.93 mW    the frame FIFO's Liberty power,    T31
+top, its two SRAMs              8.93 mW    the frame FIFO's Liberty power,    T34
                                            bench `workload`
-four partitions at 19.62 mW     78.48 mW   four times the partition's total   T31
-                                           of R22
-block total                     104.51 mW  all of the above                   T31
+four partitions at 19.62 mW     78.48 mW   four times the partition's total   T34
+                                           of R24
+block total                     104.51 mW  all of the above                   T34
 ==============================  =========  =================================  ===
 
 The `rate` run keeps the partition sorting one hit per cycle for 2,000 of
@@ -373,7 +373,7 @@ partitions' netlists together, on the top bench's `workload` and `idle`
 runs. It takes 3,000 cycles from the middle of each run's measuring window
 and sums the standard cells at the typical corner without wire
 capacitance, the SRAMs left out. Release 1.2's `make signoff` ran it on
-the synthesized netlists and on the routed ones of R22 and T31:
+the synthesized netlists and on the routed ones of R24 and T34:
 
 =============================  ===============  =========  ======
 Netlists                       Workload         Idle       Share
@@ -394,10 +394,10 @@ both.
 =========  ===  ======================  ==================  =====
 Level      Net  Pins fed                Worst drop          Run
 =========  ===  ======================  ==================  =====
-partition  VDD  21 stripes, TopMetal1   0.081% (0.97 mV)    R22
-partition  VSS  21 stripes, TopMetal1   0.085% (1.02 mV)    R22
-top        VDD  22 stripes, TopMetal2   0.114% (1.37 mV)    T31
-top        VSS  22 stripes, TopMetal2   0.133% (1.60 mV)    T31
+partition  VDD  21 stripes, TopMetal1   0.081% (0.97 mV)    R24
+partition  VSS  21 stripes, TopMetal1   0.085% (1.02 mV)    R24
+top        VDD  22 stripes, TopMetal2   0.114% (1.37 mV)    T34
+top        VSS  22 stripes, TopMetal2   0.133% (1.60 mV)    T34
 =========  ===  ======================  ==================  =====
 
 Withdrawn SRAM
@@ -435,7 +435,7 @@ Known limits
 - At the fast corner, the SRAM timing model is characterized at -55 C and
   the cell library at -40 C. Hold repair keeps 0.06 ns more hold at the
   SRAMs' inputs for the difference; the least is +0.180 ns in a partition
-  (R22) and +0.145 ns at the top (T31).
+  (R24) and +0.145 ns at the top (T34).
 - `s_axil_awready` and `s_axil_wready` are one net inside the block, which
   the LEF abstract cannot state. An antenna check on the abstract alone can
   therefore miss a fault on that net.

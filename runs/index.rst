@@ -103,6 +103,61 @@ T25     tarazed_eoc      GDS, whole sign-off     +0.225      0         +0.095   
 T26     tarazed_eoc      DRC alone on T25's      --          --        --         --                 0       band 33.4%           release_1_1.rst
                          GDS, the kit's extra
                          rules on, PASS
+R17     eoc_partition    GDS on sign-off's       +0.801      0         +0.088     0                  --      51.8% placed         router_parasitics.rst
+                         parasitics, slack
+T27     tarazed_eoc      GDS on R17's models,    +0.010      0         +0.059     0                  --      --                   router_parasitics.rst
+                         slack
+R18     eoc_partition    GDS with spares,        +1.055      0         +0.004     0                  --      52.3% placed         spare_cells.rst
+                         logic, layout and
+                         timing groups
+T28     tarazed_eoc      GDS with spares,        +0.729      0         +0.091     0                  --      band 33.4%           spare_cells.rst
+                         logic, layout, slack
+                         and electrical
+R19     eoc_partition    GDS with spares and     +1.071      0         +0.077     0                  --      52.3% placed         release_1_2.rst
+                         sign-off's parasitics,
+                         slack and electrical
+T29     tarazed_eoc      GDS on R19's models,    +0.713      0         +0.081     0                  --      --                   release_1_2.rst
+                         slack and electrical
+R20     eoc_partition    GDS, whole sign-off     +1.071      0         +0.077     0                  0       52.3% placed         release_1_2.rst
+                         with --record, PASS
+T30     tarazed_eoc      GDS on views of         +0.460      0         +0.088     0                  --      band 33.8%           release_1_2.rst
+                         sign-off's extraction,
+                         figure checks with
+                         --record
+R21     eoc_partition    ECO hold buffer on      +1.071      0         +0.084     0                  0       52.3% placed         eco_trials.rst
+                         R20's layout, whole
+                         sign-off, PASS
+R22     eoc_partition    GDS, whole sign-off     +1.071      0         +0.077     0                  0       52.3% placed         release_1_2.rst
+                         (make signoff,
+                         --record), PASS
+T31     tarazed_eoc      GDS, whole sign-off     +0.460      0         +0.088     0                  0       band 33.8%           release_1_2.rst
+                         (make signoff,
+                         --record), PASS
+R23     eoc_partition    ECO hold buffer on      +1.071      0         +0.084     0                  0       52.3% placed         eco_trials.rst
+                         R22's layout, whole
+                         sign-off, PASS
+T32     tarazed_eoc      ECO hold buffer on      +0.460      0         +0.089     0                  0       band 33.8%           eco_trials.rst
+                         T31's layout, whole
+                         sign-off, PASS
+T33     tarazed_eoc      ECO ID change on        +0.415      0         +0.088     0                  0       band 33.8%           eco_trials.rst
+                         T31's layout, equiv,
+                         frozen, timing, layout
+                         and decks, PASS
+R24     eoc_partition    GDS, whole sign-off     +1.071      0         +0.077     0                  0       52.3% placed         release_1_2.rst
+                         (make signoff at the
+                         release commit), PASS
+T34     tarazed_eoc      GDS, whole sign-off     +0.460      0         +0.088     0                  0       band 33.8%           release_1_2.rst
+                         (make signoff at the
+                         release commit), PASS
+R25     eoc_partition    release bars on R24's   +1.071      0         +0.077     0                  0       52.3% placed         release_1_2.rst
+                         layout (make
+                         release), PASS
+T35     tarazed_eoc      release bars on T34's   +0.460      0         +0.088     0                  0       band 33.8%           release_1_2.rst
+                         layout (make
+                         release), PASS
+T36     tarazed_eoc      DRC alone on T34's      --          --        --         --                 0       band 33.8%           release_1_2.rst
+                         GDS, the kit's extra
+                         rules on, PASS
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Functional runs

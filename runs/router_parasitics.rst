@@ -181,14 +181,14 @@ sign-off runs it), so that the top is built on models that agree with the
 partition's sign-off. The router's last stage prints its slack at each
 corner on that extraction ("corner slack" in the route stage's log, and in
 the top's clock ECO stage). Sign-off's figures are the worst of its
-functional mode at each corner in the release's runs R22 and T31, from its
+functional mode at each corner in the release's runs R24 and T34, from its
 timing tables. Slack in ns; "before" is release 1.1, as in the tables above.
 
 Partition:
 
 ==============  ===========  ==========  ========  ===========  ==========  ========
 Check           Router,      Sign-off,   Diff.     Router,      Sign-off,   Diff.
-                before       R16                   R22's        R22
+                before       R16                   R24's        R24
                                                    layout
 ==============  ===========  ==========  ========  ===========  ==========  ========
 slow setup      +1.076       +1.067      +0.009    +1.065       +1.071      -0.005
@@ -201,7 +201,7 @@ Top:
 
 ==============  ===========  ==========  ========  ===========  ==========  ========
 Check           Router,      Sign-off,   Diff.     Router,      Sign-off,   Diff.
-                before       T25                   T31's        T31
+                before       T25                   T34's        T34
                                                    layout
 ==============  ===========  ==========  ========  ===========  ==========  ========
 slow setup      +0.519       +0.225      +0.295    +0.458       +0.460      -0.002
@@ -227,8 +227,8 @@ The partition's slow setup differs by 0.005 ns at
 `u_sorter.bank0_data[9]`, also with the same SPEF read by both timers.
 
 Least hold slack at an SRAM input, fast corner, from the same runs:
-+0.180 ns in the partition (`u_bank0.u_macro/B_ADDR[3]`, R22) and
-+0.145 ns at the top (`u_frame_fifo.u_fifo_hi.u_macro/A_DIN[19]`, T31). The least hold of each level lies
++0.180 ns in the partition (`u_bank0.u_macro/B_ADDR[3]`, R24) and
++0.145 ns at the top (`u_frame_fifo.u_fifo_hi.u_macro/A_DIN[19]`, T34). The least hold of each level lies
 elsewhere: +0.077 ns at `u_sorter.credit_in` in the partition and +0.088 ns
 at a receiver's scan input at the top.
 

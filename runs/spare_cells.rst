@@ -5,8 +5,9 @@ Release 1.2 places groups of spare cells in both levels, as planned in the
 specification ("Floorplan", "Spare cells"), so that a change of function can
 be made in metal alone. The runs below built both levels to GDS with the
 groups in, judged them with sign-off's logic and layout groups and its
-timing items, and ran the project's own checks. Run names are given by the
-run index.
+timing items (runs R18 and T28), and ran the project's own checks. They
+still timed with the platform's wire values; release 1.2's layouts, with the
+spares and sign-off's parasitics, are in runs/release_1_2.rst.
 
 Plan and placement
 ------------------

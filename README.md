@@ -9,77 +9,202 @@ counters behind AXI4-Lite. The core runs at 115 MHz, the time stamp at
 40 MHz. Each partition holds its sorter in two 512x32 two-port SRAMs, and
 the top holds a 512-frame FIFO in two more.
 
-<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top, run T25: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
+<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top, run T34: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
 
-This is release 1.1. One `make signoff` from a fresh clone at commit
-b1ac4bf with an empty `build/` gave SIGNOFF PASS for the partition (run
-R16) and for the top (run T25), and ended with exit 0 after 62 minutes.
-Every project check that it ends with passed, and `signoff/pending` lists
-nothing. The partition now places at 51.8% in its frozen outline, against
-the specification's 52% +- 2, which release 1.0.1 missed at 54.4%.
+This is release 1.2. Its layouts were built twice from fresh clones with an
+empty `build/`. `make signoff SIGNOFF_ARGS=--record` at commit d284066 (runs
+R22 and T31) passed at both levels and wrote their figures to
+runs/signoff.csv, and commit 1d529c1 holds those figures. One `make signoff`
+from a fresh clone at 1d529c1, which did not move during the run, then gave
+SIGNOFF PASS for the partition (run R24) and for the top (run T34), with
+its record check comparing every figure with the recorded ones, and ended
+with exit 0 after 107 minutes (106 m 44 s, while the ECO trials, a CI run and the extra DRC rules shared the machine). Both builds gave the same DEF files
+and netlists, byte for byte. Every project check that it ends with passed,
+and `signoff/pending` lists nothing. Both levels now carry spare cells, a
+metal-only ECO stage rewires them, and the layout stages time on sign-off's
+parasitics.
 
 ## Targets
 
-The figures come from that `make signoff` (runs R16 and T25, in
-runs/index.rst and runs/signoff.csv) and from the project's own checks
-that it ends with.
+The figures come from that `make signoff` (runs R24 and T34, in
+runs/index.rst; R22 and T31 recorded the same in runs/signoff.csv) and from
+the project's own checks that it ends with.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 115.0 | partition bench `rate`, R16 |
-| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R16 |
-| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R16 |
-| Delivered rate >= 114.9 Mhit/s, workload (1.05 hits a cycle) | 114.93 | top bench `workload`, T25 |
-| Delivered rate >= 114.9 Mhit/s, overload (1.2 hits a cycle, three seeds) | 114.93 (114.93, 114.93, 114.95) | top bench `overload`, T25 |
-| No accepted hit lost, every dropped hit counted | 1,168 of 1,168 words delivered once or counted by cause | top bench `stall`, T25 |
-| Partition setup, slow corner, 8.696 ns with 5% OCV | +1.067 ns | partition sign-off R16 |
-| Partition hold, every corner | +0.022 ns (fast) | partition sign-off R16 |
-| Top setup, slow corner | +0.225 ns | top sign-off T25 |
-| Top hold, every corner | +0.095 ns (fast) | top sign-off T25 |
-| Setup and hold across the hierarchy, flat | +0.231 ns and +0.022 ns | `make flat-timing-top`, R16 and T25 |
-| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules: 0 markers at the partition (R16) and on the top's GDS in a run of their own (T26) | R16, T25, T26 |
-| Static IR drop <= 1% per level | 0.089% partition, 0.104% top | R16, T25 |
-| Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2, as frozen | R16, T25 |
-| Partition utilization 52% +- 2 (placed, before the tree) | 51.8% | `make floorplan-verdict` |
+| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 115.0 | partition bench `rate`, R24 |
+| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R24 |
+| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R24 |
+| Delivered rate >= 114.9 Mhit/s, workload (1.05 hits a cycle) | 114.93 | top bench `workload`, T34 |
+| Delivered rate >= 114.9 Mhit/s, overload (1.2 hits a cycle, three seeds) | 114.93 (114.93, 114.93, 114.95) | top bench `overload`, T34 |
+| No accepted hit lost, every dropped hit counted | 1,168 of 1,168 words delivered once or counted by cause | top bench `stall`, T34 |
+| Partition setup, slow corner, 8.696 ns with 5% OCV | +1.071 ns | partition sign-off R24 |
+| Partition hold, every corner | +0.077 ns (fast) | partition sign-off R24 |
+| Top setup, slow corner | +0.460 ns | top sign-off T34 |
+| Top hold, every corner | +0.088 ns (fast) | top sign-off T34 |
+| Setup and hold across the hierarchy, flat | +0.458 ns and +0.088 ns | `make flat-timing-top`, R24 and T34 |
+| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules: 0 markers at the partition (R24) and on the top's GDS in a run of their own (T36) | R24, T34, T36 |
+| Static IR drop <= 1% per level | 0.085% partition, 0.133% top | R24, T34 |
+| Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2, as frozen | R24, T34 |
+| Partition utilization 52% +- 2 (placed, before the tree, spares included) | 52.3% | `make floorplan-verdict` |
 | Channels between partitions <= 30 um | 20 um | layout targets check |
-| Port-register skew, slow and fast | top: 0.229 ns (axi_clk, limit 0.348) and 0.244 ns (core_clk with the partitions, limit 0.3) slow, 0.091 and 0.079 ns fast; partition: 0.069 and 0.042 ns | `make check-skew` |
-| A buffer at each switching port | 0 ports without | top sign-off T25 |
-| Idle standard-cell power <= 15% of the workload's | 12.0% synthesized, 12.0% routed | `make check-power` |
+| Port-register skew, slow and fast | top: 0.090 ns (axi_clk, limit 0.348) and 0.194 ns (core_clk with the partitions, limit 0.3) slow, 0.036 and 0.090 ns fast; partition: 0.081 and 0.032 ns | `make check-skew` |
+| A buffer at each switching port | 0 ports without | top sign-off T34 |
+| Idle standard-cell power <= 15% of the workload's | 12.0% synthesized, 11.3% routed | `make check-power` |
 | Flops behind clock gates >= 90% | 99.8% partition, 98.5% top, 99.4% in all | `make check-gating` |
 | Scan shift through every chain | 52 of 52 top chains and 10 of 10 partition chains | `make check-scan` |
 | No unknown control output after reset, four states | pass at both levels on the RTL (with its assertions), synthesized and placed | `make check-xprop` |
 | No instance of the withdrawn SRAM | none in any netlist or layout | `make check-withdrawn`, layout targets |
 
-Sign-off's own utilization figure for the partition, 54.4%, counts the
+Sign-off's own utilization figure for the partition, 55.2%, counts the
 routed layout with its clock tree, hold buffers and port buffers. The
 specification's target is taken on the placed partition before the tree,
 as the floorplan check takes it.
 
-### Partition area, release 1.0.1 and 1.1
+Over both levels the layouts place 119,109 cells, fill left out, against
+the requirements' estimate of about 73,000, with the ten SRAMs: 22,182 in
+each partition and 30,381 at the top (sign-off's placement figures, R24 and
+T34). Synthesis gives 16,171 cells for a partition and 14,760 for the top.
+The rest are the layout's own: hold buffers for the column inputs' hold
+margin, the port band's port buffers, clock trees, tie cells, antenna
+diodes and the spare cells. The top's own logic is 64% over its estimate of
+9,000 cells, because its four receive FIFOs and nineteen 32-bit counters
+are in flops (runs/synthesis.rst).
 
-Standard-cell area of the placed partition by class, from `make
-area-eoc_partition` on release 1.0.1's layout (R9) and on this one
-(R16, the same layout as R14 in runs/eoc_partition_area.rst):
+### Router against sign-off
 
-| Class | Release 1.0.1, um2 (cells) | Release 1.1, um2 (cells) |
+Every layout stage that times or repairs now takes sign-off's parasitics
+at the corner it times: estimates before routing use per-corner wire values
+fitted to sign-off's extraction, and each routed stage ends on OpenROAD's
+extraction of its DEF, as sign-off extracts it (runs/router_parasitics.rst,
+the Tarazed-EOC layout parasitics). The router's last slack at each corner
+against sign-off's on the same layout, in ns; "before" is release 1.1
+(runs R16 and T25), "after" release 1.2 (R24 and T34):
+
+| Level | Check | Router, before | Sign-off, before | Router, after | Sign-off, after | Difference, after |
+|---|---|---|---|---|---|---|
+| partition | slow setup | +1.076 | +1.067 | +1.065 | +1.071 | -0.005 |
+| partition | slow hold | +0.166 | +0.209 | +0.244 | +0.244 | 0.000 |
+| partition | fast setup | +2.958 | +2.963 | +2.937 | +2.937 | 0.000 |
+| partition | fast hold | +0.057 | +0.022 | +0.077 | +0.077 | 0.000 |
+| top | slow setup | +0.519 | +0.225 | +0.458 | +0.460 | -0.002 |
+| top | slow hold | +0.176 | +0.173 | +0.226 | +0.226 | 0.000 |
+| top | fast setup | +1.571 | +1.591 | +1.631 | +1.673 | -0.042 |
+| top | fast hold | +0.067 | +0.095 | +0.088 | +0.088 | 0.000 |
+
+All but one lie within 0.005 ns of sign-off. The top's fast setup differs
+by 0.042 ns at `s_axil_awready`, and not through the wires: on the same
+hand-off files the router's timer reads +1.631 ns and OpenROAD 26Q2 +1.671
+ns, because the router's timer derates the AXI clock's capture path below
+its clock gate as early and OpenROAD's as late. The router is the more
+pessimistic there.
+
+The SRAM banks' fast Liberty is characterized at -55 C against the cells'
+-40 C; the change of hold between the banks' typical and fast views, scaled
+to those 15 C, bounds the hidden part at 0.056 ns. Hold repair gives the
+SRAMs' clock pins 0.06 ns more hold uncertainty at both levels. The least
+hold slack at an SRAM input is now +0.180 ns in the partition
+(`u_bank0.u_macro/B_ADDR[3]`, R24, was +0.022 ns) and +0.145 ns (`u_frame_fifo.u_fifo_hi.u_macro/A_DIN[19]`, was +0.100 ns) at the top
+(T34).
+
+### Spare cells
+
+Both levels carry groups of 17 spare cells (two scan flops with reset, two
+each of `nand2_1`, `nor2_1` and `inv_1`, one each of `mux2_1`, `xor2_1`,
+`a22oi_1`, `o21ai_1` and `buf_2`, and four tie-low cells for their inputs,
+257.6 um2), planned in the specification ("Floorplan", "Spare cells").
+Inputs are tied, outputs open, no spare is on a scan chain, and the spare
+flops sit on their unit's gated clock. They are named `spare_<group>_<cell>_<n>`
+and listed in the hand-off's `<level>_spares.tsv`.
+
+| Level | Groups | Cells | Area | Placed near |
+|---|---|---|---|---|
+| eoc_partition | 21 | 357 | 5,410 um2, 1.40% of its standard cells | each of the 16 EOC units, the arbiter, the sorter pipeline (3) and the banks' control |
+| tarazed_eoc | 8 | 136 | 2,061 um2, 0.41% of its placed standard cells (508,444 um2) | each receiver (4), the merge and packer, the frame FIFO's control (2) and the AXI4-Lite registers |
+
+Each group sits at the median place of its unit's cells, found by query
+after the last placement; the spacing follows from the distance that a
+wire can bridge in half the slack that a unit's paths keep at the slow
+corner. The top's groups are fewer than 1% of its area because its count
+follows from that reach, not from area. The placed partition by class,
+from `make area-eoc_partition` (um2):
+
+| Class | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Scan flops | 266,289 (4,193) | 233,773 (3,681) |
-| Clock gates | 22,856 (741) | 14,806 (480) |
-| Logic | 98,691 (10,720) | 107,599 (11,272) |
-| Synthesis buffers | 5,207 (621) | 1,626 (224) |
-| Repair buffers | 18,901 (2,231) | 20,160 (2,393) |
-| Tie cells | 3,796 (523) | 3,796 (523) |
-| Standard cells | 415,739 | 381,759 |
-| Cells and SRAMs | 717,039 (54.4%) | 683,059 (51.8%) |
+| Scan flops | 233,773 (3,681) | 233,773 (3,681) |
+| Clock gates | 14,806 (480) | 14,806 (480) |
+| Logic | 107,599 (11,272) | 107,628 (11,272) |
+| Synthesis buffers | 1,626 (224) | 1,626 (224) |
+| Repair buffers | 20,160 (2,393) | 20,238 (2,370) |
+| Tie cells | 3,796 (523) | 3,781 (521) |
+| Spare cells | -- | 5,411 (357) |
+| Standard cells | 381,759 | 387,262 |
+| Cells and SRAMs | 683,059 (51.8%) | 688,562 (52.3%) |
 
-Over both levels the layouts place 116,349 cells, fill left out, against
-the requirements' estimate of about 73,000, with the ten SRAMs: 21,618 in
-each partition and 29,877 at the top. Synthesis gives 16,171 cells for a
-partition and 14,760 for the top. The rest are the layout's own: hold
-buffers for the column inputs' hold margin, the port band's 3,348 port
-buffers, clock trees, tie cells and antenna diodes. The top's own logic is
-64% over its estimate of 9,000 cells, because its four receive FIFOs and
-nineteen 32-bit counters are in flops (runs/synthesis.rst).
+`make check-spares` checks on both final layouts that every spare is there,
+of its own cell, tied and open, and fails on a copy with one spare untied,
+resized or removed. The floorplan check leaves out the flops named
+`spare_*` from its scan items, with the reason in the script; no sign-off
+check needed an exclusion (runs/spare_cells.rst).
+
+### The metal-only ECO stage
+
+`make build/<level>/eco/<change>/<level>.gds` runs a change file of eco/ on
+the level's routed database: it maps each new gate onto the nearest free
+spare of its cell type by query, ties and unties pins, holds every other
+wire near the change as fixed metal, reroutes only the touched nets and
+writes the database, DEF, netlist and GDS, leaving every cell, fill cell
+and base layer where it was. It stops before routing on a change that would
+add, move or resize a cell or names a spare in use (`make eco-stops`, seen
+to stop on each of four such changes). Each trial has its own sign-off
+configuration with the same limits and a frozen table that starts at the
+released routed DEF (eco/README.rst). Trials on release 1.2's layouts, none
+of them released (runs/eco_trials.rst):
+
+| Trial | Change | Sign-off | Frozen figures |
+|---|---|---|---|
+| partition, hold buffer (R23) | spare `buf_2` ahead of `u_sorter.credit_in`, the least fast-corner hold (+0.077 to +0.200 ns at the pin) | SIGNOFF PASS, 31 checks | cells_resized=0, nets_rerouted=3; no cell added, removed or moved |
+| top, hold buffer (T32) | spare `buf_2` ahead of `u_rx2.slot[257]` scan input (+0.088 to +0.210 ns) | SIGNOFF PASS, 32 checks | cells_resized=0, nets_rerouted=3; no cell added, removed or moved |
+| top, ID register (T33) | the ID's bit 8 moved to bit 9 through four spares of the registers' group, against the RTL with eco/id_change.patch resynthesized | equiv, frozen, timing, layout and decks: all 19 checks pass; against the released netlist equiv fails in exactly the two read-data registers | cells_resized=0, nets_rerouted=9; no cell added, removed or moved |
+
+The ID trial leaves the bench out, since the locked testbench reads the
+released ID, and sign-off's rtl check, which compares with the project's
+unchanged RTL.
+
+## Release 1.2
+
+Release 1.2 fixes the findings of the reading of release 1.1 (the design
+review, 37 to 40): the router timed on other parasitics than sign-off, thin
+hold at an SRAM bank's input, the integration notes on old runs, and no
+spare cells. Every target of release 1.1 is kept, the function and the RTL
+are unchanged, and the locked testbench stays as it is
+(runs/release_1_2.rst).
+
+- Spare cells in both levels, placed by query, with `make check-spares`
+  and their list in the hand-off.
+- The metal-only ECO stage, its stops and its trials' sign-off
+  configurations.
+- Layout stages on sign-off's parasitics at each corner, the SRAM hold
+  margin in repair, and the partition's views and hand-off SPEF from
+  sign-off's extraction of the routed DEF.
+- The top's grid frees the via stacks of the two TopMetal1 pairs that the
+  most merge nets cross.
+- The integration notes name release 1.2's runs for every figure and say
+  what each power figure counts; `make handoff-timing` times the hand-off
+  files in OpenROAD as an integrator would.
+
+Release 1.2 is commit 1d529c1, tagged `v1.2` where tags are kept, from
+which the release's layouts were built and signed off (R24 and T34); commit
+d284066 differs from it only in the recorded figures, the integration
+notes, the review's rows and the parasitics record, the layout pictures
+and their script for the placed top, and `make handoff-timing`.
+The release runs (`make release`) passed at both
+levels on the same layouts (R25 and T35, 30 and 31 checks, 53 minutes),
+and `make handoff` wrote the 29 hand-off files, 535.4 MB, from them, with a
+manifest that names the commit as clean and both sign-off runs as passed
+on the same DEF and GDS files. The commits after it change the README, the run records, and the run names in the integration notes and the review (R24 and T34 for R22 and T31, whose figures are the same). To rebuild it from a clean checkout, run `make signoff`, then `make
+release` and `make handoff`. Release 1.1 still builds from commit b1ac4bf
+(tag `v1.1`) the same way.
 
 ## Release 1.1
 
@@ -162,18 +287,41 @@ the floorplan target.
     that may move by any step (`make prove-mutants`).
 - The top bench allows either outcome while a partition may still hold an
   older `CTRL`, and for 12 cycles after a core reset.
-- The partition's models read the time-stamp drops up to 0.100 ns worse
-  than flat timing for setup, and up to 0.089 ns better for hold, at
-  `u_part3/ts_drop[159]` (the integration notes). Flat timing passes.
-- The router's own stages still time with the platform's via resistance,
-  2 ohm for Via1 to Via4, where sign-off, the models and the hand-off SPEF
-  take the kit's 20 ohm: sign-off read 0.19 to 0.55 ns less setup than the
-  router reported on the top.
-- Partition hold at the fast corner is +0.022 ns, and +0.022 ns flat, at a
-  sorter write-data input of a bank.
+- The partition's models read the time-stamp drops up to 0.095 ns worse
+  than flat timing for setup (`u_part0/ts_drop[44]`), and up to 0.086 ns
+  better for hold (`u_part0/ts_drop[184]`), R24 and T34 (the integration
+  notes). Flat timing passes.
+- The router's timer reads the top's fast-corner setup at `s_axil_awready`
+  0.042 ns worse than sign-off, on the same parasitics, because it derates
+  the AXI clock's capture path below its clock gate as early. Its
+  global-route estimate reads clock nets about 20% heavier than the
+  extraction, so the top's global-route stage reports less slack than it
+  routes to.
+- The router counts an antenna diode as a load: its report shows
+  `load_slew39559` at the top driving 9 pins against the Liberty's fanout
+  limit of 8, one of them the diode beside a partition input. Sign-off's
+  electrical check reads fanout 8 at most and passes.
+- The top's spare groups are 0.41% of its placed standard cells, under the
+  1 to 2% budget: their count follows from the reach of a wire within the
+  units' slack, not from area (the specification, "Spare cells"). The
+  merge's nearest paths keep too little slack for any spare detour, so a
+  change there must resize or restructure in place, which is not a
+  metal-only change.
+- The spare flops hang on their units' gated clocks, which costs clock
+  power: the partition's workload power rose from 18.74 to 19.62 mW, most of
+  it in the tree.
+- The ECO trials' frozen exceptions name nets of release 1.2's layouts, and
+  the ID trial names synthesis's net `_03717_`; a rebuilt layout needs
+  them taken again from the stage's `eco.tsv`. The stage's retie of inputs
+  that a change leaves open was not exercised by a trial.
+- A top run without the partition's whole run in the same build counts
+  the partitions at no power (run T30, 26.0 mW), so the top's figures were
+  recorded in a whole `make signoff` (R22 and T31) and compared in the
+  release's (R24 and T34).
 - The top's whole sign-off leaves the kit's extra DRC rules out, as
-  sign-off allows above 10,000 cells. `make drc-extra-top` ran them on the
-  release's top GDS alone (run T26, 862 rules, 0 markers, 52 minutes).
+  sign-off allows above 10,000 cells. `make drc-extra-top` ran them on the release's top GDS
+  alone (run T36, 862 rules, 0 markers, 85 minutes on four cores beside
+  other runs).
 - The EOC unit decodes an accepted word from its input register in the
   token cycle, so a column that breaks the handshake by changing its word
   right after the accept gets the new word stored (the interface states
@@ -213,9 +361,12 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make prove-eoc-stage` | the EOC unit against release 1.0.1's under the column handshake, by induction (`prove-eoc-stage-control`: the same without the handshake, which must fail) |
 | `make area-eoc_partition` | the placed partition's area by unit and cell class |
 | `make check-spares` | every spare cell of both final layouts still there, of its own master, tied and with open outputs (see the specification, "Spare cells") |
-| `make drc-extra-top` | the kit's extra DRC rules on the top as built, which its whole sign-off run leaves out (47 minutes) |
+| `make drc-extra-top` | the kit's extra DRC rules on the top as built, which its whole sign-off run leaves out (52 to 85 minutes) |
 | `make check-docs` | the documents parse as reStructuredText |
 | `make handoff` | the views of both levels from their final layouts, with a manifest, into build/handoff (listed in the integration notes) |
+| `make handoff-timing` | the hand-off files timed in OpenROAD, each level and corner alone (the integration notes) |
+| `make eco-trials`, `make eco-stops` | the metal-only changes in eco/ through the ECO stage, and the changes that it must refuse (eco/README.rst) |
+| `make signoff-eco-eoc_partition`, `signoff-eco-top`, `signoff-eco-top-id` | sign-off of the ECO trials (runs/eco_trials.rst) |
 | `make model` | the Murphi models (outside CI) |
 | `make bench` | both testbenches in the simulator |
 
