@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Netlist copy with plain names"""
 
+import json
 import re
 import sys
 
@@ -17,14 +18,17 @@ def plain(match, seen):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("plain_names: usage: plain_names.py NETLIST COPY")
+    if len(sys.argv) not in (3, 4):
+        print("plain_names: usage: plain_names.py NETLIST COPY [NAME_MAP]")
         return 1
     try:
         text = open(sys.argv[1]).read()
         seen = {}
         text = ESCAPED.sub(lambda match: plain(match, seen), text)
         open(sys.argv[2], "w").write(text)
+        if len(sys.argv) == 4:
+            # The map from each escaped name to its plain one, for the parasitics
+            json.dump({old: new for new, old in seen.items()}, open(sys.argv[3], "w"))
     except (OSError, ValueError) as error:
         print(f"plain_names: FAIL {error}")
         return 1
