@@ -4,6 +4,7 @@ module bin_sorter (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [21:0] time_now,
   input  logic [4:0]  cfg_window,
   input  logic [2:0]  cfg_bin_shift,
@@ -55,6 +56,8 @@ module bin_sorter (
   logic [21:0] reach_bin;
   logic [6:0]  reach_left;
   logic        reach_valid;
+  logic        look_enable;
+  logic        look_clk;
 
   // Gated region
   logic [63:0][4:0] bin_count;
@@ -314,11 +317,26 @@ module bin_sorter (
   assign drain_stepped = (skip || last_slot) && !reach_ahead;
   assign drain_leaped = time_start || jump || ((skip || last_slot) && reach_ahead);
 
+  // Look-ahead clock
+  // Every look-ahead register holds its value unless the store holds words
+  // or a step is in flight: look_valid, reach_ready and reach_valid load 0
+  // from an empty store and a cleared stage before them, and the others
+  // load only behind those terms. Its clock therefore stops otherwise, and
+  // with it the clocks of the register groups' own gates.
+  assign look_enable = !store_empty || look_valid || reach_ready || reach_valid;
+
+  clock_gate u_look_gate (
+    .clk         (clk),
+    .enable      (look_enable),
+    .test_enable (test_enable),
+    .gated_clk   (look_clk)
+  );
+
   // Look-ahead stage 1
   // Run the look-ahead only while the store holds words, because only then
   // can D skip or finish a bin, and its registers on the free clock would
   // otherwise load every cycle of an idle readout.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge look_clk or negedge rst_n) begin
     if (!rst_n) begin
       look_valid <= 1'b0;
     end else begin
@@ -326,7 +344,7 @@ module bin_sorter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge look_clk or negedge rst_n) begin
     if (!rst_n) begin
       look_base <= '0;
       look_held <= '0;
@@ -379,7 +397,7 @@ module bin_sorter (
   assign stop_turn = stop_after == 64'd0;
 
   // Look-ahead stage 2
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge look_clk or negedge rst_n) begin
     if (!rst_n) begin
       reach_ready <= 1'b0;
     end else begin
@@ -387,7 +405,7 @@ module bin_sorter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge look_clk or negedge rst_n) begin
     if (!rst_n) begin
       reach_base <= '0;
       reach_ring <= '0;
@@ -419,7 +437,7 @@ module bin_sorter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge look_clk or negedge rst_n) begin
     if (!rst_n) begin
       reach_valid <= 1'b0;
     end else begin
@@ -427,7 +445,7 @@ module bin_sorter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge look_clk or negedge rst_n) begin
     if (!rst_n) begin
       reach_bin <= '0;
       reach_left <= '0;

@@ -122,6 +122,7 @@ module eoc_partition #(
     .clk             (core_clk),
     .gated_clk       (gated_clk),
     .rst_n           (rst_n),
+    .test_enable     (scan_mode),
     .time_now        (time_now_q),
     .cfg_window      (cfg_window),
     .cfg_bin_shift   (cfg_bin_shift),
