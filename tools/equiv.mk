@@ -65,6 +65,6 @@ trace-in-flight:
 	@mkdir -p build/mutants/in_flight_trace
 	@sed -e "$$(sed -n 's/^change //p' tools/mutants/done_load_in_flight.job)" -e 's/^module bin_sorter (/module bin_sorter_mutant (/' \
 	  rtl/bin_sorter.sv > build/mutants/in_flight_trace/bin_sorter_mutant.sv
-	@poppy sim rtl/bin_sorter.sv build/mutants/in_flight_trace/bin_sorter_mutant.sv tools/mutants/in_flight_trace_tb.sv \
+	@poppy sim rtl/clock_gate.sv tb/cells/sg13g2_slgcp_1.sv rtl/bin_sorter.sv build/mutants/in_flight_trace/bin_sorter_mutant.sv tools/mutants/in_flight_trace_tb.sv \
 	  --top in_flight_trace_tb --seed 1 --threads 1 > build/mutants/in_flight_trace/sim.log 2>&1; status=$$?; \
 	  grep '^trace:\|ERROR' build/mutants/in_flight_trace/sim.log; exit $$status

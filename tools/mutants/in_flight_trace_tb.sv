@@ -14,7 +14,7 @@ module in_flight_trace_tb;
 
   // Run both sorters on one clock with the same inputs
   bin_sorter u_original (
-    .clk (clk), .gated_clk (clk), .rst_n (rst_n), .time_now (time_now),
+    .clk (clk), .gated_clk (clk), .rst_n (rst_n), .test_enable (1'b0), .time_now (time_now),
     .cfg_window (5'd4), .cfg_bin_shift (3'd1), .upstream_busy (1'b0),
     .hit_valid (hit_valid), .hit_word (hit_word), .sort_credit (1'b0),
     .write_enable (), .write_address (), .write_data (), .read_enable (), .read_address (),
@@ -23,7 +23,7 @@ module in_flight_trace_tb;
   );
 
   bin_sorter_mutant u_mutant (
-    .clk (clk), .gated_clk (clk), .rst_n (rst_n), .time_now (time_now),
+    .clk (clk), .gated_clk (clk), .rst_n (rst_n), .test_enable (1'b0), .time_now (time_now),
     .cfg_window (5'd4), .cfg_bin_shift (3'd1), .upstream_busy (1'b0),
     .hit_valid (hit_valid), .hit_word (hit_word), .sort_credit (1'b0),
     .write_enable (), .write_address (), .write_data (), .read_enable (), .read_address (),

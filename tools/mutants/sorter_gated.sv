@@ -29,6 +29,10 @@ module sorter_gated (
 );
 
   logic gated_clk;
+  logic test_enable;
+
+  // Scan stays off, as in the functional mode
+  assign test_enable = 1'b0;
 
   // Gate the sorter's second clock as the partition does, with any enable
   clock_gate u_gate (
