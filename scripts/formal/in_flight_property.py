@@ -20,35 +20,39 @@ for command in [f"read_slang --ignore-assertions --top {top} " + " ".join(source
     ys.run_pass(command, design)
 module = design.module(ID(f"\\{top}"))
 
-# Put each flop behind the clock gate on the free clock, with the gate's enable
-# The gate's latch passes the enable that stands at the rising edge, and that
-# enable comes from a register, so an enabled flop takes the same values.
+# Put each flop behind a clock gate on the gate's own clock, with its enable
+# The gate's latch passes the enable that stands at the rising edge, so an
+# enabled flop takes the same values. The sorter's gates all hang on the free
+# clock.
 with_enable = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe"}
 gates = [cell for cell in module.selected_cells() if cell.type.str() == "\\sg13g2_slgcp_1"]
-if len(gates) != 1:
-    raise RuntimeError(f"expected one clock gate, found {len(gates)}")
-gate = gates[0]
-gated = gate.getPort(ID("\\GCLK"))
-enable = module.Or(ID("$gate_enable"), gate.getPort(ID("\\GATE")), gate.getPort(ID("\\SCE")))
+if not gates:
+    raise RuntimeError("no clock gate")
 moved = 0
-for cell in list(module.selected_cells()):
-    if cell.name == gate.name or not cell.hasPort(ID("\\CLK")) or cell.getPort(ID("\\CLK")) != gated:
-        continue
-    kind = cell.type.str()
-    if kind in with_enable:
-        cell.type = ID(with_enable[kind])
-        cell.setParam(ID("\\EN_POLARITY"), ys.Const(1, 1))
-        cell.setPort(ID("\\EN"), enable)
-    elif kind in with_enable.values():
-        cell.setPort(ID("\\EN"), module.And(ID(f"$gate_enable_{moved}"), cell.getPort(ID("\\EN")), enable))
-    else:
-        raise RuntimeError(f"{kind} behind the clock gate")
-    cell.setPort(ID("\\CLK"), gate.getPort(ID("\\CLK")))
-    moved += 1
-module.remove(gate)
-if moved == 0:
-    raise RuntimeError("no flop behind the clock gate")
-log(f"{moved} flop cells moved from the gated clock to the free clock")
+for index, gate in enumerate(gates):
+    gated = gate.getPort(ID("\\GCLK"))
+    enable = module.Or(ID(f"$gate_enable_{index}"), gate.getPort(ID("\\GATE")), gate.getPort(ID("\\SCE")))
+    behind = 0
+    for cell in list(module.selected_cells()):
+        if cell.name == gate.name or not cell.hasPort(ID("\\CLK")) or cell.getPort(ID("\\CLK")) != gated:
+            continue
+        kind = cell.type.str()
+        if kind in with_enable:
+            cell.type = ID(with_enable[kind])
+            cell.setParam(ID("\\EN_POLARITY"), ys.Const(1, 1))
+            cell.setPort(ID("\\EN"), enable)
+        elif kind in with_enable.values():
+            cell.setPort(ID("\\EN"), module.And(ID(f"$gate_enable_{index}_{moved}"), cell.getPort(ID("\\EN")), enable))
+        else:
+            raise RuntimeError(f"{kind} behind the clock gate {gate.name.str()}")
+        cell.setPort(ID("\\CLK"), gate.getPort(ID("\\CLK")))
+        moved += 1
+        behind += 1
+    if behind == 0:
+        raise RuntimeError(f"no flop behind the clock gate {gate.name.str()}")
+for gate in gates:
+    module.remove(gate)
+log(f"{moved} flop cells moved from {len(gates)} gated clocks to the free clock")
 clocks = {cell.getPort(ID("\\CLK")).as_wire().name.str() for cell in module.selected_cells() if cell.hasPort(ID("\\CLK"))}
 if clocks != {"\\clk"}:
     raise RuntimeError(f"flops on clocks {sorted(clocks)}")
