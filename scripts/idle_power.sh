@@ -181,7 +181,7 @@ power_run idle_slow "$idle_vcd" slow none
 
 # Classes and clock domains of each activity
 python3 scripts/power_classes.py "$work/eoc_partition.v" "$work/tarazed_eoc.v" workload="$work/workload/cells.tsv" \
-  idle="$work/idle/cells.tsv" --json "$work/classes.json" | sed 's/^/power: /'
+  idle="$work/idle/cells.tsv" idle_slow="$work/idle_slow/cells.tsv" --json "$work/classes.json" | sed 's/^/power: /'
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the power classes could not be computed"
 
 # Compare the standard cells, memories left out, and sum the block

@@ -5,7 +5,10 @@ Reads the classes.json files that power_classes.py writes for two layouts
 and prints a reStructuredText table of the block's power by class and clock
 domain, for one activity, in milliwatts.
 
+With --levels, prints one layout's table with a column for each level.
+
 Usage: power_compare.py ACTIVITY BEFORE_LABEL BEFORE.json AFTER_LABEL AFTER.json
+       power_compare.py --levels ACTIVITY CLASSES.json
 """
 
 import json
@@ -16,7 +19,7 @@ CLASSES = ["clock to gates", "clock gates", "clock below gates", "flops", "logic
 DOMAINS = ["core", "axi", "ts", "none"]
 
 
-def totals(path, activity):
+def totals(path, activity, only_level=None):
     data = json.load(open(path))
     if activity not in data:
         raise ValueError(f"{path} has no activity '{activity}'")
@@ -24,6 +27,8 @@ def totals(path, activity):
     rows = {}
     for key, value in table.items():
         level, kind, domain, part = key.split("|")
+        if only_level is not None and level != only_level:
+            continue
         name = "leakage" if part == "leakage" else kind
         rows[name] = rows.get(name, 0.0) + value * 1e3
         rows["domain " + domain] = rows.get("domain " + domain, 0.0) + value * 1e3
@@ -31,7 +36,28 @@ def totals(path, activity):
     return rows
 
 
+def levels(activity, path):
+    top, partitions = totals(path, activity, "top"), totals(path, activity, "partitions")
+    names = CLASSES + ["leakage", "total"] + ["domain " + domain for domain in DOMAINS]
+    width = max(len(name) for name in names) + 2
+    rule = f"{'=' * width}  {'=' * 10}  {'=' * 10}  {'=' * 10}"
+    print(rule)
+    print(f"{'Class (' + activity + ')':<{width}}  {'top':>10}  {'partitions':>10}  {'block':>10}")
+    print(rule)
+    for name in names:
+        a, b = top.get(name, 0.0), partitions.get(name, 0.0)
+        print(f"{name:<{width}}  {a:10.3f}  {b:10.3f}  {a + b:10.3f}")
+    print(rule)
+    return 0
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--levels":
+        try:
+            return levels(sys.argv[2], sys.argv[3])
+        except (OSError, ValueError, KeyError) as error:
+            print(f"power_compare: FAIL {error}")
+            return 1
     if len(sys.argv) != 6:
         print(__doc__)
         return 1
