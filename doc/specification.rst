@@ -345,6 +345,17 @@ Credits that return to an idle partition are therefore counted, and its
 pointers and `sort_done` follow `time_now`. The top's merge pointer also
 runs on the free clock.
 
+The sorter's look-ahead sits behind a gate of its own on the free clock,
+`u_sorter.u_look_gate`, which is open while the store holds words or a
+look-ahead stage is valid (`look_valid`, `reach_ready`, `reach_valid`). Every
+look-ahead register holds its value otherwise: the three valid flags load 0
+from an empty store and a cleared stage before them, and the other registers
+load only behind those flags. The gates that synthesis infers for the
+look-ahead's register groups sit behind it, so that at idle their clock pins
+stay still. In release 1.2 those 24 gates a partition stood on the free
+clock. Behind the look-ahead's gate the block's idle power fell from 6.07
+to 5.69 mW (release 1.3's power record, run W7 against W1).
+
 Synthesis infers clock gates for the other enabled registers, and the top
 gates its merge, packer and frame FIFO path in the same way. At least 90% of
 the flops must be behind clock gates.
@@ -587,10 +598,11 @@ median place (x and y) of those cells, where detailed placement legalizes
 it. The median keeps a receiver's far pipeline stages from pulling its
 group away from its FIFO. A group in a fence joins that fence.
 
-Spare flops sit on the clock tree, on the gated clock of their unit:
+Spare flops sit on the clock tree behind a spare clock gate of their unit,
+which hangs on the unit's gated clock and stays shut:
 
 ==========================  =====================================
-Groups                      Clock gate
+Groups                      Unit gate
 ==========================  =====================================
 every group of a partition  `u_root_gate`
 receiver n                  `u_rx<n>.u_rx_gate`
@@ -598,26 +610,42 @@ merge, packer, frame FIFO   `u_path_gate`
 registers and counters      `u_axi_gate` (`axi_clk`)
 ==========================  =====================================
 
-A flop that a change takes then needs only its data, enable and reset
-rewired. Its clock is already a balanced leaf of the tree, which in metal
-alone would otherwise be a long branch that nobody balanced. Each of these
-gates but `u_axi_gate` closes at idle, so the spare flops add no idle clock
-power there. `axi_clk` runs at half rate at idle, and its two spare flops
-add one clock pin each. Since every spare flop is behind a gate, the gating
-share does not drop. The cost is in the workload: at the root gate's net
-the partition's spare flops add branches that the tree would not otherwise
-need, and its clock power was 0.5 mW higher than with each spare flop on
-its nearest inferred gate, which would have tied a change to that gate's
-enable. Unclocked flops would also fail the flow's endpoint
-check and sign-off's check of constrained endpoints.
+Each unit gate has one spare clock gate, `clock_spare_gate_<n>`. Its test
+enable is tied low, and its enable comes from `clock_spare_enable_<n>`, a
+flop whose data and reset are tied low, so that it holds 0 from power-up.
+A tie on the enable itself would make the timer stop the clock at the gate
+and leave the spare flops unclocked, which the flow's endpoint check and
+sign-off's check of constrained endpoints refuse, as they would refuse a
+spare flop with its clock pin tied. The gate, its flop and their tie stand
+at the median of the groups' places, where the tree reaches them like any
+other gated branch.
+
+In release 1.2 the spare flops sat directly on their units' gated clocks.
+That cost no idle power, since each unit gate but `u_axi_gate` closes at
+idle, but at the workload each partition's 42 spare flops, at 21 places,
+kept their clock pins and the tree's branches to them switching. The
+partition's sign-off power rose from 18.74 to 19.62 mW when they were
+added. Behind the shut gates the spare flops draw almost nothing,
+and the block's flat workload power fell by 3.5 mW (release 1.3's power
+record, runs W11 and W12).
+
+A change that takes a spare flop rewires its data, reset and output, and
+opens its unit's spare gate in metal: it drives the gate's enable from a
+spare inverter whose input stays on its tie. Every spare flop of that unit
+is then clocked again, as in release 1.2. Their branch is already part of
+the balanced tree, and `make check-skew` holds every spare flop's clock
+between the 5th and 95th percentile of the registers that its group
+serves, give or take 50 ps, at the slow and fast corners. Opening the gate
+by releasing its flop instead would open it one edge late after power-up.
 
 The tree builder refuses a sink that carries dont_touch, so the spare flops
 carry none. No timing path reaches them, and repair leaves them alone. Every
 other spare and every tie carries dont_touch, so that repair neither sizes
 nor removes them. `make check-spares` checks the final layouts of both
 levels: every spare is there with its own master and placed, every input is
-on a tie of its own group with at most 8 pins a tie, every output is open
-and every flop is clocked.
+on a tie of its own group with at most 8 pins a tie, every output is open,
+every flop is clocked behind a spare clock gate, and every spare clock gate
+is shut by its tie and its flop.
 
 Timing budgets at the slow corner
 ---------------------------------

@@ -43,6 +43,14 @@ foreach inst [$block getInsts] {
 }
 switch -- $break_mode {
   "" {}
+  open {
+    set gate [$block findInst clock_spare_gate_0]
+    if {$gate eq "NULL"} {
+      fail "no spare clock gate to spoil"
+    }
+    [$gate findITerm GATE] disconnect
+    puts "spares: one spare clock gate spoiled on purpose (open)"
+  }
   resize - untie - remove {
     if {$victim eq ""} {
       fail "no spare to spoil"
@@ -55,7 +63,7 @@ switch -- $break_mode {
     puts "spares: one spare spoiled on purpose ($break_mode)"
   }
   default {
-    fail "unknown break $break_mode (resize, untie or remove)"
+    fail "unknown break $break_mode (resize, untie, remove or open)"
   }
 }
 
@@ -118,7 +126,79 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Find the spare clock gate above a clock net, through the tree's buffers
+proc spare_clock_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match clock_spare_gate_* [$driver getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Each spare clock gate stays shut: its test enable on its own tie, and its
+# enable from its flop, whose data and reset sit on that tie
+proc driver_of {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+set spare_gate_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clock_spare_gate_* $name]} continue
+  incr spare_gate_count
+  regexp {_([0-9]+)$} $name -> index
+  set tie clock_spare_tie_$index
+  set driver [driver_of [$inst findITerm SCE]]
+  if {$driver eq "" || [$driver getName] ne $tie || [[$driver getMaster] getName] ne $spare_tie_cell} {
+    fault "$name/SCE is not tied low by $tie"
+  }
+  # Hold repair may buffer the enable's net
+  set enable [driver_of [$inst findITerm GATE]]
+  while {$enable ne "" && [$enable getName] ne "clock_spare_enable_$index" &&
+         [regexp {^sg13g2_(buf|dlygate)} [[$enable getMaster] getName]]} {
+    set enable [driver_of [$enable findITerm A]]
+  }
+  if {$enable eq "" || [$enable getName] ne "clock_spare_enable_$index"} {
+    fault "$name/GATE is not driven by clock_spare_enable_$index"
+    continue
+  }
+  foreach pin {D RESET_B} {
+    set driver [driver_of [$enable findITerm $pin]]
+    if {$driver eq "" || [$driver getName] ne $tie || [[$driver getMaster] getName] ne $spare_tie_cell} {
+      fault "[$enable getName]/$pin is not tied low by $tie"
+    }
+  }
+}
+set gates_expected [expr {$spare_clock_gates ? [llength [lsort -unique [lmap {name patterns count gate} $spare_groups {set gate}]]] : 0}]
+if {$spare_gate_count != $gates_expected} {
+  fault "$spare_gate_count spare clock gates, $gates_expected expected (one for each unit gate that the groups name where the level gates its spare flops)"
+}
+
 # Inputs sit on their group's ties, outputs are open and flops are clocked
+# behind a spare clock gate
 set tie_loads {}
 dict for {name master_name} $expected {
   set inst [$block findInst $name]
@@ -138,6 +218,8 @@ dict for {name master_name} $expected {
     if {$pin eq "CLK"} {
       if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && [llength [$net getITerms]] < 2} {
         fault "$name/$pin is not on a clock net"
+      } elseif {$spare_clock_gates && [spare_clock_source $net] eq ""} {
+        fault "$name/$pin is not behind a spare clock gate"
       }
       continue
     }
@@ -170,6 +252,6 @@ if {$failures > 20} {
   puts "spares: [expr {$failures - 20}] more faults"
 }
 set verdict [expr {$failures ? "FAIL" : "PASS"}]
-puts [format "spares: %s %d spares in %d groups, %d ties driving at most %d pins, %d faults" \
-  $verdict [dict size $expected] [llength $groups] [dict size $tie_loads] $busiest $failures]
+puts [format "spares: %s %d spares in %d groups, %d ties driving at most %d pins, %d spare clock gates shut, %d faults" \
+  $verdict [dict size $expected] [llength $groups] [dict size $tie_loads] $busiest $spare_gate_count $failures]
 exit [expr {$failures ? 1 : 0}]

@@ -129,6 +129,53 @@ proc spare_clock_net {gate} {
   return $net
 }
 
+# Add the spare clock gate of a unit's clock gate
+# The spare flops of the groups that a unit's gate clocks sit behind a gate
+# of their own, which stays shut: its test enable is tied low, and its
+# enable comes from a flop held in reset, whose data is tied low too. The
+# tree reaches the spare flops balanced, and their clock pins and the branch
+# to them stay still until a change opens the gate. A tie on the enable
+# itself would stop the clock for the timer too, and leave the spare flops
+# unclocked. The gate and its flop hang on the unit's gated clock at the
+# median of their groups' places: beside the merge's gate, between the
+# frame FIFO's memories, the legalizer had moved the gate 700 um away, and
+# its spare flops came 0.4 ns after their unit's latest register. Their tie
+# keeps dont_touch; the gate and the flop do not, as the tree builder takes
+# both as sinks.
+set spare_gate_cell sg13g2_slgcp_1
+set spare_enable_cell sg13g2_dfrbpq_1
+proc spare_clock_gate {index gate clock_net x y region} {
+  set block [ord::get_db_block]
+  set spare_gate [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_gate_cell] clock_spare_gate_$index]
+  set enable [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_enable_cell] clock_spare_enable_$index]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_tie_cell] clock_spare_tie_$index]
+  if {$spare_gate eq "NULL" || $enable eq "NULL" || $tie eq "NULL"} {
+    error "spares: cannot create the spare clock gate of $gate"
+  }
+  set tie_net [odb::dbNet_create $block clock_spare_tie_${index}_net]
+  [$tie findITerm $::spare_tie_pin] connect $tie_net
+  foreach term [list [$spare_gate findITerm SCE] [$enable findITerm D] [$enable findITerm RESET_B]] {
+    $term connect $tie_net
+  }
+  set enable_net [odb::dbNet_create $block clock_spare_enable_${index}_net]
+  [$enable findITerm Q] connect $enable_net
+  [$spare_gate findITerm GATE] connect $enable_net
+  [$spare_gate findITerm CLK] connect $clock_net
+  [$enable findITerm CLK] connect $clock_net
+  set spare_clock [odb::dbNet_create $block clock_spare_gate_${index}_clk]
+  $spare_clock setSigType CLOCK
+  [$spare_gate findITerm GCLK] connect $spare_clock
+  $tie_net setDoNotTouch 1
+  foreach inst [list $spare_gate $enable $tie] {
+    spare_put $inst $x $y
+    if {$region ne ""} {
+      $region addInst $inst
+    }
+  }
+  $tie setDoNotTouch 1
+  return $spare_clock
+}
+
 # Add one group of spares at a point, in a fence or none
 # Flops go on the given clock net and stay free of dont_touch, which the
 # tree builder refuses on a sink. Every other spare and every tie gets
@@ -192,38 +239,66 @@ proc spare_group {group x y region clock_net} {
 
 # Add every group of a level after its last global placement
 # Each entry names a group, the cells that it serves, the number of groups
-# across those cells from west to east, and the clock gate whose net clocks
-# the group's flops. The list of spares goes to the given file.
+# across those cells from west to east, and the unit's clock gate behind
+# whose spare clock gate the group's flops sit. The list of spares goes to
+# the given file.
 proc insert_spares {groups list_file} {
   set out [open $list_file w]
   puts $out "# Spare cells of [[ord::get_db_block] getName], written by flow/common/spares.tcl"
   puts $out "group\tinstance\tmaster\tx_um\ty_um\tfence\tclock"
   set total 0
   set area 0.0
+  # Find every group's place first, then each unit gate's spare clock gate
+  set places {}
+  set anchors {}
   foreach {name patterns count gate} $groups {
     set served [spare_query $patterns]
     if {[llength $served] < $count} {
       error "spares: $name finds [llength $served] cells for $count groups"
     }
-    set clock_net [spare_clock_net $gate]
     set bands [spare_bands $served $count]
     for {set band 0} {$band < $count} {incr band} {
       set group [expr {$count > 1 ? "$name$band" : $name}]
-      lassign [spare_anchor [lindex $bands $band]] x y region
-      set fence [expr {$region eq "" ? "-" : [$region getName]}]
-      foreach inst [spare_group $group $x $y $region $clock_net] {
-        set master [$inst getMaster]
-        puts $out [join [list $group [$inst getName] [$master getName] \
-          [format %.2f [ord::dbu_to_microns $x]] [format %.2f [ord::dbu_to_microns $y]] $fence \
-          [expr {[$master isSequential] ? [$clock_net getName] : "-"}]] \t]
-        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-        incr total
-      }
-      puts [format "spares: %s at (%.1f, %.1f) um, fence %s, %d cells served, flops on %s" $group \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $fence [llength [lindex $bands $band]] [$clock_net getName]]
+      set anchor [spare_anchor [lindex $bands $band]]
+      dict set places $group [list {*}$anchor [llength [lindex $bands $band]] $gate]
+      dict lappend anchors $gate $anchor
     }
+  }
+  set spare_gates {}
+  if {!$::spare_clock_gates} {
+    set anchors {}
+  }
+  dict for {gate points} $anchors {
+    set x [spare_median [lmap point $points {lindex $point 0}]]
+    set y [spare_median [lmap point $points {lindex $point 1}]]
+    set regions [lsort -unique [lmap point $points {lindex $point 2}]]
+    set region [expr {[llength $regions] == 1 ? [lindex $regions 0] : ""}]
+    dict set spare_gates $gate [spare_clock_gate [dict size $spare_gates] $gate [spare_clock_net $gate] $x $y $region]
+    puts [format "spares: spare clock gate of %s at (%.1f, %.1f) um" $gate [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+
+  # Add the groups
+  dict for {group place} $places {
+    lassign $place x y region served gate
+    set clock_net [expr {$::spare_clock_gates ? [dict get $spare_gates $gate] : [spare_clock_net $gate]}]
+    set fence [expr {$region eq "" ? "-" : [$region getName]}]
+    foreach inst [spare_group $group $x $y $region $clock_net] {
+      set master [$inst getMaster]
+      puts $out [join [list $group [$inst getName] [$master getName] \
+        [format %.2f [ord::dbu_to_microns $x]] [format %.2f [ord::dbu_to_microns $y]] $fence \
+        [expr {[$master isSequential] ? [$clock_net getName] : "-"}]] \t]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      incr total
+    }
+    puts [format "spares: %s at (%.1f, %.1f) um, fence %s, %d cells served, flops on %s" $group \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $fence $served [$clock_net getName]]
   }
   close $out
   global_connect
   puts [format "spares: %d cells in %.1f um2, listed in %s" $total $area $list_file]
+  if {$::spare_clock_gates} {
+    puts "spares: [dict size $spare_gates] spare clock gates held shut, behind [join [dict keys $spare_gates] {, }]"
+  } else {
+    puts "spares: flops on their unit gates' clocks"
+  }
 }

@@ -45,6 +45,9 @@ lappend spare_groups \
     u_sorter.change_delay* u_sorter.evt_* u_sorter.time_valid* u_sorter.slot*} 3 u_root_gate.u_cell \
   banks {u_sorter.write_* u_sorter.read_* u_sorter.r1_* u_sorter.r2_*} 1 u_root_gate.u_cell
 
+# The spare flops sit behind spare clock gates held shut
+set spare_clock_gates 1
+
 # Clock tree
 set timing_corners {slow fast}
 # Liberty's fanout limit of 8 holds on clock nets too.

@@ -167,6 +167,11 @@ lappend spare_groups \
     u_frame_fifo.read_pending* u_frame_fifo.*valid*} 2 u_path_gate.u_cell \
   regs {u_regs.* u_counters.*} 1 u_axi_gate.u_cell
 
+# The spare flops sit on their unit gates' clocks, as gating them saves
+# 0.07 mW of the block's workload, and their gates took the merge's and the
+# frame FIFO's spare flops off their units' clock
+set spare_clock_gates 0
+
 # Clock tree
 set timing_corners {slow fast}
 # Liberty's fanout limit of 8 holds on clock nets too.
