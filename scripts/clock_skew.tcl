@@ -1,4 +1,4 @@
-# Clock skew at port registers
+# Clock skew at port registers and spare flops
 
 source flow/common/kit.tcl
 
@@ -19,8 +19,8 @@ if {$level ni {eoc_partition tarazed_eoc}} {
   puts "skew: FAIL SKEW_LEVEL must be eoc_partition or tarazed_eoc, not '$level'"
   exit 1
 }
-if {$break_mode ni {"" late}} {
-  puts "skew: FAIL unknown SKEW_BREAK mode '$break_mode' (only late)"
+if {$break_mode ni {"" late spare}} {
+  puts "skew: FAIL unknown SKEW_BREAK mode '$break_mode' (late or spare)"
   exit 1
 }
 if {![info exists corner_name($corner)]} {
@@ -215,9 +215,91 @@ foreach clock [lsort [dict keys $arrivals]] {
   puts "skew:   farthest from the mean: $worst_name"
 }
 
-if {$failures} {
-  puts "skew: FAIL $failures clocks at the $corner corner"
+# Hold each spare flop's clock within the registers that its group serves
+# A spare flop that a change takes joins those registers' paths, so its
+# clock must arrive as theirs do: between their 5th and 95th percentile,
+# give or take the margin. The groups and the cells that each serves are
+# the level's spare settings.
+source flow/$level/settings.tcl
+set spare_margin 0.050
+proc cell_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc clock_pin_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double -strict $value]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+set register_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {![string match spare_* $name] && ![string match clock_spare_* $name]} {
+    lappend register_clocks $name $pin
+  }
+}
+set spare_flops [get_cells -quiet spare_*_sdfrbpq_*]
+if {[llength $spare_flops] == 0} {
+  puts "skew: FAIL no spare flop found"
   exit 1
 }
-puts "skew: PASS every clock at the $corner corner"
+if {$break_mode eq "spare"} {
+  set_load 1.0 [get_nets -of_objects [cell_pin [lindex $spare_flops 0] CLK]]
+  puts "skew: clock net of [get_full_name [lindex $spare_flops 0]] loaded with 1 pF on purpose"
+}
+set spare_failures 0
+foreach {group patterns count gate} $spare_groups {
+  set values {}
+  foreach {name pin} $register_clocks {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend values [clock_pin_arrival $pin]
+        break
+      }
+    }
+  }
+  set values [lsort -real $values]
+  set served [llength $values]
+  if {$served < 2} {
+    puts "skew: FAIL spare group $group serves $served registers"
+    incr spare_failures
+    continue
+  }
+  set low [expr {[lindex $values [expr {int(0.05 * ($served - 1))}]] - $spare_margin}]
+  set high [expr {[lindex $values [expr {int(ceil(0.95 * ($served - 1)))}]] + $spare_margin}]
+  set pattern [expr {$count > 1 ? "^spare_${group}\[0-9\]+_sdfrbpq_" : "^spare_${group}_sdfrbpq_"}]
+  set spares [lmap flop $spare_flops {expr {[regexp $pattern [get_full_name $flop]] ? $flop : [continue]}}]
+  if {[llength $spares] == 0} {
+    puts "skew: FAIL spare group $group has no spare flop"
+    incr spare_failures
+    continue
+  }
+  set arrivals {}
+  foreach flop $spares {
+    set arrival [clock_pin_arrival [cell_pin $flop CLK]]
+    lappend arrivals $arrival
+    if {$arrival < $low || $arrival > $high} {
+      puts [format "skew: FAIL %s at %.3f ns, outside %.3f to %.3f ns of the %d registers it serves" \
+        [get_full_name $flop] $arrival $low $high $served]
+      incr spare_failures
+    }
+  }
+  puts [format "skew: spare flops of %-8s %2d at %.3f to %.3f ns, within %.3f to %.3f ns of %d registers served" \
+    $group [llength $spares] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $low $high $served]
+}
+if {$spare_failures} {
+  incr failures
+}
+
+if {$failures} {
+  puts "skew: FAIL $failures clocks or spare sets at the $corner corner"
+  exit 1
+}
+puts "skew: PASS every clock and every spare flop at the $corner corner"
 exit 0

@@ -257,6 +257,125 @@ dict for {branch pins} $port_registers {
 set offsets [lmap pin [concat {*}[dict values $port_registers]] {expr {[slow_arrival [get_pins $pin]] - $mean}}]
 puts [format "cts: %d frame port registers on %d branches, %d delay cells, %.3f to %.3f ns from the mean" \
   [llength $offsets] [dict size $port_registers] $delayed [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# Bring each spare flop's clock to the registers that its group serves
+# The tree builder took the spare flops as sinks of their unit's gate like
+# any other, but left those of rx3 0.12 ns after and those of the registers
+# 0.05 ns before the 5th to 95th percentile of the registers that they serve,
+# give or take the 50 ps that `make check-skew` allows. A spare flop outside
+# that at the slow corner moves to the nearest net of its unit's tree, behind
+# the unit's gate alone, within 200 um and driving fewer than 8 pins, that
+# brings it inside the range itself; the margin is left to routing, which
+# took rx3's spare flops 0.29 ns later on a leaf 550 um away. The registers'
+# spare flops find none, since their registers sit behind further gates;
+# they get delay cells as the frame port registers do.
+proc clock_arrival {pin} {
+  set text [sta::redirect_string_begin; report_arrival -scene slow -digits 6 $pin; sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+set spare_margin 0.05
+set spare_reach [ord::microns_to_dbu 200]
+set spares_moved 0
+foreach {group patterns count gate_name} $spare_groups {
+  set gate [$block findInst $gate_name]
+  set tree_nets {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    lappend tree_nets $net
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && ([string match clkbuf* [$inst getName]] || [string match clock_* [$inst getName]]) &&
+          [$inst findITerm X] ne "NULL"} {
+        lappend front [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  set served {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match spare_* $name] || [$inst findITerm CLK] eq "NULL" || ![[$inst getMaster] isSequential] ||
+        [string match *lgcp* [[$inst getMaster] getName]]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set arrival [clock_arrival [get_pins $name/CLK]]
+        lappend served $arrival
+        break
+      }
+    }
+  }
+  set served [lsort -real $served]
+  set total [llength $served]
+  set low [lindex $served [expr {int(0.05 * ($total - 1))}]]
+  set high [lindex $served [expr {int(ceil(0.95 * ($total - 1)))}]]
+  foreach spare [$block getInsts] {
+    set spare_name [$spare getName]
+    if {![regexp "^spare_${group}\[0-9\]*_sdfrbpq_" $spare_name]} continue
+    set arrival [clock_arrival [get_pins $spare_name/CLK]]
+    if {$arrival >= $low - $spare_margin && $arrival <= $high + $spare_margin} continue
+    set spare_box [$spare getBBox]
+    set candidates {}
+    foreach net $tree_nets {
+      if {[llength [$net getITerms]] > 8} continue
+      set box [[net_driver $net] getBBox]
+      set distance [expr {abs([$box xMin] - [$spare_box xMin]) + abs([$box yMin] - [$spare_box yMin])}]
+      if {$distance <= $spare_reach} {
+        lappend candidates [list $distance $net]
+      }
+    }
+    set clock_term [$spare findITerm CLK]
+    set start_net [$clock_term getNet]
+    set moved ""
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 9] {
+      lassign $candidate distance net
+      $clock_term disconnect
+      $clock_term connect $net
+      estimate_parasitics -placement
+      set now [clock_arrival [get_pins $spare_name/CLK]]
+      if {$now >= $low && $now <= $high} {
+        set moved $net
+        break
+      }
+      $clock_term disconnect
+      $clock_term connect $start_net
+    }
+    if {$moved ne ""} {
+      puts [format "cts: %s moved from %.3f ns to %s, %.0f um away (%.3f ns), its registers %.3f to %.3f ns" $spare_name \
+        $arrival [$moved getName] [ord::dbu_to_microns $distance] $now $low $high]
+      incr spares_moved
+      continue
+    }
+
+    # Delay an early spare flop that no net brings in
+    estimate_parasitics -placement
+    set now $arrival
+    for {set added 0} {$added < 4 && $now < $low} {incr added} {
+      set cell [expr {$low - $now > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $spare_name/CLK] -buffer_name clock_delay -net_name clock_delay
+      estimate_parasitics -placement
+      set now [clock_arrival [get_pins $spare_name/CLK]]
+    }
+    if {$now < $low - $spare_margin || $now > $high + $spare_margin} {
+      error "cts: no net of $gate_name's tree or delay brings $spare_name within [format %.3f $low] to [format %.3f $high] ns"
+    }
+    puts [format "cts: %s delayed from %.3f to %.3f ns by %d cells, its registers %.3f to %.3f ns" $spare_name \
+      $arrival $now $added $low $high]
+    incr spares_moved
+  }
+}
+puts "cts: $spares_moved spare flops moved or delayed to the registers that they serve"
 report_clock_skew -setup
 report_clock_skew -hold
 
