@@ -189,8 +189,12 @@ set hold_margin 0.1
 # and 0.15 above, the rows over and under the memories overflowed by 600 to
 # 1,300 tracks after the clock tree; what was left sat at the via stacks of
 # the grid's first stripes inside the memories' ends, the memories' upper
-# corners and the gap between them.
-set layer_adjustments {Metal2 0.55 Metal3 0.2 Metal4 0.1 Metal5 0.05 TopMetal1 0.0}
+# corners and the gap between them. With 0.55 on Metal2 and 0.2 on Metal3,
+# seven layouts of release 1.3's power work ended global routing with 1 to
+# 17 gcell edges at the reserve, each time in another place (the channel at
+# the merge's west entry, the memories' corners), with free tracks left on
+# every edge; 0.5 and 0.15 routed with none.
+set layer_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
