@@ -70,8 +70,12 @@ check-faults:
 	  | grep '^layout:'; test $${PIPESTATUS[0]} -ne 0
 	@SKEW_LEVEL=eoc_partition SKEW_BREAK=late openroad -exit -no_init scripts/clock_skew.tcl 2>&1 \
 	  | grep '^skew:'; test $${PIPESTATUS[0]} -ne 0
+	@SKEW_LEVEL=eoc_partition SKEW_BREAK=spare openroad -exit -no_init scripts/clock_skew.tcl 2>&1 \
+	  | grep '^skew:'; test $${PIPESTATUS[0]} -ne 0
 	@bash scripts/idle_power.sh synth --swap; test $$? -ne 0
 	@bash scripts/idle_power.sh routed --cut-spef; test $$? -ne 0
 	@SPARES_LEVEL=eoc_partition SPARES_BREAK=untie openroad -exit -no_init scripts/check_spares.tcl 2>&1 \
+	  | grep '^spares:'; test $${PIPESTATUS[0]} -ne 0
+	@SPARES_LEVEL=eoc_partition SPARES_BREAK=open openroad -exit -no_init scripts/check_spares.tcl 2>&1 \
 	  | grep '^spares:'; test $${PIPESTATUS[0]} -ne 0
 	@echo "faults: every check failed on its spoiled input"
