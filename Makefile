@@ -137,18 +137,21 @@ early-tarazed_eoc-synth: build/tarazed_eoc/synth/tarazed_eoc.v
 # Each change in eco/LEVEL/ goes through the ECO stage into
 # build/LEVEL/eco/CHANGE/; `make eco-stops-LEVEL` runs the changes that the
 # stage must refuse.
-.PHONY: eco-trials eco-stops signoff-eco-eoc_partition signoff-eco-top signoff-eco-top-id
+.PHONY: eco-trials eco-stops signoff-eco-eoc_partition signoff-eco-eoc_partition-copy signoff-eco-top signoff-eco-top-id
 ECO_TRIALS := $(BUILD)/eoc_partition/eco/hold_buffer/eoc_partition.gds $(BUILD)/tarazed_eoc/eco/hold_buffer/tarazed_eoc.gds \
-  $(BUILD)/tarazed_eoc/eco/id_change/tarazed_eoc.gds
+  $(BUILD)/tarazed_eoc/eco/id_change/tarazed_eoc.gds $(BUILD)/eoc_partition/eco/register_copy/eoc_partition.gds
 
 eco-trials: $(ECO_TRIALS)
 
 eco-stops: eco-stops-eoc_partition eco-stops-tarazed_eoc
 
-# Sign off each trial: both hold-buffer changes whole, the ID change without
-# the bench, which reads the released ID
+# Sign off each trial: both hold-buffer changes and the register copy whole,
+# the ID change without the bench, which reads the released ID
 signoff-eco-eoc_partition: $(BUILD)/eoc_partition/eco/hold_buffer/eoc_partition.gds
 	signoff run signoff/eoc_partition_eco.toml --out $(BUILD)/signoff/eoc_partition_eco
+
+signoff-eco-eoc_partition-copy: $(BUILD)/eoc_partition/eco/register_copy/eoc_partition.gds
+	signoff run signoff/eoc_partition_eco_copy.toml --out $(BUILD)/signoff/eoc_partition_eco_copy
 
 signoff-eco-top: $(BUILD)/tarazed_eoc/eco/hold_buffer/tarazed_eoc.gds
 	@if pgrep -f "signoff run .*--out [^ ]*signoff/[a-z_]*$$" > /dev/null; then echo "signoff-eco-top: another whole sign-off runs; wait for it"; exit 1; fi

@@ -117,6 +117,29 @@ After routing the stage fails on any routing violation, antenna violation
 or wiring fault, and when the cells, the supply nets or the pins of its DEF
 differ from the start's.
 
+Spare flops
+-----------
+
+Every spare flop of a unit sits behind that unit's spare clock gate,
+``clock_spare_gate_<n>``, which is held shut: its test enable is tied low,
+and its enable comes from ``clock_spare_enable_<n>``, a flop whose data and
+reset are tied low. A change that takes a spare flop must open the gate in
+metal. It disconnects the gate's ``GATE`` pin and drives it from a spare
+inverter whose input stays on its tie, as ``register_copy.eco`` does::
+
+    use spare sg13g2_inv_1 as spare_clock_open
+    disconnect clock_spare_gate_0/GATE
+    connect spare_clock_open/Y spare_clock_open
+    connect clock_spare_gate_0/GATE spare_clock_open
+
+Every spare flop of that unit is clocked from then on. Do not open the gate
+by releasing its flop instead, since the gate would then open one clock
+edge after power-up. The partition has one spare clock gate
+(``clock_spare_gate_0``, behind ``u_root_gate``); the top has one for each
+receiver's gate (0 to 3), the frame path's (4) and the AXI clock's (5).
+``eoc_partition_spares.tsv`` in the hand-off names the clock net of every
+spare flop.
+
 Sign-off
 --------
 
@@ -126,17 +149,19 @@ level's released routed DEF. The table keeps the base layers, pins, pin
 order, outline and ports, freezes every metal and via layer of the level,
 and lists the nets that the change touches as exceptions.
 
-===================================  ===========================================
-Configuration                        Layout
-===================================  ===========================================
-``signoff/eoc_partition_eco.toml``   the partition's ``hold_buffer`` change
-``signoff/tarazed_eoc_eco.toml``     the top's ``hold_buffer`` change
-``signoff/tarazed_eoc_eco_id.toml``  the top's ``id_change``, against the
-                                     netlist synthesized from the changed RTL
-===================================  ===========================================
+========================================  ===========================================
+Configuration                             Layout
+========================================  ===========================================
+``signoff/eoc_partition_eco.toml``        the partition's ``hold_buffer`` change
+``signoff/eoc_partition_eco_copy.toml``   the partition's ``register_copy`` change
+``signoff/tarazed_eoc_eco.toml``          the top's ``hold_buffer`` change
+``signoff/tarazed_eoc_eco_id.toml``       the top's ``id_change``, against the
+                                          netlist synthesized from the changed RTL
+========================================  ===========================================
 
-``make signoff-eco-eoc_partition`` and ``make signoff-eco-top`` run the
-first two whole. ``make signoff-eco-top-id`` runs the groups equiv, frozen,
+``make signoff-eco-eoc_partition``, ``make signoff-eco-top`` and ``make
+signoff-eco-eoc_partition-copy`` run the hold-buffer changes and the
+register copy whole. ``make signoff-eco-top-id`` runs the groups equiv, frozen,
 timing, layout and decks of the third, after ``make synth-id_change`` has
 applied ``eco/id_change.patch`` to a copy of ``rtl/`` under
 ``build/tarazed_eoc/eco/id_change/source/`` and synthesized it into

@@ -13,13 +13,14 @@ gds = "build/eoc_partition/eco/hold_buffer/eoc_partition.gds"
 
 # The released routed layout is the start. Cells, fill, the base layers, the
 # pins and every metal and via layer stay as they are, but for the nets that
-# the change touches, as the stage lists them in eco.tsv: the buffer's input
-# net, its new output net and the spare tie net that its input leaves.
+# the change touches, as the stage lists them in eco.tsv and rerouted.txt:
+# the buffer's input net, its new output net, the spare tie net that its
+# input leaves, and a clock leaf beside the buffer that the router moved.
 [frozen]
 start = "build/eoc_partition/final/eoc_partition.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["net27922", "hold_buffer_out", "spare_banks_tielo_3_net"]
+except = ["net23532", "hold_buffer_out", "spare_sorter1_tielo_3_net", "clknet_leaf_1__00160_"]
 reason = "a metal-only change rewires spare cells of the released layout, whose masks below Metal1 are already made"
 
 [[mode]]
