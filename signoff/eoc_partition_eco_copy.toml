@@ -14,15 +14,15 @@ gds = "build/eoc_partition/eco/register_copy/eoc_partition.gds"
 # The released routed layout is the start. Cells, fill, the base layers, the
 # pins and every metal and via layer stay as they are, but for the nets that
 # the change touches, as the stage lists them in eco.tsv and rerouted.txt:
-# the register's data, reset and output nets that the copy joins, the copy's
-# output, the spare clock gate's enable before and after, the spare tie net
-# that the copy's inputs leave, and a net beside the copy that the router
-# moved.
+# the register's data and output nets, the reset leaf that the copy joins,
+# the copy's output, the spare clock gate's enable before and after, the
+# spare tie net that the copy's inputs leave, and a net beside the copy that
+# the router moved.
 [frozen]
 start = "build/eoc_partition/final/eoc_partition.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["_03364_", "net21893", "g_eoc[7].u_eoc.fill[0]", "fill_copy", "clock_spare_enable_0_net", "spare_clock_open",
+except = ["_03364_", "net21912", "g_eoc[7].u_eoc.fill[0]", "fill_copy", "clock_spare_enable_0_net", "spare_clock_open",
   "spare_arbiter_tielo_0_net", "_04846_"]
 reason = "a metal-only change rewires spare cells of the released layout, whose masks below Metal1 are already made"
 

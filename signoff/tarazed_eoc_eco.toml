@@ -20,7 +20,7 @@ gds = "build/tarazed_eoc/eco/hold_buffer/tarazed_eoc.gds"
 start = "build/tarazed_eoc/final/tarazed_eoc.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_rx3.count[1]", "hold_buffer_out", "spare_rx2_tielo_3_net"]
+except = ["_06045_", "hold_buffer_out", "spare_regs_tielo_3_net"]
 reason = "a metal-only change rewires spare cells of the released layout, whose masks below Metal1 are already made"
 
 [[mode]]

@@ -14,15 +14,16 @@ gds = "build/tarazed_eoc/eco/id_change/tarazed_eoc.gds"
 
 # The released routed layout is the start. Cells, fill, the base layers, the
 # pins and every metal and via layer stay as they are, but for the nets that
-# the change touches, as the stage lists them in eco.tsv: the two data nets
-# and the ID select that the spares read, their four new nets and the two
-# spare tie nets that their inputs leave.
+# the change touches, as the stage lists them in eco.tsv and rerouted.txt:
+# the two data nets and the ID select that the spares read, their four new
+# nets, the two spare tie nets that their inputs leave, and a net beside
+# them that the router moved.
 [frozen]
 start = "build/tarazed_eoc/final/tarazed_eoc.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["_03724_", "_03741_", "_03717_", "id_data8_inverted", "id_bit8", "id_bit9_inverted", "id_bit9",
-  "spare_regs_tielo_1_net", "spare_regs_tielo_2_net"]
+except = ["net42698", "_03741_", "_03717_", "id_data8_inverted", "id_bit8", "id_bit9_inverted", "id_bit9",
+  "spare_regs_tielo_1_net", "spare_regs_tielo_2_net", "_01353_"]
 reason = "a metal-only change rewires spare cells of the released layout, whose masks below Metal1 are already made"
 
 [[mode]]

@@ -592,6 +592,10 @@ dict for {name net} $touched {
   if {$name in $new_nets && $pins < 2} {
     stop "new net $name would reach no load"
   }
+  set loads [expr {$pins - $drivers}]
+  if {$loads > $tie_fanout} {
+    stop "net $name would drive $loads pins, over the Liberty's fanout limit of $tie_fanout"
+  }
 }
 if {[llength [$block getInsts]] != [dict size $placement]} {
   stop "the change would add or remove an instance"
