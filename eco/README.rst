@@ -71,10 +71,11 @@ line that starts with ``eco: stop:``, when the change
 - names a spare that is in use, or an instance that is no spare,
 - connects a pin that is on another net without disconnecting it first,
 - leaves a net with no driver or several, or a new net with no load,
+- leaves a net driving more than 8 pins, the Liberty's fanout limit,
 - would change the placement of any instance in any other way.
 
 ``make eco-stops-<level>`` runs each ``stop_*.eco`` of the level and fails
-unless every one of them stops. The partition's three are:
+unless every one of them stops. The partition's four are:
 
 =========================  ==================================================
 Change                     Refused because
@@ -84,6 +85,8 @@ Change                     Refused because
                            cell
 ``stop_spare_in_use.eco``  its second gate names the spare that the first
                            has taken
+``stop_fanout.eco``        the register copy's reset joins a reset leaf that
+                           drives 8 pins already
 =========================  ==================================================
 
 The top's ``stop_add.eco`` is the partition's.
