@@ -79,6 +79,15 @@ foreach clock {ts_clk axi_clk core_clk} {
   }
 }
 
+# Flops that must not end a chain
+# A synchronizer's first stage would fail the crossing check. A flop of the
+# frame path sits behind a gate that hangs on the clock port: chain 7 once
+# ended on u_frame_fifo.level[3], clocked 1.69 ns before the mean of the
+# shift mode's port registers, over the 1.5 ns that sign-off allows.
+proc bad_end {name} {
+  expr {[string match *stage1* $name] || [regexp {^u_(frame_fifo|merge|packer)\.} $name]}
+}
+
 # Stitch the chains and list them
 set listing [open $pnr_dir/scan_chains.tsv w]
 puts $listing "chain\tclock\tposition\tflop"
@@ -92,10 +101,10 @@ foreach chain $chains {
     set members [lreverse $members]
   }
 
-  # Never end on a synchronizer's first stage, which would fail the crossing check
-  if {[string match *stage1* [lindex $members end]]} {
+  # Never end on a synchronizer's first stage or a frame path flop
+  if {[bad_end [lindex $members end]]} {
     for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-      if {![string match *stage1* [lindex $members $index]]} {
+      if {![bad_end [lindex $members $index]]} {
         break
       }
     }
