@@ -65,7 +65,7 @@ def parse_netlist(path):
             for port in names.split(","):
                 ports[port.strip()] = (direction, width)
         instances = []
-        for inst in re.finditer(r"^\s*(\w+)\s+(\w+)\s*\((.*?)\);", content, re.S | re.M):
+        for inst in re.finditer(r"^\s*(\w+)\s+([\w$]+)\s*\((.*?)\);", content, re.S | re.M):
             master, iname, conns = inst.groups()
             if master in ("input", "output", "inout", "wire", "assign", "module"):
                 continue
