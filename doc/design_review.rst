@@ -610,6 +610,89 @@ fixes, and its records are in the Release 1.0.1 runs.
      - `make check-spares`; runs R18 and T28 (sign-off's logic and layout
        groups with spares); the ECO trials R23, T32 and T33
        (runs/eco_trials.rst).
+   * - 41
+     - The idle-power figure left out the wires
+     - `make check-power` summed the routed netlists' cells at the typical
+       corner with no wire capacitance: 4.60 mW at idle against 40.63 mW at
+       the workload, 11.3%, where sign-off's standard-cell figures with
+       extraction were 15.21 mW a partition and 17.10 mW at the top. What
+       stays awake at idle is mostly clock wire, so the figure did not show
+       the specification's 15% on the layout.
+     - medium
+     - The check extracts both routed levels at the typical corner as
+       sign-off extracts them, annotates the partition's parasitics on all
+       four instances, and fails on a missing file, on a loaded net left
+       unannotated and on a pin without activity. It gives the block's
+       power by class and clock domain, and the slow-corner leakage.
+       Release 1.2 measured 6.070 mW at idle against 62.091 mW, 12.1%.
+     - `make check-power`; run W1 and the final layouts' W14 (release
+       1.3's power record); with one loaded clock net cut out of the top's
+       parasitics it failed.
+   * - 42
+     - The spare flops cost clock power at the workload
+     - With the partition's 42 spare flops on the root gate's net at 21
+       places, its sign-off power rose from 18.74 to 19.62 mW, and in the
+       block's flat workload run the spares drew 0.90 mW with more in the
+       tree that reached them. A spare flop with its clock pin tied, or
+       behind a gate with its enable tied, is unclocked for the timer and
+       fails the constrained-endpoint checks.
+     - medium
+     - Each partition's spare flops sit behind a spare clock gate, held
+       shut by a flop in reset, which a metal-only change opens by driving
+       its enable from a spare inverter (the specification, "Spare
+       cells"). The top keeps its spare flops on their unit gates, as
+       gating them would save 0.07 mW. Spares at the workload 0.90 to
+       0.08 mW.
+     - Runs W11 and W14; `make check-spares`; the register-copy trial,
+       which opens the gate.
+   * - 43
+     - The block's workload figure counted each partition four times
+     - The block total of sign-off added each partition's own `rate` run,
+       one hit a cycle in every partition, so it showed 104.51 mW where
+       the top's `workload` run delivers one hit a cycle from all four.
+     - low
+     - The integration notes give the block's workload power from one flat
+       run on the extracted layouts beside sign-off's figures, each saying
+       what it counts.
+     - Runs W1 and W14; the integration notes, "Power".
+   * - 44
+     - The in-flight survivor's proof stopped on the look-ahead's gate
+     - The proof's property moved the flops behind the sorter's one clock
+       gate onto the free clock and refused a second: with `u_look_gate`,
+       `scripts/prove_in_flight.sh bounded` stopped with "expected one
+       clock gate, found 2", and `make prove-mutants` and its controls
+       failed on it.
+     - medium
+     - The property takes every gate on the free clock, each with its own
+       enable.
+     - `make prove-mutants` (in-flight survivor proved in 486 s) and `make
+       prove-mutants-controls` (every control refused).
+   * - 45
+     - The in-flight trace no longer elaborated
+     - `make trace-in-flight` compiled the sorter without the clock gate's
+       wrapper and model, and left its new test enable open.
+     - low
+     - The trace compiles both and ties the test enable low.
+     - `make trace-in-flight` shows the survivor's difference again.
+   * - 46
+     - Spare clock gates at the top took spare flops off their units'
+       clock
+     - With one spare gate beside each unit gate, the frame path's spare
+       gate was legalized 700 um away, between the FIFO's memories, and
+       its spare flops came 2.33 ns after the root against 1.67 to 1.94 ns
+       for the FIFO control they serve, at the slow corner. A change that
+       registers a FIFO flag there would need 0.27 ns of hold padding and
+       lose 0.7 ns of setup. Nothing checked a spare flop's clock.
+     - medium
+     - The spare gate stands at the median of its groups; the top keeps
+       its spare flops on their unit gates, and its tree stage moves those
+       that the tree left outside the range onto a nearer net of the unit's
+       tree, or delays them by two cells. `make check-skew` holds every
+       spare flop's clock between the 5th and 95th percentile of the
+       registers its group serves, give or take 50 ps.
+     - `make check-skew` at both corners; it failed on a spare flop's
+       clock net loaded with 1 pF, and on a layout with the first
+       placement.
 
 After these fixes, four mutants of the top's mutation check survive the top
 bench. 23 (an address bit of the counter range's lower bound) and 95 (a
@@ -629,6 +712,12 @@ which read the specification and the change to the EOC unit, the clock
 gate groups and the placement, and worked the EOC's reset, clock gate and
 handshake cases through it cycle by cycle. It found the gate groups, the
 four-state behaviour, scan and the removal of synthesis's buffers sound.
+
+Findings 41 to 43 come from the reading of release 1.2 as an integrator
+reads it, and 44 to 46 from the review of release 1.3's clocking changes,
+which read the specification, the look-ahead's gate and the spare clock
+gates, and worked reset, scan, power-up and mode-change cases through
+them. It found no functional fault in either change.
 
 Findings 37 to 40 come from the reading of release 1.1 as an integrator
 reads it: the README, the release's run record, the partition's area

@@ -330,57 +330,69 @@ top        Metal1 rails, TopMetal1 stripes (2.2 um, 80 um pitch),     TopMetal2
            Metal5 straps over the SRAMs (2.2 um, 20 um)
 =========  =========================================================  ===========
 
-Sign-off computes the power of each level at the typical corner (1.20 V,
-25 C) in the functional mode, with extracted parasitics and the loads and
-drivers of the SDC. The activity comes from one bench run on the level's
-final netlist, simulated without cell delays, so glitch power is left out.
-It is averaged over the whole run, set-up and drain included. The SRAMs
-count by their Liberty models. At the top, each of the four partitions
-counts with the total of the partition's own sign-off run, not with the
-activity of the top's run. The figures of release 1.2, from the sign-off
-runs R24 and T34 (each figure is the run's power check: its total, and its
-macro share for the SRAMs and partitions):
+The block's power for the module's cooling comes from one flat run of the
+whole block on its routed netlists (`make check-power`). It simulates the
+top's and the four partitions' netlists together on the top bench's
+`workload` and `idle` runs, takes 3,000 cycles from the middle of each
+run's measuring window, and times the block in OpenSTA at the typical corner
+(1.20 V, 25 C) with each level's extracted parasitics, the partition's on
+all four instances. The SRAMs count by their Liberty models. The
+simulation has no cell delays, so glitch power is left out. Idle means
+clocks running at their functional rates, `s_axil_aclken` toggling and no
+hits. The figures of release 1.2's layouts (runs R24 and T34, measured as
+run W1 of release 1.3's power record):
+
+=================================  ============  =========================================
+Figure                             Power         What it counts
+=================================  ============  =========================================
+block at idle, typical corner      6.070 mW      every cell with its wires, the ten SRAMs
+                                                 and leakage, idle activity
+block at the workload              62.091 mW     the same, workload activity (one hit a
+                                                 cycle delivered)
+block leakage at idle, slow        0.146 mW      every cell and SRAM at 1.08 V and 125 C,
+corner                                           idle state
+idle standard cells against the    12.1%         cells only, both activities, typical
+workload's                                       corner (the specification's 15%)
+=================================  ============  =========================================
+
+The leakage is a small part of a hot idle block: at the slow corner the
+idle block's dynamic power without wires is 3.63 mW. Size the module's
+cooling on the idle figure at the typical corner with the leakage at the
+slow corner added, and on the workload figure while a beam runs. Release
+1.3's candidate layouts (run W14) draw 5.727 mW at idle and 61.629 mW at
+the workload, with the same leakage.
+
+Sign-off computes the power of each level in the functional mode at the
+typical corner, with extracted parasitics and the loads and drivers of the
+SDC. Its activity comes from one bench run on the level's final netlist,
+averaged over the whole run, set-up and drain included. At the top, each
+of the four partitions counts with the total of the partition's own
+sign-off run, whose `rate` bench keeps the partition sorting one hit per
+cycle; the top's `workload` run delivers about one hit per cycle from all
+four partitions together, so the sign-off total counts each partition at
+about four times its share of the workload. Use the flat figures above for
+the block's power, and sign-off's for each level's own limits. Release
+1.2's sign-off figures:
 
 ==============================  =========  =================================  ===
 Part                            Power      What it counts                     Run
 ==============================  =========  =================================  ===
 partition, standard cells       15.21 mW   the partition's cells, spares      R24
-                                           and clock tree, bench `rate`,
-                                           27.4 us
+                                           and clock tree, bench `rate`
 partition, its two SRAMs        4.41 mW    the two banks' Liberty power,      R24
                                            bench `rate`
 partition, total                19.62 mW   both of the above                  R24
 top, its own standard cells     17.10 mW   the top's cells, spares and clock  T34
-                                           tree, bench `workload`, 67.9 us
+                                           tree, bench `workload`
 top, its two SRAMs              8.93 mW    the frame FIFO's Liberty power,    T34
                                            bench `workload`
-four partitions at 19.62 mW     78.48 mW   four times the partition's total   T34
+four partitions                 78.48 mW   four times the partition's total   T34
                                            of R24
 block total                     104.51 mW  all of the above                   T34
 ==============================  =========  =================================  ===
 
-The `rate` run keeps the partition sorting one hit per cycle for 2,000 of
-its 3,151 cycles, while the top's `workload` run delivers about one hit per
-cycle from all four partitions together. Under sustained traffic, the block
-total therefore counts each partition at about four times its share of the
-workload's hits. The partition's total rose from release 1.1's 18.74 mW,
-mostly in its clock tree, which now also reaches the spare flops.
-
-The project's idle-power check (`make check-power`) compares the block's
-standard-cell power at idle with that at the workload, and the idle figure
-must be at most 15% of the workload's. It simulates the whole block flat, the top's and the
-partitions' netlists together, on the top bench's `workload` and `idle`
-runs. It takes 3,000 cycles from the middle of each run's measuring window
-and sums the standard cells at the typical corner without wire
-capacitance, the SRAMs left out. Release 1.2's `make signoff` ran it on
-the synthesized netlists and on the routed ones of R24 and T34:
-
-=============================  ===============  =========  ======
-Netlists                       Workload         Idle       Share
-=============================  ===============  =========  ======
-synthesized                    25.68 mW         3.09 mW    12.0%
-routed                         40.63 mW         4.60 mW    11.3%
-=============================  ===============  =========  ======
+On release 1.3's candidate, sign-off gave 19.55 mW for the partition (R26)
+and 104.14 mW for the block (T37).
 
 Static IR drop is at most 2% per rail inside the block, shared as 1% in a
 partition, measured from the partition's supply pins, and 1% at the top,

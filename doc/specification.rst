@@ -598,45 +598,54 @@ median place (x and y) of those cells, where detailed placement legalizes
 it. The median keeps a receiver's far pipeline stages from pulling its
 group away from its FIFO. A group in a fence joins that fence.
 
-Spare flops sit on the clock tree behind a spare clock gate of their unit,
-which hangs on the unit's gated clock and stays shut:
+Spare flops sit on the clock tree below their unit's gate:
 
-==========================  =====================================
-Groups                      Unit gate
-==========================  =====================================
-every group of a partition  `u_root_gate`
-receiver n                  `u_rx<n>.u_rx_gate`
-merge, packer, frame FIFO   `u_path_gate`
-registers and counters      `u_axi_gate` (`axi_clk`)
-==========================  =====================================
+==========================  =====================================  ==========================
+Groups                      Unit gate                              Spare flops' clock
+==========================  =====================================  ==========================
+every group of a partition  `u_root_gate`                          behind a spare clock gate
+receiver n                  `u_rx<n>.u_rx_gate`                    the unit gate's tree
+merge, packer, frame FIFO   `u_path_gate`                          the unit gate's tree
+registers and counters      `u_axi_gate` (`axi_clk`)               the unit gate's tree
+==========================  =====================================  ==========================
 
-Each unit gate has one spare clock gate, `clock_spare_gate_<n>`. Its test
-enable is tied low, and its enable comes from `clock_spare_enable_<n>`, a
-flop whose data and reset are tied low, so that it holds 0 from power-up.
-A tie on the enable itself would make the timer stop the clock at the gate
-and leave the spare flops unclocked, which the flow's endpoint check and
-sign-off's check of constrained endpoints refuse, as they would refuse a
-spare flop with its clock pin tied. The gate, its flop and their tie stand
-at the median of the groups' places, where the tree reaches them like any
-other gated branch.
+In a partition, the spare flops sit behind a spare clock gate,
+`clock_spare_gate_0`, which hangs on the root gate's clock and stays shut.
+Its test enable is tied low, and its enable comes from
+`clock_spare_enable_0`, a flop whose data and reset are tied low, so that
+it holds 0 from power-up. A tie on the enable itself would make the timer
+stop the clock at the gate and leave the spare flops unclocked, which the
+flow's endpoint check and sign-off's check of constrained endpoints refuse,
+as they would refuse a spare flop with its clock pin tied. The gate, its
+flop and their tie stand at the median of the groups' places, where the
+tree reaches them like any other gated branch.
 
 In release 1.2 the spare flops sat directly on their units' gated clocks.
 That cost no idle power, since each unit gate but `u_axi_gate` closes at
 idle, but at the workload each partition's 42 spare flops, at 21 places,
-kept their clock pins and the tree's branches to them switching. The
-partition's sign-off power rose from 18.74 to 19.62 mW when they were
-added. Behind the shut gates the spare flops draw almost nothing,
-and the block's flat workload power fell by 3.5 mW (release 1.3's power
-record, runs W11 and W12).
+kept their clock pins and the tree's branches to them switching: 0.82 mW
+in the block's flat run, and the partition's sign-off power had risen from
+18.74 to 19.62 mW when they were added. Behind the shut gate the four
+partitions' spares draw 0.03 mW in all (release 1.3's power record, run
+W14 against W1).
 
-A change that takes a spare flop rewires its data, reset and output, and
-opens its unit's spare gate in metal: it drives the gate's enable from a
-spare inverter whose input stays on its tie. Every spare flop of that unit
-is then clocked again, as in release 1.2. Their branch is already part of
-the balanced tree, and `make check-skew` holds every spare flop's clock
-between the 5th and 95th percentile of the registers that its group
-serves, give or take 50 ps, at the slow and fast corners. Opening the gate
-by releasing its flop instead would open it one edge late after power-up.
+The top's 16 spare flops drew 0.07 mW at the workload, so the top keeps
+them on their unit gates' trees. Spare gates there took the merge's and
+the FIFO's spare flops 0.4 ns off their units' clock (the design review,
+46). The top's clock tree stage instead moves each spare flop that the tree
+left outside the clock of the registers it serves onto the nearest net of
+its unit's tree, within 200 um, that brings it inside, and delays the
+registers' spare flops, whose registers sit behind further gates, by two
+cells.
+
+A change that takes a partition's spare flop rewires its data, reset and
+output, and opens the spare gate in metal: it drives the gate's enable from
+a spare inverter whose input stays on its tie. All 42 spare flops are then
+clocked again, as in release 1.2. Opening the gate by releasing its flop
+instead would open it one edge late after power-up. At both levels `make
+check-skew` holds every spare flop's clock between the 5th and 95th
+percentile of the registers that its group serves, give or take 50 ps, at
+the slow and fast corners.
 
 The tree builder refuses a sink that carries dont_touch, so the spare flops
 carry none. No timing path reaches them, and repair leaves them alone. Every
@@ -644,8 +653,8 @@ other spare and every tie carries dont_touch, so that repair neither sizes
 nor removes them. `make check-spares` checks the final layouts of both
 levels: every spare is there with its own master and placed, every input is
 on a tie of its own group with at most 8 pins a tie, every output is open,
-every flop is clocked behind a spare clock gate, and every spare clock gate
-is shut by its tie and its flop.
+every flop is clocked (in a partition, behind its spare clock gate), and
+every spare clock gate is shut by its tie and its flop.
 
 Timing budgets at the slow corner
 ---------------------------------
