@@ -158,7 +158,49 @@ T35     tarazed_eoc      release bars on T34's   +0.460      0         +0.088   
 T36     tarazed_eoc      DRC alone on T34's      --          --        --         --                 0       band 33.8%           release_1_2.rst
                          GDS, the kit's extra
                          rules on, PASS
+R26     eoc_partition    GDS, whole sign-off     +0.937      0         +0.079     0                  0       52.3% placed         release_1_3.rst
+                         (make signoff,
+                         --record), PASS
+T37     tarazed_eoc      GDS, whole sign-off     +0.072      0         +0.047     0                  0       band 33.8%           release_1_3.rst
+                         (make signoff,
+                         --record), FAIL on
+                         one clocks item
+R28     eoc_partition    ECO hold buffer on      +0.937      0         +0.082     0                  0       52.3% placed         release_1_3.rst
+                         R26's layout, whole
+                         sign-off, PASS
+R29     eoc_partition    ECO register copy on    +0.936      0         +0.079     0                  0       52.3% placed         release_1_3.rst
+                         R26's layout, whole
+                         sign-off, FAIL on the
+                         record (power)
+T40     tarazed_eoc      ECO ID change on        +0.072      0         +0.047     0                  0       band 33.8%           release_1_3.rst
+                         T37's layout, equiv,
+                         frozen, timing, layout
+                         and decks, FAIL on
+                         T37's clocks item and
+                         an unjudged partition
+T41     tarazed_eoc      timing group on the     +0.643      0         +0.051     0                  --      band 33.8%           release_1_3.rst
+                         layout of 0e88bc6,
+                         PASS
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
+
+Power runs
+----------
+
+W1 to W14 are `make check-power` on routed layouts: release 1.2's (W1),
+each attempt of release 1.3's power work (W2 to W13) and release 1.3's
+layouts (W14). Each layout was built to GDS on its own build; none of
+W2 to W13 was signed off. Release 1.3's power record lists each with its
+idle and workload power and idle share.
+
+=====  ================================================  ==========  ==========  =====
+Run    Layout                                            Idle (mW)   Work (mW)   Share
+=====  ================================================  ==========  ==========  =====
+W1     release 1.2 (R24 and T34)                         6.070       62.091      12.1%
+W7     the look-ahead behind its own gate                5.688       63.220      11.1%
+W11    spare flops behind spare clock gates              5.925       58.635      12.7%
+W12    W7 and W11                                        5.634       59.686      11.8%
+W14    release 1.3 (R26 and T37)                         5.727       61.629      11.5%
+=====  ================================================  ==========  ==========  =====
 
 Functional runs
 ---------------
@@ -189,7 +231,9 @@ Idle power                   35.3% of the workload's, then 12.9% after exact    
                              enables on free-clock registers; 13.1% synthesized,
                              10.9% routed at T11; 28.7% with the first look-ahead,
                              12.4% synthesized and 11.1% routed at T13; 12.4% and
-                             11.4% at T20
+                             11.4% at T20; with extracted wires, 12.1% on
+                             release 1.2's layouts (W1) and 11.5% on release
+                             1.3's (W14)
 ===========================  =======================================================  =========================
 
 The four top survivors of the frozen RTL were first argued equivalent by

@@ -9,20 +9,22 @@ counters behind AXI4-Lite. The core runs at 115 MHz, the time stamp at
 40 MHz. Each partition holds its sorter in two 512x32 two-port SRAMs, and
 the top holds a 512-frame FIFO in two more.
 
-<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top, run T34: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
+<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top of release 1.3's candidate, run T37: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
 
-This is release 1.2. Its layouts were built twice from fresh clones with an
-empty `build/`. `make signoff SIGNOFF_ARGS=--record` at commit d284066 (runs
-R22 and T31) passed at both levels and wrote their figures to
-runs/signoff.csv, and commit 1d529c1 holds those figures. One `make signoff`
-from a fresh clone at 1d529c1, which did not move during the run, then gave
-SIGNOFF PASS for the partition (run R24) and for the top (run T34), with
-its record check comparing every figure with the recorded ones, and ended
-with exit 0 after 107 minutes (106 m 44 s, while the ECO trials, a CI run and the extra DRC rules shared the machine). Both builds gave the same DEF files
-and netlists, byte for byte. Every project check that it ends with passed,
-and `signoff/pending` lists nothing. Both levels now carry spare cells, a
-metal-only ECO stage rewires them, and the layout stages time on sign-off's
-parasitics.
+The released design is release 1.2 (commit 1d529c1, tag `v1.2`). Release
+1.3, which measures the block's power on its extracted layouts and lowers
+it, is not signed off yet. Its candidate, commit 7bc3b65, was built from a
+fresh clone with an empty `build/`, and one `make signoff
+SIGNOFF_ARGS=--record` there gave SIGNOFF PASS for the partition (run R26)
+and SIGNOFF FAIL for the top (run T37) on one item of its clocks check: in
+the shift mode the scan output register `u_frame_fifo.level[3]`, behind the
+frame path's gate, was clocked 1.687 ns from the port registers' mean,
+over the 1.5 ns allowed. Every other check of both levels passed. The scan
+stitching now keeps frame path flops off the chains' ends (see "Release
+1.3"). The block draws 5.727 mW at idle and 61.629 mW at the workload in
+one flat run on the candidate's extracted layouts (run W14), against
+release 1.2's 6.070 and 62.091 mW; the idle figure misses the 25%
+reduction that this release aimed at.
 
 ## Targets
 
@@ -129,17 +131,20 @@ corner. The top's groups are fewer than 1% of its area because its count
 follows from that reach, not from area. The placed partition by class,
 from `make area-eoc_partition` (um2):
 
-| Class | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Scan flops | 233,773 (3,681) | 233,773 (3,681) |
-| Clock gates | 14,806 (480) | 14,806 (480) |
-| Logic | 107,599 (11,272) | 107,628 (11,272) |
-| Synthesis buffers | 1,626 (224) | 1,626 (224) |
-| Repair buffers | 20,160 (2,393) | 20,238 (2,370) |
-| Tie cells | 3,796 (523) | 3,781 (521) |
-| Spare cells | -- | 5,411 (357) |
-| Standard cells | 381,759 | 387,262 |
-| Cells and SRAMs | 683,059 (51.8%) | 688,562 (52.3%) |
+| Class | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|
+| Scan flops | 233,773 (3,681) | 233,773 (3,681) | 233,771 (3,681) |
+| Clock gates | 14,806 (480) | 14,806 (480) | 14,867 (482) |
+| Logic | 107,599 (11,272) | 107,628 (11,272) | 107,823 (11,294) |
+| Synthesis buffers | 1,626 (224) | 1,626 (224) | 1,626 (224) |
+| Repair buffers | 20,160 (2,393) | 20,238 (2,370) | 20,757 (2,405) |
+| Tie cells | 3,796 (523) | 3,781 (521) | 3,803 (524) |
+| Spare cells | -- | 5,411 (357) | 5,411 (357) |
+| Standard cells | 381,759 | 387,262 | 388,106 |
+| Cells and SRAMs | 683,059 (51.8%) | 688,562 (52.3%) | 689,406 (52.3%) |
+
+In release 1.3 the clock gates take the look-ahead's gate and the spare
+clock gate, and a plain flop (49 um2) holds the spare gate shut.
 
 `make check-spares` checks on both final layouts that every spare is there,
 of its own cell, tied and open, and fails on a copy with one spare untied,
@@ -170,6 +175,127 @@ of them released (runs/eco_trials.rst):
 The ID trial leaves the bench out, since the locked testbench reads the
 released ID, and sign-off's rtl check, which compares with the project's
 unchanged RTL.
+
+## Release 1.3 (not yet signed off)
+
+Release 1.3 fixes the findings of the reading of release 1.2 (the design
+review, 41 to 46) and lowers the block's power at its causes. The function
+and the locked testbench are unchanged. Release 1.3's power record gives
+every power run, and its run record the sign-off runs of the candidate.
+
+- `make check-power` measures the block flat on its routed netlists with
+  each level's extracted parasitics at the typical corner, the partition's
+  on all four instances, and fails on a missing parasitics file or a loaded
+  net left unannotated. It gives the power by level, class and clock domain
+  at idle and at the workload, and the idle leakage at the slow corner.
+- The sorter's look-ahead sits behind a clock gate of its own, so that at
+  idle the clock stops at the 24 gates of its register groups and the tree
+  above them thins (idle 6.07 to 5.69 mW, run W7).
+- The partition's spare flops sit behind a spare clock gate held shut, which
+  a metal-only change opens from a spare inverter (workload 0.90 to 0.08 mW
+  in the spares, run W11). The top keeps its spare flops on their unit
+  gates, where they drew 0.07 mW, and its tree stage brings every spare flop
+  to the clock of the registers it serves; `make check-skew` holds them
+  there at both corners.
+- The top's global routing keeps 0.5 of Metal2 and 0.15 of Metal3 in
+  reserve, in place of 0.55 and 0.2, since seven layouts of this work
+  stopped with one to seventeen edges at the old reserve with free tracks
+  left.
+
+The candidate against the targets of this release and release 1.2's
+(runs R26 and T37 of the candidate's sign-off, and the checks that ran
+after it at the same commit):
+
+| Target | Candidate | Run |
+|---|---|---|
+| Idle standard cells <= 15% of the workload's, extracted wires | 11.5% (release 1.2: 12.1%) | W14, W1 |
+| Block idle power at least 25% below release 1.2's | 5.727 against 6.070 mW, 5.7% below: missed | W14, W1 |
+| Block workload power, flat, not above release 1.2's (aim 5% below) | 61.629 against 62.091 mW, 0.7% below: met, aim missed | W14, W1 |
+| Sign-off power of each level not above release 1.2's | 19.55 mW (19.62) and 104.14 mW (104.51) | R26, T37 |
+| Flops behind clock gates >= 90% | 99.8% partition, 98.5% top | `make check-gating` |
+| Setup, slow corner, with OCV | +0.937 ns partition, +0.072 ns top | R26, T37 |
+| Hold, every corner | +0.079 ns partition, +0.047 ns top (shift, fast) | R26, T37 |
+| Flat timing | +0.072 ns setup, +0.078 ns hold | `make flat-timing-top` |
+| Sort rate, latency, capacity | 115.0 Mhit/s, 3 cycles, 1,024 hits | R26 |
+| Delivered rate, workload and overload (three seeds) | 114.93, 114.93 (114.93, 114.93, 114.95) | T37 |
+| Port-register skew | partition 0.076 ns; top functional 0.190 ns, shift 1.687 ns against 1.5: missed | R26, T37 |
+| IR drop <= 1% per level | 0.076% and 0.122% | R26, T37 |
+| Partition utilization 52% +- 2, spares included | 52.3% | `make floorplan-verdict` |
+| Scan, four-state, spares, ECO stops | pass | `make check-scan check-xprop check-spares eco-stops` |
+
+Power, release 1.2 against release 1.3, flat, extracted wires, typical
+corner (runs W1 and W14, milliwatts):
+
+| Class | Idle, 1.2 | Idle, 1.3 | Workload, 1.2 | Workload, 1.3 |
+|---|---|---|---|---|
+| clock tree above the gates | 2.479 | 2.313 | 2.479 | 2.313 |
+| clock gates | 0.680 | 0.531 | 5.858 | 5.867 |
+| clock tree below the gates | 0.417 | 0.427 | 17.686 | 18.135 |
+| flops | 1.507 | 1.443 | 16.976 | 16.940 |
+| logic | 0.537 | 0.536 | 1.927 | 1.958 |
+| repair and hold buffers | 0.326 | 0.357 | 3.937 | 3.972 |
+| port buffers | 0.087 | 0.082 | 0.331 | 0.339 |
+| spare cells | 0.005 | 0.005 | 0.898 | 0.106 |
+| SRAMs (Liberty) | 0.000 | 0.000 | 11.966 | 11.966 |
+| leakage | 0.032 | 0.032 | 0.032 | 0.033 |
+| block | 6.070 | 5.727 | 62.091 | 61.629 |
+| idle standard cells against the workload's | 12.1% | 11.5% | | |
+
+The idle leakage at the slow corner (1.08 V, 125 C) is 0.146 mW in both
+releases. The partitions' clock below the gates varies by up to 3.6 mW
+between layouts of the same function, so the workload figures differ
+within that spread.
+
+The idle target of this release, 25% below release 1.2's 6.070 mW, is not
+met: the candidate's layout draws 5.727 mW (5.7% below). Three
+different attempts at the clock tree above the gates decided it, besides
+the two changes kept (release 1.3's power record):
+
+- The partition's tree built of smaller buffers (W2) or its free-running
+  sinks behind one buffer or a delay cell at the clock pin (W4, W6): the
+  tree builder still balanced the sorter's free-running gates against the
+  root gate's branch with a fan-out tree of `buf_8`, 0.28 mW a partition.
+- A delay cell below each free-running gate (W5), the free gates and flops
+  gathered beside the root gate (W9, W10), and the top's own sinks behind
+  one buffer or delay chain at the clock pin (W3 and a stopped run): no
+  better than 0.17 mW at the partitions, worse at the top.
+- The receivers' promise chains behind one gate each (W8): the chains'
+  flops then load on every cycle of a change, and idle rose by 0.46 mW.
+
+What limits it is the function at idle: the block keeps its time base
+running, so each partition's `time_now` copy, its closing and drain
+pointers and `sort_done`, and the receivers' promise registers at the top
+load at each tick or bin, and the time-stamp synchronizer runs on every
+edge: the flops draw 1.44 mW of W14's idle power and the gates 0.53 mW.
+The top's tree above its gates, which reaches about 100 free-running sinks
+across 4.2 mm of the band 13 to 17 buffers deep to meet the partitions'
+registers 1.5 ns behind their clock pins, draws 1.37 mW, as in release
+1.2. A tree with its own trunk and balanced delay below the gates, which
+the tree builder does not build, is what would remove most of the latter.
+
+The candidate, commit 7bc3b65, was signed off from a fresh clone with an
+empty `build/` (`make signoff SIGNOFF_ARGS=--record`). The partition passed
+(R26: setup +0.937 ns, hold +0.079 ns, 19.55 mW). The top failed one item
+of 22 in its clocks check and passed its other 28 checks (T37: setup
++0.072 ns, hold +0.047 ns, 104.14 mW): in the shift mode, the scan output
+register of chain 7, `u_frame_fifo.level[3]`, sits behind the frame path's
+gate, whose clock hangs on the clock port, and was clocked 1.687 ns before
+the mean of the shift mode's port registers, over the 1.5 ns allowed.
+Release 1.2's chain 7 ended on `u_frame_fifo.buffer[3]`. The scan stitching
+now keeps every frame path flop off a chain's end (commit 0e88bc6), and
+on its own top layout sign-off's timing group passed, the clocks check
+with all 22 items (run T41: shift-mode port skew 0.292 ns, setup +0.643 ns,
+hold +0.051 ns). Still to run for release 1.3: one clean `make signoff
+SIGNOFF_ARGS=--record` at the fixed commit, then the ECO trials on its
+layouts, `make release` and `make handoff`. The ECO trials on the
+candidate's layouts are in the run record: the partition's hold buffer
+passed (R28), the register copy failed only its record on power (R29),
+the top's ID change failed T37's clocks item (T40), and the top's hold
+buffer ran its ECO stage
+but was not signed off.
+
+Release 1.2 still builds from commit 1d529c1 (tag `v1.2`): `make signoff`,
+then `make release` and `make handoff`.
 
 ## Release 1.2
 
@@ -307,17 +433,46 @@ the floorplan target.
   merge's nearest paths keep too little slack for any spare detour, so a
   change there must resize or restructure in place, which is not a
   metal-only change.
-- The spare flops hang on their units' gated clocks, which costs clock
-  power: the partition's workload power rose from 18.74 to 19.62 mW, most of
-  it in the tree.
-- The ECO trials' frozen exceptions name nets of release 1.2's layouts, and
-  the ID trial names synthesis's net `_03717_`; a rebuilt layout needs
-  them taken again from the stage's `eco.tsv`. The stage's retie of inputs
-  that a change leaves open was not exercised by a trial.
+- Release 1.3 is not signed off: its candidate's top failed one clocks
+  item (T37), which commit 0e88bc6 fixes on its own layout (T41). A clean
+  `make signoff SIGNOFF_ARGS=--record` at the fixed commit, the ECO trials
+  on its layouts, `make release` and `make handoff` remain.
+- A change that opens the partition's spare clock gate clocks all 42 spare
+  flops again: the register-copy trial's partition read 19.959 mW at
+  sign-off against the candidate's 19.549 mW, 0.02 mW over the record's
+  2% tolerance, and failed its record check (R29).
+- The block's idle power is 5.727 mW, 5.7% below release 1.2's 6.070 mW,
+  against the 25% that release 1.3 aimed at, and its workload power 0.7%
+  below, against an aim of 5% (run W14). What remains is the time base at
+  work in the partitions' and receivers' registers and the top's clock
+  tree above its gates (1.37 mW), which the tree builder makes 13 to 17
+  buffers deep over the band; release 1.3's power record gives the
+  attempts.
+- The partitions' clock tree below the root gate drew from 10.7 to
+  14.3 mW at the workload in layouts of the same function, so a workload
+  change of less than about 1.5 mW is not resolved by one layout.
+- The flat power check runs in OpenSTA, which reads the flops' internal
+  power 43% higher than the layout tool's timer on the same files
+  (tools/README.rst); sign-off's power check uses OpenSTA's engine.
+- The top's slow-corner setup slack is +0.072 ns (T37), against +0.460
+  ns in release 1.2, on the core reset's release to the frame FIFO's
+  pointers behind the frame path's gate, whose clock hangs on the clock
+  port. The top's global routing is close to its reserve: seven layouts of
+  this release stopped with 1 to 17 gcell edges at the old reserve, each
+  in another place.
+- Once a change opens the partition's spare clock gate, all 42 of its
+  spare flops are clocked again, as in release 1.2 (0.8 mW at the
+  workload). The top's spare flops stay on their unit gates (0.07 mW).
+  Spare flops are on no scan chain, so a spare flop that a change takes is
+  not scanned.
+- The ECO trials' frozen exceptions name nets of release 1.3's layouts, and
+  the ID trial names synthesis's net `_03717_`, the register copy
+  `_12182_`; a rebuilt layout needs them taken again from the stage's
+  `eco.tsv` and `rerouted.txt`. The stage's retie of inputs that a change
+  leaves open was not exercised by a trial.
 - A top run without the partition's whole run in the same build counts
-  the partitions at no power (run T30, 26.0 mW), so the top's figures were
-  recorded in a whole `make signoff` (R22 and T31) and compared in the
-  release's (R24 and T34).
+  the partitions at no power (run T30, 26.0 mW), so the top's figures are
+  recorded in a whole `make signoff` (R26 and T37).
 - The top's whole sign-off leaves the kit's extra DRC rules out, as
   sign-off allows above 10,000 cells. `make drc-extra-top` ran them on the release's top GDS
   alone (run T36, 862 rules, 0 markers, 85 minutes on four cores beside
@@ -346,7 +501,8 @@ only on a band widened to 2.5 points, and its skew check read no wires
 ## Using it
 
 You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts'
-platform in `$FLOW_HOME`, OpenROAD, Verilator and KLayout, the synthesis,
+platform in `$FLOW_HOME`, OpenROAD, OpenSTA (`sta`, for the block's flat
+power), Verilator and KLayout, the synthesis,
 layout, simulation and equivalence tools listed in tools/README.rst, and the
 sign-off command `signoff`, which is the project's sign-off.
 
