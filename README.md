@@ -28,9 +28,11 @@ reduction that this release aimed at.
 
 ## Targets
 
-The figures come from that `make signoff` (runs R24 and T34, in
-runs/index.rst; R22 and T31 recorded the same in runs/signoff.csv) and from
-the project's own checks that it ends with.
+The figures are those of the released design, release 1.2, from its
+`make signoff` (runs R24 and T34, in runs/index.rst; R22 and T31 recorded
+the same in runs/signoff.csv) and from the project's own checks that it
+ends with. Release 1.3's candidate is measured against them in "Release
+1.3".
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -52,7 +54,7 @@ the project's own checks that it ends with.
 | Channels between partitions <= 30 um | 20 um | layout targets check |
 | Port-register skew, slow and fast | top: 0.090 ns (axi_clk, limit 0.348) and 0.194 ns (core_clk with the partitions, limit 0.3) slow, 0.036 and 0.090 ns fast; partition: 0.081 and 0.032 ns | `make check-skew` |
 | A buffer at each switching port | 0 ports without | top sign-off T34 |
-| Idle standard-cell power <= 15% of the workload's | 12.0% synthesized, 11.3% routed | `make check-power` |
+| Idle standard-cell power <= 15% of the workload's | 12.0% synthesized, 11.3% routed without wires; 12.1% routed with extracted wires (W1, release 1.3's check) | `make check-power` |
 | Flops behind clock gates >= 90% | 99.8% partition, 98.5% top, 99.4% in all | `make check-gating` |
 | Scan shift through every chain | 52 of 52 top chains and 10 of 10 partition chains | `make check-scan` |
 | No unknown control output after reset, four states | pass at both levels on the RTL (with its assertions), synthesized and placed | `make check-xprop` |
@@ -291,8 +293,7 @@ layouts, `make release` and `make handoff`. The ECO trials on the
 candidate's layouts are in the run record: the partition's hold buffer
 passed (R28), the register copy failed only its record on power (R29),
 the top's ID change failed T37's clocks item (T40), and the top's hold
-buffer ran its ECO stage
-but was not signed off.
+buffer ran its ECO stage but was not signed off.
 
 Release 1.2 still builds from commit 1d529c1 (tag `v1.2`): `make signoff`,
 then `make release` and `make handoff`.
