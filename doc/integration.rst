@@ -252,7 +252,9 @@ Rates and latency
 The testbenches measure these figures on the RTL at the 8.696 ns period.
 The workload offers 1.05 hits a cycle on the 64 columns with `frame_ready`
 high, which is more than the one packet a cycle that the frame output
-carries.
+carries. The workload shows a new word in every cycle and a second one with
+probability 0.05, each on a random column. The rate is measured over about
+5,500 cycles after 1,500 cycles of warm-up.
 
 ================================  ================  ===============================
 Figure                            Value             Run
@@ -303,9 +305,9 @@ To shift:
    as the scan test of the routed netlists does. The reset synchronizers are
    not in the chains, and every flop is held in reset until the core
    synchronizer's third edge.
-3. Shift at 20 MHz, with `core_clk` and `ts_clk` on the same clock. Sample
-   `scan_out` and then change `scan_in` at each falling edge. The longest
-   chain loads in 24.4 us.
+3. Shift at 20 MHz, with `core_clk` and `ts_clk` on the same clock. Change
+   `scan_in` just after each rising edge, and sample `scan_out` just before
+   the next rising edge. The longest chain loads in 24.4 us.
 
 `scan_mode` holds every clock gate open, so `axi_clk` follows `core_clk`
 whatever `s_axil_aclken` does. Pulse `core_clk` and `ts_clk` in separate

@@ -43,8 +43,11 @@ in this document is taken modulo 2^22 on the signed difference, so a time is
 is negative.
 
 `time_now` lags the matrix's count by the synchronizer and the broadcast
-registers, about 4 cycles, so a hit can carry an arrival count slightly ahead
-of `time_now`.
+registers, so a hit can carry an arrival count slightly ahead of `time_now`.
+`time_now` takes a count at the fourth `core_clk` edge after the `ts_clk`
+edge that puts the count on `ts_drop`, or at the fifth when the
+synchronizer's first stage misses it. Each partition extends arrivals
+against a copy registered one edge later.
 
 Column interface
 ----------------
@@ -84,7 +87,7 @@ The table gives the fastest case. A token can come later, and the column
 must wait for it. The first word that reaches an idle partition gets its
 token one cycle later (`col_token` at t+3), because the partition's clock
 gate must open first. While the core reset holds a partition its gate is
-closed: a word that waits at the pins through a reset gets its token two
+closed: a word that waits at the pins through a reset gets its token three
 cycles after the first cycle in which the partition's `rst_n` is high. A column therefore
 delivers at most one word every 3 cycles. After an accept
 the EOC takes no new word from its input register for two cycles, because
@@ -162,7 +165,8 @@ Hit buffer
 Each EOC holds `EOC_DEPTH` decoded hits (1 to 3; 3 in this design, chosen
 at the first synthesis). The EOC accepts a word whenever its buffer,
 counting the word in decode, holds fewer than `EOC_DEPTH` hits, and only
-then, so it never drops a hit. A full buffer holds the column off.
+then, so it never drops a hit. A full buffer holds the column off. An EOC
+passes its hits to the arbiter in the order in which it accepted them.
 
 Partition interface
 -------------------
@@ -203,7 +207,9 @@ Port                   Dir    Width      Meaning
 
 Every output but `ts_drop` comes from a register. `evt_*` are one-cycle
 pulses, at most one of them in a cycle, one for each hit that reaches the
-sorter's checks.
+sorter's checks. A hit that meets no other hit in the arbiter reaches the
+checks so that its `evt_*` pulse is high in the fifth cycle after its
+`col_token` cycle. The arbiter passes one hit a cycle.
 
 The sorter word on `sort_word` is:
 
@@ -448,8 +454,9 @@ of them, in order, one a cycle, ahead of any later hit. The merge never
 steps through empty bins: it moves straight to the oldest time that any
 partition can still send. That time follows each partition's `sort_done`,
 which passes a stretch of empty closed bins in one step (see "Read order
-and flow control"). The first marker after a core reset is the first
-boundary passed after `time_now` became valid.
+and flow control"). The first marker after a core reset is for the first
+multiple of 1,024 ticks after the oldest partition's `sort_done` once all
+four are non-zero. A start exactly on a multiple gets no marker for it.
 
 Packets are packed back to back into 64-bit frames, most significant bit
 first: four packets fill three frames. When no packet has come for 8 cycles
@@ -485,10 +492,10 @@ The master's inputs are sampled, and the slave's outputs change, only at the
 byte addresses of 32-bit registers; bits [1:0] are ignored.
 
 The slave handles one write and one read at a time. It raises
-`s_axil_awready` and `s_axil_wready` together in the cycle in which both
-`s_axil_awvalid` and `s_axil_wvalid` are high and no write response is
-pending, and `s_axil_arready` when `s_axil_arvalid` is high and no read
-response is pending. Responses are OKAY (00), and SLVERR (10) for an address
+`s_axil_awready` and `s_axil_wready` at the AXI clock edge that first
+samples both valids high with no write response pending, accepts the write
+at the next AXI edge and raises `s_axil_bvalid` at that edge. Reads go the
+same way with `s_axil_arready` and `s_axil_rvalid`. Responses are OKAY (00), and SLVERR (10) for an address
 that holds no register; a write there changes nothing and a read returns 0.
 `s_axil_wstrb` selects bytes of a writable register.
 
@@ -498,13 +505,16 @@ Register map:
 Offset   Name               Type  Reset         Fields
 =======  =================  ====  ============  ==========================================
 0x000    `ID`               RO    0x7A2E_0100   identification and version
-0x004    `CTRL`             RW    0x0000_0104   [4:0] window, [10:8] bin shift
+0x004    `CTRL`             RW    0x0000_0104   [4:0] window, [10:8] bin shift. Other
+                                                bits read 0 and ignore writes.
 0x008    `COL_ENABLE_LO`    RW    0xFFFF_FFFF   enables of columns 0 to 31
 0x00C    `COL_ENABLE_HI`    RW    0xFFFF_FFFF   enables of columns 32 to 63
 0x010    `STATUS`           RO    0x0000_0002   [0] time valid, [1] frame FIFO
                                                 empty, [2] frame FIFO full
 0x014    `TIME_NOW`         RO    0             [21:0] `time_now`
-0x018    `FIFO_LEVEL`       RO    0             [9:0] frames in the frame FIFO
+0x018    `FIFO_LEVEL`       RO    0             [9:0] frames written into the FIFO
+                                                and not yet transferred, the frame
+                                                on `frame_data` included
 0x040    `ACCEPT0`..3       WC    0             hits stored, partition 0 to 3
                                                 (0x040, 0x044, 0x048, 0x04C)
 0x050    `LATE0`..3         WC    0             hits dropped as late
@@ -522,6 +532,12 @@ edge that passes it to the packer, and the partition counters each event
 pulse a few cycles after the partition shows it. The counters are 32 bits
 and wrap. A write of any value to a counter (type WC) clears it, whatever
 `s_axil_wstrb` holds.
+
+A write to `COL_ENABLE_*` governs the EOCs from the second `core_clk` edge
+after its accepting edge, so a word that waits on a column that the write
+enables gets its token in the third cycle after that edge. A frame written
+into an empty FIFO counts in `FIFO_LEVEL` 4 cycles before `frame_valid`
+shows it, and `STATUS` bits 1 and 2 follow the same count.
 
 Requests that meet on one register:
 

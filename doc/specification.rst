@@ -405,8 +405,9 @@ buffers inside the logic. The partition now synthesizes to 16,173 cells
 and 362,198 um2 with scan flops, and places at 51.8%. The 222 rows stay,
 whatever the cells would ask for. The top band grew to
 383.12 um, because the nets that pass beside the FIFO SRAMs need 16 rows
-under them and 24 over them: 1.34 + 16 x 3.78 + 4 + 219.77 + 4 + 2.45 +
-24 x 3.78 = 383.12 um.
+under them and 24 over them: 1.34 + 16 x 3.78 + 4 + 219.77 + 4 + 2.81 +
+24 x 3.78 = 383.12 um, where 2.81 um is the row above the SRAMs'
+halo, rounded up to a whole row.
 
 Above the partitions, the port band holds a buffer (`sg13g2_buf_2`, 2.4 um
 wide) for each of the 3,072 north ports, in the row under its pin, so that
