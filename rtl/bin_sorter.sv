@@ -431,7 +431,7 @@ module bin_sorter (
 
   for (genvar i = 0; i < 22; i++) begin : g_turn
     if (i == 0) begin : g_first
-      assign reach_next[i] = reach_turn ? !reach_filled[i] && turn_mask[i] : reach_same[i];
+      assign reach_next[i] = reach_turn && turn_mask[i] ? !reach_filled[i] : reach_same[i];
     end else begin : g_carry
       assign reach_next[i] = reach_turn && turn_mask[i] ? reach_filled[i] ^ (&reach_filled[i-1:0]) : reach_same[i];
     end
