@@ -182,58 +182,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "route: $grid_shapes grid shapes and $empty_rows rows taken out of the empty places at the memories"
-
-# Feed the merge rows from every second TopMetal1 pair
-# The merge's inputs from the west cross these rows east to west, and each
-# pair's stacks down to the rails take about two Metal3 and two Metal5 tracks
-# from each of its gcell columns, which left the pair at x = 3,036.8 um one
-# track over the reserve. Counted from the west, the fence's first, third and
-# later odd pairs lose their stacks in its rows. The others stand 160 um
-# apart, so a rail's span doubles there, which the top's static IR drop allows.
-set merge_fence [lindex [[$block findRegion merge_packer] getBoundaries] 0]
-set stripes {}
-foreach wire [[$block findNet VDD] getSWires] {
-  foreach shape [$wire getWires] {
-    if {![$shape isVia] && [$shape getTechLayer] eq $stripe_layer &&
-        [$shape xMin] >= [$merge_fence xMin] && [$shape xMax] <= [$merge_fence xMax] &&
-        [$shape yMax] > [$merge_fence yMin] && [$shape yMin] < [$merge_fence yMax]} {
-      lappend stripes [$shape xCenter]
-    }
-  }
-}
-set thinned_columns {}
-foreach {x next} [lsort -integer -unique $stripes] {
-  lappend thinned_columns $x
-}
-set pair_width [ord::microns_to_dbu 6.4]
-set thinned 0
-foreach net {VDD VSS} {
-  foreach wire [[$block findNet $net] getSWires] {
-    foreach shape [$wire getWires] {
-      if {![inside $shape $merge_fence]} {
-        continue
-      }
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set upper [expr {$via eq "NULL" ? [[$shape getBlockVia] getTopLayer] : [$via getTopLayer]}]
-        set level [$upper getRoutingLevel]
-      } else {
-        set level [[$shape getTechLayer] getRoutingLevel]
-      }
-      if {$level <= 1 || $level > $top_level || ($level == $top_level && ![$shape isVia])} {
-        continue
-      }
-      foreach x $thinned_columns {
-        if {[$shape xCenter] > $x - $pair_width / 2 && [$shape xCenter] < $x + $pair_width} {
-          odb::dbSBox_destroy $shape
-          incr thinned
-          break
-        }
-      }
-    }
-  }
-}
-puts "route: $thinned stack shapes taken out of the merge rows at [llength $thinned_columns] TopMetal1 pairs"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
