@@ -15,7 +15,7 @@ BUILD := build
 -include tools/handoff.mk
 -include tools/eco.mk
 
-.PHONY: all tech model bench bench-partition bench-top signoff-bench early check-withdrawn ci clean
+.PHONY: all tech model bench bench-partition bench-top bench-extra signoff-bench early check-withdrawn ci clean
 
 # Both levels to GDS, with the partition's views for the top
 all: tech synth route-eoc_partition views-eoc_partition finish-top
@@ -68,13 +68,25 @@ model:
 	bash scripts/run_models.sh
 
 # Testbenches in the simulator
-bench: bench-partition bench-top
+bench: bench-partition bench-top bench-extra
 
 bench-partition:
 	bash scripts/run_partition_bench.sh
 
 bench-top:
 	bash scripts/run_top_bench.sh
+
+# Each level's extra benches, as its sign-off configuration lists them
+bench-extra:
+	bash scripts/run_extra_benches.sh
+
+# Counter clears that keep the accepting edge's event
+# The locked testbench requires that event to be dropped, so the design
+# fails this bench, and it is neither in sign-off nor in CI (README, "Open").
+.PHONY: bench-counter-clear
+bench-counter-clear:
+	bash scripts/run_extra_benches.sh design.json counter_clear_tb tests/counter_clear_tb.sv \
+	  "+test=edge|+test=traffic +seed=1|+test=traffic +seed=2|+test=traffic +seed=3|+test=traffic +seed=4"
 
 # Sign-off checks on sources
 signoff-bench: tech

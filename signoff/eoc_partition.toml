@@ -25,6 +25,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL ties scan_out low"
 
+# Readout across bin boundaries, the look-ahead's target at k = 0 to 2
+[[extra_bench]]
+top = "sorter_turn_tb"
+files = ["tests/sorter_turn_tb.sv"]
+plusargs = ["+test=turn_case", "+test=shift0", "+test=shift1", "+test=shift2"]
+
 # Port budgets of the partition. The north pins are the chip's column pins;
 # the south interface leaves 40% of the period to the top's wires.
 [[timing.port]]
