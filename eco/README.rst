@@ -169,3 +169,10 @@ timing, layout and decks of the third, after ``make synth-id_change`` has
 applied ``eco/id_change.patch`` to a copy of ``rtl/`` under
 ``build/tarazed_eoc/eco/id_change/source/`` and synthesized it into
 ``build/tarazed_eoc/eco/id_change/synth/``.
+
+The changes and the frozen tables' exceptions name cells and nets of
+release 1.3's candidate layouts (commit 7bc3b65). They run at commit
+06a9ca5, whose partition layout is the candidate's; the released layouts
+of release 1.3 (commit 9ec5ec7) name other nets, so on them each change's
+targets and exceptions must be taken again from the stage's ``eco.tsv`` and
+``rerouted.txt``. The trials stay out of ``make signoff`` and CI.

@@ -181,15 +181,45 @@ T40     tarazed_eoc      ECO ID change on        +0.072      0         +0.047   
 T41     tarazed_eoc      timing group on the     +0.643      0         +0.051     0                  --      band 33.8%           release_1_3.rst
                          layout of 0e88bc6,
                          PASS
+T42     tarazed_eoc      global route after      -0.03       -0.05     -0.01      4 edges at the     --      band 34.0%           release_1_3.rst
+                         the tree, f581089                                        reserve (Metal5)
+                         (both mends), stopped
+T43     tarazed_eoc      as T42, no Metal5       +0.01       0         -0.00      2 edges at the     --      band 34.0%           release_1_3.rst
+                         reserve, stopped                                         reserve (Metal3)
+T44     tarazed_eoc      routability-driven      +0.17       0         +0.03      1 edge after the   --      band 33.6%           release_1_3.rst
+                         placement, stopped                                       repairs
+                         after the repairs
+T45     tarazed_eoc      GDS, T42 with the       +0.349      0         +0.086     0                  0       band 34.0%           release_1_3.rst
+                         merge rows' stacks
+                         thinned; grid, slack,
+                         electrical, routing,
+                         clocks and ir PASS
+T46     tarazed_eoc      routed, e0137be with    +0.45       0         +0.09      0                  0       band 34.0%           release_1_3.rst
+                         T45's thinning
+T47     tarazed_eoc      GDS, e0137be; slack,    +0.241      0         +0.058     0                  0       band 34.0%           release_1_3.rst
+                         electrical, routing
+                         and clocks PASS
+R30     eoc_partition    GDS, whole sign-off     +1.108      0         +0.071     0                  0       52.3% placed         release_1_3.rst
+                         of release 1.3 (make
+                         signoff, --record),
+                         PASS
+T48     tarazed_eoc      GDS, whole sign-off     +0.241      0         +0.058     0                  0       band 34.0%           release_1_3.rst
+                         of release 1.3 (make
+                         signoff, --record),
+                         PASS
+R31     eoc_partition    release bars on R30's   +1.108      0         +0.071     0                  0       52.3% placed         release_1_3.rst
+                         layout, PASS
+T49     tarazed_eoc      release bars on T48's   +0.241      0         +0.058     0                  0       band 34.0%           release_1_3.rst
+                         layout, PASS
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Power runs
 ----------
 
-W1 to W14 are `make check-power` on routed layouts: release 1.2's (W1),
-each attempt of release 1.3's power work (W2 to W13) and release 1.3's
-layouts (W14). Each layout was built to GDS on its own build; none of
-W2 to W13 was signed off. Release 1.3's power record lists each with its
+W1 to W15 are `make check-power` on routed layouts: release 1.2's (W1),
+each attempt of release 1.3's power work (W2 to W13), release 1.3's
+candidate (W14) and release 1.3 (W15, in its `make signoff`). Each layout
+was built to GDS on its own build; none of W2 to W13 was signed off. Release 1.3's power record lists each with its
 idle and workload power and idle share.
 
 =====  ================================================  ==========  ==========  =====
@@ -199,7 +229,8 @@ W1     release 1.2 (R24 and T34)                         6.070       62.091     
 W7     the look-ahead behind its own gate                5.688       63.220      11.1%
 W11    spare flops behind spare clock gates              5.925       58.635      12.7%
 W12    W7 and W11                                        5.634       59.686      11.8%
-W14    release 1.3 (R26 and T37)                         5.727       61.629      11.5%
+W14    release 1.3's candidate (R26 and T37)             5.727       61.629      11.5%
+W15    release 1.3 (R30 and T48)                         5.299       60.562      10.9%
 =====  ================================================  ==========  ==========  =====
 
 Functional runs
@@ -232,8 +263,9 @@ Idle power                   35.3% of the workload's, then 12.9% after exact    
                              10.9% routed at T11; 28.7% with the first look-ahead,
                              12.4% synthesized and 11.1% routed at T13; 12.4% and
                              11.4% at T20; with extracted wires, 12.1% on
-                             release 1.2's layouts (W1) and 11.5% on release
-                             1.3's (W14)
+                             release 1.2's layouts (W1), 11.5% on release
+                             1.3's candidate (W14) and 10.9% on release 1.3
+                             (W15)
 ===========================  =======================================================  =========================
 
 The four top survivors of the frozen RTL were first argued equivalent by

@@ -157,10 +157,12 @@ W11    spare flops behind spare clock gates            5.925     58.635    12.7%
 W12    W7 and W11                                      5.634     59.686    11.8%  candidate
 W13    W12 and W10                                     5.613     61.896    11.2%  0.02 mW less at idle, noise at the
                                                                                   workload; left out
-W14    W7, W11, the top's spare flops on their         5.727     61.629    11.5%  the release's layouts
+W14    W7, W11, the top's spare flops on their         5.727     61.629    11.5%  the candidate's layouts (R26, T37)
        unit gates and brought to their registers'
        clock, the top's routing reserves of 0.5 and
        0.15
+W15    W14 with the scan stitching of 0e88bc6 and the  5.299     60.562    10.9%  the release's layouts (R30, T48)
+       look-ahead's mend
 =====  ==============================================  ========  ========  =====  =========================================
 
 The partitions' clock below the gates at the workload varied from 10.7 to
@@ -170,7 +172,7 @@ about 1.5 mW is not resolved by one layout.
 Recovery
 --------
 
-The release's layouts (runs R26 and T37, measured as W14) keep the
+The release's layouts (runs R30 and T48, measured as W15) keep the
 look-ahead's gate and the partition's spare clock gate. The top keeps its
 spare flops on their unit gates, where they drew 0.07 mW, since its own
 spare gates took the merge's and the FIFO's spare flops off their units'
@@ -181,16 +183,25 @@ this work stopped at the old reserve.
 
 =================================  ==========  ==========  ==================
 Target                             Release     Release     Result
-                                   1.2 (W1)    1.3 (W14)
+                                   1.2 (W1)    1.3 (W15)
 =================================  ==========  ==========  ==================
-idle cells against the workload's  12.1%       11.5%       met (at most 15%)
-block at idle, typical corner      6.070 mW    5.727 mW    -5.7%, missed
+idle cells against the workload's  12.1%       10.9%       met (at most 15%)
+block at idle, typical corner      6.070 mW    5.299 mW    -12.7%, missed
                                                            (at least -25%)
-block at the workload              62.091 mW   61.629 mW   -0.7%, met (not
+block at the workload              62.091 mW   60.562 mW   -2.5%, met (not
                                                            above); 5% aim
                                                            missed
-idle leakage, slow corner          0.146 mW    0.146 mW    for the cooling
+idle leakage, slow corner          0.146 mW    0.144 mW    for the cooling
 =================================  ==========  ==========  ==================
+
+The class tables below compare release 1.2 with the candidate's layouts
+(W14), from which the release's differ in the top's scan chains and the
+look-ahead's one changed bit. The release's own layouts draw 5.299 mW at
+idle: 1.936 mW in the clock trees above the gates (1.215 mW at the top,
+0.721 mW in the partitions) against W14's 2.313 mW, with every other class
+within 0.04 mW of W14's. The trees above the gates are built anew with
+each layout, and this difference is of the same kind as the spread of the
+partitions' clock below the gates noted above.
 
 By class, in milliwatts:
 
