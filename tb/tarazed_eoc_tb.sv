@@ -996,7 +996,7 @@ module tarazed_eoc_tb;
       REG_WC: begin
         int index = counter_index(word);
         if (index == COUNTER_FRAMES) begin
-          frames_counter = transfer_now ? -1 : 0;
+          frames_counter = 0;
           if (transfer_now)
             clear_with_event++;
         end else begin
