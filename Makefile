@@ -80,14 +80,6 @@ bench-top:
 bench-extra:
 	bash scripts/run_extra_benches.sh
 
-# Counter clears that keep the accepting edge's event
-# The locked testbench requires that event to be dropped, so the design
-# fails this bench, and it is neither in sign-off nor in CI (README, "Open").
-.PHONY: bench-counter-clear
-bench-counter-clear:
-	bash scripts/run_extra_benches.sh design.json counter_clear_tb tests/counter_clear_tb.sv \
-	  "+test=edge|+test=traffic +seed=1|+test=traffic +seed=2|+test=traffic +seed=3|+test=traffic +seed=4"
-
 # Sign-off checks on sources
 signoff-bench: tech
 	signoff run signoff/eoc_partition.toml --only lock,design,bench --out $(BUILD)/signoff/eoc_partition.bench

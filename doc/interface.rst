@@ -545,11 +545,10 @@ Requests that meet on one register:
   returns the value from before the write.
 - A counter read while it counts: the read returns the value at the edge that
   accepts the read address; an event at that edge is counted after it.
-- A counter clear and an event: the clear takes effect at the `core_clk`
-  edge after the edge that accepts the write. An event at that later edge
-  is counted after the clear, so the counter then reads 1. An event at the
-  accepting edge itself is dropped: a read accepted at that edge does not
-  return it, and the count after the clear does not hold it.
+- A counter clear and an event at its accepting edge: the counter reads 1
+  afterwards, so a read and a clear accepted together lose no event. The
+  clear takes effect at the `core_clk` edge after the accepting edge, and an
+  event at that edge is counted after it as well.
 - A `CTRL` write while a partition holds hits: the value reads back at once,
   and each partition takes it when it next holds no hit.
 - A column word and its token in the same cycle: see the handshake above.

@@ -30,6 +30,7 @@ module axil_regs (
   output logic [2:0]         cfg_bin_shift,
   output logic [63:0]        cfg_col_enable,
   output logic [18:0]        clear,
+  output logic               write_pending,
   input  logic [18:0][31:0]  count,
   input  logic               time_valid,
   input  logic [21:0]        time_now,
@@ -112,6 +113,9 @@ module axil_regs (
     write_data <= s_axil_wdata;
     write_strb <= s_axil_wstrb;
   end
+
+  // Tell the counters that the next AXI edge can accept a write
+  assign write_pending = write_ready;
 
   // Refuse transfers while the registers behind the port are in reset
   assign s_axil_awready = write_ready && core_active;

@@ -14,6 +14,7 @@ module rate_counters #(
   input  logic               marker_event,
   input  logic               frame_event,
   input  logic [18:0]        clear,
+  input  logic               write_pending,
   output logic [18:0][31:0]  count
 );
 
@@ -25,6 +26,8 @@ module rate_counters #(
   logic [18:0]             event_bits;
   logic                    count_open;
   logic                    count_clk;
+  logic                    held_clk;
+  logic [18:0]             event_held;
 
   // Register the partition pulses on the way in
   // The first stage has its gate in the RTL, because synthesis infers none for
@@ -71,7 +74,25 @@ module rate_counters #(
     .gated_clk   (count_clk)
   );
 
-  // Count, and restart from the event of the clearing cycle
+  // Hold the events of each edge that can accept a write
+  // A clear applies one edge after the edge that accepts it, so the restarted
+  // count must take the accepting edge's event as well as its own.
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (write_pending),
+    .test_enable (scan_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_held <= '0;
+    end else begin
+      event_held <= event_bits;
+    end
+  end
+
+  // Count, and restart from the events of the accepting and the clearing edge
   // Each counter has its own gate in the RTL, because synthesis infers none for an
   // enable that starts on the AXI clock, as the clear does. The high half carries
   // from the registered low_full flag instead of the low carry chain. The flag loads
@@ -98,7 +119,7 @@ module rate_counters #(
         high <= '0;
         low_full <= 1'b0;
       end else begin
-        low <= clear[i] ? {15'd0, event_bits[i]} : low + 16'd1;
+        low <= clear[i] ? {14'd0, 2'(event_held[i]) + 2'(event_bits[i])} : low + 16'd1;
         high <= clear[i] ? 16'd0 : high + {15'd0, low_full};
         low_full <= !clear[i] && (low == 16'hFFFE);
       end

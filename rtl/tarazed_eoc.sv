@@ -91,6 +91,7 @@ module tarazed_eoc (
   logic              frame_taken;
 
   logic [18:0]       clear;
+  logic              write_pending;
   logic [18:0][31:0] count;
   logic              scan_unused;
 
@@ -410,18 +411,19 @@ module tarazed_eoc (
   rate_counters #(
     .STAGES (STAGES)
   ) u_counters (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .scan_mode    (scan_mode),
-    .evt_accept   (evt_accept),
-    .evt_late     (evt_late),
-    .evt_early    (evt_early),
-    .evt_full     (evt_full),
-    .packet_event (packet_event),
-    .marker_event (marker_event),
-    .frame_event  (frame_valid && frame_ready),
-    .clear        (clear),
-    .count        (count)
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_mode     (scan_mode),
+    .evt_accept    (evt_accept),
+    .evt_late      (evt_late),
+    .evt_early     (evt_early),
+    .evt_full      (evt_full),
+    .packet_event  (packet_event),
+    .marker_event  (marker_event),
+    .frame_event   (frame_valid && frame_ready),
+    .clear         (clear),
+    .write_pending (write_pending),
+    .count         (count)
   );
 
   axil_regs u_regs (
@@ -452,6 +454,7 @@ module tarazed_eoc (
     .cfg_bin_shift  (cfg_bin_shift),
     .cfg_col_enable (cfg_col_enable),
     .clear          (clear),
+    .write_pending  (write_pending),
     .count          (count),
     .time_valid     (time_valid),
     .time_now       (time_now),

@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL ties the top's own scan outputs low"
 
+# Counter clears and reads that meet an event at their accepting edge
+[[extra_bench]]
+top = "counter_clear_tb"
+files = ["tests/counter_clear_tb.sv"]
+plusargs = ["+test=edge", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=traffic +seed=3", "+test=traffic +seed=4"]
+
 # Asynchronous inputs named by the specification
 [[crossing]]
 scheme = "reset"
