@@ -284,8 +284,8 @@ word of a bin, it moves in one step to the first later bin that holds words
 or is not yet closed, up to 63 bins on. That bin is found from the state 3
 cycles earlier, which is safe because a closed bin never gains a word. In
 the 8 cycles after a change of `cfg_window` or `cfg_bin_shift`, and in the
-3 cycles after D moved by more than one bin, D passes empty closed bins one
-a cycle. When the partition holds no stored hit at all, D moves at once to C
+3 cycles after D moved by more than one bin or into a bin that holds words,
+D passes empty closed bins one a cycle. When the partition holds no stored hit at all, D moves at once to C
 as the read side sees it, 3 cycles late. This runs on the free clock, so an
 idle partition's D and `sort_done` follow `time_now`.
 
@@ -295,7 +295,8 @@ be used in the cycle after it is sampled. The top's receive buffer for each
 partition must hold at least 16 words, so that every word sent on a credit
 finds room. With credits and a
 closed bin holding words, the sorter reads one word a cycle and
-`sort_valid` is high in every cycle, also across bin boundaries.
+`sort_valid` is high in every cycle, also across bin boundaries, except
+while D passes empty closed bins one a cycle.
 
 Read latency. The read address register is loaded at the edge after the
 credit or the bin that permits the read is seen. The SRAM samples it at the
