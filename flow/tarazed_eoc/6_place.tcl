@@ -131,7 +131,21 @@ puts "place: $kept port buffers and $kept_nets nets in the port band kept from r
 # The placer's own buffers are not kept: it builds them before the cells have
 # spread, and its tree for scan_en drove flops on both sides of the memories
 # from one heap of 800 buffers. repair_design buffers on the final places.
+
+# Hold the merge rows to half full
+# The merge's comparison of the four heads gathers at the fence's centre,
+# where the four head buses meet, and the setup repair after the tree
+# rebuilds its cones in place. Placed without a cap, those rows reached 87 to
+# 92% after the tree, under TopMetal1 pairs whose stacks down to the rails
+# take Metal3 and Metal5 tracks, and global routing met the reserve there.
+# With the cap they stay at 60% or less. The cap is a blockage that only the
+# placer reads: the legalizer takes it as a hard one, which would leave the
+# fence's cells no room, so it goes once the placer is done.
+set merge_fence [lindex [[$block findRegion merge_packer] getBoundaries] 0]
+set merge_cap [create_blockage -region [list [ord::dbu_to_microns [$merge_fence xMin]] [ord::dbu_to_microns [$merge_fence yMin]] \
+  [ord::dbu_to_microns [$merge_fence xMax]] [ord::dbu_to_microns [$merge_fence yMax]]] -max_density $merge_max_density]
 global_placement -timing_driven -skip_initial_place -density $placement_density -keep_resize_below_overflow 0
+odb::dbBlockage_destroy $merge_cap
 
 # Repair slew, capacitance and fanout, scan_en's tree among them
 estimate_parasitics -placement

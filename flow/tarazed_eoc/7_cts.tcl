@@ -268,7 +268,10 @@ puts [format "cts: %d frame port registers on %d branches, %d delay cells, %.3f 
 # brings it inside the range itself; the margin is left to routing, which
 # took rx3's spare flops 0.29 ns later on a leaf 550 um away. The registers'
 # spare flops find none, since their registers sit behind further gates;
-# they get delay cells as the frame port registers do.
+# they get delay cells as the frame port registers do. A late spare flop
+# that no net brings in takes the latest early net within reach and delay
+# cells: rx1's, 0.09 ns late on its leaf, found only leaves 0.12 ns early
+# and more, or later still.
 proc clock_arrival {pin} {
   set text [sta::redirect_string_begin; report_arrival -scene slow -digits 6 $pin; sta::redirect_string_end]
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -338,7 +341,8 @@ foreach {group patterns count gate_name} $spare_groups {
     set clock_term [$spare findITerm CLK]
     set start_net [$clock_term getNet]
     set moved ""
-    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 9] {
+    set early_net ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
       lassign $candidate distance net
       $clock_term disconnect
       $clock_term connect $net
@@ -347,6 +351,10 @@ foreach {group patterns count gate_name} $spare_groups {
       if {$now >= $low && $now <= $high} {
         set moved $net
         break
+      }
+      if {$now < $low && ($early_net eq "" || $now > $early_arrival)} {
+        set early_net $net
+        set early_arrival $now
       }
       $clock_term disconnect
       $clock_term connect $start_net
@@ -359,6 +367,14 @@ foreach {group patterns count gate_name} $spare_groups {
     }
 
     # Delay an early spare flop that no net brings in
+    # A late one first moves to the latest net within reach that is early.
+    if {$arrival > $high && $early_net ne ""} {
+      $clock_term disconnect
+      $clock_term connect $early_net
+      puts [format "cts: %s moved from %.3f ns to %s (%.3f ns) to be delayed" $spare_name $arrival \
+        [$early_net getName] $early_arrival]
+      set arrival $early_arrival
+    }
     estimate_parasitics -placement
     set now $arrival
     for {set added 0} {$added < 4 && $now < $low} {incr added} {

@@ -30,6 +30,8 @@ set halo 4.0
 # routing overflowed by 2,000 to 6,000 tracks.
 set read_rows 16
 set merge_rows 24
+# Highest cell density that placement leaves in the merge rows, in percent
+set merge_max_density 50
 set memory_gap 20.0
 # Global routing cells are 7.2 um on a side here
 set gcell 7.2
