@@ -271,7 +271,10 @@ puts [format "cts: %d frame port registers on %d branches, %d delay cells, %.3f 
 # they get delay cells as the frame port registers do. A late spare flop
 # that no net brings in takes the latest early net within reach and delay
 # cells: rx1's, 0.09 ns late on its leaf, found only leaves 0.12 ns early
-# and more, or later still.
+# and more, or later still. A net that gives the spare flop's clock pin more
+# slew than sign-off's 0.15 ns, on this stage's estimate at the slow corner,
+# is passed over: rx2's, moved to a net of the tree's upper levels 198 um
+# away, read 0.46 ns here and 0.216 ns at sign-off's typical corner.
 proc clock_arrival {pin} {
   set text [sta::redirect_string_begin; report_arrival -scene slow -digits 6 $pin; sta::redirect_string_end]
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -288,6 +291,7 @@ proc net_driver {net} {
   return ""
 }
 set spare_margin 0.05
+set spare_slew_limit 0.15
 set spare_reach [ord::microns_to_dbu 200]
 set spares_moved 0
 foreach {group patterns count gate_name} $spare_groups {
@@ -348,6 +352,11 @@ foreach {group patterns count gate_name} $spare_groups {
       $clock_term connect $net
       estimate_parasitics -placement
       set now [clock_arrival [get_pins $spare_name/CLK]]
+      if {[get_property [get_pins $spare_name/CLK] slew_max] > $spare_slew_limit} {
+        $clock_term disconnect
+        $clock_term connect $start_net
+        continue
+      }
       if {$now >= $low && $now <= $high} {
         set moved $net
         break
