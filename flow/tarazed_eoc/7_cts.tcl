@@ -263,9 +263,10 @@ puts [format "cts: %d frame port registers on %d branches, %d delay cells, %.3f 
 # any other, but left those of rx3 0.12 ns after and those of the registers
 # 0.05 ns before the 5th to 95th percentile of the registers that they serve,
 # give or take the 50 ps that `make check-skew` allows. A spare flop outside
-# that at the slow corner moves to the nearest net of its unit's tree, behind
-# the unit's gate alone, within 200 um and driving fewer than 8 pins, that
-# brings it inside the range itself; the margin is left to routing, which
+# the range itself at the slow corner, the margin not counted, moves to the
+# nearest net of its unit's tree, behind the unit's gate alone, within 200
+# um and driving fewer than 8 pins, that brings it inside the range itself;
+# the margin is left to routing, which
 # took rx3's spare flops 0.29 ns later on a leaf 550 um away. The registers'
 # spare flops find none, since their registers sit behind further gates;
 # they get delay cells as the frame port registers do. A late spare flop
@@ -274,7 +275,10 @@ puts [format "cts: %d frame port registers on %d branches, %d delay cells, %.3f 
 # and more, or later still. A net that gives the spare flop's clock pin more
 # slew than sign-off's 0.15 ns, on this stage's estimate at the slow corner,
 # is passed over: rx2's, moved to a net of the tree's upper levels 198 um
-# away, read 0.46 ns here and 0.216 ns at sign-off's typical corner.
+# away, read 0.46 ns here and 0.216 ns at sign-off's typical corner. Within
+# the margin but outside the range, fifo0's second spare flop was left at
+# 1.596 ns for registers up to 1.546 ns, and routing took it to 1.722 ns
+# against the 1.692 ns that the check allows.
 proc clock_arrival {pin} {
   set text [sta::redirect_string_begin; report_arrival -scene slow -digits 6 $pin; sta::redirect_string_end]
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -331,7 +335,7 @@ foreach {group patterns count gate_name} $spare_groups {
     set spare_name [$spare getName]
     if {![regexp "^spare_${group}\[0-9\]*_sdfrbpq_" $spare_name]} continue
     set arrival [clock_arrival [get_pins $spare_name/CLK]]
-    if {$arrival >= $low - $spare_margin && $arrival <= $high + $spare_margin} continue
+    if {$arrival >= $low && $arrival <= $high} continue
     set spare_box [$spare getBBox]
     set candidates {}
     foreach net $tree_nets {
