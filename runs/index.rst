@@ -211,14 +211,72 @@ R31     eoc_partition    release bars on R30's   +1.108      0         +0.071   
                          layout, PASS
 T49     tarazed_eoc      release bars on T48's   +0.241      0         +0.058     0                  0       band 34.0%           release_1_3.rst
                          layout, PASS
+T50     tarazed_eoc      the kit's extra DRC     --          --        --         --                 0       band 34.0%           release_1_3.rst
+                         rules alone on T48's
+                         GDS, PASS
+T51     tarazed_eoc      global route after      -0.03       -0.05     -0.01      4 edges at the     --      band 34.0%           release_1_4.rst
+                         the tree, 5811d97                                        reserve (Metal5)
+                         (counter mend),
+                         stopped, as T42
+T52     tarazed_eoc      placement, merge        --          --        --         --                 --      --                   release_1_4.rst
+                         rows' cap in the
+                         floorplan; stopped at
+                         legalizing
+T53     tarazed_eoc      tree, cap at global     --          --        --         --                 --      band 34.0%           release_1_4.rst
+                         placement only;
+                         stopped at rx1's
+                         spare flops
+T54     tarazed_eoc      routed, T53 with late   +0.355      0         +0.091     0                  0       band 34.0%           release_1_4.rst
+                         spare flops delayed
+R32     eoc_partition    GDS, whole sign-off     +1.108      0         +0.071     0                  0       52.3% placed         release_1_4.rst
+                         of 8f14710 (make
+                         signoff, --record),
+                         PASS
+T55     tarazed_eoc      GDS, whole sign-off     +0.354      0         +0.080     0                  0       band 34.0%           release_1_4.rst
+                         of 8f14710; clocks
+                         FAIL (spare flop
+                         clock slew 215.94 ps)
+T56     tarazed_eoc      routed, T54's           +0.662      0         +0.091     0                  0       band 34.0%           release_1_4.rst
+                         placement with the
+                         spare flops' slew
+                         bound (775a5ad)
+R33     eoc_partition    GDS, whole sign-off     +1.108      0         +0.071     0                  0       52.3% placed         release_1_4.rst
+                         of 775a5ad (make
+                         signoff, --record),
+                         PASS
+T57     tarazed_eoc      GDS, whole sign-off     +0.663      0         +0.067     0                  0       band 34.0%           release_1_4.rst
+                         of 775a5ad, PASS;
+                         make check-skew FAIL
+                         (spare flop 0.030 ns
+                         out)
+T58     tarazed_eoc      GDS, T54's placement    +0.500      0         +0.089     0                  0       band 34.0%           release_1_4.rst
+                         with every spare flop
+                         brought into range
+                         (3912237); make
+                         check-skew PASS
+R34     eoc_partition    GDS, whole sign-off     +1.108      0         +0.071     0                  0       52.3% placed         release_1_4.rst
+                         of 3912237 (make
+                         signoff, --record),
+                         PASS
+T59     tarazed_eoc      GDS, whole sign-off     +0.501      0         +0.061     0                  0       band 34.0%           release_1_4.rst
+                         of 3912237; clocks
+                         FAIL (shift port skew
+                         1.533 ns at
+                         path_open)
+R35     eoc_partition    release bars on R34's   +1.108      0         +0.071     0                  0       52.3% placed         release_1_4.rst
+                         layout, PASS
+T61     tarazed_eoc      release bars on T59's   +0.501      0         +0.061     0                  0       band 34.0%           release_1_4.rst
+                         layout; clocks FAIL,
+                         as T59
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Power runs
 ----------
 
-W1 to W15 are `make check-power` on routed layouts: release 1.2's (W1),
+W1 to W16 are `make check-power` on routed layouts: release 1.2's (W1),
 each attempt of release 1.3's power work (W2 to W13), release 1.3's
-candidate (W14) and release 1.3 (W15, in its `make signoff`). Each layout
+candidate (W14), release 1.3 (W15, in its `make signoff`) and release
+1.4's candidate at commit 775a5ad (W16, in its `make signoff`). Each layout
 was built to GDS on its own build; none of W2 to W13 was signed off. Release 1.3's power record lists each with its
 idle and workload power and idle share.
 
@@ -231,6 +289,7 @@ W11    spare flops behind spare clock gates              5.925       58.635     
 W12    W7 and W11                                        5.634       59.686      11.8%
 W14    release 1.3's candidate (R26 and T37)             5.727       61.629      11.5%
 W15    release 1.3 (R30 and T48)                         5.299       60.562      10.9%
+W16    775a5ad (R33 and T57)                             5.665       61.602      11.4%
 =====  ================================================  ==========  ==========  =====
 
 Functional runs

@@ -287,6 +287,10 @@ and the top (T49, 31 checks), with the same figures as R30 and T48.
     SIGNOFF PASS eoc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS tarazed_eoc: 31 passed; not applicable: frozen, rebuilt, faults
 
+`make drc-extra-top` ran the kit's extra DRC rules on T48's GDS alone in
+the same clone, beside the release runs (T50, 06:59 to 08:10): the drc
+check passed 3 of 3 items, 862 rules, 0 markers.
+
 
 What was not run
 ----------------

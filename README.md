@@ -9,53 +9,48 @@ counters behind AXI4-Lite. The core runs at 115 MHz, the time stamp at
 40 MHz. Each partition holds its sorter in two 512x32 two-port SRAMs, and
 the top holds a 512-frame FIFO in two more.
 
-<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top of release 1.3's candidate, run T37: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
+<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top of release 1.4's candidate, run T59: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
 
-The released design is release 1.2 (commit 1d529c1, tag `v1.2`). Release
-1.3, which measures the block's power on its extracted layouts and lowers
-it, is not signed off yet. Its candidate, commit 7bc3b65, was built from a
-fresh clone with an empty `build/`, and one `make signoff
-SIGNOFF_ARGS=--record` there gave SIGNOFF PASS for the partition (run R26)
-and SIGNOFF FAIL for the top (run T37) on one item of its clocks check: in
-the shift mode the scan output register `u_frame_fifo.level[3]`, behind the
-frame path's gate, was clocked 1.687 ns from the port registers' mean,
-over the 1.5 ns allowed. Every other check of both levels passed. The scan
-stitching now keeps frame path flops off the chains' ends (see "Release
-1.3"). The block draws 5.727 mW at idle and 61.629 mW at the workload in
-one flat run on the candidate's extracted layouts (run W14), against
-release 1.2's 6.070 and 62.091 mW; the idle figure misses the 25%
-reduction that this release aimed at.
+The released design is release 1.3 (commit 9ec5ec7, tag `v1.3` where tags
+are kept), signed off at both levels (runs R30 and T48). Its rate counters
+lose an event that falls on a counter clear's accepting edge.
+
+The head of this repository is release 1.4's candidate, commit 3912237. It
+mends the counter clear, so that a read and a clear accepted together lose
+no event, and lays the top out again for it. It is not signed off: in its
+clean `make signoff` the partition passed (R34) and the top failed one item
+of 22 in its clocks check (T59): in the shift mode the core_clk port
+registers spread to 1.533 ns against 1.5 ns, at `path_open`, the last flop
+of scan chain 7 ("Release 1.4's candidate").
 
 ## Targets
 
-The figures are those of the released design, release 1.2, from its
-`make signoff` (runs R24 and T34, in runs/index.rst; R22 and T31 recorded
-the same in runs/signoff.csv) and from the project's own checks that it
-ends with. Release 1.3's candidate is measured against them in "Release
-1.3".
+The figures are those of the released design, release 1.3, from its
+`make signoff SIGNOFF_ARGS=--record` (runs R30 and T48, in runs/index.rst
+and runs/signoff.csv) and from the project's own checks that it ends with.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 115.0 | partition bench `rate`, R24 |
-| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R24 |
-| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R24 |
-| Delivered rate >= 114.9 Mhit/s, workload (1.05 hits a cycle) | 114.93 | top bench `workload`, T34 |
-| Delivered rate >= 114.9 Mhit/s, overload (1.2 hits a cycle, three seeds) | 114.93 (114.93, 114.93, 114.95) | top bench `overload`, T34 |
-| No accepted hit lost, every dropped hit counted | 1,168 of 1,168 words delivered once or counted by cause | top bench `stall`, T34 |
-| Partition setup, slow corner, 8.696 ns with 5% OCV | +1.071 ns | partition sign-off R24 |
-| Partition hold, every corner | +0.077 ns (fast) | partition sign-off R24 |
-| Top setup, slow corner | +0.460 ns | top sign-off T34 |
-| Top hold, every corner | +0.088 ns (fast) | top sign-off T34 |
-| Setup and hold across the hierarchy, flat | +0.458 ns and +0.088 ns | `make flat-timing-top`, R24 and T34 |
-| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules: 0 markers at the partition (R24) and on the top's GDS in a run of their own (T36) | R24, T34, T36 |
-| Static IR drop <= 1% per level | 0.085% partition, 0.133% top | R24, T34 |
-| Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2, as frozen | R24, T34 |
+| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 115.0 | partition bench `rate`, R30 |
+| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R30 |
+| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R30 |
+| Delivered rate >= 114.9 Mhit/s, workload (1.05 hits a cycle) | 114.93 | top bench `workload`, T48 |
+| Delivered rate >= 114.9 Mhit/s, overload (1.2 hits a cycle, three seeds) | 114.93 (114.93, 114.93, 114.95) | top bench `overload`, T48 |
+| No accepted hit lost, every dropped hit counted | 1,168 of 1,168 words delivered once or counted by cause | top bench `stall`, T48 |
+| Partition setup, slow corner, 8.696 ns with 5% OCV | +1.108 ns | partition sign-off R30 |
+| Partition hold, every corner | +0.071 ns (fast) | partition sign-off R30 |
+| Top setup, slow corner | +0.241 ns | top sign-off T48 |
+| Top hold, every corner | +0.058 ns (fast, shift mode; +0.081 ns functional) | top sign-off T48 |
+| Setup and hold across the hierarchy, flat | +0.241 ns and +0.059 ns functional, +0.052 ns hold in the shift mode | `make flat-timing-top`, R30 and T48 |
+| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules: 0 markers at the partition (R30); on the top's GDS 0 markers in a run of their own (862 rules, T50) | R30, T48, T50 |
+| Static IR drop <= 1% per level | 0.089% partition, 0.110% top | R30, T48 |
+| Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2, as frozen | R30, T48 |
 | Partition utilization 52% +- 2 (placed, before the tree, spares included) | 52.3% | `make floorplan-verdict` |
 | Channels between partitions <= 30 um | 20 um | layout targets check |
-| Port-register skew, slow and fast | top: 0.090 ns (axi_clk, limit 0.348) and 0.194 ns (core_clk with the partitions, limit 0.3) slow, 0.036 and 0.090 ns fast; partition: 0.081 and 0.032 ns | `make check-skew` |
-| A buffer at each switching port | 0 ports without | top sign-off T34 |
-| Idle standard-cell power <= 15% of the workload's | 12.0% synthesized, 11.3% routed without wires; 12.1% routed with extracted wires (W1, release 1.3's check) | `make check-power` |
-| Flops behind clock gates >= 90% | 99.8% partition, 98.5% top, 99.4% in all | `make check-gating` |
+| Port-register skew, slow and fast | top: 0.124 ns (axi_clk, limit 0.348) and 0.158 ns (core_clk with the partitions, limit 0.5) slow, 0.052 and 0.109 ns fast; partition: 0.107 and 0.033 ns (limit 0.3) | `make check-skew` |
+| A buffer at each switching port | 0 ports without | top sign-off T48 |
+| Idle standard-cell power <= 15% of the workload's | 11.2% synthesized without wires; 10.9% routed with extracted wires (W15) | `make check-power` |
+| Flops behind clock gates >= 90% | 99.8% partition, 98.5% top, 99.5% in all | `make check-gating` |
 | Scan shift through every chain | 52 of 52 top chains and 10 of 10 partition chains | `make check-scan` |
 | No unknown control output after reset, four states | pass at both levels on the RTL (with its assertions), synthesized and placed | `make check-xprop` |
 | No instance of the withdrawn SRAM | none in any netlist or layout | `make check-withdrawn`, layout targets |
@@ -65,10 +60,10 @@ routed layout with its clock tree, hold buffers and port buffers. The
 specification's target is taken on the placed partition before the tree,
 as the floorplan check takes it.
 
-Over both levels the layouts place 119,109 cells, fill left out, against
-the requirements' estimate of about 73,000, with the ten SRAMs: 22,182 in
-each partition and 30,381 at the top (sign-off's placement figures, R24 and
-T34). Synthesis gives 16,171 cells for a partition and 14,760 for the top.
+Over both levels the layouts place 119,116 cells, fill left out, against
+the requirements' estimate of about 73,000, with the ten SRAMs: 22,187 in
+each partition and 30,368 at the top (sign-off's placement figures, R30 and
+T48). Synthesis gives 16,176 cells for a partition and 14,760 for the top.
 The rest are the layout's own: hold buffers for the column inputs' hold
 margin, the port band's port buffers, clock trees, tie cells, antenna
 diodes and the spare cells. The top's own logic is 64% over its estimate of
@@ -107,9 +102,10 @@ The SRAM banks' fast Liberty is characterized at -55 C against the cells'
 -40 C; the change of hold between the banks' typical and fast views, scaled
 to those 15 C, bounds the hidden part at 0.056 ns. Hold repair gives the
 SRAMs' clock pins 0.06 ns more hold uncertainty at both levels. The least
-hold slack at an SRAM input is now +0.180 ns in the partition
-(`u_bank0.u_macro/B_ADDR[3]`, R24, was +0.022 ns) and +0.145 ns (`u_frame_fifo.u_fifo_hi.u_macro/A_DIN[19]`, was +0.100 ns) at the top
-(T34).
+hold slack at an SRAM input was +0.180 ns in the partition and +0.145 ns
+at the top in release 1.2 (R24 and T34; +0.022 and +0.100 ns in release
+1.1), and is +0.157 ns (`u_bank0.u_macro/A_ADDR[1]`, R30) and +0.173 ns
+(`u_frame_fifo.u_fifo_lo.u_macro/A_DIN[3]`, T48) in release 1.3.
 
 ### Spare cells
 
@@ -178,12 +174,86 @@ The ID trial leaves the bench out, since the locked testbench reads the
 released ID, and sign-off's rtl check, which compares with the project's
 unchanged RTL.
 
-## Release 1.3 (not yet signed off)
+## Release 1.4's candidate
+
+Release 1.4's candidate mends the rate counters' clear and lays the top
+out again for it. The partition's RTL, constraints and flow are release
+1.3's, and its layout is the same. Release 1.4's run record gives the
+mend's benches, the top's layouts and the three clean sign-off runs.
+
+- A counter clear takes effect at the `core_clk` edge after the edge that
+  accepts the write, and loads the events of both edges: the counters hold
+  each edge's events while the register block can accept a write, behind a
+  clock gate of their own. So a read and a clear accepted together lose no
+  event, for all 19 counters (the interface, "AXI4-Lite and registers").
+  The locked top testbench, in the lock's corrected form, checks it in its
+  `regs` run, and `tests/counter_clear_tb.sv`, an extra bench of the top's
+  sign-off, checks that a read plus the count after a clear add up to
+  every event; its five runs fail on release 1.3's RTL and pass.
+- Global placement holds the top's merge rows to half full (a density cap
+  of 50% over the merge fence, which only the placer reads). The merge's
+  comparison of the four heads gathers at the fence's centre, and the setup
+  repair after the tree had filled those rows to 92% under a TopMetal1
+  pair's stacks; they now stay at 60% or less, and global routing ends with
+  no gcell edge at the reserve.
+- The top's tree stage brings every spare flop outside its registers'
+  clock range into it and leaves the check's margin to routing. A late
+  spare flop that no net of its unit's tree brings in moves to the latest
+  early net within reach and gets delay cells, and no net is taken that
+  would give a spare flop's clock pin more slew than sign-off allows.
+- The interface states that the drain pointer also passes empty closed
+  bins one a cycle after a single step into a bin that holds words ("Read
+  order and flow control").
+
+The candidate's clean sign-off (R34, T59) against release 1.3's (R30,
+T48):
+
+
+| Target | Candidate 1.4 | Release 1.3 | Run |
+|---|---|---|---|
+| Setup, slow corner, with OCV | +1.108 ns partition, +0.501 ns top | +1.108 ns, +0.241 ns | R34, T59; R30, T48 |
+| Hold, every corner | +0.071 ns partition, +0.061 ns top (shift, fast; +0.089 ns functional) | +0.071 ns, +0.058 ns | R34, T59; R30, T48 |
+| Flat timing | not run: `make signoff` stopped at the top's sign-off | +0.241 ns setup, +0.052 ns hold (shift) | `make flat-timing-top` |
+| Global routing, gcell edges at the reserve | none after the tree or the repairs | none (T47's flow; 4 with the counter mend, T42) | T59 |
+| Delivered rate, workload and overload (three seeds) | 114.93, 114.93 (114.93, 114.93, 114.95) | the same | T59, T48 |
+| Counter read plus the count after a clear, every event | all five runs of `counter_clear_tb` pass | all five fail | T59 |
+| Sign-off power of each level not above release 1.2's (19.62 and 104.51 mW) | 19.28 mW and 103.76 mW | 19.28 and 102.72 mW | R34, T59 |
+| Block idle and workload power, flat, extracted wires | not run on T59; 5.665 and 61.602 mW (11.4%) on T57 | 5.299 and 60.562 mW (10.9%) | W16, W15 |
+| IR drop <= 1% per level | 0.089% and 0.126% | 0.089% and 0.110% | R34, T59 |
+| Port-register skew, shift mode (limit 1.5 ns) | 1.533 ns at `path_open`: failed | 0.445 ns | T59, T48 |
+| Project checks (scan, four-state, gating, power, skew, spares, layout) | not run on T59; on T57 all but `make check-skew` passed | pass | `make signoff` |
+
+Commit 3912237 was signed off once from a fresh clone with an empty
+`build/` (`make signoff SIGNOFF_ARGS=--record`, from 23:10, the commit
+unchanged). The partition passed (R34, 29 checks). The top failed one item
+of 22 in its clocks check (T59), so `make signoff` stopped before flat
+timing, pin timing and the project's checks:
+
+    FAIL  clocks       21 of 22 items passed
+            fail port_skew/shift/slow_1p08V_125C/core_clk: 1.5329 ns (at most 1.5), path_open$_DFF_PN0_/CLK at 4.126, mean 2.593; 1 of 90 port registers over
+
+The release bars ran on the same layouts: the partition's passed (R35, 30
+checks) and the top's failed the same item (T61). Two earlier clean runs
+of this work failed one item each, which the tree stage's spare-flop step
+now meets: the top's clock slew at a spare flop (T55, commit 8f14710) and
+the project's spare-flop skew check (T57, commit 775a5ad). T57 passed the
+shift mode's port skew at 1.458 ns; moving one spare flop in the tree stage
+moved the port registers' mean and `path_open`'s arrival by 0.03 and 0.11
+ns. Release 1.4 needs a layout whose chain ends sit near the port
+registers' clock in the shift mode, then a clean `make signoff`, `make
+release` and `make handoff`; runs/signoff.csv keeps release 1.3's figures.
+
+Release 1.3 still builds from commit 9ec5ec7 (tag `v1.3`): `make signoff`,
+then `make release` and `make handoff`.
+
+## Release 1.3
 
 Release 1.3 fixes the findings of the reading of release 1.2 (the design
-review, 41 to 46) and lowers the block's power at its causes. The function
-and the locked testbench are unchanged. Release 1.3's power record gives
-every power run, and its run record the sign-off runs of the candidate.
+review, 41 to 46), lowers the block's power at its causes, mends the
+sorter's drain look-ahead across the ring's end and corrects the interface
+and the integration notes. The locked testbench is unchanged. Release
+1.3's power record gives every power run, and its run record the sign-off
+runs of the candidate and of the release and the layouts of the mend.
 
 - `make check-power` measures the block flat on its routed netlists with
   each level's extracted parasitics at the typical corner, the partition's
@@ -203,53 +273,66 @@ every power run, and its run record the sign-off runs of the candidate.
   reserve, in place of 0.55 and 0.2, since seven layouts of this work
   stopped with one to seventeen edges at the old reserve with free tracks
   left.
+- The sorter's look-ahead keeps bit 0 of its target when the target lies
+  across the ring's end. At k = 0 it had cleared it, so every jump from a
+  high ring entry across entry 63 to an odd entry left `sort_valid` low for
+  one cycle. `tests/sorter_turn_tb.sv`, an extra bench of the partition's
+  sign-off, fails on the old RTL (59 misses in its `shift0` run) and passes.
+- The interface gives the reset token's cycle, the AXI4-Lite ready and
+  response edges, the first time marker, what `FIFO_LEVEL` counts, when
+  `time_now` takes a count and when an `evt_*` pulse comes. The
+  integration notes give the scan strobe edges and how the workload offers
+  its hits.
 
-The candidate against the targets of this release and release 1.2's
-(runs R26 and T37 of the candidate's sign-off, and the checks that ran
-after it at the same commit):
+The release against the targets of its power work and release 1.2's
+(runs R30 and T48 of its `make signoff`, with the checks that it ends
+with; W15 is that run's `make check-power`):
 
-| Target | Candidate | Run |
+| Target | Release 1.3 | Run |
 |---|---|---|
-| Idle standard cells <= 15% of the workload's, extracted wires | 11.5% (release 1.2: 12.1%) | W14, W1 |
-| Block idle power at least 25% below release 1.2's | 5.727 against 6.070 mW, 5.7% below: missed | W14, W1 |
-| Block workload power, flat, not above release 1.2's (aim 5% below) | 61.629 against 62.091 mW, 0.7% below: met, aim missed | W14, W1 |
-| Sign-off power of each level not above release 1.2's | 19.55 mW (19.62) and 104.14 mW (104.51) | R26, T37 |
+| Idle standard cells <= 15% of the workload's, extracted wires | 10.9% (release 1.2: 12.1%) | W15, W1 |
+| Block idle power at least 25% below release 1.2's | 5.299 against 6.070 mW, 12.7% below: missed | W15, W1 |
+| Block workload power, flat, not above release 1.2's (aim 5% below) | 60.562 against 62.091 mW, 2.5% below: met, aim missed | W15, W1 |
+| Sign-off power of each level not above release 1.2's | 19.28 mW (19.62) and 102.72 mW (104.51) | R30, T48 |
 | Flops behind clock gates >= 90% | 99.8% partition, 98.5% top | `make check-gating` |
-| Setup, slow corner, with OCV | +0.937 ns partition, +0.072 ns top | R26, T37 |
-| Hold, every corner | +0.079 ns partition, +0.047 ns top (shift, fast) | R26, T37 |
-| Flat timing | +0.072 ns setup, +0.078 ns hold | `make flat-timing-top` |
-| Sort rate, latency, capacity | 115.0 Mhit/s, 3 cycles, 1,024 hits | R26 |
-| Delivered rate, workload and overload (three seeds) | 114.93, 114.93 (114.93, 114.93, 114.95) | T37 |
-| Port-register skew | partition 0.076 ns; top functional 0.190 ns, shift 1.687 ns against 1.5: missed | R26, T37 |
-| IR drop <= 1% per level | 0.076% and 0.122% | R26, T37 |
+| Setup, slow corner, with OCV | +1.108 ns partition, +0.241 ns top | R30, T48 |
+| Hold, every corner | +0.071 ns partition, +0.058 ns top (shift, fast) | R30, T48 |
+| Flat timing | +0.241 ns setup, +0.052 ns hold (shift) | `make flat-timing-top` |
+| Sort rate, latency, capacity | 115.0 Mhit/s, 3 cycles, 1,024 hits | R30 |
+| Delivered rate, workload and overload (three seeds) | 114.93, 114.93 (114.93, 114.93, 114.95) | T48 |
+| Port-register skew | partition 0.100 ns; top functional 0.247 ns, shift 0.445 ns (limit 1.5) | R30, T48 |
+| IR drop <= 1% per level | 0.089% and 0.110% | R30, T48 |
 | Partition utilization 52% +- 2, spares included | 52.3% | `make floorplan-verdict` |
-| Scan, four-state, spares, ECO stops | pass | `make check-scan check-xprop check-spares eco-stops` |
+| Scan, four-state, spares | pass | `make check-scan check-xprop check-spares` |
 
 Power, release 1.2 against release 1.3, flat, extracted wires, typical
-corner (runs W1 and W14, milliwatts):
+corner (runs W1 and W15, milliwatts):
 
 | Class | Idle, 1.2 | Idle, 1.3 | Workload, 1.2 | Workload, 1.3 |
 |---|---|---|---|---|
-| clock tree above the gates | 2.479 | 2.313 | 2.479 | 2.313 |
-| clock gates | 0.680 | 0.531 | 5.858 | 5.867 |
-| clock tree below the gates | 0.417 | 0.427 | 17.686 | 18.135 |
-| flops | 1.507 | 1.443 | 16.976 | 16.940 |
-| logic | 0.537 | 0.536 | 1.927 | 1.958 |
-| repair and hold buffers | 0.326 | 0.357 | 3.937 | 3.972 |
-| port buffers | 0.087 | 0.082 | 0.331 | 0.339 |
+| clock tree above the gates | 2.479 | 1.936 | 2.479 | 1.936 |
+| clock gates | 0.680 | 0.530 | 5.858 | 5.870 |
+| clock tree below the gates | 0.417 | 0.414 | 17.686 | 17.759 |
+| flops | 1.507 | 1.442 | 16.976 | 16.997 |
+| logic | 0.537 | 0.541 | 1.927 | 1.922 |
+| repair and hold buffers | 0.326 | 0.320 | 3.937 | 3.654 |
+| port buffers | 0.087 | 0.079 | 0.331 | 0.321 |
 | spare cells | 0.005 | 0.005 | 0.898 | 0.106 |
 | SRAMs (Liberty) | 0.000 | 0.000 | 11.966 | 11.966 |
-| leakage | 0.032 | 0.032 | 0.032 | 0.033 |
-| block | 6.070 | 5.727 | 62.091 | 61.629 |
-| idle standard cells against the workload's | 12.1% | 11.5% | | |
+| leakage | 0.032 | 0.032 | 0.032 | 0.032 |
+| block | 6.070 | 5.299 | 62.091 | 60.562 |
+| idle standard cells against the workload's | 12.1% | 10.9% | | |
 
-The idle leakage at the slow corner (1.08 V, 125 C) is 0.146 mW in both
-releases. The partitions' clock below the gates varies by up to 3.6 mW
-between layouts of the same function, so the workload figures differ
-within that spread.
+The idle leakage at the slow corner (1.08 V, 125 C) is 0.146 mW in
+release 1.2 and 0.144 mW in release 1.3. The partitions' clock below the
+gates varies by up to 3.6 mW between layouts of the same function, so the
+workload figures differ within that spread.
 
 The idle target of this release, 25% below release 1.2's 6.070 mW, is not
-met: the candidate's layout draws 5.727 mW (5.7% below). Three
+met: the release's layouts draw 5.299 mW (12.7% below). The candidate's
+drew 5.727 mW (W14), and 0.377 mW of the difference lies in the clock trees
+above the gates, 1.936 against 2.313 mW, which the tree builder shapes anew
+with each layout. Three
 different attempts at the clock tree above the gates decided it, besides
 the two changes kept (release 1.3's power record):
 
@@ -268,32 +351,37 @@ What limits it is the function at idle: the block keeps its time base
 running, so each partition's `time_now` copy, its closing and drain
 pointers and `sort_done`, and the receivers' promise registers at the top
 load at each tick or bin, and the time-stamp synchronizer runs on every
-edge: the flops draw 1.44 mW of W14's idle power and the gates 0.53 mW.
+edge: the flops draw 1.44 mW of W15's idle power and the gates 0.53 mW.
 The top's tree above its gates, which reaches about 100 free-running sinks
 across 4.2 mm of the band 13 to 17 buffers deep to meet the partitions'
-registers 1.5 ns behind their clock pins, draws 1.37 mW, as in release
-1.2. A tree with its own trunk and balanced delay below the gates, which
-the tree builder does not build, is what would remove most of the latter.
+registers 1.5 ns behind their clock pins, draws 1.22 mW. A tree with its
+own trunk and balanced delay below the gates, which the tree builder does
+not build, is what would remove most of the latter.
 
-The candidate, commit 7bc3b65, was signed off from a fresh clone with an
-empty `build/` (`make signoff SIGNOFF_ARGS=--record`). The partition passed
-(R26: setup +0.937 ns, hold +0.079 ns, 19.55 mW). The top failed one item
-of 22 in its clocks check and passed its other 28 checks (T37: setup
-+0.072 ns, hold +0.047 ns, 104.14 mW): in the shift mode, the scan output
-register of chain 7, `u_frame_fifo.level[3]`, sits behind the frame path's
-gate, whose clock hangs on the clock port, and was clocked 1.687 ns before
-the mean of the shift mode's port registers, over the 1.5 ns allowed.
-Release 1.2's chain 7 ended on `u_frame_fifo.buffer[3]`. The scan stitching
-now keeps every frame path flop off a chain's end (commit 0e88bc6), and
-on its own top layout sign-off's timing group passed, the clocks check
-with all 22 items (run T41: shift-mode port skew 0.292 ns, setup +0.643 ns,
-hold +0.051 ns). Still to run for release 1.3: one clean `make signoff
-SIGNOFF_ARGS=--record` at the fixed commit, then the ECO trials on its
-layouts, `make release` and `make handoff`. The ECO trials on the
-candidate's layouts are in the run record: the partition's hold buffer
-passed (R28), the register copy failed only its record on power (R29),
-the top's ID change failed T37's clocks item (T40), and the top's hold
-buffer ran its ECO stage but was not signed off.
+The candidate, commit 7bc3b65, passed its sign-off at the partition (R26)
+and failed one item of 22 in the top's clocks check (T37): in the shift
+mode the scan output register of chain 7, `u_frame_fifo.level[3]`, sits
+behind the frame path's gate and was clocked 1.687 ns from the mean of the
+port registers, over the 1.5 ns allowed. The scan stitching now keeps every
+frame path flop off a chain's end (commit 0e88bc6, run T41).
+
+Release 1.3 is commit 9ec5ec7, tagged `v1.3` where tags are kept. One
+`make signoff SIGNOFF_ARGS=--record` ran from a fresh clone at that commit
+with an empty `build/`, and the commit did not move during the run (05:37
+to 07:00). It gave SIGNOFF PASS for the partition (R30, 29 checks) and the
+top (T48, 30 checks), and flat timing, pin timing and every project check
+passed after it; runs/signoff.csv holds its figures (commit e703787). In
+the same clone and build, `make handoff HANDOFF_RUN=T48` wrote the 29
+hand-off files (534.6 MB) with a manifest that names both sign-off runs as
+passed on the same DEF and GDS files, `make handoff-timing` read them in
+OpenROAD (the integration notes), and the release runs (`make release`)
+passed at both levels on the same layouts (R31 and T49, 30 and 31 checks,
+43 minutes). To rebuild it from a clean checkout, run `make signoff`, then
+`make release` and `make handoff`.
+
+Release 1.3's counters lose an event that falls on a clear's accepting
+edge, which release 1.4's candidate mends. The ECO trials were not
+repeated on its layouts.
 
 Release 1.2 still builds from commit 1d529c1 (tag `v1.2`): `make signoff`,
 then `make release` and `make handoff`.
@@ -434,50 +522,64 @@ the floorplan target.
   merge's nearest paths keep too little slack for any spare detour, so a
   change there must resize or restructure in place, which is not a
   metal-only change.
-- Release 1.3 is not signed off: its candidate's top failed one clocks
-  item (T37), which commit 0e88bc6 fixes on its own layout (T41). A clean
-  `make signoff SIGNOFF_ARGS=--record` at the fixed commit, the ECO trials
-  on its layouts, `make release` and `make handoff` remain.
+- The drain pointer's fallback after a single step into a bin of one to
+  three words, which the interface states ("Read order and flow control"),
+  was measured in trial cases (at k = 1, entries 30 with 3 words and 31
+  with 1, then 33, gave one cycle without `sort_valid`, and entry 41 with 1
+  word, then 45, gave three). `tests/sorter_turn_tb.sv` keeps at least 4
+  words in each bin that the drain pointer leaves by a jump, so no bench
+  checks these cycle counts.
 - A change that opens the partition's spare clock gate clocks all 42 spare
   flops again: the register-copy trial's partition read 19.959 mW at
   sign-off against the candidate's 19.549 mW, 0.02 mW over the record's
   2% tolerance, and failed its record check (R29).
-- The block's idle power is 5.727 mW, 5.7% below release 1.2's 6.070 mW,
-  against the 25% that release 1.3 aimed at, and its workload power 0.7%
-  below, against an aim of 5% (run W14). What remains is the time base at
+- The block's idle power is 5.299 mW, 12.7% below release 1.2's 6.070 mW,
+  against the 25% that release 1.3 aimed at, and its workload power 2.5%
+  below, against an aim of 5% (run W15). What remains is the time base at
   work in the partitions' and receivers' registers and the top's clock
-  tree above its gates (1.37 mW), which the tree builder makes 13 to 17
+  tree above its gates (1.22 mW), which the tree builder makes 13 to 17
   buffers deep over the band; release 1.3's power record gives the
-  attempts.
+  attempts. The candidate's layout of commit 775a5ad drew 5.665 mW at idle
+  and 61.602 mW at the workload (W16).
 - The partitions' clock tree below the root gate drew from 10.7 to
   14.3 mW at the workload in layouts of the same function, so a workload
   change of less than about 1.5 mW is not resolved by one layout.
 - The flat power check runs in OpenSTA, which reads the flops' internal
   power 43% higher than the layout tool's timer on the same files
   (tools/README.rst); sign-off's power check uses OpenSTA's engine.
-- The top's slow-corner setup slack is +0.072 ns (T37), against +0.460
-  ns in release 1.2, on the core reset's release to the frame FIFO's
-  pointers behind the frame path's gate, whose clock hangs on the clock
-  port. The top's global routing is close to its reserve: seven layouts of
-  this release stopped with 1 to 17 gcell edges at the old reserve, each
-  in another place.
-- Once a change opens the partition's spare clock gate, all 42 of its
-  spare flops are clocked again, as in release 1.2 (0.8 mW at the
-  workload). The top's spare flops stay on their unit gates (0.07 mW).
-  Spare flops are on no scan chain, so a spare flop that a change takes is
-  not scanned.
-- The ECO trials' frozen exceptions name nets of release 1.3's layouts, and
-  the ID trial names synthesis's net `_03717_`, the register copy
-  `_12182_`; a rebuilt layout needs them taken again from the stage's
-  `eco.tsv` and `rerouted.txt`. The stage's retie of inputs that a change
-  leaves open was not exercised by a trial.
+- The top's slow-corner setup slack is +0.241 ns (T48), against +0.460
+  ns in release 1.2, from `u_rx0.head_valid` to the merge's `packet[26]`.
+  The top's global routing is close to its reserve in the merge rows: the
+  candidate's first layout with the counter mend stopped on 4 edges at the
+  TopMetal1 pair at x = 3,036.8 um (T51, as T42). The candidate holds the
+  merge rows to half full at placement and routes with no edge at the
+  reserve, its tightest place after the tree still at 119% of what
+  detailed routing can fill (T59).
+- Release 1.4's candidate fails sign-off on one item: in the shift mode
+  the top's core_clk port registers spread to 1.533 ns (T59), against 1.5
+  ns, at `path_open`, the last flop of chain 7, clocked 1.533 ns after
+  their mean. Release 1.3's chains gave 0.445 ns (T48). The stitching is by
+  place, so a layout change can move a chain's end far from the mean, as
+  it did on release 1.3's candidate (1.687 ns, T37).
+- Release 1.3's counter clear drops the event of its accepting edge, so
+  software that reads and clears a counter in one AXI cycle loses the
+  events that fall on that edge. The candidate mends it and is not signed
+  off.
+- The ECO trials' change files and sign-off configurations name cells and
+  nets of release 1.3's candidate layouts (commit 7bc3b65), such as the ID
+  trial's `_03717_` and the register copy's `_12182_`, and were not run on
+  the released layouts. They run at commit 06a9ca5, whose partition layout
+  is the candidate's (R28, R29); the top's trials ran on the candidate's top
+  (T39, T40). A rebuilt layout needs their names and frozen exceptions taken
+  again from the stage's `eco.tsv` and `rerouted.txt`. The stage's retie of
+  inputs that a change leaves open was not exercised by a trial.
 - A top run without the partition's whole run in the same build counts
   the partitions at no power (run T30, 26.0 mW), so the top's figures are
-  recorded in a whole `make signoff` (R26 and T37).
+  recorded in a whole `make signoff` (R30 and T48).
 - The top's whole sign-off leaves the kit's extra DRC rules out, as
-  sign-off allows above 10,000 cells. `make drc-extra-top` ran them on the release's top GDS
-  alone (run T36, 862 rules, 0 markers, 85 minutes on four cores beside
-  other runs).
+  sign-off allows above 10,000 cells. `make drc-extra-top` ran them on
+  release 1.3's top GDS alone (T50: 862 rules, 0 markers, 74 minutes); a
+  run on the candidate's top GDS was stopped unfinished.
 - The EOC unit decodes an accepted word from its input register in the
   token cycle, so a column that breaks the handshake by changing its word
   right after the accept gets the new word stored (the interface states
@@ -525,7 +627,8 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make eco-trials`, `make eco-stops` | the metal-only changes in eco/ through the ECO stage, and the changes that it must refuse (eco/README.rst) |
 | `make signoff-eco-eoc_partition`, `signoff-eco-top`, `signoff-eco-top-id` | sign-off of the ECO trials (runs/eco_trials.rst) |
 | `make model` | the Murphi models (outside CI) |
-| `make bench` | both testbenches in the simulator |
+| `make bench` | both testbenches in the simulator, and the extra benches |
+| `make bench-extra` | the extra benches that each level's sign-off configuration lists (`tests/sorter_turn_tb.sv`, `tests/counter_clear_tb.sv`) |
 
 `build/` may be a link to a folder of your choice. doc/index.rst lists the
 documents; runs/index.rst lists the runs.
