@@ -267,7 +267,8 @@ R35     eoc_partition    release bars on R34's   +1.108      0         +0.071   
                          layout, PASS
 T61     tarazed_eoc      release bars on T59's   +0.501      0         +0.061     0                  0       band 34.0%           release_1_4.rst
                          layout; clocks FAIL,
-                         as T59
+                         as T59; stopped
+                         before its verdict
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Power runs

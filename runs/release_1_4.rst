@@ -228,7 +228,8 @@ release 1.3's gave 0.445 ns (T48).
 
 The release bars (the two commands of `make release`) ran on the same
 layouts in the same clone: the partition passed (R35, 30 checks, 23:22 to
-23:31, beside the top's sign-off), and the top failed the same item (T61).
+23:31, beside the top's sign-off), and the top failed the same item (T61,
+stopped at 00:30 after that result, before its last checks and verdict).
 `make drc-extra-top` was started on the top's GDS beside the sign-off and
 stopped after 52 minutes to free the cores; the kit's extra rules did not
 run to an end on this top.
