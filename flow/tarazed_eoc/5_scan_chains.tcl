@@ -83,9 +83,15 @@ foreach clock {ts_clk axi_clk core_clk} {
 # A synchronizer's first stage would fail the crossing check. A flop of the
 # frame path sits behind a gate that hangs on the clock port: chain 7 once
 # ended on u_frame_fifo.level[3], clocked 1.69 ns before the mean of the
-# shift mode's port registers, over the 1.5 ns that sign-off allows.
+# shift mode's port registers, over the 1.5 ns that sign-off allows. The
+# top's own flops, path_open and frame_taken, gather the units' flags from
+# across the die and hang alone on branches of the ungated tree: chain 7
+# later ended on path_open, which setup repair moved 740 um east of its
+# leaf after the tree, and its far-pin buffer clocked it 1.53 ns after that
+# mean.
 proc bad_end {name} {
-  expr {[string match *stage1* $name] || [regexp {^u_(frame_fifo|merge|packer)\.} $name]}
+  expr {[string match *stage1* $name] || [regexp {^u_(frame_fifo|merge|packer)\.} $name] ||
+    ![string match *.* $name]}
 }
 
 # Stitch the chains and list them
@@ -101,7 +107,7 @@ foreach chain $chains {
     set members [lreverse $members]
   }
 
-  # Never end on a synchronizer's first stage or a frame path flop
+  # Never end on a synchronizer's first stage, a frame path flop or a top flop
   if {[bad_end [lindex $members end]]} {
     for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
       if {![bad_end [lindex $members $index]]} {
