@@ -48,6 +48,18 @@ set eco_limit 0.25
 set eco_target 0.15
 set inserted 0
 set offsets [clock_offsets $pnr_dir/8_route.def]
+
+# Note each port flop's routed offset and its clock arrival here, so that
+# the edits below are judged by what they change
+set port_flops {}
+dict for {name entry} $offsets {
+  lassign $entry master offset
+  if {$master ne "eoc_partition" && ![string match RM_IHPSG13_* $master]} {
+    dict set port_flops $name [list [get_pins $name/CLK] $offset [slow_arrival [get_pins $name/CLK]]]
+  }
+}
+set register_count [dict size $offsets]
+
 dict for {name entry} $offsets {
   lassign $entry master offset
   if {$master eq "eoc_partition" || $offset >= -$eco_limit} {
@@ -74,62 +86,171 @@ puts "eco: $inserted delay cells inserted"
 
 # Hang the port registers that the routed tree clocks late higher up their branch
 # The tree stage delays early branches only. On the fitted wire values it
-# left frame_taken alone at the foot of 16 buffers of the ungated tree,
-# 0.62 ns after the mean. A flop later than the check's limit has its clock
-# pin tried on the input net of each buffer above it, up to the first cell
-# that is not a buffer, and keeps the net whose arrival here, its own new
-# wire included, lies nearest the check's mean. Flops that pass stay: moving
-# four frame data flops at +0.27 ns off their branch made the three left on
-# it 0.48 ns late.
+# left frame_taken alone at the foot of 16 buffers of the ungated tree, 0.62
+# ns after the mean, and the routes took a frame data branch, whose gate the
+# tree stage had delayed by three delay cells, 0.26 to 0.31 ns after it. A
+# flop later than the check's limit has its clock pin, or its delayed
+# gate's, tried on the nets above it, nearest first, latest flop first. Each
+# try is timed on the port flops, each at its routed offset plus the change
+# timed here, its own new wire included, from the mean that moves with them.
+# A try that takes the other port flops further over the target is refused
+# (the late flops still to come are not counted); the first try that brings
+# the flop within the target is kept, or else the one that brings it
+# nearest. Each step further takes hold margin from the frame outputs: a
+# frame data branch moved to 0.07 ns before the mean on the slow corner's
+# estimate left frame_data[50] 0.006 ns of hold at the fast corner. Flops
+# that pass stay: moving four frame data flops at +0.27 ns off their branch
+# once made the three left on it 0.48 ns late, and four at +0.311 ns, hung
+# each on the net nearest the mean, loaded their clock gate so that the
+# three on the other leaf came 0.53 ns late. A buffer or delay cell left
+# driving nothing goes.
 set late_limit 0.3
-set moved 0
-dict for {name entry} $offsets {
-  lassign $entry master offset
-  if {$master eq "eoc_partition" || $offset <= $late_limit} {
-    continue
+
+# The port flops' offsets on the routed offsets plus the changes timed
+# since the start, and the excess over the target at the worst of them
+proc port_flop_offsets {} {
+  set shifted {}
+  set total 0.0
+  dict for {name entry} $::port_flops {
+    lassign $entry pin offset start
+    set change [expr {[slow_arrival $pin] - $start}]
+    dict set shifted $name [expr {$offset + $change}]
+    set total [expr {$total + $change}]
   }
-  set pin [get_pins $name/CLK]
-  set term [[$block findInst $name] findITerm CLK]
-  set start [slow_arrival $pin]
-  set target [expr {$start - $offset}]
-  set original [$term getNet]
-  set net $original
-  set best $original
-  set best_error [expr {abs($offset)}]
-  for {set depth 0} {$depth < 20} {incr depth} {
+  set mean_shift [expr {$total / $::register_count}]
+  dict for {name offset} $shifted {
+    dict set shifted $name [expr {$offset - $mean_shift}]
+  }
+  return $shifted
+}
+proc worst_excess {shifted waiting} {
+  set worst 0.0
+  dict for {name offset} $shifted {
+    if {[lsearch -exact $waiting $name] < 0} {
+      set worst [expr {max($worst, abs($offset) - $::eco_target)}]
+    }
+  }
+  return $worst
+}
+
+# The moves open to a late flop: its clock pin onto the input net of each
+# buffer above it, up to the first cell that is not a buffer; and if that
+# is a clock gate behind the tree stage's delay cells, the gate's clock pin
+# onto the input net of each of those cells, which moves the whole branch
+proc clock_moves {term} {
+  set moves {}
+  set net [$term getNet]
+  set gate_step 0
+  for {set depth 0} {$depth < 24} {incr depth} {
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
       break
     }
-    set net [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    if {!$gate_step && [regexp {^sg13g2_buf_} $master]} {
+      set net [[$driver findITerm A] getNet]
+      lappend moves [list $term $net]
+    } elseif {!$gate_step && $master eq "sg13g2_slgcp_1"} {
+      set gate_step 1
+      set term [$driver findITerm CLK]
+      set net [$term getNet]
+    } elseif {$gate_step && [string match clock_delay* [$driver getName]]} {
+      set net [[$driver findITerm A] getNet]
+      lappend moves [list $term $net]
+    } else {
+      break
+    }
+  }
+  return $moves
+}
+
+# Remove the buffers and delay cells that a move left driving nothing
+proc remove_idle {net} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set idle [[lindex [$net getITerms] 0] getInst]
+    if {[$idle findITerm A] eq "NULL" || ![[lindex [$net getITerms] 0] isOutputSignal]} {
+      break
+    }
+    set above [[$idle findITerm A] getNet]
+    puts "eco: [$idle getName] drives nothing now and is removed"
+    odb::dbInst_destroy $idle
+    odb::dbNet_destroy $net
+    if {[$above getWire] ne "NULL"} {
+      odb::dbWire_destroy [$above getWire]
+    }
+    set net $above
+  }
+}
+
+set moved 0
+set late {}
+foreach item [lsort -real -decreasing -index 1 [lmap {name entry} $port_flops {list $name [lindex $entry 1]}]] {
+  if {[lindex $item 1] > $late_limit} {
+    lappend late $item
+  }
+}
+set waiting [lmap item $late {lindex $item 0}]
+foreach item $late {
+  lassign $item name offset
+  set waiting [lrange $waiting 1 end]
+  set shifted [port_flop_offsets]
+  set before [dict get $shifted $name]
+  if {$before <= $late_limit} {
+    puts [format "eco: %s %+.3f ns from the mean, now %+.3f ns after the moves before it" $name $offset $before]
+    continue
+  }
+  set others [concat $waiting [list $name]]
+  set base_excess [worst_excess $shifted $others]
+  set best ""
+  set best_error [expr {abs($before)}]
+  foreach move [clock_moves [[$block findInst $name] findITerm CLK]] {
+    lassign $move term net
+    set original [$term getNet]
     $term disconnect
     $term connect $net
     estimate_parasitics -placement
-    set error [expr {abs([slow_arrival $pin] - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
+    set shifted [port_flop_offsets]
+    set excess [worst_excess $shifted $others]
+    set error [expr {abs([dict get $shifted $name])}]
+    $term disconnect
+    $term connect $original
+    if {$excess > $base_excess + 0.001 || $error >= $best_error} {
+      continue
+    }
+    set best $move
+    set best_error $error
+    if {$error <= $eco_target} {
+      break
     }
   }
+  if {$best eq ""} {
+    estimate_parasitics -placement
+    puts [format "eco: %s %+.3f ns from the mean, left on its net: no move brings the port flops nearer" $name $offset]
+    continue
+  }
+  lassign $best term net
+  set original [$term getNet]
   $term disconnect
-  $term connect $best
-  estimate_parasitics -placement
+  $term connect $net
   incr moved
 
   # Take the wires off both nets, so that routing the edits wires them anew
   # The old net's wire still ends on the clock pin and shuts out the new one.
-  foreach changed [lsort -unique [list $original $best]] {
+  foreach changed [lsort -unique [list $original $net]] {
     if {[$changed getWire] ne "NULL"} {
       odb::dbWire_destroy [$changed getWire]
     }
   }
-  puts [format "eco: %s %+.3f ns from the mean, clock pin moved to %s, %+.3f ns" $name $offset [$best getName] \
-    [expr {[slow_arrival $pin] - $start}]]
+  remove_idle $original
+  estimate_parasitics -placement
+  set shifted [port_flop_offsets]
+  puts [format "eco: %s %+.3f ns from the mean, clock pin of %s moved to %s, now %+.3f ns; the other port flops %.3f ns over %.2f ns" \
+    $name $offset [[$term getInst] getName] [$net getName] [dict get $shifted $name] [worst_excess $shifted $others] $eco_target]
 }
 puts "eco: $moved late clock pins moved"
 
