@@ -19,7 +19,7 @@ stage. If a final layout or one of the partition's views is missing, it
 stops with that file's name, and if a written view is missing or lacks what
 its kind must hold (a LEF without supply pins, for example), it stops with
 no manifest. You can name the layout run with `HANDOFF_RUN` (for example
-`make handoff HANDOFF_RUN=T48`), and it is recorded in the manifest.
+`make handoff HANDOFF_RUN=T63`), and it is recorded in the manifest.
 
 =========================  ======================================================  ===========================
 File                       Contents                                                Corners or modes
@@ -49,16 +49,16 @@ LEF and Liberty files. `make handoff-timing` runs it on the hand-off files
 in the functional mode, each level and corner in a session of its own,
 with the derates of the corner table added and the top on the partition's
 Liberty models; it fails if the SPEF leaves out any net that has a load.
-The worst slacks that it read on release 1.3's hand-off files are compared
+The worst slacks that it read on release 1.4's hand-off files are compared
 below with sign-off's runs on the same layouts.
 
 =========  ============  ===============  ===========  ===
 Level      Check         Hand-off files   Sign-off     Run
 =========  ============  ===============  ===========  ===
-partition  setup, slow   +1.108 ns        +1.108 ns    R30
-partition  hold, fast    +0.053 ns        +0.071 ns    R30
-top        setup, slow   +0.241 ns        +0.241 ns    T48
-top        hold, fast    +0.081 ns        +0.081 ns    T48
+partition  setup, slow   +1.108 ns        +1.108 ns    R36
+partition  hold, fast    +0.053 ns        +0.071 ns    R36
+top        setup, slow   +0.587 ns        +0.587 ns    T63
+top        hold, fast    +0.096 ns        +0.096 ns    T63
 =========  ============  ===============  ===========  ===
 
 Since release 1.2 the hand-off SPEF and the partition's models come from
@@ -107,7 +107,7 @@ corners in the functional mode twice, with each partition as its Liberty
 model and flat (its own netlist and SPEF at each instance), and compares the
 slack of the worst setup and hold path through each of the 3,556 timed pins
 of the four instances. Both analyses read the netlist, SPEF and constraints
-of the sign-off runs R30 and T48, the constraints as T48 resolved them on
+of the sign-off runs R36 and T63, the constraints as T63 resolved them on
 the models, so that the port budgets count from the same register. The
 differences, model minus flat, span the ranges below. A positive figure
 means that the model reads the pin better than flat timing does.
@@ -115,16 +115,16 @@ means that the model reads the pin better than flat timing does.
 ======  =====  ==================================  ==================================
 Corner  Check  Lowest difference                   Highest difference
 ======  =====  ==================================  ==================================
-slow    setup  -0.066 ns, `u_part1/ts_drop[123]`   +0.001 ns, `u_part2/evt_accept`
-slow    hold   -0.001 ns, `u_part1/sort_done[1]`   +0.063 ns, `u_part1/ts_drop[123]`
-fast    setup  -0.046 ns, `u_part0/ts_drop[217]`   +0.007 ns, `u_part0/ts_drop[138]`
-fast    hold   -0.007 ns, `u_part0/ts_drop[138]`   +0.041 ns, `u_part0/ts_drop[7]`
+slow    setup  -0.067 ns, `u_part1/ts_drop[123]`   +0.003 ns, `u_part2/evt_early`
+slow    hold   -0.001 ns, `u_part1/sort_done[5]`   +0.064 ns, `u_part1/ts_drop[123]`
+fast    setup  -0.045 ns, `u_part1/ts_drop[67]`    +0.005 ns, `u_part0/ts_drop[93]`
+fast    hold   -0.005 ns, `u_part0/ts_drop[93]`    +0.038 ns, `u_part2/ts_drop[218]`
 ======  =====  ==================================  ==================================
 
 The 2,176 column pins lie within 0.001 ns of flat timing. The largest
 differences are on the paths from the `ts_gray` inputs to the time-stamp
 drops, which the models read worse than flat timing for setup and better for
-hold. Most of it is already present at the inputs (-0.065 ns for setup at
+hold. Most of it is already present at the inputs (-0.066 ns for setup at
 `u_part1/ts_gray[11]`, slow). A model gives each input one pin capacitance,
 while flat timing sees the resistance of the wires behind the pin, which
 shields the top buffers that drive `ts_gray` from part of their load.
@@ -179,9 +179,9 @@ synchronizer is held to 4.35 ns, and none has a hold check.
 
 The column inputs keep 0.25 ns of hold margin inside each partition,
 because the top clocks the partitions later than its own registers while
-the column budget allows an arrival at 0 ns. In flat timing of R30 and T48
+the column budget allows an arrival at 0 ns. In flat timing of R36 and T63
 at the fast corner, every path from a column input into a partition holds
-by at least 0.223 ns (`u_part2/col_valid[1]`). The chip needs no margin of
+by at least 0.292 ns (`col_valid[49]` into `u_part3`). The chip needs no margin of
 its own for it.
 
 Clocks
@@ -261,10 +261,10 @@ probability 0.05, each on a random column. The rate is measured over about
 ================================  ================  ===============================
 Figure                            Value             Run
 ================================  ================  ===============================
-sorter read latency               3 cycles          partition bench `latency`, R30
-sorter capacity, each partition   1,024 hits        partition bench `capacity`, R30
-delivered rate, workload          114.93 Mhit/s     top bench `workload`, T48
-delivered rate, overload          114.93 Mhit/s     top bench `overload`, T48
+sorter read latency               3 cycles          partition bench `latency`, R36
+sorter capacity, each partition   1,024 hits        partition bench `capacity`, R36
+delivered rate, workload          114.93 Mhit/s     top bench `workload`, T63
+delivered rate, overload          114.93 Mhit/s     top bench `overload`, T63
 ================================  ================  ===============================
 
 The overload run offers 1.2 hits a cycle on all 64 columns from three seeds,
@@ -275,7 +275,7 @@ Scan
 
 The block has 52 chains, with ports `scan_in[51:0]` and `scan_out[51:0]`.
 Chain 12 + 10p + c of the block is chain c of partition p. The lengths below
-are those of the layouts of R30 and T48, as the scan shift test of the
+are those of the layouts of R36 and T63, as the scan shift test of the
 routed netlists counted them, and the netlist gives the order of the flops
 in each chain.
 
@@ -343,28 +343,28 @@ run's measuring window, and times the block in OpenSTA at the typical corner
 all four instances. The SRAMs count by their Liberty models. The
 simulation has no cell delays, so glitch power is left out. Idle means
 clocks running at their functional rates, `s_axil_aclken` toggling and no
-hits. The figures of release 1.3's layouts (runs R30 and T48, measured as
-run W15 of release 1.3's power record):
+hits. The figures of release 1.4's layouts (runs R36 and T63, measured as
+run W17 in release 1.4's `make signoff`):
 
 =================================  ============  =========================================
 Figure                             Power         What it counts
 =================================  ============  =========================================
-block at idle, typical corner      5.299 mW      every cell with its wires, the ten SRAMs
+block at idle, typical corner      5.598 mW      every cell with its wires, the ten SRAMs
                                                  and leakage, idle activity
-block at the workload              60.562 mW     the same, workload activity (one hit a
+block at the workload              61.674 mW     the same, workload activity (one hit a
                                                  cycle delivered)
-block leakage at idle, slow        0.144 mW      every cell and SRAM at 1.08 V and 125 C,
+block leakage at idle, slow        0.146 mW      every cell and SRAM at 1.08 V and 125 C,
 corner                                           idle state
-idle standard cells against the    10.9%         cells only, both activities, typical
+idle standard cells against the    11.3%         cells only, both activities, typical
 workload's                                       corner (the specification's 15%)
 =================================  ============  =========================================
 
-The leakage is a small part of a hot idle block: at the slow corner the
-idle block's power with wires is 3.277 mW, 0.144 mW of it leakage. Size
+The leakage is a small part of a hot idle block: at the slow corner, timed
+without wires, the idle block's power is 3.396 mW, 0.146 mW of it leakage. Size
 the module's cooling on the idle figure at the typical corner with the
 leakage at the slow corner added, and on the workload figure while a beam
-runs. Release 1.2's layouts drew 6.070 mW at idle and 62.091 mW at the
-workload (run W1).
+runs. Release 1.3's layouts drew 5.299 mW at idle and 60.562 mW at the
+workload (run W15), release 1.2's 6.070 and 62.091 mW (run W1).
 
 Sign-off computes the power of each level in the functional mode at the
 typical corner, with extracted parasitics and the loads and drivers of the
@@ -376,27 +376,28 @@ cycle; the top's `workload` run delivers about one hit per cycle from all
 four partitions together, so the sign-off total counts each partition at
 about four times its share of the workload. Use the flat figures above for
 the block's power, and sign-off's for each level's own limits. Release
-1.3's sign-off figures:
+1.4's sign-off figures:
 
 ==============================  =========  =================================  ===
 Part                            Power      What it counts                     Run
 ==============================  =========  =================================  ===
-partition, standard cells       14.87 mW   the partition's cells, spares      R30
+partition, standard cells       14.87 mW   the partition's cells, spares      R36
                                            and clock tree, bench `rate`
-partition, its two SRAMs        4.41 mW    the two banks' Liberty power,      R30
+partition, its two SRAMs        4.41 mW    the two banks' Liberty power,      R36
                                            bench `rate`
-partition, total                19.28 mW   both of the above                  R30
-top, its own standard cells     16.66 mW   the top's cells, spares and clock  T48
+partition, total                19.28 mW   both of the above                  R36
+top, its own standard cells     17.70 mW   the top's cells, spares and clock  T63
                                            tree, bench `workload`
-top, its two SRAMs              8.93 mW    the frame FIFO's Liberty power,    T48
+top, its two SRAMs              8.93 mW    the frame FIFO's Liberty power,    T63
                                            bench `workload`
-four partitions                 77.13 mW   four times the partition's total   T48
-                                           of R30
-block total                     102.72 mW  all of the above                   T48
+four partitions                 77.13 mW   four times the partition's total   T63
+                                           of R36
+block total                     103.77 mW  all of the above                   T63
 ==============================  =========  =================================  ===
 
-Release 1.2's sign-off gave 19.62 mW for the partition (R24) and
-104.51 mW for the block (T34).
+Release 1.3's sign-off gave 19.28 mW for the partition (R30) and
+102.72 mW for the block (T48), release 1.2's 19.62 mW (R24) and 104.51 mW
+(T34).
 
 Static IR drop is at most 2% per rail inside the block, shared as 1% in a
 partition, measured from the partition's supply pins, and 1% at the top,
@@ -410,10 +411,10 @@ both.
 =========  ===  ======================  ==================  =====
 Level      Net  Pins fed                Worst drop          Run
 =========  ===  ======================  ==================  =====
-partition  VDD  21 stripes, TopMetal1   0.080% (0.96 mV)    R30
-partition  VSS  21 stripes, TopMetal1   0.089% (1.07 mV)    R30
-top        VDD  22 stripes, TopMetal2   0.110% (1.32 mV)    T48
-top        VSS  22 stripes, TopMetal2   0.106% (1.27 mV)    T48
+partition  VDD  21 stripes, TopMetal1   0.080% (0.96 mV)    R36
+partition  VSS  21 stripes, TopMetal1   0.089% (1.07 mV)    R36
+top        VDD  22 stripes, TopMetal2   0.147% (1.76 mV)    T63
+top        VSS  22 stripes, TopMetal2   0.141% (1.70 mV)    T63
 =========  ===  ======================  ==================  =====
 
 Withdrawn SRAM
@@ -451,8 +452,9 @@ Known limits
 - At the fast corner, the SRAM timing model is characterized at -55 C and
   the cell library at -40 C. Hold repair keeps 0.06 ns more hold at the
   SRAMs' inputs for the difference; the least is +0.157 ns in a partition
-  (`u_bank0.u_macro/A_ADDR[1]`, R30) and +0.173 ns at the top
-  (`u_frame_fifo.u_fifo_lo.u_macro/A_DIN[3]`, T48).
+  (`u_bank0.u_macro/A_ADDR[1]`, R30, whose layout R36 repeats) and
+  +0.188 ns at the top (`u_frame_fifo.u_fifo_hi.u_macro/A_MEN`, flat
+  timing of R36 and T63).
 - `s_axil_awready` and `s_axil_wready` are one net inside the block, which
   the LEF abstract cannot state. An antenna check on the abstract alone can
   therefore miss a fault on that net.

@@ -269,15 +269,36 @@ T61     tarazed_eoc      release bars on T59's   +0.501      0         +0.061   
                          layout; clocks FAIL,
                          as T59; stopped
                          before its verdict
+T62     tarazed_eoc      GDS, chain 7 off        +0.587      0         +0.055     0                  0       band 34.0%           release_1_4.rst
+                         path_open and the
+                         routed ECO judged on
+                         every port flop;
+                         sign-off PASS but its
+                         record (no --record)
+R36     eoc_partition    GDS, whole sign-off     +1.108      0         +0.071     0                  0       52.3% placed         release_1_4.rst
+                         of 54b82da, release
+                         1.4 (make signoff,
+                         --record), PASS
+T63     tarazed_eoc      GDS, whole sign-off     +0.587      0         +0.055     0                  0       band 34.0%           release_1_4.rst
+                         of 54b82da, release
+                         1.4, PASS
+T64     tarazed_eoc      the kit's extra DRC     --          --        --         --                 0       band 34.0%           release_1_4.rst
+                         rules alone on T62's
+                         GDS (T63's DEF), PASS
+R37     eoc_partition    release bars on R36's   +1.108      0         +0.071     0                  0       52.3% placed         release_1_4.rst
+                         layout, PASS
+T65     tarazed_eoc      release bars on T63's   +0.587      0         +0.055     0                  0       band 34.0%           release_1_4.rst
+                         layout, PASS
 ======  ===============  ======================  ==========  ========  =========  =================  ======  ===================  ===========================
 
 Power runs
 ----------
 
-W1 to W16 are `make check-power` on routed layouts: release 1.2's (W1),
+W1 to W17 are `make check-power` on routed layouts: release 1.2's (W1),
 each attempt of release 1.3's power work (W2 to W13), release 1.3's
-candidate (W14), release 1.3 (W15, in its `make signoff`) and release
-1.4's candidate at commit 775a5ad (W16, in its `make signoff`). Each layout
+candidate (W14), release 1.3 (W15, in its `make signoff`), release 1.4's
+candidate at commit 775a5ad (W16, in its `make signoff`) and release 1.4
+(W17, in its `make signoff`). Each layout
 was built to GDS on its own build; none of W2 to W13 was signed off. Release 1.3's power record lists each with its
 idle and workload power and idle share.
 
@@ -291,6 +312,7 @@ W12    W7 and W11                                        5.634       59.686     
 W14    release 1.3's candidate (R26 and T37)             5.727       61.629      11.5%
 W15    release 1.3 (R30 and T48)                         5.299       60.562      10.9%
 W16    775a5ad (R33 and T57)                             5.665       61.602      11.4%
+W17    release 1.4 (R36 and T63)                         5.598       61.674      11.3%
 =====  ================================================  ==========  ==========  =====
 
 Functional runs

@@ -1,13 +1,15 @@
 Release 1.4 runs
 ================
 
-Release 1.4's candidate mends the rate counters' clear, so that a read and
-a clear accepted together lose no event, and lays the top out again for
-it. The partition's RTL, constraints and flow are release 1.3's, and so is
-its layout. This record gives the counter mend's benches, the top's
-layouts (T51 to T54, T56 and T58) and the clean sign-offs of commits
-8f14710, 775a5ad and 3912237, each of which failed one item, so that
-release 1.4 is not signed off.
+Release 1.4 mends the rate counters' clear, so that a read and a clear
+accepted together lose no event, and lays the top out again for it. The
+partition's RTL, constraints and flow are release 1.3's, and so is its
+layout. This record gives the counter mend's benches, the top's layouts
+(T51 to T54, T56, T58 and T62), the clean sign-offs of commits 8f14710,
+775a5ad and 3912237, each of which failed one item, and the clean sign-off
+of commit 54b82da (R36 and T63), which passed and is release 1.4, with its
+release bars (R37 and T65), the kit's extra DRC rules on its top (T64) and
+its hand-off. Run T60 was not used.
 
 The counter clear
 -----------------
@@ -234,17 +236,120 @@ stopped at 00:30 after that result, before its last checks and verdict).
 stopped after 52 minutes to free the cores; the kit's extra rules did not
 run to an end on this top.
 
-Release 1.4 is therefore not signed off, and release 1.3 stays the released
-design. runs/signoff.csv keeps release 1.3's figures.
+Chain ends and the clock ECO
+----------------------------
+
+`path_open` is one of the top's two own flops. After the tree, setup repair
+had moved it from x = 3,190 um to 3,933 um, 730 um east of its leaf buffer
+`clkbuf_leaf_57_core_clk`; the stage's far-pin buffer (`clock_far45268`)
+then drove it at the foot of a branch that ran west and back east twice,
+at 4.126 ns at sign-off's slow corner (T59), the latest clock pin of the
+top. Its output net also reached the scan port's buffer beside the pin, at
+x = 3,520 um, which drives `path_open`'s own loads too, since the south
+port buffers are inserted on the whole net. The other top flop,
+`frame_taken`, had needed the routed ECO's late move in T58 and T59. The
+stitching now keeps both off a chain's end (commit c9b89f8), and chain 7
+ends on `u_rx3.head[42]`; every other chain keeps its end.
+
+That layout (T62, built from T59's database from the chain stage on, in a
+scratch clone with 8 threads) routed with no gcell edge at the reserve and
++0.583 ns setup and +0.096 ns hold (fast) after routing. Its routed ECO
+found four frame data flops, `frame_data[48]` to `[51]`, 0.311 ns after the
+port registers' mean, over the skew check's 0.3 ns. The ECO hung each on
+the net nearest the mean, the output of their clock gate `clockgate$_48`;
+the gate, an `slgcp_1`, then drove five loads, and the three flops on its
+other leaf came 0.53 ns late. The whole branch was late: the tree stage
+had put three delay cells (1.38 ns on the estimate) before the gate to
+bring the branch to the mean, and the routes made that 0.26 to 0.31 ns
+too much.
+
+=======================================================  ================================
+Routed ECO on T62's routed stage                         Result
+=======================================================  ================================
+each late flop on the net nearest the mean (54b82da's    core_clk 0.530 ns: skew check
+parent)                                                  FAIL (limit 0.3)
+each move judged on every port flop, least worst         no move taken: each one flop
+excess                                                   moved made the three others
+                                                         later
+the same, late flops still to come left out              three flops moved, 0.315 ns:
+                                                         FAIL
+gate's clock pin moved above the tree stage's delay      two delay cells out; 0.209 ns,
+cells, move kept by the worst excess                     but +0.006 ns hold at
+                                                         `frame_data[50]`, fast
+the nearest move that brings the flop within 0.15 ns     one delay cell out
+without pushing the others further (54b82da)             (`clock_delay48059`); 0.226 ns
+                                                         slow, 0.076 ns fast; +0.076 ns
+                                                         hold (fast)
+=======================================================  ================================
+
+Sign-off's clocks and timing groups on the last of these (`signoff run
+--only clocks,timing`) passed: the shift mode's core_clk port skew 1.081 ns
+at `u_frame_fifo.buffer[194]` (limit 1.5), the functional 0.313 ns (limit
+0.5), setup +0.587 ns and hold +0.055 ns. A whole sign-off run of the same
+layout without `--record` passed every check but the record, which
+compared it with release 1.3's figures (cell area, setup slack and wire
+length).
+
+Sign-off of 54b82da
+-------------------
+
+`make signoff SIGNOFF_ARGS=--record` ran from a fresh clone at commit
+54b82da with an empty `build/` (02:27 to 04:09), and the commit did not move
+during the run. Both levels passed, and so did flat timing, pin timing and
+every project check. The top's final DEF equals T62's byte for byte.
+
+::
+
+    SIGNOFF PASS eoc_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tarazed_eoc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    flat: func fast hold 0.049 ns ok, u_frame_fifo.frame_data[50]$_DFFE_PP_/Q to frame_data[50]
+    power: PASS idle standard-cell power is 11.3% of the workload's, at most 15% (routed netlists, wires extracted)
+    skew: core_clk    8.695     69      4     2.708     2.934     3.123     0.416     0.226     0.300  PASS
+
+=============================  ============  ============
+Figure                         R36           T63
+=============================  ============  ============
+checks passed                  29 of 29      30 of 30
+setup, slow corner (ns)        +1.108        +0.587
+hold, every corner (ns)        +0.071        +0.055 (shift
+                                             mode; +0.096
+                                             functional)
+power (mW)                     19.28         103.77
+static IR drop                 0.089%        0.147%
+port-register skew, shift      0.100 ns      1.081 ns
+mode (limit 1.5)
+placed cells                   22,187        31,283
+mutants caught                 30 of 30,     28 of 30,
+                               20 of 20      18 of 20
+branches covered               182 of 183    398 of 400
+=============================  ============  ============
+
+Flat timing (`make flat-timing-top`) read +0.584 ns setup and +0.259 ns
+hold at the slow corner and +0.049 ns hold at the fast corner in both
+modes. The pin comparison (`make pin-timing-top`) gave model minus flat
+from -0.067 to +0.064 ns at the slow corner and -0.045 to +0.038 ns at the
+fast one, the widest on `ts_drop` pins. `make check-power` (W17) read
+5.598 mW at idle and 61.674 mW at the workload, 11.3%, and 11.2% on the
+synthesized netlists. `make check-skew` passed at both corners at both
+levels (top core_clk 0.226 and 0.076 ns, axi_clk 0.178 and 0.069 ns).
+
+The release bars (`make release`) ran on the same layouts in the same
+clone (04:12 to 05:04) and passed: the partition with 30 checks (R37) and
+the top with 31 (T65). `make handoff HANDOFF_RUN=T63` wrote 29 files (541.4
+MB) with its manifest, and `make handoff-timing` read the same worst
+slacks as sign-off at the top (+0.587 ns setup, slow; +0.096 ns hold, fast)
+and the partition's +1.108 ns setup and +0.053 ns hold.
+
+`make drc-extra-top` ran the kit's extra rules on T62's GDS, whose DEF is
+T63's (T64, 02:30 to 04:09, beside the sign-off runs): 862 rules, 0
+markers.
+
+Commit 54b82da is release 1.4. runs/signoff.csv holds its figures.
 
 What was not run
 ----------------
 
-- Flat timing, pin timing and the project's checks on T59's layout;
-  `make handoff` and the ECO trials on any layout of this work.
-- The kit's extra DRC rules on this work's top GDS (a run was stopped).
-- A layout whose chain ends sit near the port registers' clock in the
-  shift mode, and the clean `make signoff` on it that release 1.4 needs.
+- The ECO trials on release 1.4's layouts: they run at commit 06a9ca5.
 - The look-ahead's fallback after a single step into a bin of one to three
-  words, which the interface now states ("Read order and flow control"),
-  was measured in trial cases; no bench checks its cycle counts.
+  words, which the interface states ("Read order and flow control"), was
+  measured in trial cases; no bench checks its cycle counts.

@@ -34,16 +34,16 @@ tarazed_eoc,bench_stall_dropped_hits,56
 tarazed_eoc,bench_workload_end_ns,61532.9
 tarazed_eoc,bench_workload_packets_per_cycle,0.9995
 tarazed_eoc,bench_workload_start_ns,13331
-tarazed_eoc,cell_area_um2,558608
+tarazed_eoc,cell_area_um2,574187
 tarazed_eoc,core_area_um2,8.1027e+06
 tarazed_eoc,die_area_um2,8.26509e+06
 tarazed_eoc,excepted_endpoints,170
 tarazed_eoc,exceptions,13
-tarazed_eoc,hold_slack_ns,0.05773
+tarazed_eoc,hold_slack_ns,0.055067
 tarazed_eoc,max_delays_ns,13.0455
 tarazed_eoc,period_ns,8.6955
-tarazed_eoc,power_mw,102.718
-tarazed_eoc,setup_slack_ns,0.241404
-tarazed_eoc,synth_cells,14760
-tarazed_eoc,timed_endpoints,30699
-tarazed_eoc,wire_length_um,2.60953e+06
+tarazed_eoc,power_mw,103.766
+tarazed_eoc,setup_slack_ns,0.587131
+tarazed_eoc,synth_cells,14625
+tarazed_eoc,timed_endpoints,30815
+tarazed_eoc,wire_length_um,2.77072e+06

@@ -9,47 +9,42 @@ counters behind AXI4-Lite. The core runs at 115 MHz, the time stamp at
 40 MHz. Each partition holds its sorter in two 512x32 two-port SRAMs, and
 the top holds a 512-frame FIFO in two more.
 
-<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top of release 1.4's candidate, run T59: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
+<img src="doc/images/tarazed_eoc_routed.png" width="800" alt="Routed top of release 1.4, run T63: four partitions on the north edge, the FIFO SRAMs and top logic in the south band">
 
-The released design is release 1.3 (commit 9ec5ec7, tag `v1.3` where tags
-are kept), signed off at both levels (runs R30 and T48). Its rate counters
-lose an event that falls on a counter clear's accepting edge.
-
-The head of this repository is release 1.4's candidate, commit 3912237. It
-mends the counter clear, so that a read and a clear accepted together lose
-no event, and lays the top out again for it. It is not signed off: in its
-clean `make signoff` the partition passed (R34) and the top failed one item
-of 22 in its clocks check (T59): in the shift mode the core_clk port
-registers spread to 1.533 ns against 1.5 ns, at `path_open`, the last flop
-of scan chain 7 ("Release 1.4's candidate").
+The released design is release 1.4 (commit 54b82da, tag `v1.4` where tags
+are kept), signed off at both levels (runs R36 and T63), with its release
+bars (R37 and T65) and hand-off. It mends the rate counters' clear, so that
+a read and a clear accepted together lose no event, and lays the top out
+again for it ("Release 1.4"). Earlier releases stay buildable from their
+tags.
 
 ## Targets
 
-The figures are those of the released design, release 1.3, from its
-`make signoff SIGNOFF_ARGS=--record` (runs R30 and T48, in runs/index.rst
+The figures are those of the released design, release 1.4, from its
+`make signoff SIGNOFF_ARGS=--record` (runs R36 and T63, in runs/index.rst
 and runs/signoff.csv) and from the project's own checks that it ends with.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 115.0 | partition bench `rate`, R30 |
-| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R30 |
-| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R30 |
-| Delivered rate >= 114.9 Mhit/s, workload (1.05 hits a cycle) | 114.93 | top bench `workload`, T48 |
-| Delivered rate >= 114.9 Mhit/s, overload (1.2 hits a cycle, three seeds) | 114.93 (114.93, 114.93, 114.95) | top bench `overload`, T48 |
-| No accepted hit lost, every dropped hit counted | 1,168 of 1,168 words delivered once or counted by cause | top bench `stall`, T48 |
-| Partition setup, slow corner, 8.696 ns with 5% OCV | +1.108 ns | partition sign-off R30 |
-| Partition hold, every corner | +0.071 ns (fast) | partition sign-off R30 |
-| Top setup, slow corner | +0.241 ns | top sign-off T48 |
-| Top hold, every corner | +0.058 ns (fast, shift mode; +0.081 ns functional) | top sign-off T48 |
-| Setup and hold across the hierarchy, flat | +0.241 ns and +0.059 ns functional, +0.052 ns hold in the shift mode | `make flat-timing-top`, R30 and T48 |
-| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules: 0 markers at the partition (R30); on the top's GDS 0 markers in a run of their own (862 rules, T50) | R30, T48, T50 |
-| Static IR drop <= 1% per level | 0.089% partition, 0.110% top | R30, T48 |
-| Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2, as frozen | R30, T48 |
+| Partition sort rate >= 114.9 Mhit/s (one hit a cycle) | 115.0 | partition bench `rate`, R36 |
+| Sorter read latency <= 4 cycles | 3 | partition bench `latency`, R36 |
+| Sorter capacity >= 1,024 hits | 1,024 | partition bench `capacity`, R36 |
+| Delivered rate >= 114.9 Mhit/s, workload (1.05 hits a cycle) | 114.93 | top bench `workload`, T63 |
+| Delivered rate >= 114.9 Mhit/s, overload (1.2 hits a cycle, three seeds) | 114.93 (114.93, 114.93, 114.95) | top bench `overload`, T63 |
+| No accepted hit lost, every dropped hit counted | 1,168 of 1,168 words delivered once or counted by cause | top bench `stall`, T63 |
+| Partition setup, slow corner, 8.696 ns with 5% OCV | +1.108 ns | partition sign-off R36 |
+| Partition hold, every corner | +0.071 ns (fast) | partition sign-off R36 |
+| Top setup, slow corner | +0.587 ns | top sign-off T63 |
+| Top hold, every corner | +0.055 ns (fast, shift mode; +0.096 ns functional) | top sign-off T63 |
+| Setup and hold across the hierarchy, flat | +0.584 ns and +0.049 ns functional, +0.049 ns hold in the shift mode | `make flat-timing-top`, R36 and T63 |
+| DRC and LVS, no waiver | 0 markers and clean at both levels; the kit's extra rules: 0 markers at the partition (R36); on the top's GDS 0 markers in a run of their own (862 rules, T64) | R36, T63, T64 |
+| Static IR drop <= 1% per level | 0.089% partition, 0.147% top | R36, T63 |
+| Outline: partition <= 1,344,000 um2, top <= 8,290,000 um2 | 1,337,818 and 8,265,088 um2, as frozen | R36, T63 |
 | Partition utilization 52% +- 2 (placed, before the tree, spares included) | 52.3% | `make floorplan-verdict` |
 | Channels between partitions <= 30 um | 20 um | layout targets check |
-| Port-register skew, slow and fast | top: 0.124 ns (axi_clk, limit 0.348) and 0.158 ns (core_clk with the partitions, limit 0.5) slow, 0.052 and 0.109 ns fast; partition: 0.107 and 0.033 ns (limit 0.3) | `make check-skew` |
-| A buffer at each switching port | 0 ports without | top sign-off T48 |
-| Idle standard-cell power <= 15% of the workload's | 11.2% synthesized without wires; 10.9% routed with extracted wires (W15) | `make check-power` |
+| Port-register skew, slow and fast | top: 0.178 ns (axi_clk, limit 0.348) and 0.226 ns (core_clk, limit 0.3) slow, 0.069 and 0.076 ns fast; partition: 0.107 and 0.033 ns (limit 0.3) | `make check-skew` |
+| A buffer at each switching port | 0 ports without | top sign-off T63 |
+| Idle standard-cell power <= 15% of the workload's | 11.2% synthesized without wires; 11.3% routed with extracted wires (W17) | `make check-power` |
 | Flops behind clock gates >= 90% | 99.8% partition, 98.5% top, 99.5% in all | `make check-gating` |
 | Scan shift through every chain | 52 of 52 top chains and 10 of 10 partition chains | `make check-scan` |
 | No unknown control output after reset, four states | pass at both levels on the RTL (with its assertions), synthesized and placed | `make check-xprop` |
@@ -60,13 +55,13 @@ routed layout with its clock tree, hold buffers and port buffers. The
 specification's target is taken on the placed partition before the tree,
 as the floorplan check takes it.
 
-Over both levels the layouts place 119,116 cells, fill left out, against
+Over both levels the layouts place 120,031 cells, fill left out, against
 the requirements' estimate of about 73,000, with the ten SRAMs: 22,187 in
-each partition and 30,368 at the top (sign-off's placement figures, R30 and
-T48). Synthesis gives 16,176 cells for a partition and 14,760 for the top.
+each partition and 31,283 at the top (sign-off's placement figures, R36 and
+T63). Synthesis gives 16,176 cells for a partition and 14,625 for the top.
 The rest are the layout's own: hold buffers for the column inputs' hold
 margin, the port band's port buffers, clock trees, tie cells, antenna
-diodes and the spare cells. The top's own logic is 64% over its estimate of
+diodes and the spare cells. The top's own logic is 62% over its estimate of
 9,000 cells, because its four receive FIFOs and nineteen 32-bit counters
 are in flops (runs/synthesis.rst).
 
@@ -104,8 +99,11 @@ to those 15 C, bounds the hidden part at 0.056 ns. Hold repair gives the
 SRAMs' clock pins 0.06 ns more hold uncertainty at both levels. The least
 hold slack at an SRAM input was +0.180 ns in the partition and +0.145 ns
 at the top in release 1.2 (R24 and T34; +0.022 and +0.100 ns in release
-1.1), and is +0.157 ns (`u_bank0.u_macro/A_ADDR[1]`, R30) and +0.173 ns
-(`u_frame_fifo.u_fifo_lo.u_macro/A_DIN[3]`, T48) in release 1.3.
+1.1), +0.157 ns (`u_bank0.u_macro/A_ADDR[1]`, R30) and +0.173 ns
+(`u_frame_fifo.u_fifo_lo.u_macro/A_DIN[3]`, T48) in release 1.3, and is
++0.157 ns in the same partition layout and +0.188 ns at the top
+(`u_frame_fifo.u_fifo_hi.u_macro/A_MEN`, flat timing of R36 and T63) in
+release 1.4.
 
 ### Spare cells
 
@@ -174,77 +172,83 @@ The ID trial leaves the bench out, since the locked testbench reads the
 released ID, and sign-off's rtl check, which compares with the project's
 unchanged RTL.
 
-## Release 1.4's candidate
+## Release 1.4
 
-Release 1.4's candidate mends the rate counters' clear and lays the top
-out again for it. The partition's RTL, constraints and flow are release
-1.3's, and its layout is the same. Release 1.4's run record gives the
-mend's benches, the top's layouts and the three clean sign-off runs.
+Release 1.4 is commit 54b82da. It mends the rate counters' clear and lays
+the top out again for it. The partition's RTL, constraints and flow are
+release 1.3's, and its layout is the same. Release 1.4's run record gives
+the mend's benches, the top's layouts and the clean sign-off runs.
 
 - A counter clear takes effect at the `core_clk` edge after the edge that
   accepts the write, and loads the events of both edges: the counters hold
   each edge's events while the register block can accept a write, behind a
   clock gate of their own. So a read and a clear accepted together lose no
   event, for all 19 counters (the interface, "AXI4-Lite and registers").
-  The locked top testbench, in the lock's corrected form, checks it in its
-  `regs` run, and `tests/counter_clear_tb.sv`, an extra bench of the top's
-  sign-off, checks that a read plus the count after a clear add up to
-  every event; its five runs fail on release 1.3's RTL and pass.
+  The locked top testbench checks it in its `regs` run, and
+  `tests/counter_clear_tb.sv`, an extra bench of the top's sign-off,
+  checks that a read plus the count after a clear add up to every event;
+  its five runs fail on release 1.3's RTL and pass.
 - Global placement holds the top's merge rows to half full (a density cap
   of 50% over the merge fence, which only the placer reads). The merge's
   comparison of the four heads gathers at the fence's centre, and the setup
   repair after the tree had filled those rows to 92% under a TopMetal1
-  pair's stacks; they now stay at 60% or less, and global routing ends with
-  no gcell edge at the reserve.
+  pair's stacks; they stayed at 60% or less after the tree (T54), and
+  global routing ends with no gcell edge at the reserve (T62, T63).
 - The top's tree stage brings every spare flop outside its registers'
   clock range into it and leaves the check's margin to routing. A late
   spare flop that no net of its unit's tree brings in moves to the latest
   early net within reach and gets delay cells, and no net is taken that
   would give a spare flop's clock pin more slew than sign-off allows.
+- No top scan chain ends on one of the top's own two flops (`path_open`,
+  `frame_taken`), as none ends on a frame path flop or a synchronizer's
+  first stage: in the shift mode a chain's last flop is a port register,
+  and setup repair moves those two across the die, away from their leaf
+  buffers.
+- The top's clock ECO on the routed layout times each move of a late port
+  register on every port register and refuses a move that pushes the
+  others further from the mean. Where a whole branch is late behind a
+  clock gate that the tree stage delayed, it takes out the delay cells
+  before the gate instead, and it removes cells left driving nothing.
 - The interface states that the drain pointer also passes empty closed
   bins one a cycle after a single step into a bin that holds words ("Read
   order and flow control").
 
-The candidate's clean sign-off (R34, T59) against release 1.3's (R30,
-T48):
+Release 1.4 against release 1.3 (runs R36, T63 and W17 of its `make
+signoff`, against R30, T48 and W15):
 
-
-| Target | Candidate 1.4 | Release 1.3 | Run |
+| Target | Release 1.4 | Release 1.3 | Run |
 |---|---|---|---|
-| Setup, slow corner, with OCV | +1.108 ns partition, +0.501 ns top | +1.108 ns, +0.241 ns | R34, T59; R30, T48 |
-| Hold, every corner | +0.071 ns partition, +0.061 ns top (shift, fast; +0.089 ns functional) | +0.071 ns, +0.058 ns | R34, T59; R30, T48 |
-| Flat timing | not run: `make signoff` stopped at the top's sign-off | +0.241 ns setup, +0.052 ns hold (shift) | `make flat-timing-top` |
-| Global routing, gcell edges at the reserve | none after the tree or the repairs | none (T47's flow; 4 with the counter mend, T42) | T59 |
-| Delivered rate, workload and overload (three seeds) | 114.93, 114.93 (114.93, 114.93, 114.95) | the same | T59, T48 |
-| Counter read plus the count after a clear, every event | all five runs of `counter_clear_tb` pass | all five fail | T59 |
-| Sign-off power of each level not above release 1.2's (19.62 and 104.51 mW) | 19.28 mW and 103.76 mW | 19.28 and 102.72 mW | R34, T59 |
-| Block idle and workload power, flat, extracted wires | not run on T59; 5.665 and 61.602 mW (11.4%) on T57 | 5.299 and 60.562 mW (10.9%) | W16, W15 |
-| IR drop <= 1% per level | 0.089% and 0.126% | 0.089% and 0.110% | R34, T59 |
-| Port-register skew, shift mode (limit 1.5 ns) | 1.533 ns at `path_open`: failed | 0.445 ns | T59, T48 |
-| Project checks (scan, four-state, gating, power, skew, spares, layout) | not run on T59; on T57 all but `make check-skew` passed | pass | `make signoff` |
+| Setup, slow corner, with OCV | +1.108 ns partition, +0.587 ns top | +1.108 ns, +0.241 ns | R36, T63; R30, T48 |
+| Hold, every corner | +0.071 ns partition, +0.055 ns top (shift, fast; +0.096 ns functional) | +0.071 ns, +0.058 ns (+0.081 ns functional) | R36, T63; R30, T48 |
+| Flat timing | +0.584 ns setup, +0.049 ns hold (functional and shift) | +0.241 ns setup, +0.052 ns hold (shift) | `make flat-timing-top` |
+| Global routing, gcell edges at the reserve | none after the tree or the repairs | none (4 with the counter mend on release 1.3's flow, T42) | T62 |
+| Delivered rate, workload and overload (three seeds) | 114.93, 114.93 (114.93, 114.93, 114.95) | the same | T63, T48 |
+| Counter read plus the count after a clear, every event | all five runs of `counter_clear_tb` pass | all five fail | T63 |
+| Sign-off power of each level not above release 1.2's (19.62 and 104.51 mW) | 19.28 mW and 103.77 mW | 19.28 and 102.72 mW | R36, T63 |
+| Block idle and workload power, flat, extracted wires | 5.598 and 61.674 mW (11.3%) | 5.299 and 60.562 mW (10.9%) | W17, W15 |
+| IR drop <= 1% per level | 0.089% and 0.147% | 0.089% and 0.110% | R36, T63 |
+| Port-register skew, shift mode (limit 1.5 ns) | 1.081 ns | 0.445 ns | T63, T48 |
+| Project checks (scan, four-state, gating, power, skew, spares, layout) | pass | pass | `make signoff` |
+| The kit's extra DRC rules on the top's GDS | 0 markers, 862 rules | 0 markers | T64, T50 |
 
-Commit 3912237 was signed off once from a fresh clone with an empty
-`build/` (`make signoff SIGNOFF_ARGS=--record`, from 23:10, the commit
-unchanged). The partition passed (R34, 29 checks). The top failed one item
-of 22 in its clocks check (T59), so `make signoff` stopped before flat
-timing, pin timing and the project's checks:
+The top's block power rises by 0.3 mW at idle and 1.1 mW at the workload
+against release 1.3, within the 1.5 mW by which layouts of the same
+function differ ("What stays open"). The shift mode's skew figure is that
+of `u_frame_fifo.buffer[194]`, the first flop of a chain behind the frame
+path's gate, 1.081 ns before the mean at the slow corner.
 
-    FAIL  clocks       21 of 22 items passed
-            fail port_skew/shift/slow_1p08V_125C/core_clk: 1.5329 ns (at most 1.5), path_open$_DFF_PN0_/CLK at 4.126, mean 2.593; 1 of 90 port registers over
+Release 1.4 was signed off from a fresh clone at commit 54b82da with an
+empty `build/` (`make signoff SIGNOFF_ARGS=--record`, 02:27 to 04:09, the
+commit unchanged), then `make release`, `make handoff HANDOFF_RUN=T63` and
+`make handoff-timing` ran in the same clone:
 
-The release bars ran on the same layouts: the partition's passed (R35, 30
-checks) and the top's failed the same item (T61). Two earlier clean runs
-of this work failed one item each, which the tree stage's spare-flop step
-now meets: the top's clock slew at a spare flop (T55, commit 8f14710) and
-the project's spare-flop skew check (T57, commit 775a5ad). T57 passed the
-shift mode's port skew at 1.458 ns; moving one spare flop in the tree stage
-moved the port registers' mean and `path_open`'s arrival by 0.03 and 0.11
-ns. Release 1.4 needs a layout whose chain ends sit near the port
-registers' clock in the shift mode, then a clean `make signoff`, `make
-release` and `make handoff`; runs/signoff.csv keeps release 1.3's figures.
+    SIGNOFF PASS eoc_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tarazed_eoc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Release 1.3 still builds from commit 9ec5ec7 (tag `v1.3`): `make signoff`,
-then `make release` and `make handoff`.
+and the release bars (`make release`, R37 and T65):
+
+    SIGNOFF PASS eoc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tarazed_eoc: 31 passed; not applicable: frozen, rebuilt, faults
 
 ## Release 1.3
 
@@ -380,8 +384,8 @@ passed at both levels on the same layouts (R31 and T49, 30 and 31 checks,
 `make release` and `make handoff`.
 
 Release 1.3's counters lose an event that falls on a clear's accepting
-edge, which release 1.4's candidate mends. The ECO trials were not
-repeated on its layouts.
+edge, which release 1.4 mends. The ECO trials were not repeated on its
+layouts.
 
 Release 1.2 still builds from commit 1d529c1 (tag `v1.2`): `make signoff`,
 then `make release` and `make handoff`.
@@ -539,32 +543,36 @@ the floorplan target.
   work in the partitions' and receivers' registers and the top's clock
   tree above its gates (1.22 mW), which the tree builder makes 13 to 17
   buffers deep over the band; release 1.3's power record gives the
-  attempts. The candidate's layout of commit 775a5ad drew 5.665 mW at idle
-  and 61.602 mW at the workload (W16).
+  attempts. Release 1.4's layouts draw 5.598 mW at idle and 61.674 mW at
+  the workload (W17).
 - The partitions' clock tree below the root gate drew from 10.7 to
   14.3 mW at the workload in layouts of the same function, so a workload
   change of less than about 1.5 mW is not resolved by one layout.
 - The flat power check runs in OpenSTA, which reads the flops' internal
   power 43% higher than the layout tool's timer on the same files
   (tools/README.rst); sign-off's power check uses OpenSTA's engine.
-- The top's slow-corner setup slack is +0.241 ns (T48), against +0.460
-  ns in release 1.2, from `u_rx0.head_valid` to the merge's `packet[26]`.
-  The top's global routing is close to its reserve in the merge rows: the
-  candidate's first layout with the counter mend stopped on 4 edges at the
-  TopMetal1 pair at x = 3,036.8 um (T51, as T42). The candidate holds the
-  merge rows to half full at placement and routes with no edge at the
-  reserve, its tightest place after the tree still at 119% of what
-  detailed routing can fill (T59).
-- Release 1.4's candidate fails sign-off on one item: in the shift mode
-  the top's core_clk port registers spread to 1.533 ns (T59), against 1.5
-  ns, at `path_open`, the last flop of chain 7, clocked 1.533 ns after
-  their mean. Release 1.3's chains gave 0.445 ns (T48). The stitching is by
-  place, so a layout change can move a chain's end far from the mean, as
-  it did on release 1.3's candidate (1.687 ns, T37).
-- Release 1.3's counter clear drops the event of its accepting edge, so
-  software that reads and clears a counter in one AXI cycle loses the
-  events that fall on that edge. The candidate mends it and is not signed
-  off.
+- The top's global routing is close to its reserve in the merge rows: the
+  first layout with the counter mend on release 1.3's flow stopped on 4
+  edges at the TopMetal1 pair at x = 3,036.8 um (T51, as T42). Release 1.4
+  holds the merge rows to half full at placement and routes with no edge
+  at the reserve, its tightest place after the tree still at 119% of what
+  detailed routing can fill (measured on T59, whose placement flow release
+  1.4 keeps).
+- The top's scan chains are stitched by place, and a chain's end is kept
+  off flops known to sit far from the port registers' clock by name (the
+  frame path, synchronizers' first stages, the top's own flops). Nothing
+  in the layout flow times the shift mode's port registers before
+  sign-off, so a layout change can still put a chain's end far from the
+  mean, as it did twice (1.687 ns on release 1.3's candidate, T37; 1.533 ns
+  at `path_open`, T59). Release 1.4's figure is 1.081 ns of 1.5 (T63), at
+  the first flop of a chain behind the frame path's gate.
+- The top's clock ECO judges its moves on the layout tool's estimated
+  wires, corrected by the routed offsets, and the routes then differ: on
+  release 1.4 it predicted +0.109 ns for the frame data branch that it
+  moved, and the skew check read it within 0.226 ns of the mean after
+  routing. Its moves take hold margin from the frame outputs: the flat
+  timing's least hold, +0.049 ns at the fast corner, is at
+  `frame_data[50]` on that branch.
 - The ECO trials' change files and sign-off configurations name cells and
   nets of release 1.3's candidate layouts (commit 7bc3b65), such as the ID
   trial's `_03717_` and the register copy's `_12182_`, and were not run on
@@ -575,11 +583,12 @@ the floorplan target.
   inputs that a change leaves open was not exercised by a trial.
 - A top run without the partition's whole run in the same build counts
   the partitions at no power (run T30, 26.0 mW), so the top's figures are
-  recorded in a whole `make signoff` (R30 and T48).
+  recorded in a whole `make signoff` (R36 and T63).
 - The top's whole sign-off leaves the kit's extra DRC rules out, as
   sign-off allows above 10,000 cells. `make drc-extra-top` ran them on
-  release 1.3's top GDS alone (T50: 862 rules, 0 markers, 74 minutes); a
-  run on the candidate's top GDS was stopped unfinished.
+  release 1.3's top GDS alone (T50: 862 rules, 0 markers, 74 minutes) and
+  on release 1.4's (T64: 862 rules, 0 markers, 99 minutes beside other
+  runs).
 - The EOC unit decodes an accepted word from its input register in the
   token cycle, so a column that breaks the handshake by changing its word
   right after the accept gets the new word stored (the interface states
@@ -620,7 +629,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make prove-eoc-stage` | the EOC unit against release 1.0.1's under the column handshake, by induction (`prove-eoc-stage-control`: the same without the handshake, which must fail) |
 | `make area-eoc_partition` | the placed partition's area by unit and cell class |
 | `make check-spares` | every spare cell of both final layouts still there, of its own master, tied and with open outputs (see the specification, "Spare cells") |
-| `make drc-extra-top` | the kit's extra DRC rules on the top as built, which its whole sign-off run leaves out (52 to 85 minutes) |
+| `make drc-extra-top` | the kit's extra DRC rules on the top as built, which its whole sign-off run leaves out (52 to 99 minutes) |
 | `make check-docs` | the documents parse as reStructuredText |
 | `make handoff` | the views of both levels from their final layouts, with a manifest, into build/handoff (listed in the integration notes) |
 | `make handoff-timing` | the hand-off files timed in OpenROAD, each level and corner alone (the integration notes) |
