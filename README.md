@@ -506,9 +506,9 @@ the floorplan target.
     that may move by any step (`make prove-mutants`).
 - The top bench allows either outcome while a partition may still hold an
   older `CTRL`, and for 12 cycles after a core reset.
-- The partition's models read the time-stamp drops up to 0.095 ns worse
-  than flat timing for setup (`u_part0/ts_drop[44]`), and up to 0.086 ns
-  better for hold (`u_part0/ts_drop[184]`), R24 and T34 (the integration
+- The partition's models read the time-stamp drops up to 0.067 ns worse
+  than flat timing for setup and up to 0.064 ns better for hold
+  (`u_part1/ts_drop[123]`, slow corner, R36 and T63, the integration
   notes). Flat timing passes.
 - The router's timer reads the top's fast-corner setup at `s_axil_awready`
   0.042 ns worse than sign-off, on the same parasitics, because it derates
@@ -537,14 +537,13 @@ the floorplan target.
   flops again: the register-copy trial's partition read 19.959 mW at
   sign-off against the candidate's 19.549 mW, 0.02 mW over the record's
   2% tolerance, and failed its record check (R29).
-- The block's idle power is 5.299 mW, 12.7% below release 1.2's 6.070 mW,
-  against the 25% that release 1.3 aimed at, and its workload power 2.5%
-  below, against an aim of 5% (run W15). What remains is the time base at
+- The block's idle power is 5.598 mW, 7.8% below release 1.2's 6.070 mW,
+  against the 25% that release 1.3 aimed at, and its workload power 0.7%
+  below, against an aim of 5% (run W17). What remains is the time base at
   work in the partitions' and receivers' registers and the top's clock
   tree above its gates (1.22 mW), which the tree builder makes 13 to 17
   buffers deep over the band; release 1.3's power record gives the
-  attempts. Release 1.4's layouts draw 5.598 mW at idle and 61.674 mW at
-  the workload (W17).
+  attempts.
 - The partitions' clock tree below the root gate drew from 10.7 to
   14.3 mW at the workload in layouts of the same function, so a workload
   change of less than about 1.5 mW is not resolved by one layout.
