@@ -89,10 +89,10 @@ finding.
        bits at once. An idle gap with the merge gated has the same effect.
      - high
      - `sort_done` carries the full bin time. `ts_rst_n` is synchronized
-       into `core_clk`, `time_now` is held during the count's reset and
-       continues from the next wrap. The merge pointer runs on the free
-       clock, and bins close after a core reset only once `time_now` is
-       valid.
+       into `core_clk`, `time_now` is held while the synchronized
+       `ts_rst_n` is asserted and continues from the next wrap. The merge
+       pointer runs on the free clock, and bins close after a core reset
+       only once `time_now` is valid.
      - Top bench: resets, each reset alone in mid-traffic, and idle,
        with long idle gaps. Model: release and merge (idle partition
        `sort_done`). Arrival times of later

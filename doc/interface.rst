@@ -22,8 +22,8 @@ where it becomes `time_now`, a 22-bit binary count of ticks.
 
 `time_now` follows these rules, in order, once per cycle:
 
-1. While `ts_rst_n` (synchronized into `core_clk`) is asserted, `time_now` is
-   held.
+1. `time_now` does not change at a `core_clk` edge when `ts_rst_n` was low
+   at the second or third `core_clk` edge before it.
 2. Until the first count is taken after a core reset, `time_now` is 0. The
    first count c taken gives `time_now` = 16,384 + c, so the first valid
    value is never 0. A partition and the merge take the first non-zero

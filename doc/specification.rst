@@ -297,7 +297,8 @@ Reset             Domain      Resets
 ================  ==========  ===================================================
 `core_rst_n`      `core_clk`  partitions, receivers, merge, packer, frame FIFO,
                               configuration and counters
-`ts_rst_n`        `ts_clk`    the Gray count, and `time_now` is held meanwhile
+`ts_rst_n`        `ts_clk`    the Gray count, and `time_now` is held while the
+                              synchronized `ts_rst_n` is asserted
 `s_axil_aresetn`  `axi_clk`   the AXI4-Lite interface only
 ================  ==========  ===================================================
 
@@ -308,8 +309,8 @@ behind it matter for the design:
 
 - A `ts_rst_n` restarts the Gray count, which can change many bits at once.
   The top therefore synchronizes `ts_rst_n` into `core_clk`, holds
-  `time_now` while the count is in reset, and continues from the next wrap,
-  so `time_now` never runs backward.
+  `time_now` while its synchronized `ts_rst_n` is asserted, and continues
+  from the next wrap, so `time_now` never runs backward.
 - After `core_rst_n`, the partitions start closing bins only once `time_now`
   is valid.
 - The configuration that the core uses lives in `core_clk` registers that

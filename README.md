@@ -541,9 +541,9 @@ the floorplan target.
   against the 25% that release 1.3 aimed at, and its workload power 0.7%
   below, against an aim of 5% (run W17). What remains is the time base at
   work in the partitions' and receivers' registers and the top's clock
-  tree above its gates (1.22 mW), which the tree builder makes 13 to 17
-  buffers deep over the band; release 1.3's power record gives the
-  attempts.
+  tree above its gates (1.22 mW in release 1.3's layout, W15), which the
+  tree builder makes 13 to 17 buffers deep over the band; release 1.3's
+  power record gives the attempts.
 - The partitions' clock tree below the root gate drew from 10.7 to
   14.3 mW at the workload in layouts of the same function, so a workload
   change of less than about 1.5 mW is not resolved by one layout.
